@@ -1,7 +1,8 @@
 # Release: every full-size result rebuilt from the checkout, and their figures in one summary.
 RELEASE_BUILD := $(BUILD)/release
 RELEASE_STEPS := model-full model top-full pnr-seeds pack rgmii-delay-check flash-check ooc top-coverage gate-test top-xcheck mutation-check
-RELEASE_JOBS ?= 3
+# Jobs within a step: the four place-and-route seeds and the five out-of-context units run side by side.
+RELEASE_JOBS ?= 6
 RELEASE_READ_RATE := 50000
 
 .PHONY: full release-summary
@@ -26,7 +27,7 @@ endef
 full:
 	rm -rf $(RELEASE_BUILD)
 	mkdir -p $(RELEASE_BUILD)
-	{ echo "commit $$(git rev-parse HEAD)"; git status --porcelain --untracked-files=no | sed 's/^/modified:/'; \
+	{ echo "commit $$(git rev-parse HEAD)"; echo "jobs per step $(RELEASE_JOBS)"; git status --porcelain --untracked-files=no | sed 's/^/modified:/'; \
 	  yosys -V; nextpnr-ecp5 --version 2>&1 | head -1; verilator --version; } > $(RELEASE_BUILD)/checkout.txt
 	$(foreach step,$(RELEASE_STEPS),$(call release_step,$(step)))
 	+@$(MAKE) --no-print-directory release-summary
