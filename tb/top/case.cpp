@@ -202,7 +202,7 @@ void Scenario::load(const std::string& path) {
   if (!in) throw std::runtime_error("cannot open " + path);
   static const char* verbs[] = {"reset", "rxc_stop", "mode_cycle", "hold_acks", "release_acks",
                                 "wait_us", "wait_results", "lose_status", "send_on_rx_release",
-                                "check_counters", "mdio_read", "check_mode_wait"};
+                                "check_counters", "mdio_read", "check_mode_wait", "check_rxc_lost"};
   std::string line;
   size_t number = 0;
   while (std::getline(in, line)) {

@@ -126,7 +126,12 @@ void Host::queue_register_read(uint16_t address, const std::string& label, std::
       fail("response to " + label + " does not match its command");
       return;
     }
-    check_value(get32(body + 4));
+    uint32_t value = get32(body + 4);
+    if (address == REG_STATUS && (value >> 5 & 1)) {
+      check(rxc_stops_ > 0, "STATUS bit 5 (RXC lost) set with no RXC stop, " + hex32(value));
+      ++rxc_lost_reads_;
+    }
+    check_value(value);
   };
   queue(std::move(item));
 }
@@ -793,6 +798,7 @@ void Host::add_action(const Action& action) {
   } else if (verb == "rxc_stop") {
     add("rxc stop", [this, action]() {
       rxc_stop_until_ = now_ + static_cast<uint64_t>(action.value * PS_PER_US);
+      ++rxc_stops_;
       fcs_count_exact_ = false;
       return true;
     });
@@ -807,6 +813,24 @@ void Host::add_action(const Action& action) {
       queue_register_read(REG_STATUS, "status in search mode", [this](uint32_t value) {
         check((value & 3) == 1, "status after the change back to search mode, " + hex32(value));
       });
+      return true;
+    });
+  } else if (verb == "check_rxc_lost") {
+    // STATUS bit 5 is set by an RXC loss after RXC has run and cleared by the STATUS read that
+    // samples it. Every STATUS response is counted (queue_register_read), so after the traffic
+    // exactly one read must have seen the bit for the one stop, and a read now must see it clear.
+    add("wait for results", [this]() { return results_done() && awaiting_response_.empty(); });
+    add("read rxc lost", [this]() {
+      queue_register_read(REG_STATUS, "status after the rxc stop", [this](uint32_t value) {
+        check((value >> 5 & 1) == 0, "STATUS bit 5 (RXC lost) still set after an earlier read saw it, " + hex32(value));
+      });
+      return true;
+    });
+    add("rxc lost counted", [this]() {
+      if (!awaiting_response_.empty() || !unconfirmed_.empty()) return false;
+      check(rxc_stops_ == 1 && rxc_lost_reads_ == 1,
+            "STATUS reads with bit 5 (RXC lost) set: " + std::to_string(rxc_lost_reads_) + " for " +
+                std::to_string(rxc_stops_) + " RXC stop, one expected");
       return true;
     });
   } else if (verb == "check_mode_wait") {

@@ -267,6 +267,8 @@ class Host {
   // clocks and resets
   double rx_offset_ppm_ = 0;
   uint64_t rxc_stop_until_ = 0;
+  int rxc_stops_ = 0;       // RXC stops made by the scenario
+  int rxc_lost_reads_ = 0;  // STATUS reads answered with bit 5 (RXC lost) set
   uint64_t rx_cycles_ = 0;
   std::map<int, uint64_t> release_time_;
   std::map<int, int> reset_count_;

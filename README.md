@@ -166,9 +166,10 @@ is empty now.
 12. The model does not model the aborted status; the sample region, ranks and marks are checked
     only at small size; the full-size reference does not have n a multiple of 64 (the CI case
     does).
-13. A lost RXC now sets STATUS bit 5 until STATUS is read. The host port testbench checks the bit.
-    The top-level `resets` scenario stops RXC but does not read the bit, because the host model
-    has no step for it yet.
+13. A lost RXC sets STATUS bit 5 until STATUS is read. The host port testbench checks the bit,
+    and the top-level `resets` scenario counts the STATUS reads that see it after its RXC stop
+    (exactly one) and reads it clear at the end. With the flag's set term removed the scenario
+    failed, so the check was seen to fail once.
 14. Release 1.0 is not built: `make full` has not been run from a clean clone of this design, and
     the line coverage, gate-level smoke test and flash image of the release were last run on the
     design before the links (98.5% of lines then).
