@@ -3,7 +3,8 @@ Release build
 
 A release is every full-size result rebuilt from one commit. We build it in a fresh clone with
 ``make full``, which runs the steps below one after the other, each through its own make call
-with ``-k -j3``. A step's output goes to ``build/release/<step>.log``, and once every step has run
+with ``-k`` and six jobs (``RELEASE_JOBS``), so the four seeds and the out-of-context units run
+side by side. A step's output goes to ``build/release/<step>.log``, and once every step has run
 ``make release-summary`` collects the figures into ``build/release/summary.txt``. A failing step
 does not stop the ones after it, so one failure hides no other figure. The target fails when any
 step failed.
