@@ -490,6 +490,93 @@ module bank_port_tb;
       end
     end
 
+  // OUTSTANDING LIST
+  // The pick register holds one taken lookup beside a full list, so one more lookup than the list
+  // holds may be taken and not yet answered.
+  localparam int LIST_DEPTH = 32;
+
+  logic [3:0][5:0] list_count;
+  logic [3:0]      list_write;
+  logic [3:0][2:0] crossing_space;
+  int              list_peak [4], unanswered [4], unanswered_peak [4];
+  bit              over_depth [4], over_taken [4], written_full [4];     // each reported once
+
+  for (genvar bank = 0; bank < 4; bank++) begin : list_view
+    assign list_count[bank] = dut.bank_side[bank].port.list_count;
+    assign list_write[bank] = dut.bank_side[bank].request_valid;
+    assign crossing_space[bank] = dut.bank_side[bank].request_space;
+  end
+
+  always @(posedge core_clk)
+    if (!core_rst_n) begin
+      foreach (unanswered[bank]) unanswered[bank] = 0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (|(lookup_valid[bank] & lookup_ready[bank])) unanswered[bank]++;
+        if (|return_valid[bank] && return_data[bank][48]) unanswered[bank]--;
+        if (int'(list_count[bank]) > list_peak[bank]) list_peak[bank] = int'(list_count[bank]);
+        if (unanswered[bank] > unanswered_peak[bank]) unanswered_peak[bank] = unanswered[bank];
+
+        if (list_count[bank] > 6'(LIST_DEPTH) && !over_depth[bank]) begin
+          fail("list", $sformatf("bank %0d holds %0d outstanding lookups", bank, list_count[bank]));
+          over_depth[bank] = 1;
+        end
+        if (unanswered[bank] > LIST_DEPTH + 1 && !over_taken[bank]) begin
+          fail("list", $sformatf("bank %0d took %0d lookups not yet answered", bank, unanswered[bank]));
+          over_taken[bank] = 1;
+        end
+        if (list_write[bank] && list_count[bank] == 6'(LIST_DEPTH) && !written_full[bank]) begin
+          fail("list", $sformatf("bank %0d wrote a lookup into its crossing with the list full", bank));
+          written_full[bank] = 1;
+        end
+      end
+    end
+
+  // REPLY HOLDS
+  // The core-side copy of the return crossing's write pointer is frozen, so the port sees no new
+  // reply, and the controller's credit flag is held low, so it reads only when let through.
+  localparam int FILL_BANK     = 1;
+  localparam int FILL_PER_LANE = 24;          // enough to fill the list and every link behind it
+
+  logic [3:0][3:0] fill_link_held, fill_link_credits;
+  logic [4:0]      frozen_pointer;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : fill_view
+    assign fill_link_held[lane]    = lookup_links[FILL_BANK].lane_link[lane].link.held;
+    assign fill_link_credits[lane] = lookup_links[FILL_BANK].lane_link[lane].link.credits;
+  end
+
+  task automatic hold_replies();
+    frozen_pointer = dut.bank_side[FILL_BANK].reply_crossing.write_gray_at_read;
+    force dut.bank_side[FILL_BANK].reply_crossing.write_gray_at_read = frozen_pointer;
+    force dut.bank_side[FILL_BANK].controller.credit_ok = 1'b0;
+  endtask
+
+  task automatic let_replies_through();
+    release dut.bank_side[FILL_BANK].reply_crossing.write_gray_at_read;
+    release dut.bank_side[FILL_BANK].controller.credit_ok;
+  endtask
+
+  // Reads are let through in back-to-back pairs so that both words share a return crossing entry.
+  // One-word records arriving at the core rate mostly travel alone, and the crossing then runs out
+  // of credit with about 30 lookups listed. The controller is sampled between its edges.
+  task automatic let_pair_through(output bit paired);
+    int cycles = 0;
+    bit second;
+    @(negedge sram_clk);
+    release dut.bank_side[FILL_BANK].controller.credit_ok;
+    do begin
+      @(negedge sram_clk);
+      cycles++;
+    end while (!dut.bank_side[FILL_BANK].controller.read_go && cycles < 16);
+    @(negedge sram_clk);
+    second = dut.bank_side[FILL_BANK].controller.read_go;
+    @(negedge sram_clk);
+    force dut.bank_side[FILL_BANK].controller.credit_ok = 1'b0;
+    paired = cycles < 16 && second;
+    check(paired, "pair", $sformatf("bank %0d did not read twice back to back when let through", FILL_BANK));
+  endtask
+
   // RETURN CROSSING BOUND
   int unsigned overflows = 0;
   for (genvar bank = 0; bank < 4; bank++) begin : bound
@@ -543,8 +630,11 @@ module bank_port_tb;
         end
 
   // RESET TASKS
-  task automatic bank_reset(input int bank);
+  // A hold on the replies is let go in the edge that asserts the reset, so the port never reads
+  // the held words, and the crossing's reset clears the frozen pointer.
+  task automatic bank_reset(input int bank, input bit replies_held = 0);
     @(posedge sram_clk);
+    if (replies_held) let_replies_through();
     sram_rst_n[bank] <= 1'b0;
     reset_cycles[bank].push_back(cycle);
     bank_down[bank] = 1;
@@ -630,6 +720,58 @@ module bank_port_tb;
     end
     check(cycles < 20000, "phase", $sformatf("no record from bank %0d to cut", bank));
     bank_reset(bank);
+  endtask
+
+  // One-word records, so that the return crossing holds as many records as its entries allow.
+  task automatic queue_short(input int lane, input int bank);
+    lookup_t item;
+    item = make_lookup(lane, $urandom_range(1, 0) != 0 ? 0 : 3, $urandom_range(ROW_GROUPS - 1, 0));
+    item.symbols = item.counts == 0 ? 4'd1 : 4'd0;
+    to_send[lane].push_back(item);
+    send_bank[lane].push_back(bank);
+  endtask
+
+  // Pairs are let through until the list is full and the lookup crossing has room again, so that
+  // only the list holds lookups back.
+  task automatic fill_list(input int hold_cycles);
+    int rounds = 0, pops = 0, writes = 0, below = 0, no_room = 0, waiting = 0;
+    bit paired = 1;
+    repeat (2 * LOOKUP_DEPTH) @(posedge core_clk);
+    while (!(list_count[FILL_BANK] == 6'(LIST_DEPTH) && crossing_space[FILL_BANK] != 0) && paired &&
+           rounds < LIST_DEPTH) begin
+      let_pair_through(paired);
+      repeat (12) @(posedge core_clk);
+      rounds++;
+    end
+    check(list_count[FILL_BANK] == 6'(LIST_DEPTH), "fill", $sformatf("list of bank %0d reached %0d of %0d",
+          FILL_BANK, list_peak[FILL_BANK], LIST_DEPTH));
+
+    repeat (2 * LOOKUP_STAGES + 4) @(posedge core_clk);
+    for (int i = 0; i < hold_cycles; i++) begin
+      @(posedge core_clk);
+      if (|(lookup_valid[FILL_BANK] & lookup_ready[FILL_BANK])) pops++;
+      if (list_write[FILL_BANK]) writes++;
+      if (list_count[FILL_BANK] != 6'(LIST_DEPTH)) below++;
+      if (crossing_space[FILL_BANK] == 0) no_room++;
+    end
+    check(pops == 0 && writes == 0 && below == 0, "fill", $sformatf("with the list full, %0d pops, %0d crossing writes and %0d cycles off %0d entries in %0d cycles",
+          pops, writes, below, LIST_DEPTH, hold_cycles));
+    check(no_room == 0, "fill", $sformatf("lookup crossing of bank %0d without room for %0d of %0d cycles beside the full list",
+          FILL_BANK, no_room, hold_cycles));
+    check(unanswered[FILL_BANK] == LIST_DEPTH + 1, "fill", $sformatf("%0d lookups taken and not answered, expected %0d",
+          unanswered[FILL_BANK], LIST_DEPTH + 1));
+
+    for (int lane = 0; lane < 4; lane++) begin
+      waiting += in_link[lane][FILL_BANK].size();
+      check(fill_link_held[lane] == 4'(LOOKUP_DEPTH) && fill_link_credits[lane] == 0, "credit",
+            $sformatf("lane %0d link to bank %0d holds %0d of %0d with %0d credits at its sender", lane, FILL_BANK,
+            fill_link_held[lane], LOOKUP_DEPTH, fill_link_credits[lane]));
+    end
+    check(waiting == 4 * LOOKUP_DEPTH, "fill", $sformatf("%0d lookups waiting in the links, expected %0d", waiting,
+          4 * LOOKUP_DEPTH));
+    $display("  bank %0d: list at %0d after %0d paired reads, held %0d cycles with %0d crossing entries free, %0d lookups taken and not answered and %0d in the links",
+             FILL_BANK, list_count[FILL_BANK], rounds, hold_cycles, crossing_space[FILL_BANK], unanswered[FILL_BANK],
+             waiting);
   endtask
 
   // SEQUENCE
@@ -725,6 +867,40 @@ module bank_port_tb;
     check(link_full[2] == 4'hF, "phase", $sformatf("links to bank 2 full only for lanes %b", link_full[2]));
     check(normal_records[2] == 16 * LOOKUP_DEPTH, "records", $sformatf("%0d of %0d full-row records", normal_records[2],
           16 * LOOKUP_DEPTH));
+
+    // Outstanding list held full, then every record returned with data
+    start_phase($sformatf("list full at bank %0d", FILL_BANK));
+    hold_replies();
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < FILL_PER_LANE; i++) queue_short(lane, FILL_BANK);
+    fill_list(200);
+    let_replies_through();
+    drain(4000);
+    check(normal_records[FILL_BANK] == 4 * FILL_PER_LANE && cut_records[FILL_BANK] + short_aborts[FILL_BANK] == 0,
+          "records", $sformatf("%0d normal and %0d aborted records of %0d", normal_records[FILL_BANK],
+          cut_records[FILL_BANK] + short_aborts[FILL_BANK], 4 * FILL_PER_LANE));
+    check(link_idle[FILL_BANK] == 4'hF, "credit", $sformatf("links to bank %0d idle only for lanes %b", FILL_BANK,
+          link_idle[FILL_BANK]));
+
+    // Bank reset with the list full: the listed lookups and the one in the pick register get
+    // one-word aborted records in order, and the lookups left in the links return data.
+    start_phase($sformatf("bank %0d reset with the list full", FILL_BANK));
+    hold_replies();
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < FILL_PER_LANE; i++) queue_short(lane, FILL_BANK);
+    fill_list(50);
+    bank_reset(FILL_BANK, 1);
+    drain(4000);
+    check(short_aborts[FILL_BANK] == LIST_DEPTH + 1 && cut_records[FILL_BANK] == 0, "abort",
+          $sformatf("%0d one-word and %0d cut aborted records, expected %0d and 0", short_aborts[FILL_BANK],
+          cut_records[FILL_BANK], LIST_DEPTH + 1));
+    check(normal_records[FILL_BANK] == 4 * FILL_PER_LANE - (LIST_DEPTH + 1), "records",
+          $sformatf("%0d records with data after the reset, expected %0d", normal_records[FILL_BANK],
+          4 * FILL_PER_LANE - (LIST_DEPTH + 1)));
+    check(link_idle[FILL_BANK] == 4'hF, "credit", $sformatf("links to bank %0d idle only for lanes %b", FILL_BANK,
+          link_idle[FILL_BANK]));
+    $display("  bank %0d: %0d normal, %0d cut, %0d one-word aborted after a reset with the list full", FILL_BANK,
+             normal_records[FILL_BANK], cut_records[FILL_BANK], short_aborts[FILL_BANK]);
 
     // Load words through links of LOAD_STAGES registers, counted only once in the SRAM
     start_phase("load writes");
@@ -823,6 +999,9 @@ module bank_port_tb;
           "contention", "dq driven from both ends");
     check(overflows == 0, "overflow", $sformatf("return crossing written while full %0d times", overflows));
     check(strays_elsewhere == 0, "stray", $sformatf("%0d stray words outside the planted case", strays_elsewhere));
+    $display("  bank list peaks %0d %0d %0d %0d of %0d, lookups taken and not answered %0d %0d %0d %0d",
+             list_peak[0], list_peak[1], list_peak[2], list_peak[3], LIST_DEPTH, unanswered_peak[0],
+             unanswered_peak[1], unanswered_peak[2], unanswered_peak[3]);
     $display("%0d records, %0d words checked", records_checked, words_checked);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "bank port testbench failed");
