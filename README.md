@@ -161,8 +161,13 @@ is empty now.
    crossing follows two cycles later.
 10. The gate-level smoke test is two-state and zero-delay, without resets or link faults.
 11. A bank port answers a lookup of zero words with no record, which would hang the lane; the lanes
-    never send one. Its list of outstanding lookups never filled in any test (12 of 32 at most).
-    Lookups of an aborted context are still sent, and their records discarded.
+    never send one. Lookups of an aborted context are still sent, and their records discarded.
+    The outstanding list reaches its 32 entries only in `bank-port-test`, which holds bank 1's
+    replies back and lets them through in pairs; there no 33rd lookup is taken, every record
+    returns, and a bank reset with the list full gives the 33 aborted records of the 32 listed
+    lookups and the one in the pick register. The case reaches into internal names of the bank
+    path, and its planted faults were run once and are not kept in CI. In the top-level runs the
+    list held 12 entries at most.
 12. The model does not model the aborted status; the sample region, ranks and marks are checked
     only at small size; the full-size reference does not have n a multiple of 64 (the CI case
     does).
