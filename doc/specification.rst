@@ -328,14 +328,16 @@ Resets
 Every clock domain (rx, tx, core, and one per SRAM bank) has its own reset, asserted
 asynchronously and released synchronously. Its sources are the board reset, the lock of the PLL
 that drives it, the loss of RXC for rx, and its soft reset bit. A crossing refuses transfers on
-both sides while either side is in reset, and empties itself.
+both sides while either side is in reset, and empties itself. The two frame crossings of the host
+port are the exception. Only a core reset empties them, and a reset of their rx or tx side alone
+ends the frame that side is working on and keeps every committed frame.
 
 ============ ==================================================================================
 Reset        Effect
 ============ ==================================================================================
-rx           The frame being received is lost, and so is every frame still in the receive
-             crossing, because the crossing resets both its sides. The host resends what was
-             lost after its timeout.
+rx           The frame being received is lost. Frames already committed to the receive
+             crossing are kept and read after the reset. The host resends what was lost after
+             its timeout.
 tx           The frame on the wire is cut and fails its FCS at the host. Committed frames in
              the transmit crossing are kept, and the frame that was cut is sent again whole
              after the reset.
