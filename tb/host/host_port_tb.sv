@@ -454,7 +454,9 @@ module host_port_tb;
 
   // SEQUENCE
   int     value, errors_before, drops_before, frames_before, limit_before, seq_before, pulses_before;
-  bytes_t data, body, expected, none, first;
+  int     address_before;
+  logic [4:0] fifo_base;
+  bytes_t data, body, expected, none, first, cut_frame;
 
   initial begin
     void'($value$plusargs("corrupt=%d", corrupt_bit));
@@ -903,6 +905,34 @@ module host_port_tb;
     register_read(16'h000, value);
     check(value == 32'h5EED0001, "link works after the tx reset");
 
+    // RESET OF TX WITH A FRAME WAITING
+    // A short result frame is committed behind a long one that is on the wire when tx resets.
+    results = {};
+    frames_before = frames_bad;
+    data = payload(TYPE_RESULT, 16'h000A, 100, none);
+    put16(data, 16'h0014); put16(data, 0);
+    for (int index = 0; index < 900; index++) data.push_back(8'(index + 5));
+    data[2] = data.size() & 8'hFF;
+    data[3] = data.size() >> 8;
+    expected = payload(TYPE_RESULT, 16'h000B, 2, none);
+    put16(expected, 16'h0015); put16(expected, 0);
+    for (int index = 0; index < 18; index++) expected.push_back(8'(index * 5 + 1));
+    expected[2] = expected.size();
+    send_result(data);
+    send_result(expected);
+    wait (tx_wire.size() > 300);
+    check(5'(dut.transmit_fifo.committed - dut.transmit_fifo.read_count) >= 5'd2 && results.size() == 0,
+          $sformatf("second result frame committed and unsent when tx resets (%0d committed, %0d released)",
+                    dut.transmit_fifo.committed, dut.transmit_fifo.read_count));
+    tx_rst_n = 1'b0;
+    repeat (6) @(posedge tx_clk);
+    tx_rst_n = 1'b1;
+    repeat (3000) @(posedge core_clk);
+    check(frames_bad == frames_before + 1 && results.size() == 2 && same_from(results[0], data, 2) &&
+          same_from(results[1], expected, 2),
+          $sformatf("cut frame and the frame behind it leave whole and in order after the tx reset (%0d results, %0d bad)",
+                    results.size(), frames_bad - frames_before));
+
     // SOFT RESETS
     register_write(16'h018, 32'h0000_00F3);
     register_read(16'h000, value);
@@ -1069,6 +1099,64 @@ module host_port_tb;
     register_read(16'h20C, value);
     check(value[15:8] == errors_before[15:8] + 1 && prefixes.size() == 1,
           "a command older than the last one is still dropped and counted");
+
+    // RESET OF RX WITH A FRAME COMMITTED
+    // The core is still copying a 1,448-byte command when the single PREFIX_HI write behind it
+    // is committed to the receive crossing, and the rx reset then cuts a third frame. The cut
+    // frame also writes PREFIX_HI, so every execution of either shows as a stored entry.
+    register_read(16'h100, address_before);
+    register_read(16'h20C, errors_before);
+    prefixes = {};
+    seq_before = host_seq;
+    fifo_base = dut.receive_fifo.committed;
+    body = {};
+    for (int entry = 0; entry < 180; entry++) begin
+      put16(body, 16'h00C); put16(body, 0); put32(body, entry == 179 ? 22 : 21);
+    end
+    command(1, body);
+    body = {};
+    put16(body, 16'h108); put16(body, 0); put32(body, 24'h000333);
+    command(1, body);
+    body = {};
+    for (int entry = 0; entry < 19; entry++) begin
+      put16(body, 16'h014); put16(body, 0); put32(body, 6);
+    end
+    put16(body, 16'h108); put16(body, 0); put32(body, 24'h000444);
+    cut_frame = payload(TYPE_COMMAND, host_seq, 1, body);
+    send(cut_frame);
+    wait (rx_symbols.size() < 100);
+    check(dut.receive_fifo.committed == 5'(fifo_base + 2) &&
+          5'(dut.receive_fifo.read_count - fifo_base) <= 5'd1 && dut.receive_fifo.in_frame,
+          $sformatf("register write committed and unread when rx resets in the next frame (%0d committed, %0d released)",
+                    5'(dut.receive_fifo.committed - fifo_base), 5'(dut.receive_fifo.read_count - fifo_base)));
+    rx_rst_n = 1'b0;
+    repeat (6) @(posedge rx_clk);
+    rx_rst_n = 1'b1;
+    wait_sent();
+    for (int cycle = 0; cycle < 20_000 && status_seq() != seq_before + 2; cycle++) @(posedge core_clk);
+    repeat (500) @(posedge core_clk);
+    check(prefixes.size() >= 1 && prefixes[0][23:0] == 24'h000333,
+          "register write committed before the rx reset takes effect after it");
+    check(status_seq() == seq_before + 2 && prefixes.size() == 1 && responses.size() == 0,
+          $sformatf("status frame shows the committed frame taken and the cut one not (seq +%0d, %0d entries)",
+                    status_seq() - seq_before, prefixes.size()));
+    send(cut_frame);
+    host_seq++;
+    wait_sent();
+    for (int cycle = 0; cycle < 20_000 && (status_seq() != seq_before + 3 || prefixes.size() < 2); cycle++)
+      @(posedge core_clk);
+    check(status_seq() == seq_before + 3 && prefixes.size() == 2 && prefixes[1][23:0] == 24'h000444,
+          "resent frame taken after the rx reset with a frame committed");
+    register_read(16'h100, value);
+    check(value == address_before + 2,
+          $sformatf("each PREFIX_HI write ran once (PREFIX_ADDR %h, was %h)", value, address_before));
+    register_read(16'h00C, value);
+    check(value == 22, $sformatf("the long command ran to its last entry (SEED_LENGTH %0d)", value));
+    register_read(16'h014, value);
+    check(value == 6, $sformatf("the resent frame's writes took effect (RECORD_BUDGET %0d)", value));
+    register_read(16'h20C, value);
+    check(value[23:8] == errors_before[23:8],
+          $sformatf("no frame dropped or malformed around the rx reset (ERRORS %h)", value));
 
     // SOFT_RESET WHILE A MODE CHANGE WAITS
     // A bank that never answers keeps the engine busy, so only its soft reset lets the mode change
