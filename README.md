@@ -154,9 +154,10 @@ is empty now.
    top level but proves nothing at the top level, whose change rests on the testbench.
 9. After a core reset the receive crossing refuses the byte of its first open cycle, because its
    room flag is a register that leaves reset low, and a frame that starts there is lost. Only
-   frames of the old link can arrive at that moment, and those are dropped anyway. The
-   specification says that an rx reset loses the frames in the receive crossing, but the
-   crossing keeps its committed frames through a reset of either side alone. The bank's first
+   frames of the old link can arrive at that moment, and those are dropped anyway. The frame
+   crossings keep their committed frames through a reset of their rx or tx side alone, as the
+   specification now says; `host-test` checks this on both sides, the top-level scenarios do not
+   make a committed frame wait at the reset. The bank's first
    access after its reset is exact at the bank port's link buffers, and the first write into the
    crossing follows two cycles later.
 10. The gate-level smoke test is two-state and zero-delay, without resets or link faults.
