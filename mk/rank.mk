@@ -44,7 +44,7 @@ $(RANK_BUILD)/ooc/rank_unit.json: $(RANK_RTL)
 rank-ooc: $(RANK_BUILD)/ooc/rank_unit.json
 	nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static \
 	  --freq $(RANK_OOC_MHZ) --json $< --log $(RANK_BUILD)/ooc/pnr.log --report $(RANK_BUILD)/ooc/report.json \
-	  > /dev/null 2>&1 || { tail -20 $(RANK_BUILD)/ooc/pnr.log; exit 1; }
+	  > /dev/null 2>&1 || { grep -a -E "ERROR|Max frequency for clock" $(RANK_BUILD)/ooc/pnr.log | tail -2; exit 1; }
 	grep -E "Total (LUT4s|DFFs):" $(RANK_BUILD)/ooc/pnr.log
 	grep "Max frequency for clock" $(RANK_BUILD)/ooc/pnr.log | tail -1
 	grep "Max frequency for clock" $(RANK_BUILD)/ooc/pnr.log | tail -1 | grep -q "PASS"

@@ -119,7 +119,7 @@ $(SEARCH_BUILD)/ooc/search_lane.json: $(SEARCH_RTL)
 search-ooc: $(SEARCH_BUILD)/ooc/search_lane.json
 	nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static \
 	  --freq $(SEARCH_OOC_MHZ) --json $< --log $(SEARCH_BUILD)/ooc/pnr.log --report $(SEARCH_BUILD)/ooc/report.json \
-	  > /dev/null 2>&1 || { tail -20 $(SEARCH_BUILD)/ooc/pnr.log; exit 1; }
+	  > /dev/null 2>&1 || { grep -a -E "ERROR|Max frequency for clock" $(SEARCH_BUILD)/ooc/pnr.log | tail -2; exit 1; }
 	grep -E "Total (LUT4s|DFFs):|DP16KD:|TRELLIS_(SLICE|RAMW):" $(SEARCH_BUILD)/ooc/pnr.log | head -6
 	grep "Max frequency for clock" $(SEARCH_BUILD)/ooc/pnr.log | tail -1
 	grep "Max frequency for clock" $(SEARCH_BUILD)/ooc/pnr.log | tail -1 | grep -q "PASS"
