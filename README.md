@@ -64,55 +64,61 @@ no failure. Checks that fail on the current design are listed with their reason 
 
 ## Status
 
-Figures below come from the runs named with them. The RTL figures come from commit cb97712, whose
-RTL, constraints and flow settings are those of every later commit; later commits change
-testbenches, documents, run records, the list of seeds and the committed seed.
+Release 1.0 is the build of commit b42148a (`runs/release_b42148a`): `make full` in a fresh clone
+ran every release step, and 10 passed and 2 failed, both failures listed below. The RTL,
+constraints and flow settings of b42148a are those of cb97712 and of every later commit, and later
+commits change testbenches, documents, run records and two failure messages of the flow. Figures
+below come from the release build unless another run is named with them.
 
 Met:
 
 * The model builds the full-size index (8,000,000 bases per strand, n = 16,004,054) and agrees
-  with the direct scan on all 1,404,620 seeds and 224,881 variants of 100,330 reads
-  (`runs/model_full.md`). It measured 99.54% of reads seeded and 1,184 words a read.
-* The Murphi models of the host link and of the lookup order pass, and each of their rules is
+  with the direct scan on all 1,404,620 seeds and 224,881 variants at L = 20, and on 650,000
+  seeds and 109,103 variants at L = 21. `runs/model_full.md` measured 99.54% of reads seeded and
+  1,184 words a read.
+* The Murphi models of the host link and of the lookup order pass, and each of their 13 rules is
   shown necessary by a copy without it (`make model`, `doc/protocol_models.rst`), including the
   repeated command, SOFT_RESET during a waiting mode change, and one record per lookup with bank
   resets in every stage of a lookup.
-* Every stream between units runs through a credit link or a register pipe, and each bank has
-  its own bank port beside its pins (`doc/microarchitecture.rst`, review cases T1 to T6 in
-  `doc/design_review.rst`).
-* Place and route at cb97712 met every clock, hold too, on the committed seed 11 (rx 177.8,
-  tx 157.3, sram 168.9, core 105.8 MHz) and on seeds 3 and 5 (core 106.2 and 101.8 MHz); seed 1
-  missed core_clk (`runs/pnr_05_links`). Every crossing stayed within its bound. CI packs with
-  no allow option, and its run on a clean clone of ed05380 met every clock (`runs/ci_ed05380`).
-* The full-length run on the full-size index answered 10,000 reads of 150 bases, every batch
+* The full-length run on the full-size index answered 10,000 reads of 150 bases, all 527 batches
   equal to the model, at 157,491 reads per simulated second over 63.50 ms (L = 20, stride 10,
   mismatch on, acknowledgements 2 ms late), against the 50,000 required. Its lookup round trip
-  was 25 core cycles on average and 180 at most (`doc/verification.rst`).
+  was 25 core cycles on average and 180 at most.
+* Place and route met every clock, hold too, on the committed seed 11 (rx 177.8, tx 157.3,
+  sram 168.9, core 105.8 MHz) and on seeds 3 and 5 (core 106.2 and 101.8 MHz), with no allow
+  option; seed 1 missed core_clk. Every crossing stayed within its bound. The bitstream packs,
+  and the golden and update flash image built from it passed its 12 read-back checks.
+* The top-level scenarios cover 97.4% of the lines of `rtl/` (2,622 of 2,693), against 90%. The
+  gate-level smoke test passes on the synthesized netlist and matches the RTL run in all 13,306
+  transmit cycles. The four-state run in Icarus shows no unknown control output after reset, on
+  the RTL as written and on its Yosys conversion. Each of the four planted faults is caught.
 * The top-level testbench equals the model on every record of every scenario, with resets of
   each domain alone in mid-traffic and an access in the first cycle after the tx, core and bank
   resets end (`doc/verification.rst`).
 * Every port has its pin and I/O standard (`make pin-check`, `doc/pins.rst`). The RGMII, SRAM,
   MDIO and configuration flash interfaces have timing budgets, with assumed figures marked
-  (`doc/rgmii_timing.rst`, `doc/sram_timing.rst`, `doc/flash_timing.rst`).
-* The four-state run reads the RTL as written in Icarus (`make top-xcheck`), and `make
-  flash-check` builds and reads back the golden and update flash image.
-* CI plants four faults drawn by `tests/mutation/draw.py` and its checks catch each.
+  (`doc/rgmii_timing.rst`, `doc/sram_timing.rst`, `doc/flash_timing.rst`), and the routed design
+  carries the 74-tap receive delay on every RGMII receive pin.
+* Every stream between units runs through a credit link or a register pipe, and each bank has
+  its own bank port beside its pins (`doc/microarchitecture.rst`, review cases T1 to T6 in
+  `doc/design_review.rst`).
 
-Open: the known issues below, and release 1.0, whose `make full` from a clean clone has not been
-run on this design.
+Open: the known issues below. Of the release steps, `pnr-seeds` fails on seed 1 (first known
+issue) and `ooc` on the lane and on one seed of the host port (third known issue).
 
 ## Known issues
 
 Each item says why it is open. Checks that fail in CI are also in `tests/known_misses.txt`, which
 is empty now.
 
-1. Place and route meets every clock on three of the seven seeds tried, not on all. At cb97712
-   seed 1 misses core_clk at 82.6 MHz on a path inside the seed cutter, whose shift enable the
-   placer put 56 tiles from the rest of the cutter, and seeds 2, 23 and 37 did not finish routing
-   within 30 to 60 minutes (`runs/pnr_05_links`). The sram_clk margin of seeds 3 and 5 is under
-   0.1 ns. A place and route run takes 25 to 30 minutes, so the CI packing run takes about half an
-   hour, longer than the 20 minutes CI aims at. router2 routes in 4 minutes but missed timing on
-   every seed tried.
+1. Place and route meets every clock on three of the seven seeds tried, not on all. Seed 1
+   misses core_clk at 82.6 MHz on a path inside the seed cutter, whose shift enable the placer
+   put 56 tiles from the rest of the cutter, so the release step `pnr-seeds` fails by its own
+   rule, although the sign-off rule (the committed seed and one other) is met. Seeds 2, 23 and 37
+   did not finish routing within 30 to 60 minutes (`runs/pnr_05_links`). The sram_clk margin of
+   seeds 3 and 5 is under 0.1 ns. A place and route run takes 15 to 25 minutes, so the CI
+   packing run takes about 25 minutes, longer than the 20 minutes CI aims at. router2 routes in
+   4 minutes but missed timing on every seed tried.
 2. The RGMII receive hold closes only on assumed figures. A fixed `DELAYG` of 74 taps on every
    receive pin moves the data back by 1.85 ns, and the budget keeps about 0.06 ns on each side
    for an insertion delay of the RXC tree between 1.3 and 2.5 ns and a tap spread of +/-10%. Both
@@ -121,18 +127,21 @@ is empty now.
    first board must confirm the setting by a sweep of `RX_DELAY_TAPS`. The ECP5 DDR figures in
    `doc/rgmii_timing.rst` are still quoted from a public note, not read in the data sheet. MDC
    runs at 420 ns, 20 ns above the clause 22 minimum.
-3. The host port was last measured alone at 3,945 LUT4 against its 3,200 budget
-   (`runs/ooc_units.md`), and the host link fixes added about 150 more. The lane with its rank
-   units and return queues uses 17 block RAMs against 10 and misses its out-of-context margin by
-   0.9 MHz inside a rank unit. The whole design uses 46,507 LUT positions, 36,239 flip-flops and
-   152 of 208 block RAMs.
+3. Two units miss their out-of-context target of 133 MHz, so the release step `ooc` fails. The
+   lane reaches 132.0 MHz on the output of a return queue's block RAM into the merge, and the host
+   port reaches 129.6 MHz on one of its three seeds (152.7 and 153.9 MHz on the others), on the
+   receive crossing's block RAM output into the command buffer. Both block RAMs are read without
+   their output register. Neither path limits the whole design. The host port uses 4,162 LUT4
+   against its 3,200 budget, and the lane with its rank units and return queues uses 17 block
+   RAMs against 10. The whole design uses 46,507 LUT positions, 36,239 flip-flops and 152 of
+   208 block RAMs (`runs/release_b42148a`).
 4. The fallback boot after an interrupted update cannot be simulated here, because the
    device's configuration logic, which reads the boot address and decides between the images, has
    no model, and no image has been tried on a device. The flash guard and the update order are
    built and tested. `make flash-check` builds the golden and update image with `ecpmulti` and
    reads it back (golden at 0 pointing at the update, update at 0x400000 pointing back), and its
-   damaged-image test `flash-check-bad` runs in CI. On the bitstream of the committed seed at
-   cb97712 it passed its 12 checks.
+   damaged-image test `flash-check-bad` runs in CI. On the release bitstream it passed its 12
+   checks.
 5. A lost command response is now recovered. The host repeats the command with its own sequence
    number, and the device answers from the response it kept without running the command again,
    so an ERRORS or STATUS read that clears a flag loses nothing (`make model`, `make host-test`,
@@ -156,10 +165,10 @@ is empty now.
    room flag is a register that leaves reset low, and a frame that starts there is lost. Only
    frames of the old link can arrive at that moment, and those are dropped anyway. The frame
    crossings keep their committed frames through a reset of their rx or tx side alone, as the
-   specification now says; `host-test` checks this on both sides, the top-level scenarios do not
-   make a committed frame wait at the reset. The bank's first
-   access after its reset is exact at the bank port's link buffers, and the first write into the
-   crossing follows two cycles later.
+   specification now says. `host-test` checks this on both sides, and the top-level scenarios do
+   not make a committed frame wait at the reset. The bank's first access after its reset is exact
+   at the bank port's link buffers, and the first write into the crossing follows two cycles
+   later.
 10. The gate-level smoke test is two-state and zero-delay, without resets or link faults.
 11. A bank port answers a lookup of zero words with no record, which would hang the lane; the lanes
     never send one. Lookups of an aborted context are still sent, and their records discarded.
@@ -176,6 +185,3 @@ is empty now.
     and the top-level `resets` scenario counts the STATUS reads that see it after its RXC stop
     (exactly one) and reads it clear at the end. With the flag's set term removed the scenario
     failed, so the check was seen to fail once.
-14. Release 1.0 is not built: `make full` has not been run from a clean clone of this design, and
-    the line coverage, gate-level smoke test and flash image of the release were last run on the
-    design before the links (98.5% of lines then).
