@@ -12,9 +12,16 @@ GATE_SIM := $(GATE_DIR)/obj/seedacc_tb
 GATE_RTL_TB := $(BUILD)/verify/top/obj/seedacc_tb
 GATE_LIBRARIES := tb/gate/dp16kd.sv tb/gate/trellis_io.sv tb/models/ecp5_prims.sv $(YOSYS_DATA)/ecp5/cells_sim.v $(YOSYS_DATA)/simcells.v
 
-$(GATE_NETLIST): $(SYNTH_JSON)
+# Synthesis leaves the names of the domain resets on bits that no cell drives, so the testbench's
+# reset probes would never see a reset. reset_nets.py joins each name to the last stage flip-flop
+# of its synchronizer and fails if a probed name stays undriven. No cell is changed.
+GATE_PROBES := rx_rst_n tx_rst_n core_rst_n sram_rst_n
+
+$(GATE_NETLIST): $(SYNTH_JSON) tb/gate/reset_nets.py
 	mkdir -p $(@D)
-	yosys -q -l $(@D)/netlist.log -p "read_json $(abspath $<); write_verilog -noattr $(abspath $@.part)"
+	python3 tb/gate/reset_nets.py $< $(@D)/probed.json $(addprefix --probe ,$(GATE_PROBES)) > $(@D)/reset_nets.txt \
+	  || { cat $(@D)/reset_nets.txt; exit 1; }
+	yosys -q -l $(@D)/netlist.log -p "read_json $(abspath $(@D)/probed.json); write_verilog -noattr $(abspath $@.part)"
 	mv $@.part $@
 
 $(GATE_DIR)/primitives.sv: $(GATE_NETLIST) tb/gate/primitives.py $(GATE_LIBRARIES)
