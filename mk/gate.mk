@@ -81,41 +81,67 @@ $(GATE_BAD)/expected.txt: $(GATE_CASE)/expected.txt
 	     { print }' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 1
 
+# The resets case has six batches of four reads on the smoke index, so that each reset of the
+# scenario falls behind a batch still in search.
+GATE_RESETS := $(GATE_BUILD)/cases/resets
+
+$(GATE_RESETS)/expected.txt: $(GATE_CASE)/expected.txt $(GATE_SEEDMODEL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	ln -s $(abspath $(GATE_CASE))/index $(@D)/index
+	$(SEEDMODEL) reads --reference $(GATE_BUILD)/cases/smoke.fa --out $(@D)/script.txt --reads 24 --batch-reads 4 --seed 43
+	$(SEEDMODEL) search --case $(@D) --script $(@D)/script.txt > $(@D)/search.log
+
 # RUN
 # The SRAM images are preloaded, the prefix table and C arrays go through commands.
+GATE_RUN := $(GATE_BUILD)/run
 gate_images = $(foreach bank,0 1 2 3,+sram$(bank)_image=$(abspath $(1))/index/bank$(bank).bin)
-gate_run = (cd $(GATE_BUILD)/run && stdbuf -oL $(abspath $(3)) +case=$(abspath $(1)) \
-  +script=$(abspath $(1))/script.txt +scenario=$(abspath tests/cases/gate/smoke.scn) $(call gate_images,$(1)) \
+gate_run = (cd $(GATE_RUN) && stdbuf -oL $(abspath $(3)) +case=$(abspath $(1)) \
+  +script=$(abspath $(1))/script.txt +scenario=$(abspath tests/cases/gate/$(or $(4),smoke).scn) $(call gate_images,$(1)) \
   +verilator+error+limit+100 +tx_trace=100000000) > $(2) 2>&1
+
+# A run passes when it exits with 0 and its last line counts no failure.
+gate_passed = tail -1 $(1) | grep -Eq "^[1-9][0-9]* passed, 0 failed$$"
+gate_failure = grep "^failed: \|%Error" $(1) | head -6; grep -m 1 -A 2 "^MISMATCH" $(1)
 
 # The RTL testbench of mk/verify.mk runs the same case, and every transmit cycle of the two runs
 # must agree in time and value. This holds whether or not the records match the model.
+gate_compare = grep "^tx " $(1) > $(1:.log=.trace); grep "^tx " $(2) > $(2:.log=.trace); \
+  cycles=$$(wc -l < $(2:.log=.trace)); \
+  if [ $$cycles -gt 0 ] && cmp -s $(1:.log=.trace) $(2:.log=.trace); then \
+    passed=$$((passed + 1)); echo "$(3): $$cycles transmit cycles equal"; \
+  else failed=$$((failed + 1)); echo "$(3): transmit traces differ ($$cycles RTL cycles), first difference:"; \
+    diff $(2:.log=.trace) $(1:.log=.trace) | head -4; fi
+
+# The resets scenario must pass on the netlist and on the RTL, and the two must agree at the pins.
+gate_resets = log=$(GATE_RUN)/$(1).log; start=$$(date +%s); \
+  if $(call gate_run,$(GATE_RESETS),$$log,$(2),resets) && $(call gate_passed,$$log); then \
+    passed=$$((passed + 1)); batches=$$(grep -m 1 '^batches matched' $$log); \
+    echo "$(3): $$(tail -1 $$log), $$batches, $$(grep -m 1 '^seeds aborted' $$log), $$(( $$(date +%s) - start )) s"; \
+  else failed=$$((failed + 1)); echo "$(3): FAILED after $$(( $$(date +%s) - start )) s, see $$log"; \
+    $(call gate_failure,$$log); fi
 
 # The corrupted twin is judged only after a passing smoke run, since a netlist that already
 # fails shows mismatches everywhere. Without one it counts as failed.
-gate-test: $(GATE_SIM) $(GATE_RTL_TB) $(GATE_CASE)/expected.txt $(GATE_BAD)/expected.txt
-	mkdir -p $(GATE_BUILD)/run
-	@passed=0; failed=0; start=$$(date +%s); rm -f $(GATE_BUILD)/run/*.log $(GATE_BUILD)/run/*.trace; \
-	if $(call gate_run,$(GATE_CASE),$(GATE_BUILD)/run/smoke.log,$(GATE_SIM)) && \
-	   tail -1 $(GATE_BUILD)/run/smoke.log | grep -Eq "^[1-9][0-9]* passed, 0 failed$$"; then \
+gate-test: $(GATE_SIM) $(GATE_RTL_TB) $(GATE_CASE)/expected.txt $(GATE_BAD)/expected.txt $(GATE_RESETS)/expected.txt
+	mkdir -p $(GATE_RUN)
+	@passed=0; failed=0; rm -f $(GATE_RUN)/*.log $(GATE_RUN)/*.trace; \
+	start=$$(date +%s); \
+	if $(call gate_run,$(GATE_CASE),$(GATE_RUN)/smoke.log,$(GATE_SIM)) && $(call gate_passed,$(GATE_RUN)/smoke.log); then \
 	  smoke=1; passed=$$((passed + 1)); \
-	  echo "gate smoke: $$(tail -1 $(GATE_BUILD)/run/smoke.log), $$(( $$(date +%s) - start )) s"; \
+	  echo "gate smoke: $$(tail -1 $(GATE_RUN)/smoke.log), $$(( $$(date +%s) - start )) s"; \
 	else smoke=0; failed=$$((failed + 1)); \
-	  echo "gate smoke: FAILED after $$(( $$(date +%s) - start )) s, see $(GATE_BUILD)/run/smoke.log"; \
-	  grep "^failed: \|%Error" $(GATE_BUILD)/run/smoke.log | head -6; \
-	  grep -m 1 -A 2 "^MISMATCH" $(GATE_BUILD)/run/smoke.log; fi; \
-	$(call gate_run,$(GATE_CASE),$(GATE_BUILD)/run/rtl.log,$(GATE_RTL_TB)); \
-	grep "^tx " $(GATE_BUILD)/run/smoke.log > $(GATE_BUILD)/run/gate.trace; \
-	grep "^tx " $(GATE_BUILD)/run/rtl.log > $(GATE_BUILD)/run/rtl.trace; \
-	cycles=$$(wc -l < $(GATE_BUILD)/run/rtl.trace); \
-	if [ $$cycles -gt 0 ] && cmp -s $(GATE_BUILD)/run/gate.trace $(GATE_BUILD)/run/rtl.trace; then \
-	  passed=$$((passed + 1)); echo "gate against RTL: $$cycles transmit cycles equal"; \
-	else failed=$$((failed + 1)); echo "gate against RTL: transmit traces differ ($$cycles RTL cycles), first difference:"; \
-	  diff $(GATE_BUILD)/run/rtl.trace $(GATE_BUILD)/run/gate.trace | head -4; fi; \
+	  echo "gate smoke: FAILED after $$(( $$(date +%s) - start )) s, see $(GATE_RUN)/smoke.log"; \
+	  $(call gate_failure,$(GATE_RUN)/smoke.log); fi; \
+	$(call gate_run,$(GATE_CASE),$(GATE_RUN)/rtl.log,$(GATE_RTL_TB)); \
+	$(call gate_compare,$(GATE_RUN)/smoke.log,$(GATE_RUN)/rtl.log,gate against RTL); \
 	if [ $$smoke = 0 ]; then failed=$$((failed + 1)); \
 	  echo "gate corrupted record: not judged, because the smoke run failed"; \
-	elif ! $(call gate_run,$(GATE_BAD),$(GATE_BUILD)/run/corrupted.log,$(GATE_SIM)) && \
-	   grep -q "^MISMATCH batch 1 " $(GATE_BUILD)/run/corrupted.log; then \
-	  passed=$$((passed + 1)); echo "gate corrupted record: caught, $$(grep -m 1 '^MISMATCH' $(GATE_BUILD)/run/corrupted.log)"; \
-	else failed=$$((failed + 1)); echo "gate corrupted record: NOT CAUGHT, see $(GATE_BUILD)/run/corrupted.log"; fi; \
+	elif ! $(call gate_run,$(GATE_BAD),$(GATE_RUN)/corrupted.log,$(GATE_SIM)) && \
+	   grep -q "^MISMATCH batch 1 " $(GATE_RUN)/corrupted.log; then \
+	  passed=$$((passed + 1)); echo "gate corrupted record: caught, $$(grep -m 1 '^MISMATCH' $(GATE_RUN)/corrupted.log)"; \
+	else failed=$$((failed + 1)); echo "gate corrupted record: NOT CAUGHT, see $(GATE_RUN)/corrupted.log"; fi; \
+	$(call gate_resets,resets,$(GATE_SIM),gate resets); \
+	$(call gate_resets,rtl_resets,$(GATE_RTL_TB),gate resets on the RTL); \
+	$(call gate_compare,$(GATE_RUN)/resets.log,$(GATE_RUN)/rtl_resets.log,gate resets against RTL); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
