@@ -159,7 +159,9 @@ is empty now.
    crossing keeps its committed frames through a reset of either side alone. The bank's first
    access after its reset is exact at the bank port's link buffers, and the first write into the
    crossing follows two cycles later.
-10. The gate-level smoke test is two-state and zero-delay, without resets or link faults.
+10. The gate-level test is two-state and zero-delay. Besides the smoke case it runs soft resets of
+    rx, tx, core and sram1 and an RXC stop (`make gate-test`), but no link fault, no timed reset
+    release and no RXC stop in mid-traffic.
 11. A bank port answers a lookup of zero words with no record, which would hang the lane; the lanes
     never send one. Its list of outstanding lookups never filled in any test (12 of 32 at most).
     Lookups of an aborted context are still sent, and their records discarded.
