@@ -300,6 +300,9 @@ built):
   gate resets against RTL: 17850 transmit cycles equal
   6 passed, 0 failed
 
+A second run on commit bb63116 gave the same counts in 1,091 s, with 298 s for the smoke run and
+356 s for the resets run on the netlist, while other jobs shared the machine.
+
 The resets run ends at about 3.40 ms of simulated time, of which the load takes 3.23 ms, so the
 netlist runs it in about 5 minutes, as long as the smoke run. The first arrangement of the
 scenario wrote the sram1 reset behind batch 1, before the core reset. It aborted no seed, and
