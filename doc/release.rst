@@ -234,7 +234,8 @@ values to ``top-xcheck``, and link faults and the timed reset releases to the RT
 Runs
 ----
 
-Every run below was made in a fresh clone with Yosys 0.69 and Verilator 5.046 on three jobs.
+Every run below was made in a fresh clone with Yosys 0.69 and Verilator 5.046, on three jobs
+unless the table says otherwise.
 
 ========================================= ======== ================================================
 Run                                       Commit   Result
@@ -245,7 +246,13 @@ Run                                       Commit   Result
                                                    the RTL run of that commit), 13,324 transmit
                                                    cycles equal to the RTL, corrupted not judged
 ``make full`` on four steps               77160f2  ``4 passed, 0 failed`` in 22 min
+``make full``, release 1.0, six jobs      b42148a  ``10 passed, 2 failed`` in 1 h 40 min; seed 1
+                                                   misses core_clk, and the lane and one host
+                                                   port seed miss their out-of-context target
 ========================================= ======== ================================================
+
+The release 1.0 build has its own record with the step table and the figures of each step. Its
+``gate-test`` predates the reset scenario below and counted three checks, all passed.
 
 The last run was ``make full RELEASE_STEPS="model-full model gate-test top-xcheck"``. In it
 ``gate-test`` took 1,210 s, most of it synthesis (about 3 min) and the two
@@ -343,6 +350,6 @@ Open items
 
 * ``pnr-seeds`` fails when any of the four seeds fails, which is stricter than the release rule
   (the committed seed and at least one other), so the summary reports such a release as failed.
-* ``flash-check`` fails with ``pack`` while core_clk misses, and the boot fallback of the flash
-  image is not simulated.
+* ``flash-check`` fails with ``pack`` while core_clk misses on the committed seed, and the boot
+  fallback of the flash image is not simulated.
 * The gate-level test runs no link fault, no timed reset release and no RXC stop in mid-traffic.
