@@ -42,8 +42,10 @@ int main(int argc, char** argv) {
     while (!host.finished()) {
       now += 8000;
       uint8_t rising = 0, falling = 0;
-      if (host.rx_clock_running(now)) host.rx_cycle(now, rising, falling);
+      bool rx_running = host.rx_clock_running(now);
+      if (rx_running) host.rx_cycle(now, rising, falling);
       else host.step(now);
+      device.rx_clock(rx_running);
       device.cycle(now, rising, falling, tx_rising, tx_falling);
       // A tx reset cuts the frame on the wire in the cycle it is written, so the host must hear
       // of the reset before it sees the cut frame end.

@@ -132,7 +132,7 @@ uint32_t LinkDevice::register_read(uint16_t address) {
     case REG_STATUS:
       return (control_ & 1) | (incomplete_ ? 2u : 0u) | (drained() ? 4u : 0u) |
              (command_waiting_ && plant_ != PLANT_WAIT_BIT ? 8u : 0u) |
-             (refused_since_read_ ? 16u : 0u);
+             (refused_since_read_ ? 16u : 0u) | (rx_lost_ ? 32u : 0u);
     case REG_SEED_LENGTH: return length_;
     case REG_STRIDE: return stride_;
     case REG_RECORD_BUDGET: return budget_;
@@ -284,6 +284,7 @@ bool LinkDevice::command(uint16_t seq, uint16_t aux, const uint8_t* body, size_t
       put16(out, address);
       put16(out, 0);
       put32(out, register_read(address));
+      if (address == REG_STATUS) rx_lost_ = false;
       kept_response_ = payload(TYPE_RESPONSE, static_cast<uint8_t>(link_number_ << 4), seq, aux, out);
       send(kept_response_);
       return true;
@@ -451,8 +452,18 @@ void LinkDevice::engine(uint64_t now) {
   if (now - last_status_ >= 1000 * PS_PER_US) send_status();
 }
 
+void LinkDevice::rx_clock(bool running) {
+  if (running) {
+    rx_ran_ = true;
+  } else if (rx_ran_) {
+    rx_ran_ = false;
+    rx_lost_ = true;
+  }
+}
+
 void LinkDevice::core_reset() {
   core_reset_after_ = false;
+  rx_ran_ = rx_lost_ = false;
   link_number_ = (link_number_ + 1) & 15;
   notes_.push_back({2, true});
   notes_.push_back({2, false});

@@ -33,6 +33,9 @@ class LinkDevice {
   };
   std::vector<ResetNote> take_reset_notes();
 
+  // RXC as the host drives it. A stop after RXC has run sets STATUS bit 5 until a STATUS read.
+  void rx_clock(bool running);
+
  private:
   struct Batch {
     uint16_t seq;
@@ -76,6 +79,7 @@ class LinkDevice {
   uint32_t reads_done_ = 0, seeds_done_ = 0, seeds_aborted_ = 0, resent_ = 0;
   uint32_t fcs_errors_ = 0, dropped_ = 0, malformed_ = 0, refused_ = 0;
   bool refused_since_read_ = false;
+  bool rx_ran_ = false, rx_lost_ = false;
   uint32_t mdio_ = 0;
 
   // index
