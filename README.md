@@ -41,11 +41,11 @@ The test command is
     make test
 
 It runs the CI checks side by side through `tests/run_checks.py` and prints one line per check
-and a final `N passed, M failed, K known misses`. On a clean clone of ed05380 it took 26 min 25 s,
-and all 29 checks passed with no known miss, the timing check `ci-timing` among them
-(`runs/ci_ed05380`). A check passes when make succeeds and its last count line has
-no failure. Checks that fail on the current design are listed with their reason in
-`tests/known_misses.txt` and reported as known misses. `.ci/run` installs what CI needs and calls
+and a final `N passed, M failed, K known misses`. On a clean clone of 0fe33f0 it took 28 min
+50 s, and all 29 checks passed with no known miss, the timing check `ci-timing` among them
+(`runs/ci_0fe33f0`). A check passes when make succeeds and its last count line has no failure.
+Checks that fail on the current design are listed with their reason in `tests/known_misses.txt`
+and reported as known misses. `.ci/run` installs what CI needs and calls
 `make test` on a clean clone.
 
 | Target | Runs |
@@ -116,9 +116,9 @@ is empty now.
    put 56 tiles from the rest of the cutter, so the release step `pnr-seeds` fails by its own
    rule, although the sign-off rule (the committed seed and one other) is met. Seeds 2, 23 and 37
    did not finish routing within 30 to 60 minutes (`runs/pnr_05_links`). The sram_clk margin of
-   seeds 3 and 5 is under 0.1 ns. A place and route run takes 15 to 25 minutes, so the CI
-   packing run takes about 25 minutes, longer than the 20 minutes CI aims at. router2 routes in
-   4 minutes but missed timing on every seed tried.
+   seeds 3 and 5 is under 0.1 ns. Place and route takes 15 to 25 minutes, so CI took 28 min 50 s
+   on a clean clone of 0fe33f0 (`runs/ci_0fe33f0`), longer than the 20 minutes it aims at. router2 routes in 4
+   minutes but missed timing on every seed tried.
 2. The RGMII receive hold closes only on assumed figures. A fixed `DELAYG` of 74 taps on every
    receive pin moves the data back by 1.85 ns, and the budget keeps about 0.06 ns on each side
    for an insertion delay of the RXC tree between 1.3 and 2.5 ns and a tap spread of +/-10%. Both
