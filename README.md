@@ -94,7 +94,8 @@ Met:
   the RTL as written and on its Yosys conversion. Each of the four planted faults is caught.
 * The top-level testbench equals the model on every record of every scenario, with resets of
   each domain alone in mid-traffic and an access in the first cycle after the tx, core and bank
-  resets end (`doc/verification.rst`).
+  resets end (`doc/verification.rst`): all 14 scenarios at 29cca60 and the 10 CI scenarios at
+  0fe33f0.
 * Every port has its pin and I/O standard (`make pin-check`, `doc/pins.rst`). The RGMII, SRAM,
   MDIO and configuration flash interfaces have timing budgets, with assumed figures marked
   (`doc/rgmii_timing.rst`, `doc/sram_timing.rst`, `doc/flash_timing.rst`), and the routed design

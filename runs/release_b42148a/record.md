@@ -21,6 +21,38 @@ The summary ended with `10 passed, 2 failed`.
 | top-xcheck | passed | 57 | RTL and netlist runs 31 passed each, both planted unknowns caught |
 | mutation-check | passed | 109 | 4 planted faults, each caught |
 
+Lines of `build/release/summary.txt`, with the count lines of passing unit runs left out:
+
+    commit b42148a00f72871fff47a690741afcc60c4b4501
+    model-full: passed (56 s)
+      direct scan agrees with the model
+    model: passed (288 s)
+    top-full: passed (1082 s)
+      read rate 157491 reads/s over 63.496 ms simulated (10000 reads)
+    pnr-seeds: FAILED, a count line reports failures (1790 s)
+      ERROR: Max frequency for clock                '$glbnet$core_clk': 82.58 MHz (FAIL at 100.00 MHz)
+      3 passed, 1 failed
+    pack: passed (4 s)
+    rgmii-delay-check: passed (49 s)
+    flash-check: passed (41 s)
+      flash image: 12 passed, 0 failed
+    ooc: FAILED, exit 2 (103 s)
+      ERROR: Max frequency for clock 'core_clk': 129.63 MHz (FAIL at 133.01 MHz)
+    top-coverage: passed (608 s)
+      line coverage of rtl/: 2622 of 2693 lines, 97.4%, target 90%
+    gate-test: passed (1112 s)
+      gate smoke: 17 passed, 0 failed, 304 s
+      gate against RTL: 13306 transmit cycles equal
+      gate corrupted record: caught, MISMATCH batch 1 read 0 seed 8
+    top-xcheck: passed (57 s)
+      rtl run: 31 passed, 0 failed
+      netlist run: 31 passed, 0 failed
+    mutation-check: passed (109 s)
+    10 passed, 2 failed
+
+The summary shows the host port's miss but not the lane's, because the lane's target printed the
+last lines of its log instead of the frequency; that target now prints the frequency.
+
 ## Place and route
 
 The four seeds reproduced the run of cb97712 (`runs/pnr_05_links`) exactly, since the RTL,
