@@ -65,10 +65,11 @@ and reported as known misses. `.ci/run` installs what CI needs and calls
 ## Status
 
 Release 1.0 is the build of commit b42148a (`runs/release_b42148a`): `make full` in a fresh clone
-ran every release step, and 10 passed and 2 failed, both failures listed below. The RTL,
-constraints and flow settings of b42148a are those of cb97712 and of every later commit, and later
-commits change testbenches, documents, run records and two failure messages of the flow. Figures
-below come from the release build unless another run is named with them.
+ran every release step, and 10 passed and 2 failed, both failures listed below. The RTL and
+constraints of b42148a are those of cb97712 and of every later commit. Its flow differs from
+cb97712 only in the committed seed and the list of seeds, and later commits change testbenches,
+documents, run records and two failure messages of the flow. Figures below come from the release
+build unless another run is named with them.
 
 Met:
 
