@@ -180,3 +180,39 @@ T6   128 lookups of 26 words queued at one  moderate The controller reads only a
      the distributor forwards 100M.                  so the bank slows and never overflows. peak occupancies of the
                                                                                             full-length run
 ==== ====================================== ======== ====================================== ==============================
+
+Locate revision
+---------------
+
+The locate revision was read against the requirements and the whole plan across ordinary
+operation, limits, mode changes and budgets. Its rate figures (about 107 words a walk, 38% of the
+banks, about 790 of 2,000 lane cycles a read, 108 Mb/s of results, 2.5 ms of replay turnaround)
+were recomputed without a fault. These cases changed the plan.
+
+==== ====================================== ======== ====================================== ==============================
+Case Failing case                           Severity Fix                                    Covered by
+==== ====================================== ======== ====================================== ==============================
+DL-1 Segment 2 starts at text position      serious  The mark is tested before the code. A  top-level ``locate_walks``
+     1,000 and a seed occurs at 1,001                code ``16 + c`` at an unmarked         (a walk that ends at a
+     (unmarked). Its code is ``16 + c``,             position is a legal step that lands    segment start that is not a
+     and the step lands on 1,000, code 20,           on a marked segment start, and the     multiple of 16, an occurrence
+     marked. A walk that ended on every              next lookup reads only the mark and    at text position 1); model
+     separator code reported about one               ``R`` words. The error is an unmarked  against the direct scan at
+     position in eight as an index error at          code 20 to 31, an unmarked position    full size
+     the largest segment count, and a model          reached through ``16 + c``, or a
+     written from the same rule agreed.              sixteenth step.
+DL-2 ``B = 8``. Seed X has two variants of  serious  The header of a located seed carries   top-level ``locate_variants``
+     3 occurrences (6 positions, 3 full              its number of positions (``hi - lo``   (odd and even position
+     records), seed Y two of 2 and 1 (3              exact, ``hi`` one-mismatch) and        counts); the testbench host
+     positions, the last half unused). An            unused fields are zero.                splits and checks every
+     all-zero half reads as position 0 with                                                 seed's records from its
+     key (A, 0, A), a legal entry.                                                          header fields alone
+DL-3 ``B = 4``. A seed without an exact     serious  Locate needs ``B >= 5``, and a write   top-level ``locate_refused``;
+     hit finds (A, 2, C) with 4 occurrences          that would leave locate set with ``B`` a seed with eight
+     and (B, 15, G) with 3. Seven positions          below 5 is refused and counted. A      one-occurrence variants in
+     at two a record need 5 records, so the          context keeps eight variant            ``locate_variants``; the
+     seed was not located. At ``B = 3``              intervals. The rated locate run uses   full-length locate run at
+     exact seeds of 7 or 8 were not                  ``B = 5``.                             ``B = 5``
+     located either, and a context kept
+     only seven variant intervals.
+==== ====================================== ======== ====================================== ==============================

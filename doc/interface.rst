@@ -124,6 +124,12 @@ Result
 is the batch's host sequence number (2 bytes), zero (2 bytes) and ``m`` records of 9 bytes,
 bits 71:0 of each record. Record formats are in the specification.
 
+A host parses a seed's records from its header alone. ``following`` gives the number of records
+that belong to the seed. Header bits 71:70 tell what they hold: variant records when zero, three
+positions a record when 1 (an exact seed, ``hi - lo`` positions), and two positions with their
+variant keys a record when 2 (a one-mismatch seed, ``hi`` positions). Fields past the last
+position are zero and are skipped by count, never by value, since 0 is a legal position.
+
 The records of one batch, in read order, are cut into frames of 160. The last frame of a batch
 holds the remainder, from 1 to 160 records, and a batch with no records gives one frame with no
 records. Frame boundaries therefore depend only on content, and a resent frame is identical to the
@@ -230,7 +236,8 @@ REPLAY_TIMEOUT = 0 turns it off. The ring holds 4,096 records in at most 64 fram
 is full the oldest read in flight waits, which slows the engine and cannot deadlock it. At the
 rated point the records fill first as long as batches average at least four reads.
 
-Seed length, stride, record budget and mismatch enable are latched into a batch when it is taken.
+Seed length, stride, record budget, mismatch enable and locate enable are latched into a batch when
+it is taken.
 A register write therefore applies exactly from the next batch in sequence order.
 
 Where requests meet
@@ -270,6 +277,19 @@ a lookup and a core reset                 Every read in flight is lost with the 
                                           state, and the link restarts as described above.
 a record word with no lookup outstanding  The bank port drops the word and counts it in
                                           STRAY_WORDS.
+walks of one located seed                 Run side by side and end in any order. The order is
+                                          free, because each position is placed by its rank in
+                                          suffix array (and variant key) order, and the seed's
+                                          records are sent only after its last walk has ended.
+a walk lookup and a reset of its bank     Answered like a search lookup with an aborted record.
+                                          The seed ends aborted, even when other walks of it had
+                                          ended or had met an index error, and is counted in
+                                          SEEDS_ABORTED. Its other walks run to their end before
+                                          the header is sent, so no record of the seed is owed
+                                          when its context is reused.
+walks and searches of one lane            Share the lane's lookup queues, links and return
+                                          queues, one lookup a cycle. The order is free, because
+                                          every record names its context or walk slot.
 ========================================= ==========================================================
 
 Loading
@@ -319,8 +339,10 @@ Registers and commands
 ========================================= ==========================================================
 Requests                                  Outcome
 ========================================= ==========================================================
-a register write and a batch              Sequence order decides. ``L``, stride, ``B`` and mismatch
-                                          enable are latched into a batch when it is taken, and
+a register write and a batch              Sequence order decides. ``L``, stride, ``B``, mismatch
+                                          and locate enable are latched into a batch when it is
+                                          taken, so locate switches exactly between two batches,
+                                          and
                                           the C arrays and the prefix and SRAM windows are refused
                                           in search mode.
 REPLAY_TIMEOUT write and waiting results  The new value reaches the collector ``RESULT_STAGES``
@@ -368,6 +390,11 @@ SOFT_RESET core bit and a flash transfer  Core is reset at once, chip select ris
                                           keeps bootable.
 core bit of SOFT_RESET in a command       Core is reset after the command completes. Other bits of
                                           the same write act at once.
+CONTROL and RECORD_BUDGET writes of one  Executed in order, each checked against the value that
+command with locate                       the earlier entries left. To set locate with ``B`` = 5
+                                          from the reset values, ``B`` is written first. Writing
+                                          CONTROL first is refused and counted, and the later
+                                          ``B`` write then stands alone.
 an ERRORS read and a refused write        STATUS bit 4 stays set when the refusal falls in the
                                           cycle of the read.
 an RXC loss and a STATUS read             The read clears the flag in the cycle it samples it, and
@@ -398,9 +425,10 @@ Registers are 32 bits wide on the core clock. Addresses are byte addresses.
 ======= ==================== ==== ============ ===============================================
 Address Name                 Type Reset        Content
 ======= ==================== ==== ============ ===============================================
-0x000   ID                   RO   0x5EED0001   identifier
+0x000   ID                   RO   0x5EED0102   bits 31:16 0x5EED, bit 8 locate built in, bits
+                                               7:0 image revision (1 release 1.0, 2 update)
 0x004   CONTROL              RW   0x00000002   bit 0 mode (0 load, 1 search), bit 1 mismatch
-                                               search enable
+                                               search enable, bit 2 locate enable
 0x008   STATUS               RO   see below    bit 0 mode, bit 1 index incomplete, bit 2
                                                engine idle, bit 3 mode change waiting, bit 4
                                                refused write since last read of ERRORS, bit 5
@@ -408,7 +436,7 @@ Address Name                 Type Reset        Content
                                                sram bank in reset
 0x00C   SEED_LENGTH          RW   20           ``L``, 14 to 32
 0x010   STRIDE               RW   10           1 to 255
-0x014   RECORD_BUDGET        RW   4            ``B``, 1 to 8
+0x014   RECORD_BUDGET        RW   4            ``B``, 1 to 8, at least 5 while locate is set
 0x018   SOFT_RESET           WO   0            write 1 to pulse: bit 0 rx, bit 1 tx, bit 2
                                                core, bits 7:4 sram banks 0 to 3
 0x01C   LOAD_COMPLETE        WO   0            write 1 in load mode to clear index incomplete
@@ -436,13 +464,19 @@ Address Name                 Type Reset        Content
 0x210   RESENT               RO   0            result frames resent
 0x214   STRAY_WORDS          RO   0            record words that a bank port dropped because
                                                no lookup was outstanding, all banks, wraps
+0x218   INDEX_ERRORS         RO   0            seeds ended with status index error, wraps
 ======= ==================== ==== ============ ===============================================
+
+The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0102. A host reads ID
+after every configuration and sets locate only when bit 8 is set. The golden image ignores CONTROL
+bit 2, reads it back as zero and never sends a header with bits 71:70 set.
 
 STATUS resets to 0x00000006 (load mode, index incomplete, idle). A core reset returns every
 register, the C arrays included, to its reset value and sets index incomplete, while SRAM and
 prefix table contents are kept. The host then writes C2 and C1 again, writes LOAD_COMPLETE and
 selects search mode. Writes to the prefix, SRAM and
-C array registers in search mode, a write of ``L``, stride or ``B`` out of range, and a mode
+C array registers in search mode, a write of ``L``, stride or ``B`` out of range, a write that
+would leave locate set with ``B`` below 5 (to CONTROL or to RECORD_BUDGET), and a mode
 write to search while index incomplete is set are refused: the register keeps its value and the
 refused count in ERRORS grows. Reads of undefined addresses return 0 and writes to them are
 ignored. A write to CONTROL that changes the mode waits as described under link protocol.

@@ -393,3 +393,79 @@ ranks on that pulse.
 
 A read's completion buffer slots are freed when the framer has copied its records into the replay
 ring, independent of whether the frame that holds them has been closed.
+
+Locate
+------
+
+Locate adds walk slots to each lane, three outputs to the lane's low rank unit, one block RAM of
+positions to each lane and a sample read to each bank. The streams keep their links and stages.
+The new bits are these.
+
+==================== ========================================================================
+Stream               Change
+==================== ========================================================================
+batch                ``batch_locate`` in bit 28, 29 bits
+seed                 ``seed_locate`` after ``seed_read``, in bit 172, 173 bits
+lookup               bit 42 ``sample``, 43 bits. Target ``00`` marks a walk lookup, whose
+                     context field holds the walk slot
+return               unchanged. Target ``00`` marks a walk record
+lookup crossing      ``request_data`` gains ``sample`` in bit 41, 42 bits
+lane counters        ``seed_index_error`` pulses beside ``seed_aborted``, for INDEX_ERRORS
+==================== ========================================================================
+
+A sample lookup has ``sample`` set, ``s div 4`` in bits 18:0 and bits 35:19 zero. The bank port
+counts it as one word, and the SRAM controller reads address ``0x194000 + bits 18:0`` and returns
+one word with index 0. The largest walk record is a first step at offset 63, 16 count words and 10
+symbol words, so ``ROOM_WORDS`` grows to 52, two records of 26.
+
+Walk slots
+~~~~~~~~~~
+
+Each lane has ``WALK_SLOTS`` (8) walk slots beside its 16 contexts. A slot holds the suffix array
+index ``j``, the steps taken, the base of the next step, its state, the owning context, the
+position's rank within the seed (0 to 7) and, for a one-mismatch seed, the variant key.
+
+============== =================================================================================
+State          Waiting for
+============== =================================================================================
+free
+first          the first-step lookup to be queued, then its record
+step           a later-step lookup to be queued, then its record
+mark           a mark lookup to be queued, then its record
+sample         a sample lookup to be queued, then its record
+============== =================================================================================
+
+The walk engine takes one event at a time: a slot that is due to queue a lookup, or a walk record's
+ranks. From the ranks it applies the rules of the specification's walk in one pass and either
+queues the slot's next lookup, writes the position and frees the slot, or ends the walk with an
+index error. A walk record with an aborted word frees its slot at once, since a slot never has more
+than one lookup outstanding, and marks its context aborted. The walk engine queues lookups into
+the same per-bank lookup queues as the step engine, in cycles in which the step engine does not,
+and the queue depth grows to 64 for 32 context entries and 8 walk entries. Walks reserve return
+space at the pick like searches. Nothing in the walk engine waits on a context, so walks always
+drain.
+
+Contexts and records
+~~~~~~~~~~~~~~~~~~~~
+
+The step engine keeps the first eight variants of a seed, with their intervals and keys, in
+entries 56 to 63 of the context's child store, which children never reach (48 at most), and sums
+their occurrences with saturation. When a seed finishes and is to be located, the step engine
+hands each occurrence to a free walk slot in position order, waiting while none is free, and the
+context then waits. When its last walk has ended the context is queued again, and the step engine
+reads the positions from the lane's position store (16 contexts x 8 positions, one block RAM),
+writes the position records and then the header. Variant records written before the seed was found
+locatable stay in their slots past ``following`` and are never framed.
+
+The low rank unit gains two results from the same record, with candidates 4 and 5 unused by
+single-base steps.
+
+================= ==============================================================================
+Rank              Content
+================= ==============================================================================
+``rank[4]``       ``R + popcount(M below the offset)``, from words 4 to 7 and the mark words up to
+                  the offset's; valid for a first-step and a mark record
+``rank[5]``       ``code at the offset + 32 x mark bit at the offset``, from the symbol word and
+                  the mark word that hold the offset
+``rank[0]``       of a sample record, the sample, as count word 0 with zero auxiliary bits
+================= ==============================================================================

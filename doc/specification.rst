@@ -5,8 +5,8 @@ The accelerator takes batches of DNA reads from a host over gigabit Ethernet, cu
 seeds, finds each seed in an FM-index of a reference and returns, in read order, a suffix array
 interval for every seed. Seeds without an exact hit are searched again with one substitution
 allowed. The index is held in four external 2M x 36 ZBT SRAMs. The device is an LFE5U-85F, speed
-grade 8, in the CABGA756 package. A later release adds locate, which turns small intervals into
-text positions, and every field it needs is defined and filled now.
+grade 8, in the CABGA756 package. The update image adds locate, which turns small intervals into
+text positions from a sampled suffix array that every image loads.
 
 The search follows the backward search of the FM-index as described in the reference paper on
 FM-index filter pipelines for short read alignment (its background section on the FM-index and
@@ -55,7 +55,8 @@ Text length ``n``           16,262,144 (< 2^24)     follows from the two limits 
 Seed length ``L``           14 to 32                register write ignored, error bit set
 Stride                      1 to 255                register write ignored, error bit set
 Read length                 0 to 255 bases          a read shorter than ``L`` has no seeds
-Record budget ``B``         1 to 8                  register write ignored, error bit set
+Record budget ``B``         1 to 8, and at least 5  register write ignored, error bit set
+                            while locate is set
 Reads per batch             255                     the length field cannot express more
 =========================== ======================= ============================================
 
@@ -137,8 +138,8 @@ Count words               Auxiliary bits
 four count words ending in ``c``, gets it without an extra word.
 
 ``M`` bit ``t`` is set when ``SA[64r + t]`` is a sampled text position. ``R`` is the number of
-sampled positions among ``SA[0]`` to ``SA[64r - 1]``. The first release reads neither, but the
-builder fills them and the model checks them.
+sampled positions among ``SA[0]`` to ``SA[64r - 1]``. Only locate reads them, but every image
+loads them and the model checks them.
 
 SRAM map
 --------
@@ -281,10 +282,13 @@ Bits       Field         Content
 47:24      hi            interval high bound, exclusive (exact), otherwise 0
 55:48      seed          seed index in the read
 63:56      read          read index in the batch
-66:64      status        0 exact, 1 one-mismatch, 2 none, 3 ambiguous, 4 aborted
+66:64      status        0 exact, 1 one-mismatch, 2 none, 3 ambiguous, 4 aborted, 5 index error
 69:67      following     number of records that follow for this seed, 0 to ``B - 1``
-71:70      reserved      zero (locate marks position records here)
+71:70      located       0 not located, 1 exact positions follow, 2 one-mismatch positions follow
 ========== ============= =========================================================================
+
+A located one-mismatch header carries its number of positions in the ``hi`` field, and a located
+exact header carries it as ``hi - lo``. Headers of any other kind have bits 71:70 zero.
 
 Variant record
 ~~~~~~~~~~~~~~
@@ -305,11 +309,127 @@ order, so the output does not depend on the order in which they were found. The 
 reach ``3L = 96`` and is reported in full in the header even when fewer are sent. With ``B = 1``
 only the header is sent.
 
-Locate will put three 24-bit positions in each record that follows a header marked for it, inside
-the same budget.
 
 A read produces the records of its seeds in seed order, and reads leave in batch order. A read
 with no seeds produces no record.
+
+Locate
+------
+
+With locate enabled, a seed with at most eight occurrences returns the text positions of its
+occurrences instead of its interval alone. Locate is bit 2 of CONTROL and is latched into each
+batch with the other settings, and with it clear every output equals that of release 1.0.
+
+Located seeds
+~~~~~~~~~~~~~
+
+An exact seed is located when ``hi - lo`` is 1 to 8. A one-mismatch seed is located when the
+variants found, all of them and not only those that fit in the budget, have at most 8 occurrences
+together, counting ``hi - lo`` of each. Every variant has at least one occurrence, so such a seed
+has at most eight variants. Seeds with any other status are never located.
+
+Eight positions of a one-mismatch seed need a header and four records, so locate needs a record
+budget of at least 5. A register write that would leave locate set with ``B`` below 5 is refused
+and counted as a refused write, whether it sets locate or lowers ``B``. Every seed with at most
+eight occurrences is therefore located.
+
+Walk
+~~~~
+
+The position of an occurrence is found by walking its suffix array index ``j`` back with
+single-base steps ``j' = C1[c] + Occ1(c, j)`` until ``SA[j]`` is a sampled position, and then
+reading the sample. At index ``j`` the row is ``j div 64`` and the offset ``o = j mod 64``. Every
+test below is made on the row's words.
+
+1. When ``M`` bit ``o`` is set, the position is marked. Its sample number is
+   ``s = R + popcount(M bits o-1 to 0)``, and the walk ends with the position
+   ``sample[s] + steps``, modulo 2^24, where ``steps`` is the number of steps taken.
+2. Otherwise, when the walk reached ``j`` by a step on a code ``16 + c``, the walk ends with an
+   index error.
+3. Otherwise the code ``x`` at offset ``o`` decides the step. On the first step its last base is
+   the step's base ``c``. On every later step ``c`` is the first base of the code met on the step
+   before, and the last base of ``x`` is not checked. A code 0 to 15 is a pair, and the next step
+   will take its first base. A code ``16 + c`` is a separator followed by ``c``. The step is legal
+   and lands on a segment start, which must be marked. A code 20 to 31 ends the walk with an index
+   error.
+4. A walk that has taken 15 steps and is still unmarked ends with an index error, so no walk takes
+   a sixteenth step.
+
+The mark is tested before the code because a segment start has code 20 and is marked. Text
+positions that are multiples of 16 and every segment start are sampled, so a walk over the index
+that was loaded ends within 15 steps and never steps across a separator.
+
+Walk lookups
+~~~~~~~~~~~~
+
+A walk reads one row at a time, with the same lookups and record rules as a search.
+
+=================== ========================================== ====================================
+Lookup              Count words                                Symbol words
+=================== ========================================== ====================================
+first step          all sixteen                                ``floor(o / 7) + 1``, through the
+                                                               code at the offset
+later step, base    ``c``, ``4 + c``, ``8 + c``, ``12 + c`` and ``floor(o / 7) + 1``
+``c``               the mark word ``8 + o div 12``
+mark                ``4`` to ``7`` and ``8`` to ``8 + o div 12`` none
+sample              one word at ``0x194000 + s div 4`` in bank ``s mod 4``
+=================== ========================================== ====================================
+
+The first step reads every count word, so it has ``R`` and the whole mark vector and goes to the
+sample straight away when its position is marked. A later step that finds its position marked
+reads the mark lookup of the same row before the sample. After a step on a code ``16 + c`` the
+next lookup is the mark lookup, since the walk needs no code there. A marked first position costs
+two lookups. A walk of ``k`` steps costs ``k + 3``, or ``k + 2`` when its last step was on a code
+``16 + c``.
+
+Results of a located seed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A located seed returns a header and its position records, whose number is in ``following``. The
+header keeps the status, ``lo`` and ``hi`` of the seed as above, except that a located
+one-mismatch header carries the number of positions in ``hi``. Bits 71:70 give the record format.
+
+An exact seed's record holds three positions, in bits 23:0, 47:24 and 71:48, so ``following`` is
+``ceil((hi - lo) / 3)``. A one-mismatch seed's record holds two positions, each with the key of
+its variant, so ``following`` is ``ceil(positions / 2)``.
+
+========== ============= =========================================================================
+Bits       Field         Content of a one-mismatch position record
+========== ============= =========================================================================
+23:0       position      first position
+28:24      position      seed position of its variant's substitution
+30:29      base          substituted base, in the seed's orientation
+31         case          0 for case A, 1 for case B
+63:32      second        second position with its key, laid out as bits 31:0
+71:64      reserved      zero
+========== ============= =========================================================================
+
+Fields of the last record that hold no position are zero. A zero field is not a position, which
+the host tells from the number of positions in the header.
+
+Positions of an exact seed follow suffix array order, from ``SA[lo]`` to ``SA[hi - 1]``. Those of
+a one-mismatch seed follow the variants in key order ``(case, position, base)``, and within a
+variant suffix array order. The output therefore does not depend on which walk ends first.
+
+A position is the text position of the first base of the searched pattern. For an exact seed and
+a case A variant the pattern is the seed or the variant itself. For case B it is the reverse
+complement of the variant, which starts at ``p``. Because the reverse half of the text is the
+reverse complement of the forward half moved by one separator, the variant itself starts at
+``n - 1 - p - L`` on the other strand. The host maps a text position to its sequence and strand
+with the segment table it built with the index.
+
+A walk that ends with an index error does not stop the seed's other walks. When every walk of the
+seed has ended, the seed's header has status index error, zero ``lo``, ``hi``, ``following`` and
+bits 71:70, and the seed is counted in INDEX_ERRORS. A seed that received any aborted record
+during its search or its walks ends as aborted instead.
+
+Rate with locate
+~~~~~~~~~~~~~~~~
+
+The plan estimated about 18 located occurrences a read at the rated point, about 110 words a walk
+and 2,000 words a read for locate, 3,200 words a read in all (38% of the four banks at 70%
+efficiency). The model measures these figures on the full-size reference, and they replace the
+estimates here once measured.
 
 Modes
 -----
