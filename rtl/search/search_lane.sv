@@ -18,6 +18,7 @@ module search_lane
   input  logic [5:0]                  seed_length,
   input  logic [3:0]                  seed_budget,
   input  logic                        seed_mismatch,
+  input  logic                        seed_locate,
   input  logic [10:0]                 seed_slot,
   input  logic [5:0]                  seed_tag,
   input  logic [7:0]                  seed_index,
@@ -39,7 +40,7 @@ module search_lane
 
   // LOOKUPS, one link per bank
   output logic [3:0]                  lookup_valid,     // at most one bit high, bit b sends on bank b's link
-  output logic [41:0]                 lookup_data,
+  output logic [42:0]                 lookup_data,      // bit 42 marks a sample lookup
   input  logic [3:0]                  lookup_credit,    // credit_return of bank b's link
 
   // RETURNS, one pipe per bank
@@ -56,7 +57,8 @@ module search_lane
 
   output logic                        idle,
   output logic                        seed_done,
-  output logic                        seed_aborted
+  output logic                        seed_aborted,
+  output logic                        seed_index_error
 );
 
   localparam int CTX = CONTEXTS;
@@ -403,7 +405,7 @@ module search_lane
     else        lookup_valid <= pick_valid ? 4'b0001 << pick_bank : 4'b0000;
 
   always_ff @(posedge clk)
-    lookup_data <= {pick_slot ? 2'b10 : (pick_plan.shared ? 2'b11 : 2'b01),
+    lookup_data <= {1'b0, pick_slot ? 2'b10 : (pick_plan.shared ? 2'b11 : 2'b01),
                     pick_context,
                     pick_slot ? pick_plan.symbols_high : pick_plan.symbols_low,
                     pick_plan.counts,
@@ -592,6 +594,12 @@ module search_lane
 
   always_ff @(posedge clk)
     if (record_push) {rec_slot, rec_data, rec_tag, rec_done} <= record_in;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_locate;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign unused_locate    = seed_locate;
+  assign seed_index_error = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
