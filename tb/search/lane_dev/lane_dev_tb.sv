@@ -9,7 +9,7 @@ module lane_dev_tb;
   always #5 clk = ~clk;
 
   // DUT
-  logic              seed_valid = 0, seed_ready, seed_mismatch = 0;
+  logic              seed_valid = 0, seed_ready, seed_mismatch = 0, seed_locate = 0;
   logic [63:0]       seed_forward = '0, seed_reverse = '0;
   logic [5:0]        seed_length = '0;
   logic [3:0]        seed_budget = '0;
@@ -23,26 +23,26 @@ module lane_dev_tb;
   logic [4:0]        prefix_id, prefix_rid = '0;
   logic [23:0]       prefix_lo = '0, prefix_hi = '0;
   logic [3:0]        lookup_valid, lookup_credit;
-  logic [41:0]       lookup_data;
+  logic [42:0]       lookup_data;
   logic [3:0]        return_valid;
   logic [3:0][49:0]  return_data;
   logic              rec_valid, rec_ready = 0, rec_done;
   logic [10:0]       rec_slot;
   logic [71:0]       rec_data;
   logic [5:0]        rec_tag;
-  logic              idle, seed_done, seed_aborted;
+  logic              idle, seed_done, seed_aborted, seed_index_error;
 
   // LINKS
   localparam int LINK_STAGES  = 2;
   localparam int LOOKUP_DEPTH = 2 * LINK_STAGES + 4;
 
   logic [3:0]        bank_valid, bank_ready = '0, pipe_valid = '0;
-  logic [3:0][41:0]  bank_data;
+  logic [3:0][42:0]  bank_data;
   logic [3:0][49:0]  pipe_data = '0;
   logic [3:0]        link_idle, pipe_idle;
 
   for (genvar b = 0; b < 4; b++) begin : links
-    credit_link #(.WIDTH(42), .STAGES(LINK_STAGES), .DEPTH(LOOKUP_DEPTH)) lookup_link (
+    credit_link #(.WIDTH(43), .STAGES(LINK_STAGES), .DEPTH(LOOKUP_DEPTH)) lookup_link (
       .clk, .rst_n,
       .send_valid(lookup_valid[b]), .send_ready(), .send_data(lookup_data), .credit_return(lookup_credit[b]),
       .idle(link_idle[b]), .recv_valid(bank_valid[b]), .recv_ready(bank_ready[b]), .recv_data(bank_data[b])
