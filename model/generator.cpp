@@ -209,6 +209,7 @@ void sample_reads(const std::vector<Sequence>& sequences, const ReadOptions& opt
   out << "stride " << options.stride << "\n";
   out << "budget " << options.budget << "\n";
   out << "mismatch " << options.mismatch << "\n";
+  if (options.locate >= 0) out << "locate " << options.locate << "\n";
   for (size_t first = 0; first < reads.size(); first += options.batch_reads) {
     out << "batch\n";
     for (size_t r = first; r < reads.size() && r < first + options.batch_reads; r++) out << "read " << reads[r] << "\n";

@@ -32,6 +32,7 @@ struct ReadOptions {
   int stride = 10;
   int budget = 4;
   int mismatch = 1;
+  int locate = -1;  // -1 writes no locate line
 };
 
 // Writes a search script with the register lines followed by the batches.

@@ -247,12 +247,18 @@ Index load_index(const std::string& case_dir) {
   if (seen != 22) throw Error(dir + "/params.txt: expected 22 lines, found " + std::to_string(seen));
   if (index.rows != index.n / ROW_POSITIONS + 1) throw Error(dir + "/params.txt: rows does not match n");
 
-  // ROWS FROM THE BANK IMAGES
+  // ROWS AND SAMPLES FROM THE BANK IMAGES
   index.words.assign(static_cast<size_t>(index.rows) * ROW_WORDS, 0);
+  std::vector<uint32_t> region[BANKS];
   for (int bank = 0; bank < BANKS; bank++) {
     std::vector<unsigned char> image = read_file(dir + "/bank" + std::to_string(bank) + ".bin");
     if (image.size() % 8 != 0) throw Error("bank image " + std::to_string(bank) + " is not whole words");
     size_t image_words = image.size() / 8;
+    for (size_t address = SAMPLE_BASE; address < image_words; address++) {
+      uint64_t word = get_le(&image[address * 8], 8);
+      if (word > WORD_MASK) throw Error("bank image " + std::to_string(bank) + " holds a word wider than 36 bits");
+      region[bank].push_back(static_cast<uint32_t>(word & BOUND_MASK));
+    }
     for (uint32_t r = bank; r < index.rows; r += 4) {
       for (int w = 0; w < ROW_WORDS; w++) {
         size_t address = row_address(r, w);
@@ -263,6 +269,14 @@ Index load_index(const std::string& case_dir) {
       }
     }
   }
+
+  // Sample s is in bank s mod 4. A bank whose region ends early leaves zero, as an unwritten word
+  // would read in the model.
+  size_t samples = 0;
+  for (int bank = 0; bank < BANKS; bank++) samples += region[bank].size();
+  index.samples.assign(samples, 0);
+  for (size_t s = 0; s < samples; s++)
+    if (s / 4 < region[s % 4].size()) index.samples[s] = region[s % 4][s / 4];
 
   // PREFIX TABLE
   std::vector<unsigned char> prefix = read_file(dir + "/prefix.bin");

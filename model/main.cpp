@@ -21,7 +21,7 @@ const char* const USAGE =
     "       seedmodel reads --reference FASTA --out SCRIPT [--reads N] [--read-length R] [--batch-reads K]\n"
     "                       [--seed S] [--substitutions P] [--n-rate P] [--segment-starts K]\n"
     "                       [--segment-ends K]\n"
-    "                       [--length L] [--stride S] [--budget B] [--mismatch 0|1]\n"
+    "                       [--length L] [--stride S] [--budget B] [--mismatch 0|1] [--locate 0|1]\n"
     "       seedmodel search --case DIR --script SCRIPT [--trace FILE]\n";
 
 class Options {
@@ -109,7 +109,8 @@ int run(int argc, char** argv) {
 
   if (command == "reads") {
     Options options(argc, argv, {"reference", "out", "reads", "read-length", "batch-reads", "seed", "substitutions",
-                                 "n-rate", "segment-starts", "segment-ends", "length", "stride", "budget", "mismatch"});
+                                 "n-rate", "segment-starts", "segment-ends", "length", "stride", "budget", "mismatch",
+                                 "locate"});
     ReadOptions reads;
     reads.reads = static_cast<int>(options.number("reads", reads.reads));
     reads.read_length = static_cast<int>(options.number("read-length", reads.read_length));
@@ -123,6 +124,7 @@ int run(int argc, char** argv) {
     reads.stride = static_cast<int>(options.number("stride", reads.stride));
     reads.budget = static_cast<int>(options.number("budget", reads.budget));
     reads.mismatch = static_cast<int>(options.number("mismatch", reads.mismatch));
+    reads.locate = static_cast<int>(options.number("locate", reads.locate));
     sample_reads(read_fasta(options.text("reference")), reads, options.text("out"));
     return 0;
   }

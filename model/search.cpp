@@ -10,7 +10,9 @@ namespace seedmodel {
 
 namespace {
 
-const char* const KIND_NAMES[STEP_KINDS] = {"exact_pair", "exact_single", "branch_pair", "branch_single"};
+const char* const KIND_NAMES[STEP_KINDS] = {"exact_pair", "exact_single", "branch_pair", "branch_single",
+                                            "walk_first", "walk_step", "walk_mark", "walk_sample"};
+const char* const WALK_NAMES[STEP_KINDS - SEARCH_STEP_KINDS] = {"first", "step", "mark", "sample"};
 const char* const SEARCH_NAMES[SEARCH_KINDS] = {"exact", "case_a", "case_b"};
 
 uint16_t single_counts(int base) {
@@ -19,16 +21,30 @@ uint16_t single_counts(int base) {
 
 int symbol_words(uint32_t offset) { return static_cast<int>((offset + CODES_PER_WORD - 1) / CODES_PER_WORD); }
 
+// Walk lookups
+constexpr int MARK_BITS = 12;
+int mark_word(uint32_t offset) { return 8 + static_cast<int>(offset) / MARK_BITS; }
+int walk_symbol_words(uint32_t offset) { return static_cast<int>(offset / CODES_PER_WORD) + 1; }
+
+uint16_t mark_counts(uint32_t offset) {
+  uint16_t counts = 0xF0;
+  for (int k = 8; k <= mark_word(offset); k++) counts |= static_cast<uint16_t>(1u << k);
+  return counts;
+}
+
 }  // namespace
 
 // LOOKUPS
 
 void Searcher::lookup(StepKind kind, uint32_t row, uint16_t counts, int symbols, int target, Fetch& fetch) {
   int bank = static_cast<int>(row & 3);
+  bool walking = kind >= SEARCH_STEP_KINDS;
   stats_.lookups[kind][bank]++;
   stats_.words[kind][bank] += __builtin_popcount(counts) + symbols;
-  stats_.search_lookups[search_]++;
-  stats_.search_words[search_] += __builtin_popcount(counts) + symbols;
+  if (!walking) {
+    stats_.search_lookups[search_]++;
+    stats_.search_words[search_] += __builtin_popcount(counts) + symbols;
+  }
 
   std::fill(std::begin(fetch.present), std::end(fetch.present), false);
   std::fill(std::begin(fetch.word), std::end(fetch.word), 0);
@@ -48,9 +64,32 @@ void Searcher::lookup(StepKind kind, uint32_t row, uint16_t counts, int symbols,
     if (inside) fetch.word[16 + w] = words[16 + w];
   }
 
-  if (trace_)
+  if (trace_ && walking)
+    std::fprintf(trace_, "%s walk %s row %u bank %d counts %04x symbols %d target %d rank %d\n", label_.c_str(),
+                 WALK_NAMES[kind - SEARCH_STEP_KINDS], row, bank, counts, symbols, target, walk_rank_);
+  else if (trace_)
     std::fprintf(trace_, "%s %s %s row %u bank %d counts %04x symbols %d target %d\n", label_.c_str(),
                  SEARCH_NAMES[search_], KIND_NAMES[kind], row, bank, counts, symbols, target);
+}
+
+// The bank returns the sample as one word with index 0, so the trace shows it as count word 0.
+void Searcher::sample_lookup(uint32_t sample, Fetch& fetch) {
+  int bank = static_cast<int>(sample & 3);
+  uint32_t address = SAMPLE_BASE + sample / 4;
+  stats_.lookups[WALK_SAMPLE][bank]++;
+  stats_.words[WALK_SAMPLE][bank]++;
+
+  std::fill(std::begin(fetch.present), std::end(fetch.present), false);
+  std::fill(std::begin(fetch.word), std::end(fetch.word), 0);
+  fetch.present[0] = true;
+
+  // Beyond the loaded samples the SRAM content is undefined, and the model reads it as zero.
+  if (sample < index_.samples.size()) fetch.word[0] = index_.samples[sample];
+  else stats_.lookups_beyond_samples++;
+
+  if (trace_)
+    std::fprintf(trace_, "%s walk sample address %u bank %d counts 0001 symbols 0 target 0 rank %d\n",
+                 label_.c_str(), address, bank, walk_rank_);
 }
 
 void Searcher::fetch_bounds(StepKind kind, Interval in, uint16_t counts, Fetch& low, Fetch& high) {
@@ -255,6 +294,130 @@ SeedResult Searcher::search(const uint8_t* seed, int length, bool mismatch) {
   return result;
 }
 
+// WALKS
+
+namespace {
+
+uint64_t fetched_word(const uint64_t* words, const bool* present, int w) {
+  if (!present[w]) throw Error("model fault: walk word " + std::to_string(w) + " not fetched");
+  return words[w];
+}
+
+}  // namespace
+
+uint32_t Searcher::sample_number(const Fetch& fetch, uint32_t offset) const {
+  uint32_t rank = 0;
+  for (int c = 0; c < 4; c++)
+    rank |= static_cast<uint32_t>((fetched_word(fetch.word, fetch.present, 4 + c) >> 30) & 0x3F) << (6 * c);
+
+  uint32_t below = 0;
+  for (int k = 8; k <= mark_word(offset); k++) {
+    uint64_t marks = (fetched_word(fetch.word, fetch.present, k) >> 24) & 0xFFF;
+    if (k == mark_word(offset)) marks &= (1u << (offset % MARK_BITS)) - 1;
+    below += static_cast<uint32_t>(__builtin_popcountll(marks));
+  }
+  return rank + below;
+}
+
+Walk Searcher::walk(uint32_t index) {
+  Walk walk;
+  walk.index = index;
+  uint32_t j = index;
+  int base = 0;                 // base of the next step
+  bool after_separator = false; // the last step was on a code 16 + c
+  Fetch fetch;
+
+  auto is_marked = [&](uint32_t offset) {
+    return (fetched_word(fetch.word, fetch.present, mark_word(offset)) >> (24 + offset % MARK_BITS)) & 1;
+  };
+  auto finish = [&](uint32_t offset) {
+    uint32_t sample = sample_number(fetch, offset);
+    sample_lookup(sample, fetch);
+    walk.position = static_cast<uint32_t>((fetched_word(fetch.word, fetch.present, 0) & BOUND_MASK) + walk.steps) &
+                    BOUND_MASK;
+    stats_.walk_steps[walk.steps]++;
+    return walk;
+  };
+  auto fail = [&]() {
+    walk.error = true;
+    stats_.walk_errors++;
+    return walk;
+  };
+
+  while (true) {
+    uint32_t row = j / ROW_POSITIONS;
+    uint32_t offset = j % ROW_POSITIONS;
+
+    // A separator step lands on a segment start, which needs no code.
+    if (after_separator) {
+      lookup(WALK_MARK, row, mark_counts(offset), 0, 0, fetch);
+      if (!is_marked(offset)) return fail();
+      return finish(offset);
+    }
+
+    // MARK BEFORE CODE
+    if (walk.steps == 0)
+      lookup(WALK_FIRST, row, 0xFFFF, walk_symbol_words(offset), 0, fetch);
+    else
+      lookup(WALK_STEP, row, static_cast<uint16_t>(single_counts(base) | 1u << mark_word(offset)),
+             walk_symbol_words(offset), 0, fetch);
+    if (is_marked(offset)) {
+      if (walk.steps > 0) lookup(WALK_MARK, row, mark_counts(offset), 0, 0, fetch);
+      return finish(offset);
+    }
+    if (walk.steps == WALK_STEPS) return fail();
+
+    // STEP
+    int word = 16 + static_cast<int>(offset) / CODES_PER_WORD;
+    int code = static_cast<int>((fetched_word(fetch.word, fetch.present, word) >> (5 * (offset % CODES_PER_WORD))) & 31);
+    if (code >= CODE_SEP_FIRST) return fail();
+    if (walk.steps == 0) base = code & 3;
+    after_separator = code >= CODE_SEP_BASE;
+    j = (index_.c1[base] + single_rank(fetch, base, static_cast<int>(offset))) & BOUND_MASK;
+    base = code >> 2;
+    walk.steps++;
+  }
+}
+
+void Searcher::locate(SeedResult& result) {
+  struct Span {
+    int variant;
+    Interval interval;
+  };
+  std::vector<Span> spans;
+  Located kind = NOT_LOCATED;
+  if (result.status == STATUS_EXACT) {
+    if (result.interval.hi - result.interval.lo <= LOCATE_OCCURRENCES) {
+      spans.push_back({-1, result.interval});
+      kind = LOCATED_EXACT;
+    }
+  } else if (result.status == STATUS_MISMATCH) {
+    uint64_t occurrences = 0;
+    for (const Variant& variant : result.variants) occurrences += variant.interval.hi - variant.interval.lo;
+    if (occurrences <= LOCATE_OCCURRENCES) {
+      for (size_t v = 0; v < result.variants.size(); v++) spans.push_back({static_cast<int>(v), result.variants[v].interval});
+      kind = LOCATED_MISMATCH;
+    }
+  }
+  if (kind == NOT_LOCATED) return;
+
+  bool error = false;
+  for (const Span& span : spans) {
+    for (uint32_t j = span.interval.lo; j < span.interval.hi; j++) {
+      walk_rank_ = static_cast<int>(result.walks.size());
+      Walk walk = this->walk(j);
+      walk.rank = walk_rank_;
+      walk.variant = span.variant;
+      error |= walk.error;
+      result.walks.push_back(walk);
+    }
+  }
+  walk_rank_ = 0;
+
+  if (error) result.status = STATUS_INDEX_ERROR;
+  else result.located = kind;
+}
+
 // RECORDS
 
 Record header_record(const SeedResult& result, int seed, int read, int following) {
@@ -264,11 +427,12 @@ Record header_record(const SeedResult& result, int seed, int read, int following
     hi = result.interval.hi;
   } else if (result.status == STATUS_MISMATCH) {
     lo = result.variants.size();
+    if (result.located == LOCATED_MISMATCH) hi = result.walks.size();
   }
   Record record;
   record.low = (lo & BOUND_MASK) | ((hi & BOUND_MASK) << 24) | (static_cast<uint64_t>(seed & 0xFF) << 48) |
                (static_cast<uint64_t>(read & 0xFF) << 56);
-  record.high = static_cast<uint8_t>((result.status & 7) | ((following & 7) << 3));
+  record.high = static_cast<uint8_t>((result.status & 7) | ((following & 7) << 3) | ((result.located & 3) << 6));
   return record;
 }
 
@@ -278,6 +442,54 @@ Record variant_record(const Variant& variant) {
                (static_cast<uint64_t>(variant.position & 31) << 48) | (static_cast<uint64_t>(variant.base & 3) << 53) |
                (static_cast<uint64_t>(variant.search_case & 1) << 55);
   return record;
+}
+
+// Three positions in bits 23:0, 47:24 and 71:48.
+Record exact_position_record(const uint32_t* positions, int count) {
+  uint64_t fields[3] = {};
+  for (int k = 0; k < count && k < 3; k++) fields[k] = positions[k] & BOUND_MASK;
+  Record record;
+  record.low = fields[0] | fields[1] << 24 | (fields[2] & 0xFFFF) << 48;
+  record.high = static_cast<uint8_t>(fields[2] >> 16);
+  return record;
+}
+
+// Walks first and first + 1, each a position with its variant's key in 32 bits.
+Record mismatch_position_record(const SeedResult& result, size_t first) {
+  Record record;
+  for (size_t k = first; k < first + 2 && k < result.walks.size(); k++) {
+    const Walk& walk = result.walks[k];
+    const Variant& variant = result.variants[walk.variant];
+    uint64_t field = (walk.position & BOUND_MASK) | static_cast<uint64_t>(variant.position & 31) << 24 |
+                     static_cast<uint64_t>(variant.base & 3) << 29 | static_cast<uint64_t>(variant.search_case & 1) << 31;
+    record.low |= field << (32 * (k - first));
+  }
+  return record;
+}
+
+std::vector<Record> seed_records(const SeedResult& result, int seed, int read, int budget) {
+  std::vector<Record> records;
+  size_t positions = result.walks.size();
+
+  if (result.located == LOCATED_EXACT) {
+    int following = static_cast<int>((positions + 2) / 3);
+    records.push_back(header_record(result, seed, read, following));
+    std::vector<uint32_t> values;
+    for (const Walk& walk : result.walks) values.push_back(walk.position);
+    for (size_t k = 0; k < positions; k += 3)
+      records.push_back(exact_position_record(&values[k], static_cast<int>(std::min<size_t>(3, positions - k))));
+  } else if (result.located == LOCATED_MISMATCH) {
+    int following = static_cast<int>((positions + 1) / 2);
+    records.push_back(header_record(result, seed, read, following));
+    for (size_t k = 0; k < positions; k += 2) records.push_back(mismatch_position_record(result, k));
+  } else if (result.status == STATUS_INDEX_ERROR) {
+    records.push_back(header_record(result, seed, read, 0));
+  } else {
+    int following = std::min<int>(static_cast<int>(result.variants.size()), budget - 1);
+    records.push_back(header_record(result, seed, read, following));
+    for (int v = 0; v < following; v++) records.push_back(variant_record(result.variants[v]));
+  }
+  return records;
 }
 
 std::string record_hex(const Record& record) {
@@ -309,6 +521,14 @@ struct Totals {
   uint64_t variants_sent = 0;
   uint64_t records = 0;
   uint64_t refused_writes = 0;
+
+  // Batches with locate set
+  uint64_t locate_batches = 0;
+  uint64_t locate_reads = 0;
+  uint64_t locate_seeds = 0;
+  uint64_t located[3] = {};  // by located kind
+  uint64_t located_positions = 0;
+  uint64_t index_errors = 0;
 };
 
 struct ScriptError : Error {
@@ -345,7 +565,7 @@ void write_stats(const std::string& path, const Totals& totals, const Stats& sta
 
   uint64_t all_lookups = 0, all_words = 0;
   uint64_t bank_lookups[4] = {}, bank_words[4] = {};
-  for (int kind = 0; kind < STEP_KINDS; kind++) {
+  for (int kind = 0; kind < SEARCH_STEP_KINDS; kind++) {
     uint64_t kind_lookups = 0, kind_words = 0;
     for (int bank = 0; bank < 4; bank++) {
       std::fprintf(out, "lookups %s bank%d %llu\n", KIND_NAMES[kind], bank,
@@ -375,6 +595,61 @@ void write_stats(const std::string& path, const Totals& totals, const Stats& sta
   }
   std::fprintf(out, "lookups_per_read all %.3f\n", all_lookups / reads);
   std::fprintf(out, "words_per_read all %.3f\n", all_words / reads);
+
+  // LOCATE
+  // Written only when a batch had locate set, so the file of a script without locate is unchanged.
+  if (totals.locate_batches > 0) {
+    double seeds = totals.locate_seeds ? static_cast<double>(totals.locate_seeds) : 1.0;
+    double locate_reads = totals.locate_reads ? static_cast<double>(totals.locate_reads) : 1.0;
+    std::fprintf(out, "locate_batches %llu\n", static_cast<unsigned long long>(totals.locate_batches));
+    std::fprintf(out, "locate_reads %llu\n", static_cast<unsigned long long>(totals.locate_reads));
+    std::fprintf(out, "locate_seeds %llu\n", static_cast<unsigned long long>(totals.locate_seeds));
+    std::fprintf(out, "located_exact %llu\n", static_cast<unsigned long long>(totals.located[LOCATED_EXACT]));
+    std::fprintf(out, "located_mismatch %llu\n", static_cast<unsigned long long>(totals.located[LOCATED_MISMATCH]));
+    std::fprintf(out, "share_located_exact %.6f\n", totals.located[LOCATED_EXACT] / seeds);
+    std::fprintf(out, "share_located_mismatch %.6f\n", totals.located[LOCATED_MISMATCH] / seeds);
+    std::fprintf(out, "index_error_seeds %llu\n", static_cast<unsigned long long>(totals.index_errors));
+    std::fprintf(out, "located_positions %llu\n", static_cast<unsigned long long>(totals.located_positions));
+    std::fprintf(out, "located_positions_per_read %.3f\n", totals.located_positions / locate_reads);
+
+    uint64_t walks = 0, steps = 0;
+    int largest = 0;
+    for (int k = 0; k <= WALK_STEPS; k++) {
+      std::fprintf(out, "walk_steps %d %llu\n", k, static_cast<unsigned long long>(stats.walk_steps[k]));
+      walks += stats.walk_steps[k];
+      steps += k * stats.walk_steps[k];
+      if (stats.walk_steps[k]) largest = k;
+    }
+    std::fprintf(out, "walks %llu\n", static_cast<unsigned long long>(walks));
+    std::fprintf(out, "walk_errors %llu\n", static_cast<unsigned long long>(stats.walk_errors));
+    std::fprintf(out, "walk_steps_mean %.3f\n", walks ? static_cast<double>(steps) / walks : 0.0);
+    std::fprintf(out, "walk_steps_max %d\n", largest);
+    std::fprintf(out, "lookups_beyond_samples %llu\n", static_cast<unsigned long long>(stats.lookups_beyond_samples));
+
+    uint64_t walk_lookups = 0, walk_words = 0;
+    for (int kind = SEARCH_STEP_KINDS; kind < STEP_KINDS; kind++) {
+      uint64_t kind_lookups = 0, kind_words = 0;
+      for (int bank = 0; bank < 4; bank++) {
+        std::fprintf(out, "lookups %s bank%d %llu\n", KIND_NAMES[kind], bank,
+                     static_cast<unsigned long long>(stats.lookups[kind][bank]));
+        std::fprintf(out, "words %s bank%d %llu\n", KIND_NAMES[kind], bank,
+                     static_cast<unsigned long long>(stats.words[kind][bank]));
+        kind_lookups += stats.lookups[kind][bank];
+        kind_words += stats.words[kind][bank];
+      }
+      std::fprintf(out, "lookups_per_read %s %.3f\n", KIND_NAMES[kind], kind_lookups / reads);
+      std::fprintf(out, "words_per_read %s %.3f\n", KIND_NAMES[kind], kind_words / reads);
+      walk_lookups += kind_lookups;
+      walk_words += kind_words;
+    }
+    double walk_count = walks + stats.walk_errors ? static_cast<double>(walks + stats.walk_errors) : 1.0;
+    std::fprintf(out, "lookups_per_walk %.3f\n", walk_lookups / walk_count);
+    std::fprintf(out, "words_per_walk %.3f\n", walk_words / walk_count);
+    std::fprintf(out, "lookups_per_read walks %.3f\n", walk_lookups / reads);
+    std::fprintf(out, "words_per_read walks %.3f\n", walk_words / reads);
+    std::fprintf(out, "lookups_per_read with_walks %.3f\n", (all_lookups + walk_lookups) / reads);
+    std::fprintf(out, "words_per_read with_walks %.3f\n", (all_words + walk_words) / reads);
+  }
   if (std::ferror(out) || std::fclose(out) != 0) throw Error("write failed on " + path);
 }
 
@@ -419,10 +694,12 @@ void run_script(const Index& index, const std::string& script_path, const std::s
     // REGISTER WRITES
     // A write between batch and end is refused as a script error, because a host sends the batch
     // frame at end and the model could not tell which batch the write precedes.
-    if (command == "length" || command == "stride" || command == "budget" || command == "mismatch") {
+    if (command == "length" || command == "stride" || command == "budget" || command == "mismatch" ||
+        command == "locate") {
       if (in_batch) throw ScriptError(script_path, line_number, command + " inside a batch");
       int value = parse_value(script_path, line_number, fields);
       bool accepted = true;
+      bool locate_rule = false;
       if (command == "length") {
         accepted = value >= MIN_SEED && value <= MAX_SEED;
         if (accepted) registers.length = value;
@@ -431,15 +708,24 @@ void run_script(const Index& index, const std::string& script_path, const std::s
         if (accepted) registers.stride = value;
       } else if (command == "budget") {
         accepted = value >= 1 && value <= 8;
-        if (accepted) registers.budget = value;
-      } else {
+        locate_rule = accepted && registers.locate && value < LOCATE_BUDGET;
+        if (accepted && !locate_rule) registers.budget = value;
+      } else if (command == "mismatch") {
         accepted = value == 0 || value == 1;
         if (accepted) registers.mismatch = value == 1;
+      } else {
+        accepted = value == 0 || value == 1;
+        locate_rule = value == 1 && registers.budget < LOCATE_BUDGET;
+        if (accepted && !locate_rule) registers.locate = value == 1;
       }
       if (!accepted) {
         totals.refused_writes++;
         std::fprintf(stderr, "%s:%zu: %s %d is out of range and is refused\n", script_path.c_str(), line_number,
                      command.c_str(), value);
+      } else if (locate_rule) {
+        totals.refused_writes++;
+        std::fprintf(stderr, "%s:%zu: %s %d would leave locate set with B below 5 and is refused\n",
+                     script_path.c_str(), line_number, command.c_str(), value);
       }
       continue;
     }
@@ -486,26 +772,40 @@ void run_script(const Index& index, const std::string& script_path, const std::s
         }
         if (trace) searcher.set_label(std::to_string(totals.batches) + " " + std::to_string(r) + " " + std::to_string(s));
         SeedResult result = searcher.search(seed, latched.length, latched.mismatch);
+        Status searched = result.status;
+        if (latched.locate) searcher.locate(result);
 
-        int following = std::min<int>(static_cast<int>(result.variants.size()), latched.budget - 1);
-        records.push_back(header_record(result, s, static_cast<int>(r), following));
-        for (int v = 0; v < following; v++) records.push_back(variant_record(result.variants[v]));
+        std::vector<Record> seed_list = seed_records(result, s, static_cast<int>(r), latched.budget);
+        records.insert(records.end(), seed_list.begin(), seed_list.end());
 
         std::fprintf(seeds, "seed %llu %zu %d %d %u %u %zu\n", static_cast<unsigned long long>(totals.batches), r, s,
                      result.status, result.interval.lo, result.interval.hi, result.variants.size());
         for (const Variant& variant : result.variants)
           std::fprintf(seeds, "variant %d %d %d %u %u\n", variant.search_case, variant.position, variant.base,
                        variant.interval.lo, variant.interval.hi);
+        for (const Walk& walk : result.walks) {
+          if (walk.error) std::fprintf(seeds, "position %d error %d\n", walk.rank, walk.steps);
+          else std::fprintf(seeds, "position %d %u %d\n", walk.rank, walk.position, walk.steps);
+        }
 
         totals.seeds++;
-        totals.status[result.status]++;
+        totals.status[searched]++;
         totals.variants += result.variants.size();
-        totals.variants_sent += following;
-        if (result.status == STATUS_EXACT || result.status == STATUS_MISMATCH) seeded = true;
+        if (result.located == NOT_LOCATED && result.status != STATUS_INDEX_ERROR)
+          totals.variants_sent += seed_list.size() - 1;
+        if (searched == STATUS_EXACT || searched == STATUS_MISMATCH) seeded = true;
+        if (latched.locate) {
+          totals.locate_seeds++;
+          totals.located[result.located]++;
+          if (result.located != NOT_LOCATED) totals.located_positions += result.walks.size();
+          if (result.status == STATUS_INDEX_ERROR) totals.index_errors++;
+        }
       }
       totals.reads++;
       if (seeded) totals.reads_seeded++;
+      if (latched.locate) totals.locate_reads++;
     }
+    if (latched.locate) totals.locate_batches++;
 
     std::fprintf(expected, "batch %llu %zu\n", static_cast<unsigned long long>(totals.batches), records.size());
     for (const Record& record : records) std::fprintf(expected, "%s\n", record_hex(record).c_str());
