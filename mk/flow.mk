@@ -112,7 +112,7 @@ $(call PNR_DIR,$(1))/seedacc_top.config: | $(SYNTH_JSON)
 	convert $$(@D)/placement.svg $$(@D)/placement.png
 endef
 
-PNR_SEEDS := $(PNR_SEED) 1 3 5
+PNR_SEEDS := $(PNR_SEED) 2 3 4
 $(foreach seed,$(PNR_SEEDS),$(eval $(call pnr_rule,$(seed))))
 
 PNR_CONFIG := $(call PNR_DIR,$(PNR_SEED))/seedacc_top.config
