@@ -5,6 +5,7 @@
 #include <functional>
 #include <sstream>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "common.hpp"
@@ -332,6 +333,16 @@ std::vector<Sequence> small_generated(uint64_t seed, uint64_t bases, int sequenc
   return generate_reference(options);
 }
 
+// Segments of a few dozen bases, long enough for seeds, so walks often end at a segment start.
+std::vector<Sequence> fragments(uint64_t seed) {
+  ReferenceOptions options;
+  options.seed = seed;
+  options.bases = 6000;
+  options.sequences = 2;
+  options.n_runs = 200;
+  return generate_reference(options);
+}
+
 // One sequence of short segments, so codes 16 to 20 and X(c) are frequent.
 std::vector<Sequence> short_segments(uint64_t seed) {
   Random random(seed);
@@ -392,7 +403,7 @@ void test_images(const std::string& name, const std::vector<Sequence>& sequences
   // The search must see the same index after a round trip through the files.
   Index loaded = load_index(case_dir);
   Index built = build_index(text);
-  bool same = loaded.words == built.words && loaded.prefix_lo == built.prefix_lo &&
+  bool same = loaded.words == built.words && loaded.samples == built.samples && loaded.prefix_lo == built.prefix_lo &&
               loaded.prefix_hi == built.prefix_hi && loaded.c1 == built.c1 && loaded.c2 == built.c2;
   report(same, "load_" + name);
 }
@@ -688,6 +699,391 @@ void test_tail_option() {
   report(wrong == 0, "reference_tail_n_multiple_of_64", detail);
 }
 
+
+// LOCATE
+
+// Naive walk facts of a text: suffix array, its inverse and the sample rank at every index.
+struct NaiveWalks {
+  std::vector<uint8_t> symbols;
+  std::vector<int32_t> sa;
+  std::vector<uint32_t> inverse;
+  std::vector<uint32_t> samples_before;  // sampled positions among SA[0] to SA[j - 1]
+
+  explicit NaiveWalks(const std::vector<uint8_t>& text) : symbols(text), sa(naive_suffix_array(text)) {
+    inverse.resize(sa.size());
+    samples_before.resize(sa.size() + 1, 0);
+    for (size_t j = 0; j < sa.size(); j++) {
+      inverse[sa[j]] = static_cast<uint32_t>(j);
+      samples_before[j + 1] = samples_before[j] + (sampled(sa[j]) ? 1 : 0);
+    }
+  }
+
+  bool segment_start(size_t p) const { return symbols[p] != SEPARATOR && before(symbols, p, 1) == SEPARATOR; }
+  bool sampled(size_t p) const { return p % 16 == 0 || segment_start(p); }
+
+  // Steps back from p to the nearest sampled position.
+  int steps(size_t p) const {
+    int k = 0;
+    while (!sampled(p - k)) k++;
+    return k;
+  }
+};
+
+// Predicts the lookups of one walk from the Walk lookups table.
+void plan_walk(const NaiveWalks& naive, uint32_t index, int rank, std::vector<std::string>& lines) {
+  auto add = [&](const char* kind, uint32_t j, unsigned counts, int symbols) {
+    char text[200];
+    std::snprintf(text, sizeof text, "t walk %s row %u bank %u counts %04x symbols %d target 0 rank %d", kind, j / 64,
+                  (j / 64) % 4, counts, symbols, rank);
+    lines.push_back(text);
+  };
+  auto marks = [](uint32_t j) {
+    unsigned counts = 0xF0;
+    for (unsigned k = 8; k <= 8 + (j % 64) / 12; k++) counts |= 1u << k;
+    return counts;
+  };
+  auto sample = [&](uint32_t j) {
+    uint32_t s = naive.samples_before[j];
+    char text[200];
+    std::snprintf(text, sizeof text, "t walk sample address %u bank %u counts 0001 symbols 0 target 0 rank %d",
+                  0x194000 + s / 4, s % 4, rank);
+    lines.push_back(text);
+  };
+
+  size_t q = naive.sa[index];
+  add("first", index, 0xFFFF, (index % 64) / 7 + 1);
+  if (naive.sampled(q)) return sample(index);
+  for (int k = 1;; k++) {
+    if (before(naive.symbols, q, 2) == SEPARATOR) {
+      uint32_t j = naive.inverse[q - 1];
+      add("mark", j, marks(j), 0);
+      return sample(j);
+    }
+    int base = before(naive.symbols, q, 2) - 1;
+    q--;
+    uint32_t j = naive.inverse[q];
+    add("step", j, 1u << base | 1u << (4 + base) | 1u << (8 + base) | 1u << (12 + base) | 1u << (8 + (j % 64) / 12),
+        (j % 64) / 7 + 1);
+    if (naive.sampled(q)) {
+      add("mark", j, marks(j), 0);
+      return sample(j);
+    }
+  }
+}
+
+// Locates one seed with a trace and returns the walk lines of the trace.
+std::vector<std::string> locate_traced(const Index& index, const std::vector<int>& pattern, const std::string& path,
+                                       SeedResult& result) {
+  std::FILE* trace = std::fopen(path.c_str(), "w");
+  if (!trace) throw Error("cannot write " + path);
+  Stats stats;
+  Searcher searcher(index, stats);
+  searcher.set_label("t");
+  std::vector<uint8_t> bases(pattern.begin(), pattern.end());
+  result = searcher.search(bases.data(), static_cast<int>(pattern.size()), true);
+  searcher.set_trace(trace);
+  searcher.locate(result);
+  std::fclose(trace);
+  return read_lines(path);
+}
+
+// Compares positions, steps and every walk lookup with the naive suffix array on seeds drawn from
+// the text, changed at 0 to 2 places.
+void locate_against_naive(const std::string& name, const std::vector<Sequence>& sequences, uint64_t seed, int trials,
+                          const std::string& work) {
+  Text text = build_text(sequences);
+  Index index = build_index(text);
+  NaiveWalks naive(text.symbols);
+  NaiveText finder{text.symbols, naive.sa};
+  Random random(seed);
+  size_t n = text.symbols.size();
+  std::string trace_path = work + "/" + name + ".trace";
+
+  int wrong = 0;
+  uint64_t located[3] = {};
+  uint64_t lookups = 0;
+  std::string first_fault;
+  for (int trial = 0; trial < trials; trial++) {
+    int length = static_cast<int>(random.range(MIN_SEED, MAX_SEED));
+    std::vector<int> pattern(length);
+    size_t start = random.below(n);
+    if (random.chance(0.3)) start = text.segment_starts[random.below(text.segment_starts.size())] + random.below(3);
+    for (int i = 0; i < length; i++) {
+      uint8_t symbol = text.symbols[(start + i) % n];
+      pattern[i] = symbol == SEPARATOR ? static_cast<int>(random.below(4)) : symbol - 1;
+    }
+    int changes = static_cast<int>(random.below(3));
+    for (int c = 0; c < changes; c++) {
+      int position = static_cast<int>(random.below(length));
+      pattern[position] = (pattern[position] + 1 + static_cast<int>(random.below(3))) & 3;
+    }
+
+    // Expected walks in suffix array order, variants in key order
+    std::vector<std::pair<int, uint32_t>> starts;  // variant, suffix array index
+    Located kind = NOT_LOCATED;
+    Interval exact = finder.find(pattern);
+    if (!exact.empty()) {
+      if (exact.hi - exact.lo <= 8) kind = LOCATED_EXACT;
+      for (uint32_t j = exact.lo; j < exact.hi; j++) starts.push_back({-1, j});
+    } else {
+      int half = length / 2, variant = 0;
+      std::vector<std::tuple<int, int, int>> keys;
+      for (int position = 0; position < length; position++)
+        for (int base = 0; base < 4; base++)
+          if (base != pattern[position]) keys.push_back({position >= half, position, base});
+      std::sort(keys.begin(), keys.end());
+      for (const auto& [search_case, position, base] : keys) {
+        std::vector<int> changed = pattern;
+        changed[position] = base;
+        Interval found = finder.find(search_case ? reverse_complement(changed) : changed);
+        if (found.empty()) continue;
+        for (uint32_t j = found.lo; j < found.hi; j++) starts.push_back({variant, j});
+        variant++;
+      }
+      if (!starts.empty() && starts.size() <= 8) kind = LOCATED_MISMATCH;
+    }
+    if (kind == NOT_LOCATED) starts.clear();
+
+    std::vector<std::string> want;
+    for (size_t r = 0; r < starts.size(); r++) plan_walk(naive, starts[r].second, static_cast<int>(r), want);
+
+    SeedResult result;
+    std::vector<std::string> got = locate_traced(index, pattern, trace_path, result);
+    lookups += got.size();
+    located[kind]++;
+
+    std::string problem;
+    if (result.located != kind || result.walks.size() != starts.size()) {
+      problem = "located " + std::to_string(result.located) + " with " + std::to_string(result.walks.size()) +
+                " walks, naive " + std::to_string(kind) + " with " + std::to_string(starts.size());
+    } else {
+      for (size_t r = 0; r < starts.size() && problem.empty(); r++) {
+        const Walk& walk = result.walks[r];
+        uint32_t position = naive.sa[starts[r].second];
+        if (walk.error || walk.position != position || walk.steps != naive.steps(position) ||
+            walk.variant != starts[r].first)
+          problem = "walk " + std::to_string(r) + " gives " + std::to_string(walk.position) + " in " +
+                    std::to_string(walk.steps) + " steps, naive " + std::to_string(position) + " in " +
+                    std::to_string(naive.steps(position));
+      }
+      if (problem.empty() && got != want)
+        problem = std::to_string(got.size()) + " walk lookups, plan has " + std::to_string(want.size());
+    }
+    if (!problem.empty()) {
+      if (wrong == 0) first_fault = text_of(pattern) + ": " + problem;
+      wrong++;
+    }
+  }
+  report(wrong == 0 && located[LOCATED_EXACT] > 0 && located[LOCATED_MISMATCH] > 0, name,
+         std::to_string(wrong) + " seeds differ of " + std::to_string(trials) + " (" +
+             std::to_string(located[LOCATED_EXACT]) + " exact and " + std::to_string(located[LOCATED_MISMATCH]) +
+             " one-mismatch located, " + std::to_string(lookups) + " walk lookups), first " + first_fault);
+}
+
+// Two sequences of random bases, so the second segment starts at 38, which is not a multiple of 16.
+std::vector<Sequence> two_segments() {
+  Random random(61);
+  std::string first, second;
+  for (int i = 0; i < 37; i++) first += base_letter(static_cast<int>(random.below(4)));
+  for (int i = 0; i < 120; i++) second += base_letter(static_cast<int>(random.below(4)));
+  return {{"first", first + "NNN" + second}};
+}
+
+std::vector<int> text_pattern(const Text& text, size_t start, int length) {
+  std::vector<int> pattern;
+  for (int i = 0; i < length; i++) pattern.push_back(text.symbols.at(start + i) - 1);
+  return pattern;
+}
+
+std::string walk_kinds(const std::vector<std::string>& lines) {
+  std::string kinds;
+  for (const std::string& line : lines) {
+    std::istringstream fields(line);
+    std::string label, walk, kind;
+    fields >> label >> walk >> kind;
+    kinds += (kinds.empty() ? "" : " ") + kind;
+  }
+  return kinds;
+}
+
+// A seed at text position start must be located with one walk of the given steps and lookup kinds.
+void expect_walk(const std::string& name, const Index& index, const Text& text, size_t start, int steps,
+                 const std::string& kinds, const std::string& work) {
+  SeedResult result;
+  std::vector<std::string> lines = locate_traced(index, text_pattern(text, start, 20), work + "/" + name + ".trace", result);
+  std::string got = walk_kinds(lines);
+  bool ok = result.located == LOCATED_EXACT && result.walks.size() == 1 && !result.walks[0].error &&
+            result.walks[0].position == start && result.walks[0].steps == steps && got == kinds;
+  std::string detail = "located " + std::to_string(result.located) + ", walks " + std::to_string(result.walks.size());
+  if (!result.walks.empty())
+    detail += ", position " + std::to_string(result.walks[0].position) + " in " + std::to_string(result.walks[0].steps) +
+              " steps" + (result.walks[0].error ? " with an index error" : "");
+  report(ok, name, detail + ", lookups " + got);
+}
+
+void test_walks(const std::string& work) {
+  Text text = build_text(two_segments());
+  Index index = build_index(text);
+
+  // A code 16 + c on a later step lands on the segment start at 38.
+  expect_walk("locate_segment_start_not_16", index, text, 41, 3, "first step step mark sample", work);
+
+  // Position 1 has code 16 + T[0] and steps onto position 0.
+  expect_walk("locate_text_position_1", index, text, 1, 1, "first mark sample", work);
+
+  // 63 back to 48 is the longest walk.
+  expect_walk("locate_fifteen_steps", index, text, 63, 15,
+              "first step step step step step step step step step step step step step step step mark sample", work);
+
+  // A marked first position
+  expect_walk("locate_marked_first", index, text, 64, 0, "first sample", work);
+}
+
+// Clears the mark of text position p in a copy of the index.
+Index without_mark(const Index& index, const NaiveWalks& naive, size_t p) {
+  Index damaged = index;
+  uint32_t j = naive.inverse[p];
+  uint32_t offset = j % 64;
+  damaged.words[static_cast<size_t>(j / 64) * 26 + 8 + offset / 12] &= ~(1ull << (24 + offset % 12));
+  return damaged;
+}
+
+void expect_index_error(const std::string& name, const Index& index, const Text& text, size_t start, int steps,
+                        const std::string& work) {
+  SeedResult result;
+  locate_traced(index, text_pattern(text, start, 20), work + "/" + name + ".trace", result);
+  std::vector<Record> records = seed_records(result, 3, 7, 5);
+  std::string header = records.empty() ? "" : record_hex(records[0]);
+  bool ok = result.status == STATUS_INDEX_ERROR && result.located == NOT_LOCATED && result.walks.size() == 1 &&
+            result.walks[0].error && result.walks[0].steps == steps && records.size() == 1 &&
+            header == "050703000000000000";
+  report(ok, name,
+         "status " + std::to_string(result.status) + ", walks " + std::to_string(result.walks.size()) +
+             (result.walks.empty() ? "" : ", steps " + std::to_string(result.walks[0].steps)) + ", header " + header);
+}
+
+void test_damaged_walks(const std::string& work) {
+  Text text = build_text(two_segments());
+  Index index = build_index(text);
+  NaiveWalks naive(text.symbols);
+
+  // Without the mark at 48 the walk from 63 would need a sixteenth step.
+  expect_index_error("locate_damaged_mark_16", without_mark(index, naive, 48), text, 63, 15, work);
+
+  // Without the mark at the segment start 38, a walk from 38 meets an unmarked code 20 and a walk
+  // from 41 arrives there through a code 16 + c.
+  Index unmarked_start = without_mark(index, naive, 38);
+  expect_index_error("locate_damaged_unmarked_code_20", unmarked_start, text, 38, 0, work);
+  expect_index_error("locate_damaged_after_separator", unmarked_start, text, 41, 3, work);
+}
+
+// Random bases with one 20-mer planted eight times and another planted nine times.
+std::vector<Sequence> planted_repeats(std::string& eight, std::string& nine) {
+  Random random(71);
+  auto bases = [&](int count) {
+    std::string out;
+    for (int i = 0; i < count; i++) out += base_letter(static_cast<int>(random.below(4)));
+    return out;
+  };
+  eight = bases(20);
+  nine = bases(20);
+  std::string letters = bases(50);
+  for (int k = 0; k < 9; k++) letters += (k < 8 ? eight + bases(30) : "") + nine + bases(30);
+  return {{"repeats", letters}};
+}
+
+void test_occurrence_limit(const std::string& work) {
+  std::string eight, nine;
+  Text text = build_text(planted_repeats(eight, nine));
+  Index index = build_index(text);
+  auto pattern = [](const std::string& letters) {
+    std::vector<int> out;
+    for (char letter : letters) out.push_back(base_code(letter));
+    return out;
+  };
+  auto header = [](const SeedResult& result, int budget) {
+    std::vector<Record> records = seed_records(result, 0, 0, budget);
+    return std::to_string(records.size()) + " records, header " + record_hex(records[0]);
+  };
+
+  // Exact seeds: 8 positions in a header and three records, 9 as in release 1.0
+  SeedResult result;
+  locate_traced(index, pattern(eight), work + "/eight.trace", result);
+  std::vector<Record> records = seed_records(result, 0, 0, 5);
+  bool ok = result.located == LOCATED_EXACT && result.interval.hi - result.interval.lo == 8 && records.size() == 4 &&
+            (records[0].high >> 6) == 1 && ((records[0].high >> 3) & 7) == 3 && records[3].high == 0 &&
+            (records[3].low >> 48) == 0;
+  report(ok, "locate_exact_eight", header(result, 5));
+
+  locate_traced(index, pattern(nine), work + "/nine.trace", result);
+  ok = result.status == STATUS_EXACT && result.located == NOT_LOCATED && result.walks.empty() &&
+       result.interval.hi - result.interval.lo == 9 && seed_records(result, 0, 0, 5).size() == 1 &&
+       seed_records(result, 0, 0, 5)[0].high == 0;
+  report(ok, "locate_exact_nine", header(result, 5));
+
+  // One-mismatch seeds whose single variant has 8 or 9 occurrences
+  std::string changed = eight;
+  changed[2] = changed[2] == 'A' ? 'C' : 'A';
+  locate_traced(index, pattern(changed), work + "/eight_variant.trace", result);
+  records = seed_records(result, 0, 0, 5);
+  ok = result.located == LOCATED_MISMATCH && result.variants.size() == 1 && result.walks.size() == 8 &&
+       records.size() == 5 && ((records[0].low >> 24) & BOUND_MASK) == 8 && (records[0].low & BOUND_MASK) == 1 &&
+       (records[0].high >> 6) == 2 && ((records[0].high >> 3) & 7) == 4;
+  report(ok, "locate_mismatch_eight", header(result, 5));
+
+  changed = nine;
+  changed[17] = changed[17] == 'A' ? 'C' : 'A';
+  locate_traced(index, pattern(changed), work + "/nine_variant.trace", result);
+  records = seed_records(result, 0, 0, 5);
+  ok = result.status == STATUS_MISMATCH && result.located == NOT_LOCATED && result.variants.size() == 1 &&
+       result.variants[0].search_case == CASE_B && records.size() == 2 && (records[0].high >> 6) == 0;
+  report(ok, "locate_mismatch_nine", header(result, 5));
+}
+
+void test_locate_records() {
+  uint32_t positions[3] = {0xFFFFFF, 0x000001, 0xABCDEF};
+  std::string exact = record_hex(exact_position_record(positions, 3));
+  report(exact == "abcdef000001ffffff", "record_exact_positions", exact);
+  std::string partial = record_hex(exact_position_record(positions, 1));
+  report(partial == "000000000000ffffff", "record_exact_positions_unused_zero", partial);
+
+  SeedResult result;
+  result.status = STATUS_MISMATCH;
+  result.located = LOCATED_MISMATCH;
+  result.variants = {{CASE_A, 31, 3, {5, 6}}, {CASE_B, 17, 1, {9, 11}}};
+  result.walks.resize(3);
+  for (int k = 0; k < 3; k++) {
+    result.walks[k].rank = k;
+    result.walks[k].variant = k == 0 ? 0 : 1;
+    result.walks[k].position = 0xFFFFFE - k;
+  }
+  std::vector<Record> records = seed_records(result, 2, 1, 5);
+  std::string text;
+  for (const Record& record : records) text += record_hex(record) + " ";
+  report(text == "910102000003000002 00b1fffffd7ffffffe 0000000000b1fffffc ", "record_mismatch_positions", text);
+}
+
+void test_locate_script(const std::string& work) {
+  std::string eight, nine;
+  Index index = build_index(build_text(planted_repeats(eight, nine)));
+  std::string read = "read " + eight + "\n";
+
+  // Refused: locate 1 at B = 4, B = 4 with locate set, and locate 2. B = 4 is accepted again
+  // once locate is clear.
+  std::string expected = run_small_script(index, work, "script_locate",
+                                          "length 20\nlocate 1\nbatch\n" + read + "end\n"
+                                          "budget 5\nlocate 1\nbudget 4\nlocate 2\nbatch\n" + read + "end\n"
+                                          "locate 0\nbudget 4\nbatch\n" + read + "end\n");
+  std::vector<unsigned char> stats_bytes = slurp(work + "/script_locate/stats.txt");
+  std::string stats(stats_bytes.begin(), stats_bytes.end());
+  bool refused = stats.find("refused_writes 3\n") != std::string::npos;
+  bool batches = expected.find("batch 0 1\n") != std::string::npos &&
+                 expected.find("batch 1 4\n") != std::string::npos && expected.find("batch 2 1\n") != std::string::npos;
+  bool located = count_lines(expected, "58") == 1 && stats.find("located_exact 1\n") != std::string::npos &&
+                 stats.find("locate_batches 1\n") != std::string::npos;
+  report(refused && batches && located, "script_locate_refused_writes", expected.substr(0, 120));
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -726,6 +1122,15 @@ int main(int argc, char** argv) {
     guarded([&] { test_scripts(work); });
     guarded([&] { test_tail_option(); });
     guarded([&] { test_frames(); });
+
+    guarded([&] { test_locate_records(); });
+    guarded([&] { test_walks(work); });
+    guarded([&] { test_damaged_walks(work); });
+    guarded([&] { test_occurrence_limit(work); });
+    guarded([&] { test_locate_script(work); });
+    guarded([&] { locate_against_naive("locate_generated", small_generated(24, 20000, 3), 107, 1500, work); });
+    guarded([&] { locate_against_naive("locate_fragments", fragments(25), 108, 1500, work); });
+    guarded([&] { locate_against_naive("locate_tail_runs", tail_runs(), 109, 800, work); });
   } catch (const std::exception& error) {
     std::printf("FAIL exception %s\n", error.what());
     failed++;
