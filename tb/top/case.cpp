@@ -38,6 +38,42 @@ Record parse_record(const std::string& text, const std::string& path, size_t lin
 
 }  // namespace
 
+// REGISTER RULES
+bool Registers::write(uint16_t address, uint32_t value) {
+  switch (address) {
+    case REG_SEED_LENGTH:
+      if (value < 14 || value > 32) return false;
+      settings.length = static_cast<int>(value);
+      return true;
+    case REG_STRIDE:
+      if (value < 1 || value > 255) return false;
+      settings.stride = static_cast<int>(value);
+      return true;
+    case REG_RECORD_BUDGET:
+      if (value < 1 || value > 8) return false;
+      if (settings.locate && value < LOCATE_MIN_BUDGET) return false;
+      settings.budget = static_cast<int>(value);
+      return true;
+    case REG_CONTROL:
+      if ((value & CONTROL_SEARCH) && incomplete) return false;
+      if ((value & CONTROL_LOCATE) && settings.budget < LOCATE_MIN_BUDGET) return false;
+      search = value & CONTROL_SEARCH;
+      settings.mismatch = value & CONTROL_MISMATCH;
+      settings.locate = value & CONTROL_LOCATE;
+      return true;
+    case REG_LOAD_COMPLETE:
+      if (!search && (value & 1)) incomplete = false;
+      return true;
+    case REG_SOFT_RESET:
+      if (!search && (value & 0xF0)) incomplete = true;
+      return true;
+    default:
+      if (address >= REG_C2 && address < REG_C1 + 16) return !search;
+      if (address >= REG_PREFIX_ADDR && address <= REG_SRAM_DATA_LO) return !search;
+      return true;
+  }
+}
+
 // CASE
 void Case::load(const std::string& case_dir, const std::string& script_path) {
   index_dir = case_dir + "/index";
@@ -92,13 +128,32 @@ void Case::load(const std::string& case_dir, const std::string& script_path) {
       row_words[bank][w] = get_le(&data[8 * w], 8);
       if (row_words[bank][w] >> 36) throw std::runtime_error(path + ": word above 36 bits");
     }
+
+    // Samples, after the sparse gap
+    in.clear();
+    in.seekg(0, std::ios::end);
+    std::streamoff size = in.tellg();
+    std::streamoff start = static_cast<std::streamoff>(SAMPLE_BASE) * 8;
+    if (size > start) {
+      std::vector<uint8_t> samples(static_cast<size_t>(size - start));
+      in.seekg(start);
+      if (samples.size() % 8 != 0 || !in.read(reinterpret_cast<char*>(samples.data()), samples.size()))
+        throw std::runtime_error(path + ": cannot read its sample words");
+      sample_words[bank].resize(samples.size() / 8);
+      for (size_t w = 0; w < sample_words[bank].size(); ++w) {
+        sample_words[bank][w] = get_le(&samples[8 * w], 8);
+        if (sample_words[bank][w] >> 24) throw std::runtime_error(path + ": sample word above 24 bits");
+      }
+    }
   }
 
-  // Script, with the model's rule that an out-of-range write is refused
+  // Script, with the model's rule that a write the device refuses leaves the register as it was
   {
     std::ifstream script(script_path);
     if (!script) throw std::runtime_error("cannot open " + script_path);
-    Settings registers;
+    Registers registers;
+    registers.search = true;
+    registers.incomplete = false;
     bool in_batch = false;
     ScriptBatch batch;
     std::string line;
@@ -108,7 +163,8 @@ void Case::load(const std::string& case_dir, const std::string& script_path) {
       std::istringstream fields(line);
       std::string command;
       if (!(fields >> command) || command[0] == '#') continue;
-      if (command == "length" || command == "stride" || command == "budget" || command == "mismatch") {
+      if (command == "length" || command == "stride" || command == "budget" || command == "mismatch" ||
+          command == "locate") {
         long value;
         std::string rest;
         if (!(fields >> value) || (fields >> rest)) throw CaseError(script_path, number, "expected one value");
@@ -117,26 +173,26 @@ void Case::load(const std::string& case_dir, const std::string& script_path) {
         item.value = static_cast<uint32_t>(value);
         if (command == "length") {
           item.address = REG_SEED_LENGTH;
-          if (value >= 14 && value <= 32) registers.length = value;
         } else if (command == "stride") {
           item.address = REG_STRIDE;
-          if (value >= 1 && value <= 255) registers.stride = value;
         } else if (command == "budget") {
           item.address = REG_RECORD_BUDGET;
-          if (value >= 1 && value <= 8) registers.budget = value;
         } else {
-          // CONTROL carries the mode too, so only 0 and 1 can be sent
+          // CONTROL carries the mode and both enables, so only 0 and 1 can be sent, and the other
+          // enable goes with the value the script has left it at.
           if (value != 0 && value != 1) continue;
+          uint32_t control = registers.control();
+          uint32_t bit = command == "mismatch" ? CONTROL_MISMATCH : CONTROL_LOCATE;
           item.address = REG_CONTROL;
-          item.value = 1u | static_cast<uint32_t>(value) << 1;
-          registers.mismatch = value == 1;
+          item.value = (value ? control | bit : control & ~bit) | CONTROL_SEARCH;
         }
+        registers.write(item.address, item.value);
         items.push_back(item);
       } else if (command == "batch") {
         if (in_batch) throw CaseError(script_path, number, "batch inside a batch");
         in_batch = true;
         batch = ScriptBatch();
-        batch.settings = registers;
+        batch.settings = registers.settings;
       } else if (command == "read") {
         if (!in_batch) throw CaseError(script_path, number, "read outside a batch");
         std::string bases, rest;
@@ -202,7 +258,8 @@ void Scenario::load(const std::string& path) {
   if (!in) throw std::runtime_error("cannot open " + path);
   static const char* verbs[] = {"reset", "rxc_stop", "mode_cycle", "hold_acks", "release_acks",
                                 "wait_us", "wait_results", "lose_status", "send_on_rx_release",
-                                "check_counters", "mdio_read", "check_mode_wait", "check_rxc_lost"};
+                                "check_counters", "mdio_read", "check_mode_wait", "check_rxc_lost",
+                                "check_registers"};
   std::string line;
   size_t number = 0;
   while (std::getline(in, line)) {

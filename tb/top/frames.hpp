@@ -51,13 +51,20 @@ enum Register : uint16_t {
   REG_SEEDS_ABORTED = 0x208,
   REG_ERRORS = 0x20C,
   REG_RESENT = 0x210,
+  REG_STRAY_WORDS = 0x214,
+  REG_INDEX_ERRORS = 0x218,
 };
 
-constexpr uint32_t DEVICE_ID = 0x5EED0001;
+constexpr uint32_t CONTROL_SEARCH = 1;
+constexpr uint32_t CONTROL_MISMATCH = 2;
+constexpr uint32_t CONTROL_LOCATE = 4;
+
+constexpr uint32_t DEVICE_ID = 0x5EED0102;      // update image, bit 8 locate built in
 constexpr uint32_t STATUS_AT_RESET = 0x00000006;
 constexpr int RECORDS_PER_FRAME = 160;
 constexpr int BATCH_SLOTS = 8;
 constexpr int HEADER_BYTES = 8;
+constexpr uint32_t SAMPLE_BASE = 0x194000;     // sample region in every bank
 
 struct Header {
   uint8_t type = 0;
@@ -111,7 +118,7 @@ struct Record {
   int read() const { return (low >> 56) & 0xFF; }
   int status() const { return high & 7; }
   int following() const { return (high >> 3) & 7; }
-  int reserved() const { return high >> 6; }
+  int located() const { return high >> 6; }     // header bits 71:70
 
   std::string hex() const {
     char text[24];
@@ -125,5 +132,12 @@ constexpr int STATUS_MISMATCH = 1;
 constexpr int STATUS_NONE = 2;
 constexpr int STATUS_AMBIGUOUS = 3;
 constexpr int STATUS_ABORTED = 4;
+constexpr int STATUS_INDEX_ERROR = 5;
+
+constexpr int LOCATED_NONE = 0;
+constexpr int LOCATED_EXACT = 1;
+constexpr int LOCATED_MISMATCH = 2;
+constexpr int LOCATE_MAX_POSITIONS = 8;
+constexpr int LOCATE_MIN_BUDGET = 5;
 
 }  // namespace tb

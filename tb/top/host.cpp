@@ -22,12 +22,42 @@ std::string hex32(uint32_t value) {
   return text;
 }
 
-std::string describe(const Record& record, bool header) {
-  char text[160];
+// Position fields of a located seed's record
+uint32_t exact_position(const Record& record, int slot) {
+  if (slot == 0) return record.lo();
+  if (slot == 1) return record.hi();
+  return static_cast<uint32_t>(record.low >> 48) | static_cast<uint32_t>(record.high) << 16;
+}
+
+uint32_t mismatch_field(const Record& record, int slot) {
+  return static_cast<uint32_t>(slot == 0 ? record.low : record.low >> 32);
+}
+
+// Record bits hold a key as case, base, position from the top; it sorts as case, position, base.
+int key_order(uint32_t bits) {
+  return static_cast<int>((bits >> 7 & 1) << 7 | (bits & 31) << 2 | (bits >> 5 & 3));
+}
+
+std::string key_text(uint32_t key) {
+  char text[48];
+  std::snprintf(text, sizeof text, "case %u, position %u, base %u", key >> 7 & 1, key & 31, key >> 5 & 3);
+  return text;
+}
+
+// Field text of a record; located is the format its header announces.
+std::string describe(const Record& record, bool header, int located) {
+  char text[200];
   if (header)
-    std::snprintf(text, sizeof text, "%s (status %d, read %d, seed %d, following %d, lo %u, hi %u)",
+    std::snprintf(text, sizeof text, "%s (status %d, read %d, seed %d, following %d, located %d, lo %u, hi %u)",
                   record.hex().c_str(), record.status(), record.read(), record.seed(), record.following(),
-                  record.lo(), record.hi());
+                  record.located(), record.lo(), record.hi());
+  else if (located == LOCATED_EXACT)
+    std::snprintf(text, sizeof text, "%s (positions %u, %u, %u)", record.hex().c_str(), exact_position(record, 0),
+                  exact_position(record, 1), exact_position(record, 2));
+  else if (located == LOCATED_MISMATCH)
+    std::snprintf(text, sizeof text, "%s (position %u at %s; position %u at %s)", record.hex().c_str(),
+                  mismatch_field(record, 0) & 0xFFFFFF, key_text(mismatch_field(record, 0) >> 24).c_str(),
+                  mismatch_field(record, 1) & 0xFFFFFF, key_text(mismatch_field(record, 1) >> 24).c_str());
   else
     std::snprintf(text, sizeof text, "%s (case %d, position %d, base %d, lo %u, hi %u)", record.hex().c_str(),
                   static_cast<int>((record.low >> 55) & 1), static_cast<int>((record.low >> 48) & 31),
@@ -102,6 +132,13 @@ uint32_t Host::rx_period_ps(uint64_t now) {
 void Host::queue(Outgoing item) {
   item.seq = next_seq_++;
   if (item.type == TYPE_BATCH) item.batch_number = batches_numbered_++;
+
+  // Writes take effect in sequence order, so the mirror sees them in the order they are queued.
+  if (item.type == TYPE_COMMAND && item.aux == OP_REGISTER_WRITE) {
+    item.refused = 0;
+    for (size_t i = 0; i + 8 <= item.body.size(); i += 8)
+      if (!device_.write(static_cast<uint16_t>(get16(&item.body[i])), get32(&item.body[i + 4]))) ++item.refused;
+  }
   unconfirmed_.push_back(std::move(item));
 }
 
@@ -136,25 +173,24 @@ void Host::queue_register_read(uint16_t address, const std::string& label, std::
   queue(std::move(item));
 }
 
+// Locate needs B of at least 5, so B is raised before locate is set and lowered after it is cleared.
 void Host::queue_settings(const Settings& settings, bool force) {
-  if (force || !settings_known_ || settings.length != device_settings_.length)
+  bool write_all = force || !settings_known_;
+  const Settings& device = device_.settings;
+  if (write_all || settings.length != device.length)
     queue_register_write(REG_SEED_LENGTH, settings.length, "seed length");
-  if (force || !settings_known_ || settings.stride != device_settings_.stride)
-    queue_register_write(REG_STRIDE, settings.stride, "stride");
-  if (force || !settings_known_ || settings.budget != device_settings_.budget)
-    queue_register_write(REG_RECORD_BUDGET, settings.budget, "record budget");
-  if (force || !settings_known_ || settings.mismatch != device_settings_.mismatch)
-    queue_register_write(REG_CONTROL, 1u | (settings.mismatch ? 2u : 0u), "control");
-  device_settings_ = settings;
-  settings_known_ = true;
-}
+  if (write_all || settings.stride != device.stride) queue_register_write(REG_STRIDE, settings.stride, "stride");
 
-// Keeps the host's copy of the latched registers in step with a write it sends.
-void Host::note_setting(uint16_t address, uint32_t value) {
-  if (address == REG_SEED_LENGTH && value >= 14 && value <= 32) device_settings_.length = value;
-  if (address == REG_STRIDE && value >= 1 && value <= 255) device_settings_.stride = value;
-  if (address == REG_RECORD_BUDGET && value >= 1 && value <= 8) device_settings_.budget = value;
-  if (address == REG_CONTROL) device_settings_.mismatch = value & 2;
+  uint32_t control = CONTROL_SEARCH | (settings.mismatch ? CONTROL_MISMATCH : 0) |
+                     (settings.locate ? CONTROL_LOCATE : 0);
+  bool write_budget = write_all || settings.budget != device.budget;
+  bool write_control = write_all || settings.mismatch != device.mismatch || settings.locate != device.locate ||
+                       !device_.search;
+  if (write_budget && settings.locate) queue_register_write(REG_RECORD_BUDGET, settings.budget, "record budget");
+  if (write_control) queue_register_write(REG_CONTROL, control, "control");
+  if (write_budget && !settings.locate) queue_register_write(REG_RECORD_BUDGET, settings.budget, "record budget");
+  if (device_.settings != settings) fail("the device's registers cannot reach the settings of a batch");
+  settings_known_ = true;
 }
 
 void Host::queue_batch(int batch) {
@@ -230,6 +266,24 @@ void Host::queue_load(bool complete) {
           item.body.push_back(static_cast<uint8_t>(words[w] >> 32));
         }
         item.label = "sram write bank " + std::to_string(bank) + " at " + std::to_string(start);
+        queue(std::move(item));
+      }
+
+      // Samples
+      const std::vector<uint64_t>& samples = case_.sample_words[bank];
+      for (size_t start = 0; start < samples.size(); start += words_per_frame) {
+        size_t count = std::min(samples.size() - start, static_cast<size_t>(words_per_frame));
+        Outgoing item;
+        item.aux = OP_SRAM_WRITE;
+        item.body.push_back(static_cast<uint8_t>(bank));
+        item.body.push_back(0);
+        put16(item.body, static_cast<uint32_t>(count));
+        put32(item.body, static_cast<uint32_t>(SAMPLE_BASE + start));
+        for (size_t w = start; w < start + count; ++w) {
+          put32(item.body, static_cast<uint32_t>(samples[w]));
+          item.body.push_back(0);
+        }
+        item.label = "sample write bank " + std::to_string(bank) + " at " + std::to_string(start);
         queue(std::move(item));
       }
     }
@@ -474,6 +528,7 @@ void Host::handle_status(uint64_t now, const Header& header, const uint8_t* body
       for (InFlight& flight : in_flight_)
         if (flight.batch == item.batch) flight.taken = true;
     }
+    refused_since_restart_ += item.refused;
     auto awaiting = awaiting_response_.find(item.seq);
     if (awaiting != awaiting_response_.end() && awaiting->second.taken_time == 0)
       awaiting->second.taken_time = now;
@@ -571,6 +626,8 @@ void Host::handle_result(uint64_t now, const Header& header, const uint8_t* body
     reads_since_restart_ += case_.batches[done.batch].reads.size();
     aborted_since_restart_ += done.aborted;
     aborted_total_ += done.aborted;
+    index_errors_since_restart_ += done.index_errors;
+    index_errors_total_ += done.index_errors;
     last_batch_time_ = now;
     in_flight_.pop_front();
   }
@@ -591,7 +648,7 @@ void Host::finish_seed(InFlight& flight) {
   const Record& header = flight.partial.front();
   bool match = flight.partial == expect.records;
   bool aborted = header.status() == STATUS_ABORTED && header.following() == 0 && header.lo() == 0 &&
-                 header.hi() == 0 && header.reserved() == 0 && header.read() == expect.read &&
+                 header.hi() == 0 && header.located() == 0 && header.read() == expect.read &&
                  header.seed() == expect.seed;
   if (!match && aborted && scenario_.allow_aborted) {
     ++flight.aborted;
@@ -601,14 +658,139 @@ void Host::finish_seed(InFlight& flight) {
       ++mismatches_printed_;
       std::printf("MISMATCH batch %d read %d seed %d\n", flight.batch, expect.read, expect.seed);
       for (size_t i = 0; i < std::max(expect.records.size(), flight.partial.size()); ++i) {
-        std::string want = i < expect.records.size() ? describe(expect.records[i], i == 0) : "-";
-        std::string got = i < flight.partial.size() ? describe(flight.partial[i], i == 0) : "-";
+        std::string want =
+            i < expect.records.size() ? describe(expect.records[i], i == 0, expect.records[0].located()) : "-";
+        std::string got = i < flight.partial.size() ? describe(flight.partial[i], i == 0, header.located()) : "-";
         std::printf("  expected %s\n  received %s\n", want.c_str(), got.c_str());
       }
     }
   }
+
+  // Header fields alone, whether or not the records match the model
+  ++seeds_checked_;
+  std::string error = layout_error(flight, flight.partial);
+  if (!error.empty() && ++layout_errors_ <= 12)
+    std::printf("LAYOUT batch %d read %d seed %d: %s\n", flight.batch, expect.read, expect.seed, error.c_str());
+  if (header.status() == STATUS_INDEX_ERROR) ++flight.index_errors;
+  if (header.located() == LOCATED_EXACT) {
+    ++located_exact_;
+    positions_ += header.hi() - header.lo();
+  } else if (header.located() == LOCATED_MISMATCH) {
+    ++located_mismatch_;
+    positions_ += header.hi();
+  }
+
   flight.partial.clear();
   ++flight.next_seed;
+}
+
+// The records of one seed, checked against the header's own fields and the batch's settings: the
+// number of records, the number of positions, zero in every field that holds nothing, key order
+// and positions below n.
+std::string Host::layout_error(const InFlight& flight, const std::vector<Record>& records) const {
+  const Settings& settings = case_.batches[flight.batch].settings;
+  const Record& header = records.front();
+  int status = header.status(), located = header.located(), following = header.following();
+  int half = settings.length / 2;
+  auto text = [](const char* format, long a, long b = 0) {
+    char buffer[160];
+    std::snprintf(buffer, sizeof buffer, format, a, b);
+    return std::string(buffer);
+  };
+
+  if (following > settings.budget - 1) return text("%ld records follow at B = %ld", following, settings.budget);
+  if (located != LOCATED_NONE && !settings.locate) return text("located %ld with locate clear", located);
+
+  int positions = 0;
+  if (status == STATUS_EXACT) {
+    uint32_t occurrences = header.hi() - header.lo();
+    if (header.hi() <= header.lo()) return "exact header with an empty interval";
+    if (located == LOCATED_NONE) {
+      if (following != 0) return text("unlocated exact header with %ld records following", following);
+      if (settings.locate && occurrences <= LOCATE_MAX_POSITIONS)
+        return text("exact seed of %ld occurrences not located", occurrences);
+      return "";
+    }
+    if (located != LOCATED_EXACT) return text("exact header with located %ld", located);
+    positions = static_cast<int>(occurrences);
+    if (positions > LOCATE_MAX_POSITIONS) return text("located exact seed of %ld occurrences", positions);
+    if (following != (positions + 2) / 3)
+      return text("%ld exact positions in %ld records", positions, following);
+  } else if (status == STATUS_MISMATCH) {
+    int found = static_cast<int>(header.lo());
+    if (found < 1 || found > 3 * settings.length) return text("one-mismatch header with %ld variants", found);
+    if (located == LOCATED_NONE) {
+      if (header.hi() != 0) return text("unlocated one-mismatch header with hi %ld", header.hi());
+      if (following != std::min(found, settings.budget - 1))
+        return text("%ld variant records for %ld variants", following, found);
+      uint32_t occurrences = 0;
+      int previous = -1;
+      for (int k = 1; k <= following; ++k) {
+        const Record& variant = records[k];
+        int key = key_order(static_cast<uint32_t>(variant.low >> 48 & 0xFF));
+        int position = key >> 2 & 31;
+        bool case_b = key >> 7;
+        if (variant.high != 0 || (variant.low >> 56) != 0) return "variant record with reserved bits set";
+        if (key <= previous) return "variant records out of key order";
+        if (position >= settings.length || case_b != (position >= half))
+          return text("variant at seed position %ld in case %ld", position, case_b);
+        if (variant.hi() <= variant.lo()) return "variant with an empty interval";
+        previous = key;
+        occurrences += variant.hi() - variant.lo();
+      }
+      if (settings.locate && found <= following && occurrences <= LOCATE_MAX_POSITIONS)
+        return text("one-mismatch seed of %ld occurrences not located", occurrences);
+      return "";
+    }
+    if (located != LOCATED_MISMATCH) return text("one-mismatch header with located %ld", located);
+    positions = static_cast<int>(header.hi());
+    if (positions < 1 || positions > LOCATE_MAX_POSITIONS || found > positions)
+      return text("located one-mismatch seed of %ld positions for %ld variants", positions, found);
+    if (following != (positions + 1) / 2) return text("%ld positions in %ld records", positions, following);
+  } else {
+    if (status > STATUS_INDEX_ERROR) return text("status %ld", status);
+    if (header.lo() != 0 || header.hi() != 0 || following != 0 || located != LOCATED_NONE)
+      return text("status %ld header with lo, hi, following or located set", status);
+    return "";
+  }
+
+  // Position records
+  int per_record = located == LOCATED_EXACT ? 3 : 2;
+  std::vector<uint32_t> seen;
+  int previous_key = -1, keys = 0;
+  for (int k = 0; k < positions; ++k) {
+    const Record& record = records[1 + k / per_record];
+    uint32_t position;
+    if (located == LOCATED_EXACT) {
+      position = exact_position(record, k % per_record);
+      if (std::find(seen.begin(), seen.end(), position) != seen.end())
+        return text("exact position %ld twice", position);
+      seen.push_back(position);
+    } else {
+      uint32_t field = mismatch_field(record, k % per_record);
+      int key = key_order(field >> 24);
+      int seed_position = key >> 2 & 31;
+      bool case_b = key >> 7;
+      position = field & 0xFFFFFF;
+      if (record.high != 0) return "one-mismatch position record with bits 71:64 set";
+      if (key < previous_key) return "one-mismatch positions out of key order";
+      if (seed_position >= settings.length || case_b != (seed_position >= half))
+        return text("position key at seed position %ld in case %ld", seed_position, case_b);
+      keys += key != previous_key;
+      previous_key = key;
+    }
+    if (position >= case_.n) return text("position %ld at or beyond n = %ld", position, case_.n);
+  }
+  if (located == LOCATED_MISMATCH && keys != static_cast<int>(header.lo()))
+    return text("%ld variant keys among the positions, %ld variants found", keys, header.lo());
+
+  // Unused fields of the last record
+  const Record& last = records.back();
+  for (int slot = positions % per_record; slot != 0 && slot < per_record; ++slot) {
+    uint32_t value = located == LOCATED_EXACT ? exact_position(last, slot) : mismatch_field(last, slot);
+    if (value != 0) return text("unused field %ld of the last record holds %ld", slot, value);
+  }
+  return "";
 }
 
 // RESETS
@@ -645,8 +827,12 @@ void Host::restart_link(uint64_t now) {
   batch_limit_ = BATCH_SLOTS;
   result_expected_ = 0;
   settings_known_ = false;
+  restart_settings_ = device_.settings;
+  device_ = Registers();
+  refused_since_restart_ = 0;
   reads_since_restart_ = 0;
   aborted_since_restart_ = 0;
+  index_errors_since_restart_ = 0;
   bad_fcs_since_restart_ = 0;
   truncated_since_restart_ = 0;
   last_advance_ = now;
@@ -724,6 +910,8 @@ void Host::timers(uint64_t now) {
     restart_pending_ = false;
     bool search = restart_status_ & 1;
     note("status after the core reset " + hex32(restart_status_));
+    device_.search = search;
+    device_.incomplete = restart_status_ & 2;
     if (!load_done_) {
       // A restart in the middle of the load starts the load again.
       restart_items_.clear();
@@ -746,15 +934,13 @@ void Host::timers(uint64_t now) {
       if (restart_status_ & 2) queue_register_write(REG_LOAD_COMPLETE, 1, "load complete after the core reset");
     }
     queue_register_write(REG_REPLAY_TIMEOUT, scenario_.replay_timeout, "replay timeout");
-    Settings before = device_settings_;
+    Settings before = restart_settings_;
     settings_known_ = false;
     for (Outgoing& item : restart_items_) {
       if (item.type == TYPE_BATCH) {
         queue_batch(item.batch);
         continue;
       }
-      if (item.aux == OP_REGISTER_WRITE && item.body.size() == 8)
-        note_setting(get16(item.body.data()), get32(item.body.data() + 4));
       item.sent = item.ever_sent = false;
       queue(item);
     }
@@ -804,12 +990,12 @@ void Host::add_action(const Action& action) {
     });
   } else if (verb == "mode_cycle") {
     add("mode cycle", [this]() {
-      uint32_t mismatch = device_settings_.mismatch ? 2u : 0u;
-      queue_register_write(REG_CONTROL, mismatch, "mode load");
+      uint32_t enables = device_.control() & ~CONTROL_SEARCH;
+      queue_register_write(REG_CONTROL, enables, "mode load");
       queue_register_read(REG_STATUS, "status in load mode", [this](uint32_t value) {
         check((value & 1) == 0 && (value & 6) == 4, "status after the waiting change to load mode, " + hex32(value));
       });
-      queue_register_write(REG_CONTROL, 1u | mismatch, "mode search");
+      queue_register_write(REG_CONTROL, CONTROL_SEARCH | enables, "mode search");
       queue_register_read(REG_STATUS, "status in search mode", [this](uint32_t value) {
         check((value & 3) == 1, "status after the change back to search mode, " + hex32(value));
       });
@@ -833,6 +1019,32 @@ void Host::add_action(const Action& action) {
                 std::to_string(rxc_stops_) + " RXC stop, one expected");
       return true;
     });
+  } else if (verb == "check_registers") {
+    // The settings registers read back as the host's writes left them, refused ones included.
+    add("wait for results", [this]() { return results_done(); });
+    add("read registers", [this]() {
+      Registers expected = device_;
+      queue_register_read(REG_ID, "ID at the end", [this](uint32_t value) {
+        check(value == DEVICE_ID, "ID " + hex32(value) + " at the end, expected " + hex32(DEVICE_ID));
+      });
+      queue_register_read(REG_CONTROL, "control", [this, expected](uint32_t value) {
+        check(value == expected.control(), "CONTROL " + hex32(value) + ", expected " + hex32(expected.control()));
+      });
+      queue_register_read(REG_RECORD_BUDGET, "record budget", [this, expected](uint32_t value) {
+        check(value == static_cast<uint32_t>(expected.settings.budget),
+              "RECORD_BUDGET " + std::to_string(value) + ", expected " + std::to_string(expected.settings.budget));
+      });
+      queue_register_read(REG_SEED_LENGTH, "seed length", [this, expected](uint32_t value) {
+        check(value == static_cast<uint32_t>(expected.settings.length),
+              "SEED_LENGTH " + std::to_string(value) + ", expected " + std::to_string(expected.settings.length));
+      });
+      queue_register_read(REG_STRIDE, "stride", [this, expected](uint32_t value) {
+        check(value == static_cast<uint32_t>(expected.settings.stride),
+              "STRIDE " + std::to_string(value) + ", expected " + std::to_string(expected.settings.stride));
+      });
+      return true;
+    });
+    add("registers answered", [this]() { return awaiting_response_.empty() && unconfirmed_.empty(); });
   } else if (verb == "check_mode_wait") {
     add("mode change seen waiting", [this]() {
       check(mode_wait_seen_, "STATUS bit 3 (mode change waiting) in a status frame while the ring was full");
@@ -888,6 +1100,8 @@ void Host::add_action(const Action& action) {
     add("read counters", [this]() {
       uint64_t reads = reads_since_restart_;
       uint64_t aborted = aborted_since_restart_;
+      uint64_t index_errors = index_errors_since_restart_;
+      int refused = refused_since_restart_;
       int fcs = bad_fcs_since_restart_;
       int truncated = truncated_since_restart_;
       bool fcs_exact = fcs_count_exact_;
@@ -899,8 +1113,14 @@ void Host::add_action(const Action& action) {
         check(value == static_cast<uint32_t>(aborted),
               "SEEDS_ABORTED " + std::to_string(value) + ", aborted headers " + std::to_string(aborted));
       });
-      queue_register_read(REG_ERRORS, "errors", [this, fcs, truncated, fcs_exact](uint32_t value) {
-        uint32_t fcs_field = value & 0xFF, malformed = (value >> 16) & 0xFF;
+      queue_register_read(REG_INDEX_ERRORS, "index errors", [this, index_errors](uint32_t value) {
+        check(value == static_cast<uint32_t>(index_errors),
+              "INDEX_ERRORS " + std::to_string(value) + ", index error headers " + std::to_string(index_errors));
+      });
+      queue_register_read(REG_ERRORS, "errors", [this, fcs, truncated, fcs_exact, refused](uint32_t value) {
+        uint32_t fcs_field = value & 0xFF, malformed = (value >> 16) & 0xFF, refusals = value >> 24;
+        check(refusals == static_cast<uint32_t>(std::min(refused, 255)),
+              "ERRORS refused field " + std::to_string(refusals) + ", refused writes sent " + std::to_string(refused));
         if (fcs_exact)
           check(fcs_field == static_cast<uint32_t>(std::min(fcs, 255)),
                 "ERRORS FCS field " + std::to_string(fcs_field) + ", bad frames sent " + std::to_string(fcs));
@@ -991,7 +1211,6 @@ void Host::build_program() {
       ScriptItem write = item;
       add(item.text, [this, write]() {
         queue_register_write(write.address, write.value, write.text);
-        note_setting(write.address, write.value);
         return true;
       });
     }
@@ -1047,6 +1266,8 @@ int Host::report() {
   check(longest_status_gap_ <= 1100 * PS_PER_US,
         "longest gap between status frames " + std::to_string(ms(longest_status_gap_)) + " ms");
   check(in_flight_.empty(), std::to_string(in_flight_.size()) + " batches never answered in full");
+  check(layout_errors_ == 0, "records of " + std::to_string(layout_errors_) + " of " +
+                                 std::to_string(seeds_checked_) + " seeds do not follow from their headers");
 
   int matched = 0, failed = 0, waiting = 0;
   for (int state : batch_state_) {
@@ -1059,7 +1280,11 @@ int Host::report() {
   std::printf("reads compared %llu, result frames %d, duplicates %d, go-back resends %d, link restarts %d\n",
               static_cast<unsigned long long>(reads_compared_), result_frames_, duplicate_frames_, go_back_,
               restarts_);
-  std::printf("seeds aborted %llu\n", static_cast<unsigned long long>(aborted_total_));
+  std::printf("seeds aborted %llu, index errors %llu\n", static_cast<unsigned long long>(aborted_total_),
+              static_cast<unsigned long long>(index_errors_total_));
+  std::printf("located seeds %llu exact, %llu one-mismatch, %llu positions\n",
+              static_cast<unsigned long long>(located_exact_), static_cast<unsigned long long>(located_mismatch_),
+              static_cast<unsigned long long>(positions_));
   std::printf("status frames lost on purpose %d, bad frames from the device %d, frames of an old link %d\n",
               statuses_lost_, bad_frames_received_, stale_frames_);
   std::printf("commands repeated for a lost response %d\n", repeats_sent_);

@@ -29,14 +29,30 @@ struct Settings {
   int stride = 10;
   int budget = 4;
   bool mismatch = true;
+  bool locate = false;
 
   bool operator==(const Settings& o) const {
-    return length == o.length && stride == o.stride && budget == o.budget && mismatch == o.mismatch;
+    return length == o.length && stride == o.stride && budget == o.budget && mismatch == o.mismatch &&
+           locate == o.locate;
   }
   bool operator!=(const Settings& o) const { return !(*this == o); }
   int seeds(int read_length) const {
     return read_length >= length ? (read_length - length) / stride + 1 : 0;
   }
+};
+
+// The device's registers as the host's writes leave them, with the refusal rules of the register
+// map, so the host knows which writes count as refused.
+struct Registers {
+  Settings settings;
+  bool search = false;
+  bool incomplete = true;
+
+  uint32_t control() const {
+    return (search ? CONTROL_SEARCH : 0) | (settings.mismatch ? CONTROL_MISMATCH : 0) |
+           (settings.locate ? CONTROL_LOCATE : 0);
+  }
+  bool write(uint16_t address, uint32_t value);   // false when the device refuses it
 };
 
 struct ScriptBatch {
@@ -62,6 +78,7 @@ struct Case {
   uint32_t c1[4] = {};
   std::vector<uint32_t> prefix_lo, prefix_hi;
   std::vector<uint64_t> row_words[4];   // row words of each bank, from address 0
+  std::vector<uint64_t> sample_words[4];  // from SAMPLE_BASE
   std::string index_dir;
 
   void load(const std::string& case_dir, const std::string& script_path);
@@ -147,6 +164,7 @@ class Host {
     uint64_t sent_time = 0;
     uint64_t taken_time = 0;        // answered command, when a status frame showed it taken
     uint64_t repeat_time = 0;
+    int refused = 0;                // register writes the device will refuse
     std::string label;
     std::function<void(const Header&, const uint8_t*)> on_response;
   };
@@ -166,6 +184,7 @@ class Host {
     int frames = 0;
     bool failed = false;
     int aborted = 0;
+    int index_errors = 0;
     bool done() const { return next_seed == seeds.size() && frames > 0; }
   };
 
@@ -176,7 +195,6 @@ class Host {
                            std::function<void(uint32_t)> check);
   void queue_batch(int batch);
   void queue_settings(const Settings& settings, bool force);
-  void note_setting(uint16_t address, uint32_t value);
   void queue_load(bool complete);
   void send_ack(bool resend);
   void handle_status(uint64_t now, const Header& header, const uint8_t* body, size_t size);
@@ -184,6 +202,7 @@ class Host {
   void handle_response(const Header& header, const uint8_t* body, size_t size);
   void consume_record(InFlight& flight, const Record& record);
   void finish_seed(InFlight& flight);
+  std::string layout_error(const InFlight& flight, const std::vector<Record>& records) const;
   void restart_link(uint64_t now);
   void timers(uint64_t now);
 
@@ -218,8 +237,9 @@ class Host {
   uint16_t batch_limit_ = BATCH_SLOTS;
   int batches_numbered_ = 0;
   uint64_t last_advance_ = 0;
-  Settings device_settings_;
+  Registers device_;
   bool settings_known_ = false;
+  int refused_since_restart_ = 0;
   uint8_t link_number_ = 0;
   bool link_number_known_ = false;
   int stale_frames_ = 0;
@@ -238,6 +258,11 @@ class Host {
   uint64_t reads_since_restart_ = 0;
   uint64_t aborted_since_restart_ = 0;
   uint64_t aborted_total_ = 0;
+  uint64_t index_errors_since_restart_ = 0;
+  uint64_t index_errors_total_ = 0;
+  uint64_t seeds_checked_ = 0;
+  uint64_t located_exact_ = 0, located_mismatch_ = 0, positions_ = 0;
+  int layout_errors_ = 0;
   uint64_t first_batch_time_ = 0;
   uint64_t last_batch_time_ = 0;
   int result_frames_ = 0;
@@ -284,6 +309,7 @@ class Host {
   bool restart_answered_ = false;
   bool load_done_ = false;
   uint32_t restart_status_ = 0;
+  Settings restart_settings_;
   std::vector<Outgoing> restart_items_;
 
   // program

@@ -10,7 +10,8 @@ using namespace tb;
 
 int main(int argc, char** argv) {
   if (argc < 4) {
-    std::fprintf(stderr, "usage: host_selftest CASE_DIR SCRIPT SCENARIO [record|order|frame_cut|latch|abort|wait_bit]\n");
+    std::fprintf(stderr, "usage: host_selftest CASE_DIR SCRIPT SCENARIO [record|order|frame_cut|latch|abort|wait_bit|\n"
+                 "       refused_count|index_errors|layout|golden]\n");
     return 2;
   }
   try {
@@ -28,6 +29,10 @@ int main(int argc, char** argv) {
       else if (name == "latch") plant = LinkDevice::PLANT_LATCH;
       else if (name == "abort") plant = LinkDevice::PLANT_ABORT;
       else if (name == "wait_bit") plant = LinkDevice::PLANT_WAIT_BIT;
+      else if (name == "refused_count") plant = LinkDevice::PLANT_REFUSED_COUNT;
+      else if (name == "index_errors") plant = LinkDevice::PLANT_INDEX_ERRORS;
+      else if (name == "layout") plant = LinkDevice::PLANT_LAYOUT;
+      else if (name == "golden") plant = LinkDevice::PLANT_GOLDEN;
       else throw std::runtime_error("unknown planted fault " + name);
       std::printf("planted device fault: %s\n", name.c_str());
     }
@@ -35,7 +40,10 @@ int main(int argc, char** argv) {
     Host host(test_case, scenario);
     LinkDevice device(test_case.rows, plant);
     if (!scenario.load_by_commands)
-      for (int bank = 0; bank < 4; ++bank) device.preload(bank, test_case.row_words[bank]);
+      for (int bank = 0; bank < 4; ++bank) {
+        device.preload(bank, 0, test_case.row_words[bank]);
+        device.preload(bank, SAMPLE_BASE, test_case.sample_words[bank]);
+      }
 
     uint64_t now = 0;
     uint8_t tx_rising = 0, tx_falling = 0;

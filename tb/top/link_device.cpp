@@ -21,8 +21,8 @@ LinkDevice::LinkDevice(uint32_t rows, Plant plant) : plant_(plant), rows_(rows) 
   prefix_hi_table_.assign(16384, 0);
 }
 
-void LinkDevice::preload(int bank, const std::vector<uint64_t>& words) {
-  for (size_t w = 0; w < words.size(); ++w) banks_[bank][static_cast<uint32_t>(w)] = words[w];
+void LinkDevice::preload(int bank, uint32_t address, const std::vector<uint64_t>& words) {
+  for (size_t w = 0; w < words.size(); ++w) banks_[bank][address + static_cast<uint32_t>(w)] = words[w];
 }
 
 std::vector<LinkDevice::ResetNote> LinkDevice::take_reset_notes() {
@@ -35,10 +35,13 @@ std::vector<LinkDevice::ResetNote> LinkDevice::take_reset_notes() {
 bool LinkDevice::register_write(uint16_t address, uint32_t value) {
   bool search = control_ & 1;
   bool refused = false;
+  bool locate_rule = false;
   switch (address) {
     case REG_CONTROL:
-      if ((value & 1) && incomplete_) refused = true;
-      else control_ = value & 3;
+      if (plant_ == PLANT_GOLDEN) value &= ~CONTROL_LOCATE;
+      if ((value & CONTROL_SEARCH) && incomplete_) refused = true;
+      else if ((value & CONTROL_LOCATE) && budget_ < LOCATE_MIN_BUDGET) refused = locate_rule = true;
+      else control_ = value & 7;
       break;
     case REG_SEED_LENGTH:
       if (value < 14 || value > 32) refused = true;
@@ -50,6 +53,7 @@ bool LinkDevice::register_write(uint16_t address, uint32_t value) {
       break;
     case REG_RECORD_BUDGET:
       if (value < 1 || value > 8) refused = true;
+      else if ((control_ & CONTROL_LOCATE) && value < LOCATE_MIN_BUDGET) refused = locate_rule = true;
       else budget_ = value;
       break;
     case REG_SOFT_RESET:
@@ -118,7 +122,7 @@ bool LinkDevice::register_write(uint16_t address, uint32_t value) {
         else c1_[(address - REG_C1) / 4] = value & 0xFFFFFF;
       }
   }
-  if (refused) {
+  if (refused && !(locate_rule && plant_ == PLANT_REFUSED_COUNT)) {
     refused_ = std::min<uint32_t>(refused_ + 1, 255);
     refused_since_read_ = true;
   }
@@ -127,7 +131,7 @@ bool LinkDevice::register_write(uint16_t address, uint32_t value) {
 
 uint32_t LinkDevice::register_read(uint16_t address) {
   switch (address) {
-    case REG_ID: return DEVICE_ID;
+    case REG_ID: return plant_ == PLANT_GOLDEN ? 0x5EED0001 : DEVICE_ID;
     case REG_CONTROL: return control_;
     case REG_STATUS:
       return (control_ & 1) | (incomplete_ ? 2u : 0u) | (drained() ? 4u : 0u) |
@@ -141,6 +145,7 @@ uint32_t LinkDevice::register_read(uint16_t address) {
     case REG_READS_DONE: return reads_done_;
     case REG_SEEDS_DONE: return seeds_done_;
     case REG_SEEDS_ABORTED: return seeds_aborted_;
+    case REG_INDEX_ERRORS: return index_errors_ + (plant_ == PLANT_INDEX_ERRORS ? 1 : 0);
     case REG_ERRORS:
       refused_since_read_ = false;
       return fcs_errors_ | dropped_ << 8 | malformed_ << 16 | refused_ << 24;
@@ -251,7 +256,8 @@ void LinkDevice::take_sequenced(const uint8_t* payload_bytes, uint8_t type, uint
     entry.length = length_;
     entry.stride = stride_;
     entry.budget = budget_;
-    entry.mismatch = control_ & 2;
+    entry.mismatch = control_ & CONTROL_MISMATCH;
+    entry.locate = control_ & CONTROL_LOCATE;
     buffered_.push_back(entry);
     return;
   }
@@ -333,7 +339,8 @@ void LinkDevice::process_batch(const Batch& taken) {
     batch.length = length_;
     batch.stride = stride_;
     batch.budget = budget_;
-    batch.mismatch = control_ & 2;
+    batch.mismatch = control_ & CONTROL_MISMATCH;
+    batch.locate = control_ & CONTROL_LOCATE;
   }
 
   seedmodel::Index index;
@@ -344,6 +351,18 @@ void LinkDevice::process_batch(const Batch& taken) {
       auto found = banks_[r & 3].find((r / 4) * 26 + w);
       index.words[static_cast<size_t>(r) * 26 + w] = found == banks_[r & 3].end() ? 0xBADBADBADull : found->second;
     }
+  // Samples: sample s is word s div 4 of bank s mod 4's region, which ends at its first unwritten word.
+  std::vector<uint32_t> region[4];
+  for (int bank = 0; bank < 4; ++bank)
+    for (auto word = banks_[bank].find(SAMPLE_BASE); word != banks_[bank].end() &&
+                                                     word->first == SAMPLE_BASE + region[bank].size();
+         ++word)
+      region[bank].push_back(static_cast<uint32_t>(word->second & 0xFFFFFF));
+  size_t samples = region[0].size() + region[1].size() + region[2].size() + region[3].size();
+  index.samples.assign(samples, 0);
+  for (size_t sample = 0; sample < samples; ++sample)
+    if (sample / 4 < region[sample % 4].size()) index.samples[sample] = region[sample % 4][sample / 4];
+
   index.prefix_lo = prefix_lo_table_;
   index.prefix_hi = prefix_hi_table_;
   for (int k = 0; k < 16; ++k) index.c2[k] = c2_[k];
@@ -372,6 +391,7 @@ void LinkDevice::process_batch(const Batch& taken) {
       else {
         try {
           result = searcher.search(&bases[s * batch.stride], batch.length, batch.mismatch);
+          if (batch.locate) searcher.locate(result);
         } catch (const std::exception&) {
           result.status = seedmodel::STATUS_NONE;
         }
@@ -386,13 +406,11 @@ void LinkDevice::process_batch(const Batch& taken) {
         read_records.push_back(header);
         continue;
       }
-      int following = std::min<int>(static_cast<int>(result.variants.size()), batch.budget - 1);
-      seedmodel::Record header = seedmodel::header_record(result, s, r, following);
-      read_records.push_back({header.high, header.low});
-      for (int v = 0; v < following; ++v) {
-        seedmodel::Record variant = seedmodel::variant_record(result.variants[v]);
-        read_records.push_back({variant.high, variant.low});
-      }
+      if (result.status == seedmodel::STATUS_INDEX_ERROR) ++index_errors_;
+      std::vector<seedmodel::Record> seed_list = seedmodel::seed_records(result, s, r, batch.budget);
+      if (plant_ == PLANT_LAYOUT && result.located == seedmodel::LOCATED_EXACT && result.walks.size() % 3 != 0)
+        seed_list.back().high = 0x80;   // a position in an unused field
+      for (const seedmodel::Record& record : seed_list) read_records.push_back({record.high, record.low});
     }
     if (plant_ == PLANT_ORDER && batches_done_ == 1 && r == 1 && !records.empty()) {
       // Second read of the second batch goes ahead of the first.
@@ -475,7 +493,7 @@ void LinkDevice::core_reset() {
   replay_timeout_ = 500000;
   for (uint32_t& value : c2_) value = 0;
   for (uint32_t& value : c1_) value = 0;
-  reads_done_ = seeds_done_ = seeds_aborted_ = resent_ = 0;
+  reads_done_ = seeds_done_ = seeds_aborted_ = resent_ = index_errors_ = 0;
   fcs_errors_ = dropped_ = malformed_ = refused_ = 0;
   expected_ = 0;
   last_valid_ = false;

@@ -17,12 +17,15 @@ namespace tb {
 class LinkDevice {
  public:
   // Deliberate faults, to show that the host's checks catch them.
-  enum Plant { PLANT_NONE, PLANT_RECORD, PLANT_ORDER, PLANT_FRAME_CUT, PLANT_LATCH, PLANT_ABORT, PLANT_WAIT_BIT };
+  enum Plant {
+    PLANT_NONE, PLANT_RECORD, PLANT_ORDER, PLANT_FRAME_CUT, PLANT_LATCH, PLANT_ABORT, PLANT_WAIT_BIT,
+    PLANT_REFUSED_COUNT, PLANT_INDEX_ERRORS, PLANT_LAYOUT, PLANT_GOLDEN
+  };
 
   LinkDevice(uint32_t rows, Plant plant);
 
   // Preload of the SRAM banks, as the testbench does with the SRAM models.
-  void preload(int bank, const std::vector<uint64_t>& words);
+  void preload(int bank, uint32_t address, const std::vector<uint64_t>& words);
 
   void cycle(uint64_t now, uint8_t rx_rising, uint8_t rx_falling, uint8_t& tx_rising, uint8_t& tx_falling);
 
@@ -42,7 +45,7 @@ class LinkDevice {
     Bytes body;
     int reads;
     int length, stride, budget;
-    bool mismatch;
+    bool mismatch, locate;
   };
   struct ResultFrame {
     uint16_t seq;
@@ -76,7 +79,7 @@ class LinkDevice {
   bool incomplete_ = true;
   uint32_t c2_[16] = {}, c1_[4] = {};
   uint32_t prefix_addr_ = 0, prefix_lo_ = 0, sram_addr_ = 0, sram_hi_ = 0;
-  uint32_t reads_done_ = 0, seeds_done_ = 0, seeds_aborted_ = 0, resent_ = 0;
+  uint32_t reads_done_ = 0, seeds_done_ = 0, seeds_aborted_ = 0, resent_ = 0, index_errors_ = 0;
   uint32_t fcs_errors_ = 0, dropped_ = 0, malformed_ = 0, refused_ = 0;
   bool refused_since_read_ = false;
   bool rx_ran_ = false, rx_lost_ = false;

@@ -21,6 +21,8 @@ module seedacc_tb;
   import "DPI-C" function int host_load_done();
   import "DPI-C" function int host_bank_words(input int bank);
   import "DPI-C" function longint host_bank_word(input int bank, input int address);
+  import "DPI-C" function int host_bank_samples(input int bank);
+  import "DPI-C" function longint host_bank_sample(input int bank, input int index);
 
   // BOARD CLOCK AND RESET
   logic clk25 = 1'b0;
@@ -156,8 +158,8 @@ module seedacc_tb;
 `endif
 
   // LOAD CHECK
-  // Once the host has every load command taken, each row word in the SRAM models must equal the
-  // case image, which tells a load-path fault from a search fault.
+  // Once the host has every load command taken, each row and sample word in the SRAM models must
+  // equal the case image, which tells a load-path fault from a search fault.
   function automatic logic [35:0] bank_peek(input int bank, input int address);
     case (bank)
       0: return board0.sram.peek(address);
@@ -166,6 +168,8 @@ module seedacc_tb;
       default: return board3.sram.peek(address);
     endcase
   endfunction
+
+  localparam int SAMPLE_BASE = 'h194000;
 
   bit load_checked = 1'b0;
 
@@ -182,6 +186,17 @@ module seedacc_tb;
           wrong++;
           if (wrong <= 5)
             host_note($time, $sformatf("sram%0d word %06h holds %09h, image %09h", bank, address, have, want));
+        end
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 0; index < host_bank_samples(bank); index++) begin
+        want = 36'(host_bank_sample(bank, index));
+        have = bank_peek(bank, SAMPLE_BASE + index);
+        if (have !== want) begin
+          wrong++;
+          if (wrong <= 5)
+            host_note($time, $sformatf("sram%0d sample word %06h holds %09h, image %09h", bank, SAMPLE_BASE + index,
+                                       have, want));
         end
       end
     host_check(int'(wrong == 0), $sformatf("SRAM contents after the load, %0d words differ from the image", wrong));

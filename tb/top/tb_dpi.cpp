@@ -94,4 +94,10 @@ int host_bank_words(int bank) { return test_case ? static_cast<int>(test_case->r
 long long host_bank_word(int bank, int address) {
   return static_cast<long long>(test_case->row_words[bank & 3][static_cast<size_t>(address)]);
 }
+
+int host_bank_samples(int bank) { return test_case ? static_cast<int>(test_case->sample_words[bank & 3].size()) : 0; }
+
+long long host_bank_sample(int bank, int index) {
+  return static_cast<long long>(test_case->sample_words[bank & 3][static_cast<size_t>(index)]);
+}
 }
