@@ -1,6 +1,7 @@
 VERIFY_BUILD := $(BUILD)/verify
 
-.PHONY: sram-model-test models-test top-host-test top-test top-all top-full top-xcheck top-coverage top-cases
+.PHONY: sram-model-test models-test top-host-test top-test top-all top-full top-full-locate top-xcheck top-coverage \
+  top-cases
 
 # SRAM MODEL
 SRAM_MODEL_MODES := good early contention burst unwritten image
@@ -118,20 +119,96 @@ $(TOP_CASES)/full/index/params.txt: $(TOP_CASES)/full.fa
 $(TOP_CASES)/%/expected.txt: $(TOP_CASES)/%/script.txt $(TOP_CASES)/%/index/params.txt
 	$(SEEDMODEL) search --case $(TOP_CASES)/$* --script $< > $(TOP_CASES)/$*/search.log
 
+# Locate runs with the same reads as full, at B = 5 with locate set, on the same index.
+$(TOP_CASES)/full_locate/script.txt: $(TOP_CASES)/full.fa
+	mkdir -p $(@D)
+	$(SEEDMODEL) reads --reference $< --out $@ --reads 10000 --batch-reads 19 --seed 28 --budget 5 --locate 1
+
+$(TOP_CASES)/full_locate/index/params.txt: $(TOP_CASES)/full/index/params.txt
+	mkdir -p $(TOP_CASES)/full_locate
+	ln -sfn $(abspath $(TOP_CASES))/full/index $(TOP_CASES)/full_locate/index
+
+# LOCATE CASES
+# tb/top/locate_reference.py writes one reference with planted repeats, variants and short segments,
+# and a script per case. Each case must then show its features in the model's own output.
+LOCATE_CASES := locate_exact locate_variants locate_refused locate_walks locate_bank_reset locate_switch \
+  locate_clear
+LOCATE_INPUTS := $(TOP_CASES)/locate_inputs
+LOCATE_FEATURES_locate_exact := exact_counts
+LOCATE_FEATURES_locate_variants := eight_variants odd_even
+LOCATE_FEATURES_locate_refused := refusals
+LOCATE_FEATURES_locate_walks := long_walk segment_start_walk position_one
+LOCATE_FEATURES_locate_bank_reset := many_walks
+LOCATE_FEATURES_locate_switch := switch
+LOCATE_FEATURES_locate_clear := no_locate
+
+$(LOCATE_INPUTS)/reference.fa: tb/top/locate_reference.py
+	mkdir -p $(@D)
+	python3 $< write --out $(@D) --seed 31
+
+$(TOP_CASES)/locate_%/script.txt: $(LOCATE_INPUTS)/reference.fa
+	mkdir -p $(@D)
+	cp $(LOCATE_INPUTS)/$*.txt $@
+
+$(TOP_CASES)/locate_%/index/params.txt: $(LOCATE_INPUTS)/reference.fa $(SEEDMODEL)
+	mkdir -p $(@D)
+	$(SEEDMODEL) index --reference $< --case $(TOP_CASES)/locate_$* > $(TOP_CASES)/locate_$*/index.log
+
+$(TOP_CASES)/locate_%/features.txt: $(TOP_CASES)/locate_%/expected.txt $(TOP_CASES)/locate_%/script.txt \
+    tb/top/locate_reference.py
+	python3 tb/top/locate_reference.py check $(@D) $(LOCATE_FEATURES_locate_$*) > $@.part
+	mv $@.part $@
+
+# With locate clear the output must equal release 1.0's, so the model of that release is built
+# from its commit with the same flags and run on its own index of the same reference.
+RELEASE_1_0 := b42148a
+RELEASE_MODEL := $(VERIFY_BUILD)/release_1_0
+
+$(RELEASE_MODEL)/seedmodel:
+	rm -rf $(RELEASE_MODEL)/source
+	mkdir -p $(RELEASE_MODEL)/source
+	git archive $(RELEASE_1_0) model | tar -x -C $(RELEASE_MODEL)/source
+	cd $(RELEASE_MODEL)/source && $(MODEL_CXX) $(MODEL_CXXFLAGS) -o $(abspath $@) $(MODEL_SOURCES) model/main.cpp
+
+$(TOP_CASES)/locate_clear/release_1_0.txt: $(RELEASE_MODEL)/seedmodel $(TOP_CASES)/locate_clear/expected.txt
+	rm -rf $(RELEASE_MODEL)/locate_clear
+	mkdir -p $(RELEASE_MODEL)/locate_clear
+	$(RELEASE_MODEL)/seedmodel index --reference $(LOCATE_INPUTS)/reference.fa --case $(RELEASE_MODEL)/locate_clear \
+	  > $(RELEASE_MODEL)/locate_clear/index.log
+	$(RELEASE_MODEL)/seedmodel search --case $(RELEASE_MODEL)/locate_clear --script $(@D)/script.txt \
+	  > $(RELEASE_MODEL)/locate_clear/search.log
+	cmp $(RELEASE_MODEL)/locate_clear/expected.txt $(@D)/expected.txt
+	echo "expected.txt equal to release 1.0 ($(RELEASE_1_0))" > $@
+
 TOP_CI_CASES := small many largest latching n64
-.PRECIOUS: $(TOP_CASES)/%/index/params.txt $(TOP_CASES)/%/script.txt
-top-cases: $(foreach c,$(TOP_CI_CASES),$(TOP_CASES)/$(c)/expected.txt)
+.PRECIOUS: $(TOP_CASES)/%/index/params.txt $(TOP_CASES)/%/script.txt $(TOP_CASES)/%/expected.txt \
+  $(TOP_CASES)/locate_%/index/params.txt $(TOP_CASES)/locate_%/script.txt
+top-cases: $(foreach c,$(TOP_CI_CASES),$(TOP_CASES)/$(c)/expected.txt) \
+  $(foreach c,$(LOCATE_CASES),$(TOP_CASES)/$(c)/features.txt) $(TOP_CASES)/locate_clear/release_1_0.txt
 
 # HOST MODEL AGAINST THE LINK DEVICE
 # The host model runs every scenario against a C++ device written from the interface document,
 # then against devices with a planted fault, each of which must fail.
 TOP_HOST_SOURCES := tb/top/host.cpp tb/top/case.cpp tb/top/ethernet.cpp
 TOP_HOST_HEADERS := tb/top/host.hpp tb/top/ethernet.hpp tb/top/frames.hpp
+TOP_LOCATE_SCENARIOS := locate_exact locate_variants locate_refused locate_walks locate_bank_reset locate_switch \
+  locate_clear
 TOP_SCENARIOS := basic largest_read register_between_batches n_multiple_of_64 link_faults resets core_reset \
   mode_write_waits lost_status load_reset lost_response tx_reset_first_cycle core_reset_first_cycle \
-  bank_reset_first_cycle
+  bank_reset_first_cycle $(TOP_LOCATE_SCENARIOS)
 TOP_PLANTS := record:basic order:basic frame_cut:largest_read abort:basic latch:register_between_batches \
   wait_bit:mode_write_waits
+# Each of these must fail on the named check, given as a word of its message.
+TOP_CHECK_PLANTS := refused_count:locate_refused:refused_field index_errors:basic:index_error_headers \
+  layout:locate_exact:headers golden:locate_exact:0x5eed0001
+
+# Each case's feature check must name what is missing from a case that lacks its features: $(1) the
+# case, $(2) the other case.
+feature_miss = log=$(VERIFY_BUILD)/host/features_$(1).log; \
+	  python3 tb/top/locate_reference.py check $(TOP_CASES)/$(2) $(LOCATE_FEATURES_$(1)) > $$log 2>&1; \
+	  if grep -q "missing" $$log; then \
+	    passed=$$((passed + 1)); echo "features of $(1): missed in $(2), $$(grep -c missing $$log) missing"; \
+	  else failed=$$((failed + 1)); echo "features of $(1): NOT MISSED in $(2), see $$log"; fi
 MODEL_LIBRARY_SOURCES := model/search.cpp model/index.cpp model/reference.cpp model/suffix_array.cpp
 
 $(VERIFY_BUILD)/host/host_selftest: tb/top/host_selftest.cpp tb/top/link_device.cpp tb/top/link_device.hpp \
@@ -157,6 +234,16 @@ top-host-test: $(VERIFY_BUILD)/host/host_selftest top-cases
 	    failed=$$((failed + 1)); echo "host planted $$plant: NOT CAUGHT, see $$log"; \
 	  else passed=$$((passed + 1)); echo "host planted $$plant: caught, $$(grep -m1 '^FAIL' $$log)"; fi; \
 	done; \
+	for triple in $(TOP_CHECK_PLANTS); do \
+	  plant=$${triple%%:*}; rest=$${triple#*:}; scenario=$${rest%%:*}; word=$$(echo $${rest#*:} | tr _ ' '); \
+	  case=$$(awk '$$1 == "case" { print $$2 }' tests/cases/top/$$scenario.scn); \
+	  log=$(VERIFY_BUILD)/host/plant_$$plant.log; \
+	  $< $(TOP_CASES)/$$case $(TOP_CASES)/$$case/script.txt tests/cases/top/$$scenario.scn $$plant > $$log 2>&1; \
+	  if grep "^FAIL" $$log | grep -q "$$word"; then \
+	    passed=$$((passed + 1)); echo "host planted $$plant: caught, $$(grep '^FAIL' $$log | grep -m1 "$$word")"; \
+	  else failed=$$((failed + 1)); echo "host planted $$plant: NOT CAUGHT by the check on '$$word', see $$log"; fi; \
+	done; \
+	$(foreach c,$(LOCATE_CASES),$(call feature_miss,$(c),$(if $(filter locate_clear,$(c)),locate_exact,locate_clear));) \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # TOP-LEVEL TESTBENCH
@@ -210,6 +297,9 @@ top-all: $(VERIFY_BUILD)/top/obj/seedacc_tb top-cases
 
 top-full: $(VERIFY_BUILD)/top/obj/seedacc_tb $(TOP_CASES)/full/expected.txt
 	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,full_rate,top/full)
+
+top-full-locate: $(VERIFY_BUILD)/top/obj/seedacc_tb $(TOP_CASES)/full_locate/expected.txt
+	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,full_locate_rate,top/full_locate)
 
 # COVERAGE
 TOP_COVERAGE_TARGET := 90
