@@ -31,7 +31,7 @@ int code_of(char letter) {
 
 struct Batch {
   int length, stride, budget;
-  bool mismatch;
+  bool mismatch, locate;
   std::vector<std::string> reads;
 };
 
@@ -40,7 +40,7 @@ std::vector<Batch> read_script(const std::string& path) {
   if (!in) throw InputError("cannot open script " + path);
 
   int length = 20, stride = 10, budget = 4;
-  bool mismatch = true;
+  bool mismatch = true, locate = false;
   std::vector<Batch> batches;
   bool open = false;
   std::string line;
@@ -52,18 +52,19 @@ std::vector<Batch> read_script(const std::string& path) {
     if (!(fields >> word) || word[0] == '#') continue;
     std::string where = path + ":" + std::to_string(number) + ": ";
 
-    if (word == "length" || word == "stride" || word == "budget" || word == "mismatch") {
+    if (word == "length" || word == "stride" || word == "budget" || word == "mismatch" || word == "locate") {
       long value;
       std::string rest;
       if (open || !(fields >> value) || (fields >> rest)) throw InputError(where + "bad register line");
       if (word == "length" && value >= 14 && value <= 32) length = static_cast<int>(value);
       if (word == "stride" && value >= 1 && value <= 255) stride = static_cast<int>(value);
-      if (word == "budget" && value >= 1 && value <= 8) budget = static_cast<int>(value);
+      if (word == "budget" && value >= (locate ? 5 : 1) && value <= 8) budget = static_cast<int>(value);
       if (word == "mismatch" && (value == 0 || value == 1)) mismatch = value == 1;
+      if (word == "locate" && (value == 0 || (value == 1 && budget >= 5))) locate = value == 1;
     } else if (word == "batch") {
       if (open) throw InputError(where + "batch inside a batch");
       open = true;
-      batches.push_back({length, stride, budget, mismatch, {}});
+      batches.push_back({length, stride, budget, mismatch, locate, {}});
     } else if (word == "read") {
       std::string bases, rest;
       fields >> bases;
@@ -88,11 +89,19 @@ struct ModelVariant {
   uint64_t lo, hi;
 };
 
+struct ModelPosition {
+  int rank;
+  bool error;
+  uint64_t position;
+  int steps;
+};
+
 struct ModelSeed {
   uint64_t batch, read, seed;
   int status;
   uint64_t lo, hi, found;
   std::vector<ModelVariant> variants;
+  std::vector<ModelPosition> positions;
 };
 
 std::vector<ModelSeed> read_seeds(const std::string& path) {
@@ -118,6 +127,15 @@ std::vector<ModelSeed> read_seeds(const std::string& path) {
           (fields >> rest))
         throw InputError(path + ":" + std::to_string(number) + ": bad variant line");
       seeds.back().variants.push_back(variant);
+    } else if (word == "position" && !seeds.empty()) {
+      ModelPosition position{0, false, 0, 0};
+      std::string value;
+      bool parsed = static_cast<bool>(fields >> position.rank >> value >> position.steps) && !(fields >> rest);
+      position.error = value == "error";
+      if (!parsed || value.empty() || (!position.error && value.find_first_not_of("0123456789") != std::string::npos))
+        throw InputError(path + ":" + std::to_string(number) + ": bad position line");
+      if (!position.error) position.position = std::stoull(value);
+      seeds.back().positions.push_back(position);
     } else {
       throw InputError(path + ":" + std::to_string(number) + ": unknown line");
     }
@@ -129,20 +147,25 @@ std::vector<ModelSeed> read_seeds(const std::string& path) {
 
 using Key = unsigned __int128;
 
+constexpr int POSITION_BITS = 24;
+constexpr Key POSITION_MASK = (Key(1) << POSITION_BITS) - 1;
+
 // The first L symbols of a suffix, three bits each and the first most significant, with the
-// separator as zero. Every symbol after a separator is zero too, because the separator alone
-// already orders the suffix below any seed.
+// separator as zero, above the suffix's text position in the low 24 bits. Every symbol after a
+// separator is zero too, because the separator alone already orders the suffix below any seed.
+// At L = 32 a key takes 96 + 24 of the 128 bits.
 class Windows {
  public:
   // One pass over both strands of every segment takes the window at every text position, the
   // separator after each segment included.
   Windows(const std::vector<std::string>& segments, int length) {
+    Key position = 0;
     for (const std::string& segment : segments) {
       for (size_t i = 0; i <= segment.size(); i++) {
         Key key = 0;
         for (size_t d = 0; d < static_cast<size_t>(length); d++)
           key = key << 3 | static_cast<Key>(i + d < segment.size() ? code_of(segment[i + d]) + 1 : 0);
-        keys_.push_back(key);
+        keys_.push_back(key << POSITION_BITS | position++);
       }
     }
     std::sort(keys_.begin(), keys_.end());
@@ -152,8 +175,16 @@ class Windows {
   std::pair<uint64_t, uint64_t> interval(const std::vector<int>& bases) const {
     Key key = 0;
     for (int base : bases) key = key << 3 | static_cast<Key>(base + 1);
-    auto range = std::equal_range(keys_.begin(), keys_.end(), key);
-    return {static_cast<uint64_t>(range.first - keys_.begin()), static_cast<uint64_t>(range.second - keys_.begin())};
+    auto first = std::lower_bound(keys_.begin(), keys_.end(), key << POSITION_BITS);
+    auto last = std::upper_bound(first, keys_.end(), key << POSITION_BITS | POSITION_MASK);
+    return {static_cast<uint64_t>(first - keys_.begin()), static_cast<uint64_t>(last - keys_.begin())};
+  }
+
+  // Text positions of the windows lo to hi - 1, in text order within equal windows.
+  std::vector<uint64_t> positions(uint64_t lo, uint64_t hi) const {
+    std::vector<uint64_t> out;
+    for (uint64_t k = lo; k < hi; k++) out.push_back(static_cast<uint64_t>(keys_[k] & POSITION_MASK));
+    return out;
   }
 
   size_t size() const { return keys_.size(); }
@@ -161,6 +192,27 @@ class Windows {
  private:
   std::vector<Key> keys_;
 };
+
+// The text of both strands with a $ after every segment, as the model builds it.
+std::string full_text(const std::vector<std::string>& segments) {
+  std::string text;
+  for (const std::string& segment : segments) text += segment + "$";
+  return text;
+}
+
+// Suffix array order, by comparing the suffixes themselves. In ASCII $ sorts below every base, and
+// std::string::compare puts a proper prefix first, as the text's order requires.
+void suffix_order(const std::string& text, std::vector<uint64_t>& positions) {
+  std::sort(positions.begin(), positions.end(),
+            [&](uint64_t a, uint64_t b) { return text.compare(a, std::string::npos, text, b, std::string::npos) < 0; });
+}
+
+// Steps of a walk from p back to the nearest multiple of 16 or segment start.
+int walk_steps(const std::string& text, uint64_t p) {
+  uint64_t q = p;
+  while (q % 16 != 0 && text[q - 1] != '$') q--;
+  return static_cast<int>(p - q);
+}
 
 // Segments of both strands, split at every letter that is not a base.
 std::vector<std::string> strand_segments(const std::vector<seedmodel::Sequence>& sequences) {
@@ -176,8 +228,10 @@ std::vector<std::string> strand_segments(const std::vector<seedmodel::Sequence>&
       }
     }
   }
+  // The reverse strand is the reverse complement of the whole forward strand, so its first segment
+  // is the last forward one.
   size_t forward = segments.size();
-  for (size_t k = 0; k < forward; k++) {
+  for (size_t k = forward; k-- > 0;) {
     std::string reverse(segments[k].rbegin(), segments[k].rend());
     for (char& letter : reverse) letter = "TGCA"[code_of(letter)];
     segments.push_back(reverse);
@@ -208,6 +262,8 @@ struct Expected {
   uint64_t lo = 0;
   uint64_t hi = 0;  // zero unless exact, as in the model's seed lines
   std::vector<ModelVariant> variants;
+  int located = 0;  // 1 exact, 2 one-mismatch
+  std::vector<uint64_t> positions;  // suffix array order, variants in key order
 };
 
 struct SeedPlan {
@@ -254,6 +310,8 @@ int check(const std::string& reference, const std::string& script, const std::st
 
   // WINDOWS OF EVERY SEED LENGTH
   std::vector<std::string> segments = strand_segments(sequences);
+  std::string text_symbols = full_text(segments);
+  uint64_t n = text_symbols.size();
   std::map<int, Windows> windows;
   for (const SeedPlan& plan : plans) {
     int length = static_cast<int>(plan.bases.size());
@@ -263,6 +321,10 @@ int check(const std::string& reference, const std::string& script, const std::st
   // COMPARE EVERY SEED
   uint64_t variants_checked = 0;
   uint64_t patterns = 0;
+  bool locate_seen = false;
+  uint64_t located[3] = {};
+  uint64_t positions_checked = 0;
+  uint64_t mirrored = 0;
   for (size_t k = 0; k < plans.size(); k++) {
     const SeedPlan& plan = plans[k];
     const Batch& batch = batches[plan.batch];
@@ -298,6 +360,39 @@ int check(const std::string& reference, const std::string& script, const std::st
         }
         if (!want.variants.empty()) want.status = 1;
       }
+
+      // LOCATED SEEDS
+      // Positions come from the windows and are put in suffix array order by comparing the
+      // suffixes. A case B position is that of the reverse complement, so the variant itself must
+      // start at n - 1 - p - L on the other strand.
+      locate_seen |= batch.locate;
+      uint64_t occurrences = want.hi - want.lo;
+      for (const ModelVariant& variant : want.variants) occurrences += variant.hi - variant.lo;
+      if (batch.locate && (want.status == 0 || want.status == 1) && occurrences <= 8) {
+        want.located = want.status == 0 ? 1 : 2;
+        if (want.status == 0) {
+          want.positions = text.positions(want.lo, want.hi);
+          suffix_order(text_symbols, want.positions);
+        }
+        for (const ModelVariant& variant : want.variants) {
+          std::vector<uint64_t> found = text.positions(variant.lo, variant.hi);
+          suffix_order(text_symbols, found);
+          for (uint64_t p : found) {
+            if (variant.search_case == 1) {
+              std::string seed_letters;
+              for (int i = 0; i < batch.length; i++)
+                seed_letters += "ACGT"[i == variant.position ? variant.base : plan.bases[i]];
+              uint64_t mirror = n - 1 - p - batch.length;
+              if (text_symbols.compare(mirror, batch.length, seed_letters) != 0) {
+                tally.failed++;
+                tally.fault(name + ": case B position " + std::to_string(p) + " has no variant at " + std::to_string(mirror));
+              }
+              mirrored++;
+            }
+            want.positions.push_back(p);
+          }
+        }
+      }
     }
 
     std::string problem;
@@ -322,6 +417,20 @@ int check(const std::string& reference, const std::string& script, const std::st
           problem = "variant " + std::to_string(v) + " is " + variant_text(x) + ", scan gives " + variant_text(y);
       }
     }
+    if (problem.empty() && got.positions.size() != want.positions.size()) {
+      problem = std::to_string(got.positions.size()) + " positions, scan gives " + std::to_string(want.positions.size()) +
+                (want.located ? " (located)" : " (not located)");
+    }
+    for (size_t r = 0; r < want.positions.size() && problem.empty(); r++) {
+      const ModelPosition& x = got.positions[r];
+      uint64_t p = want.positions[r];
+      if (x.rank != static_cast<int>(r) || x.error || x.position != p || x.steps != walk_steps(text_symbols, p))
+        problem = "position " + std::to_string(r) + " is " + (x.error ? "an index error" : std::to_string(x.position)) +
+                  " in " + std::to_string(x.steps) + " steps, scan gives " + std::to_string(p) + " in " +
+                  std::to_string(walk_steps(text_symbols, p)) + " steps";
+    }
+    located[want.located]++;
+    positions_checked += want.positions.size();
     variants_checked += want.variants.size();
     if (problem.empty()) {
       tally.passed++;
@@ -352,10 +461,47 @@ int check(const std::string& reference, const std::string& script, const std::st
         uint64_t following = std::min<uint64_t>(seed.variants.size(), batches[b].budget - 1);
         uint64_t lo = seed.status == 0 ? seed.lo : seed.status == 1 ? seed.variants.size() : 0;
         uint64_t hi = seed.status == 0 ? seed.hi : 0;
-        std::snprintf(text, sizeof text, "%02x%02x%02x%06llx%06llx", static_cast<unsigned>(seed.status | following << 3),
-                      static_cast<unsigned>(seed.read), static_cast<unsigned>(seed.seed),
-                      static_cast<unsigned long long>(hi), static_cast<unsigned long long>(lo));
+        uint64_t kind = 0;
+        uint64_t count = seed.positions.size();
+        if (seed.status == 5) {
+          following = 0;
+        } else if (count > 0) {
+          kind = seed.status == 0 ? 1 : 2;
+          following = kind == 1 ? (count + 2) / 3 : (count + 1) / 2;
+          if (kind == 2) hi = count;
+        }
+        std::snprintf(text, sizeof text, "%02x%02x%02x%06llx%06llx",
+                      static_cast<unsigned>(seed.status | following << 3 | kind << 6), static_cast<unsigned>(seed.read),
+                      static_cast<unsigned>(seed.seed), static_cast<unsigned long long>(hi),
+                      static_cast<unsigned long long>(lo));
         want.push_back(text);
+
+        // Position records, three a record for an exact seed and two with their keys otherwise
+        auto position_at = [&](uint64_t r) { return r < count ? seed.positions[r].position : 0; };
+        auto key_field = [&](uint64_t r) -> uint64_t {
+          if (r >= count) return 0;
+          uint64_t first = 0;
+          for (const ModelVariant& variant : seed.variants) {
+            if (r < first + variant.hi - variant.lo)
+              return position_at(r) | static_cast<uint64_t>(variant.position) << 24 |
+                     static_cast<uint64_t>(variant.base) << 29 | static_cast<uint64_t>(variant.search_case) << 31;
+            first += variant.hi - variant.lo;
+          }
+          return 0;
+        };
+        for (uint64_t k = 0; kind == 1 && k < following; k++) {
+          std::snprintf(text, sizeof text, "%06llx%06llx%06llx", static_cast<unsigned long long>(position_at(3 * k + 2)),
+                        static_cast<unsigned long long>(position_at(3 * k + 1)),
+                        static_cast<unsigned long long>(position_at(3 * k)));
+          want.push_back(text);
+        }
+        for (uint64_t k = 0; kind == 2 && k < following; k++) {
+          std::snprintf(text, sizeof text, "00%08llx%08llx", static_cast<unsigned long long>(key_field(2 * k + 1)),
+                        static_cast<unsigned long long>(key_field(2 * k)));
+          want.push_back(text);
+        }
+        if (kind != 0 || seed.status == 5) continue;
+
         for (uint64_t v = 0; v < following; v++) {
           const ModelVariant& variant = seed.variants[v];
           unsigned fields = static_cast<unsigned>(variant.position | variant.base << 5 | variant.search_case << 7);
@@ -380,6 +526,11 @@ int check(const std::string& reference, const std::string& script, const std::st
   std::printf("direct scan: %zu seeds, %llu variants, %llu patterns looked up in %zu sorted windows per length\n",
               plans.size(), static_cast<unsigned long long>(variants_checked), static_cast<unsigned long long>(patterns),
               window_count);
+  if (locate_seen)
+    std::printf("direct scan: %llu seeds located exact, %llu one-mismatch, %llu positions, %llu case B positions "
+                "found as the variant on the other strand\n",
+                static_cast<unsigned long long>(located[1]), static_cast<unsigned long long>(located[2]),
+                static_cast<unsigned long long>(positions_checked), static_cast<unsigned long long>(mirrored));
   std::printf("direct scan %s\n", tally.failed ? "DIFFERS from the model" : "agrees with the model");
   std::printf("%llu passed, %llu failed\n", static_cast<unsigned long long>(tally.passed),
               static_cast<unsigned long long>(tally.failed));
@@ -387,6 +538,21 @@ int check(const std::string& reference, const std::string& script, const std::st
 }
 
 // DAMAGE
+
+// Adds one to bits 23:0 of one word of a bank image.
+void raise_word(const std::string& case_dir, unsigned bank, uint64_t address) {
+  std::string path = case_dir + "/index/bank" + std::to_string(bank) + ".bin";
+  std::fstream file(path, std::ios::in | std::ios::out | std::ios::binary);
+  unsigned char bytes[8];
+  if (!file.seekg(static_cast<std::streamoff>(address * 8)) || !file.read(reinterpret_cast<char*>(bytes), 8))
+    throw InputError("cannot read " + path);
+  uint64_t value = 0;
+  for (int i = 7; i >= 0; i--) value = value << 8 | bytes[i];
+  value = (value & ~0xFFFFFFull) | ((value + 1) & 0xFFFFFF);
+  for (int i = 0; i < 8; i++) bytes[i] = static_cast<unsigned char>(value >> (8 * i));
+  if (!file.seekp(static_cast<std::streamoff>(address * 8)) || !file.write(reinterpret_cast<char*>(bytes), 8))
+    throw InputError("cannot write " + path);
+}
 
 // Adds one to the count word read by the last step of the first exact seed whose last lookup serves
 // one bound alone, so exactly that bound moves and the seed's count must change.
@@ -429,27 +595,35 @@ int damage(const std::string& case_dir, const std::string& trace_path, const std
   fields >> b >> r >> s >> search >> kind >> word >> row >> word >> bank >> word >> std::hex >> counts;
   int k = __builtin_ctz(counts);
   uint64_t address = static_cast<uint64_t>(row / 4) * 26 + k;
-  std::string path = case_dir + "/index/bank" + std::to_string(row % 4) + ".bin";
-
-  std::fstream file(path, std::ios::in | std::ios::out | std::ios::binary);
-  unsigned char bytes[8];
-  if (!file.seekg(static_cast<std::streamoff>(address * 8)) || !file.read(reinterpret_cast<char*>(bytes), 8))
-    throw InputError("cannot read " + path);
-  uint64_t value = 0;
-  for (int i = 7; i >= 0; i--) value = value << 8 | bytes[i];
-  value = (value & ~0xFFFFFFull) | ((value + 1) & 0xFFFFFF);
-  for (int i = 0; i < 8; i++) bytes[i] = static_cast<unsigned char>(value >> (8 * i));
-  if (!file.seekp(static_cast<std::streamoff>(address * 8)) || !file.write(reinterpret_cast<char*>(bytes), 8))
-    throw InputError("cannot write " + path);
-
+  raise_word(case_dir, row % 4, address);
   std::printf("damaged count word %d of row %u (bank %u address %llu), last lookup of seed %s %s %s\n", k, row,
               row % 4, static_cast<unsigned long long>(address), b.c_str(), r.c_str(), s.c_str());
   return 0;
 }
 
+// Adds one to the sample read by the first walk in the trace, so that walk's position moves.
+int damage_sample(const std::string& case_dir, const std::string& trace_path) {
+  std::ifstream in(trace_path);
+  if (!in) throw InputError("cannot open " + trace_path);
+  std::string line;
+  while (std::getline(in, line)) {
+    std::istringstream fields(line);
+    std::string b, r, s, search, kind, word;
+    unsigned address = 0, bank = 0;
+    if (!(fields >> b >> r >> s >> search >> kind) || search != "walk" || kind != "sample") continue;
+    if (!(fields >> word >> address >> word >> bank) || bank > 3) throw InputError("bad sample line '" + line + "'");
+    raise_word(case_dir, bank, address);
+    std::printf("damaged sample at bank %u address 0x%x, read by seed %s %s %s\n", bank, address, b.c_str(), r.c_str(),
+                s.c_str());
+    return 0;
+  }
+  throw InputError(trace_path + " has no walk");
+}
+
 const char* const USAGE =
     "usage: directscan check --reference FASTA --script SCRIPT --seeds SEEDS [--expected EXPECTED]\n"
-    "       directscan damage --case DIR --trace TRACE --seeds SEEDS\n";
+    "       directscan damage --case DIR --trace TRACE --seeds SEEDS\n"
+    "       directscan damage-sample --case DIR --trace TRACE\n";
 
 }  // namespace
 
@@ -472,6 +646,7 @@ int main(int argc, char** argv) {
     if (mode == "check")
       return check(need("reference"), need("script"), need("seeds"), options.count("expected") ? options["expected"] : "");
     if (mode == "damage") return damage(need("case"), need("trace"), need("seeds"));
+    if (mode == "damage-sample") return damage_sample(need("case"), need("trace"));
     throw InputError(USAGE);
   } catch (const std::exception& error) {
     std::fprintf(stderr, "directscan: %s\n", error.what());

@@ -39,8 +39,9 @@ else
 fi
 
 # REFERENCES AND SCRIPTS
-# panel: repeats, N runs and a final T run that makes n a multiple of 64
-# fragments: hundreds of short segments, so separators and segment starts are frequent
+# panel: repeats, N runs and a final T run that makes n a multiple of 64, locate at L = 20 and 21
+# fragments: hundreds of short segments, so separators and segment starts are frequent, and so are
+# walks that end at a segment start
 seedmodel=$build/seedmodel
 panel=$cases/panel
 fragments=$cases/fragments
@@ -58,8 +59,16 @@ make_panel() {
     --substitutions 0.02 --segment-starts 3 --length 31 --stride 3 --budget 1 &&
   $seedmodel reads --reference "$panel/reference.fa" --out "$panel/exact.txt" --reads 50 --seed 36 \
     --length 20 --stride 10 --mismatch 0 &&
+  $seedmodel reads --reference "$panel/reference.fa" --out "$panel/l20_locate.txt" --reads 150 --seed 37 \
+    --substitutions 0.02 --segment-starts 12 --segment-ends 2 --length 20 --stride 5 --budget 5 --locate 1 &&
+  $seedmodel reads --reference "$panel/reference.fa" --out "$panel/l21_plain.txt" --reads 20 --seed 38 \
+    --substitutions 0.02 --length 21 --stride 10 --budget 4 &&
+  $seedmodel reads --reference "$panel/reference.fa" --out "$panel/l21_locate.txt" --reads 100 --seed 39 \
+    --substitutions 0.02 --segment-starts 3 --segment-ends 2 --length 21 --stride 4 --budget 8 --locate 1 &&
   cat "$panel"/l20.txt "$panel"/l15.txt "$panel"/l21.txt "$panel"/l31.txt "$panel"/exact.txt \
-    "$(dirname "$0")/../../tests/cases/model/edge.script" > "$panel/script.txt"
+    "$(dirname "$0")/../../tests/cases/model/edge.script" "$panel"/l20_locate.txt \
+    "$(dirname "$0")/../../tests/cases/model/locate.script" "$panel"/l21_plain.txt "$panel"/l21_locate.txt \
+    > "$panel/script.txt"
 }
 
 make_fragments() {
@@ -68,7 +77,13 @@ make_fragments() {
     --read-length 60 --substitutions 0.03 --segment-starts 400 --segment-ends 20 --length 15 --stride 3 --budget 8 &&
   $seedmodel reads --reference "$fragments/reference.fa" --out "$fragments/l21.txt" --reads 100 --seed 43 \
     --read-length 60 --substitutions 0.03 --segment-starts 400 --length 21 --stride 1 --budget 5 &&
-  cat "$fragments"/l15.txt "$fragments"/l21.txt > "$fragments/script.txt"
+  $seedmodel reads --reference "$fragments/reference.fa" --out "$fragments/l15_locate.txt" --reads 100 --seed 44 \
+    --read-length 60 --substitutions 0.03 --segment-starts 400 --segment-ends 20 --length 15 --stride 3 --budget 8 \
+    --locate 1 &&
+  $seedmodel reads --reference "$fragments/reference.fa" --out "$fragments/l21_locate.txt" --reads 100 --seed 45 \
+    --read-length 60 --substitutions 0.03 --segment-starts 400 --length 21 --stride 2 --budget 5 --locate 1 &&
+  cat "$fragments"/l15.txt "$fragments"/l21.txt "$fragments"/l15_locate.txt "$fragments"/l21_locate.txt \
+    > "$fragments/script.txt"
 }
 
 check panel_inputs make_panel
@@ -85,6 +100,9 @@ run_case() {
 
 check panel_scan run_case "$panel"
 check fragments_scan run_case "$fragments"
+
+# Written by the unit tests: seeds of 8 and 9 occurrences, and one whose five variants show B.
+check repeats_scan run_case "$build/unit/repeats"
 
 # The bound n must have been looked up in its own row, which exists only because of the extra row.
 row_n() {
@@ -111,6 +129,44 @@ damaged() {
   [ "$status" -eq 1 ]
 }
 check damaged_index_caught damaged
+
+# DAMAGED SAMPLE
+# One sample word is raised by one, so a located position moves and the scan must report it.
+damaged_sample() {
+  local dir=$cases/damaged_sample
+  mkdir -p "$dir"
+  cp -r "$panel/index" "$panel/reference.fa" "$panel/script.txt" "$dir/" &&
+  "$build/directscan" damage-sample --case "$dir" --trace "$panel/trace.txt" &&
+  $seedmodel search --case "$dir" --script "$dir/script.txt" || return 1
+  "$build/directscan" check --reference "$dir/reference.fa" --script "$dir/script.txt" \
+    --seeds "$dir/seeds.txt" --expected "$dir/expected.txt" > "$dir/scan.txt"
+  local status=$?
+  cat "$dir/scan.txt"
+  echo "direct scan exit $status on the damaged sample"
+  [ "$status" -eq 1 ] && grep -q "^DIFFERS .*: position [0-9]* is " "$dir/scan.txt"
+}
+check damaged_sample_caught damaged_sample
+
+# SWAPPED POSITIONS
+# The first two positions of a located seed change places in seeds.txt, ranks kept, so only the
+# order check of the scan can see it.
+swapped_positions() {
+  local dir=$cases/swapped
+  mkdir -p "$dir"
+  awk '
+    $1 == "position" && !done { if (held) { print "position 0", $3, $4; print "position 1", first; done = 1; held = 0; next }
+                               if ($2 == 0) { first = $3 " " $4; held = 1; next } }
+    held { print "position 0", first; held = 0 }
+    { print }' "$panel/seeds.txt" > "$dir/seeds.txt" || return 1
+  if cmp -s "$panel/seeds.txt" "$dir/seeds.txt"; then echo "no seed with two positions"; return 1; fi
+  "$build/directscan" check --reference "$panel/reference.fa" --script "$panel/script.txt" \
+    --seeds "$dir/seeds.txt" > "$dir/scan.txt"
+  local status=$?
+  cat "$dir/scan.txt"
+  echo "direct scan exit $status on swapped positions"
+  [ "$status" -eq 1 ] && grep -q "^DIFFERS .*: position 0 is " "$dir/scan.txt"
+}
+check swapped_positions_caught swapped_positions
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -992,6 +992,46 @@ std::vector<Sequence> planted_repeats(std::string& eight, std::string& nine) {
   return {{"repeats", letters}};
 }
 
+// Writes a case for the direct scan: the planted repeats, and a seed whose five one-substitution
+// variants occur once each. Once locate is cleared, B shows in that seed's variant records, so a
+// budget write wrongly taken while locate was set would change them.
+void write_repeats_case(const std::string& work) {
+  std::string eight, nine;
+  std::vector<Sequence> sequences = planted_repeats(eight, nine);
+  Random random(72);
+  auto bases = [&](int count) {
+    std::string out;
+    for (int i = 0; i < count; i++) out += base_letter(static_cast<int>(random.below(4)));
+    return out;
+  };
+  auto changed = [](std::string letters, int position) {
+    letters[position] = base_letter(base_code(letters[position]) + 1);
+    return letters;
+  };
+  auto reverse = [](const std::string& letters) {
+    std::string out;
+    for (auto letter = letters.rbegin(); letter != letters.rend(); ++letter) out += base_letter(3 - base_code(*letter));
+    return out;
+  };
+  std::string seed = bases(20);
+  std::string family = bases(30);
+  for (int position : {1, 5, 9, 14, 18}) family += changed(seed, position) + bases(30);
+  sequences.push_back({"family", family});
+
+  std::string dir = work + "/repeats";
+  std::string command = "mkdir -p '" + dir + "'";
+  if (std::system(command.c_str()) != 0) throw Error("cannot create " + dir);
+  write_fasta(dir + "/reference.fa", sequences);
+  std::ofstream script(dir + "/script.txt");
+  script << "length 20\nstride 10\nbudget 5\nmismatch 1\nlocate 1\nbatch\n";
+  for (const std::string& read : {eight, nine, changed(eight, 2), changed(eight, 15), changed(nine, 3), seed,
+                                  reverse(eight), reverse(seed), reverse(changed(nine, 12))})
+    script << "read " << read << "\n";
+  script << "end\nbudget 4\nlocate 0\nbatch\nread " << seed << "\nread " << eight << "\nend\n";
+  if (!script) throw Error("cannot write " + dir + "/script.txt");
+  report(true, "repeats_case_written");
+}
+
 void test_occurrence_limit(const std::string& work) {
   std::string eight, nine;
   Text text = build_text(planted_repeats(eight, nine));
@@ -1127,6 +1167,7 @@ int main(int argc, char** argv) {
     guarded([&] { test_walks(work); });
     guarded([&] { test_damaged_walks(work); });
     guarded([&] { test_occurrence_limit(work); });
+    guarded([&] { write_repeats_case(work); });
     guarded([&] { test_locate_script(work); });
     guarded([&] { locate_against_naive("locate_generated", small_generated(24, 20000, 3), 107, 1500, work); });
     guarded([&] { locate_against_naive("locate_fragments", fragments(25), 108, 1500, work); });
