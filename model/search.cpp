@@ -598,9 +598,9 @@ void write_stats(const std::string& path, const Totals& totals, const Stats& sta
 
   // LOCATE
   // Written only when a batch had locate set, so the file of a script without locate is unchanged.
+  // Figures a read count every read of the script, as the search figures do.
   if (totals.locate_batches > 0) {
     double seeds = totals.locate_seeds ? static_cast<double>(totals.locate_seeds) : 1.0;
-    double locate_reads = totals.locate_reads ? static_cast<double>(totals.locate_reads) : 1.0;
     std::fprintf(out, "locate_batches %llu\n", static_cast<unsigned long long>(totals.locate_batches));
     std::fprintf(out, "locate_reads %llu\n", static_cast<unsigned long long>(totals.locate_reads));
     std::fprintf(out, "locate_seeds %llu\n", static_cast<unsigned long long>(totals.locate_seeds));
@@ -610,7 +610,7 @@ void write_stats(const std::string& path, const Totals& totals, const Stats& sta
     std::fprintf(out, "share_located_mismatch %.6f\n", totals.located[LOCATED_MISMATCH] / seeds);
     std::fprintf(out, "index_error_seeds %llu\n", static_cast<unsigned long long>(totals.index_errors));
     std::fprintf(out, "located_positions %llu\n", static_cast<unsigned long long>(totals.located_positions));
-    std::fprintf(out, "located_positions_per_read %.3f\n", totals.located_positions / locate_reads);
+    std::fprintf(out, "located_positions_per_read %.3f\n", totals.located_positions / reads);
 
     uint64_t walks = 0, steps = 0;
     int largest = 0;
@@ -627,6 +627,7 @@ void write_stats(const std::string& path, const Totals& totals, const Stats& sta
     std::fprintf(out, "lookups_beyond_samples %llu\n", static_cast<unsigned long long>(stats.lookups_beyond_samples));
 
     uint64_t walk_lookups = 0, walk_words = 0;
+    uint64_t walk_bank_lookups[4] = {}, walk_bank_words[4] = {};
     for (int kind = SEARCH_STEP_KINDS; kind < STEP_KINDS; kind++) {
       uint64_t kind_lookups = 0, kind_words = 0;
       for (int bank = 0; bank < 4; bank++) {
@@ -636,6 +637,8 @@ void write_stats(const std::string& path, const Totals& totals, const Stats& sta
                      static_cast<unsigned long long>(stats.words[kind][bank]));
         kind_lookups += stats.lookups[kind][bank];
         kind_words += stats.words[kind][bank];
+        walk_bank_lookups[bank] += stats.lookups[kind][bank];
+        walk_bank_words[bank] += stats.words[kind][bank];
       }
       std::fprintf(out, "lookups_per_read %s %.3f\n", KIND_NAMES[kind], kind_lookups / reads);
       std::fprintf(out, "words_per_read %s %.3f\n", KIND_NAMES[kind], kind_words / reads);
@@ -647,6 +650,11 @@ void write_stats(const std::string& path, const Totals& totals, const Stats& sta
     std::fprintf(out, "words_per_walk %.3f\n", walk_words / walk_count);
     std::fprintf(out, "lookups_per_read walks %.3f\n", walk_lookups / reads);
     std::fprintf(out, "words_per_read walks %.3f\n", walk_words / reads);
+    for (int bank = 0; bank < 4; bank++) {
+      std::fprintf(out, "lookups_per_read with_walks bank%d %.3f\n", bank,
+                   (bank_lookups[bank] + walk_bank_lookups[bank]) / reads);
+      std::fprintf(out, "words_per_read with_walks bank%d %.3f\n", bank, (bank_words[bank] + walk_bank_words[bank]) / reads);
+    }
     std::fprintf(out, "lookups_per_read with_walks %.3f\n", (all_lookups + walk_lookups) / reads);
     std::fprintf(out, "words_per_read with_walks %.3f\n", (all_words + walk_words) / reads);
   }
