@@ -62,13 +62,13 @@ ahead of the send.
 ================== ===================== ======== ===== ========= ====================
 Stream             From, to              Kind     Width Count     Parameter
 ================== ===================== ======== ===== ========= ====================
-batch              host port, cutter     credit   28    1         ``BATCH_STAGES``
+batch              host port, cutter     credit   29    1         ``BATCH_STAGES``
 reservation        cutter, collector     credit   38    1         ``GRANT_STAGES``
 grant              collector, cutter     pipe     17    1         ``GRANT_STAGES``
-seed               cutter, lane          credit   172   4         ``SEED_STAGES``
+seed               cutter, lane          credit   173   4         ``SEED_STAGES``
 prefix request     lane, prefix table    credit   19    4         ``PREFIX_STAGES``
 prefix response    prefix table, lane    pipe     53    4         ``PREFIX_STAGES``
-lookup             lane, bank port       credit   42    16        ``LOOKUP_STAGES``
+lookup             lane, bank port       credit   43    16        ``LOOKUP_STAGES``
 return             bank port, lane       pipe     50    16        ``RETURN_STAGES``
 record             lane or cutter,       credit   90    5         ``RECORD_STAGES``
                    collector
@@ -100,6 +100,7 @@ Signal              Width Bits   Content
 ``batch_stride``    8     22:15
 ``batch_budget``    4     26:23  ``B``
 ``batch_mismatch``  1     27     mismatch search enable
+``batch_locate``    1     28     locate enable
 =================== ===== ====== ==============================================================
 
 Reservation
@@ -139,7 +140,7 @@ lowest-numbered lane whose link holds a credit. The lane's buffer is the link's,
 own hold register pops it. Bases are 2-bit codes, base ``i`` in bits ``2i + 1`` to ``2i``, and bits
 beyond ``2L`` are zero. Packing order in the link, from bit 0: ``seed_forward``,
 ``seed_reverse``, ``seed_length``, ``seed_budget``, ``seed_mismatch``, ``seed_slot``, ``seed_tag``,
-``seed_index``, ``seed_read``.
+``seed_index``, ``seed_read``, ``seed_locate``.
 
 =================== ===== =====================================================================
 Signal              Width Content
@@ -153,6 +154,7 @@ Signal              Width Content
 ``seed_tag``        6     read tag
 ``seed_index``      8     seed index in the read
 ``seed_read``       8     read index in the batch
+``seed_locate``     1     locate enable of the seed's batch
 =================== ===== =====================================================================
 
 Ambiguous seeds are not dispatched. The cutter writes their header itself.
@@ -210,11 +212,12 @@ lookup port carries one lookup a cycle, and ``lookup_valid[b]`` sends it on bank
 Signal              Width Bits   Content
 =================== ===== ====== ==============================================================
 ``lookup_valid``    4            one per bank
-``lookup_data``     42    15:0   row group, the row number without its bank bits 1:0
+``lookup_data``     43    15:0   row group, the row number without its bank bits 1:0
                           31:16  count word mask, bit ``k`` reads count word ``k``
                           35:32  symbol words to read, 0 to 9, starting at word 16
                           39:36  context
                           41:40  target, bit 0 low bound, bit 1 high bound
+                          42     sample lookup, with ``s div 4`` in bits 18:0
 ``lookup_credit``   4            one per bank, the ``credit_return`` of that link
 =================== ===== ====== ==============================================================
 
@@ -277,6 +280,13 @@ cycle without gaps. The queues take turns by round robin. A record's reservation
 last word leaves, by the reserved length kept in issue order per bank, whatever the length of
 the record that arrived (a one-word aborted record frees its whole reservation).
 
+Each queue's block RAM output is registered beside the queue before the merge, because the block
+RAM's clock-to-output delay left too little of the cycle for the merge into ``take_data``. A
+record's first word is therefore on ``take_data`` five cycles after the cycle in which its last
+word was on ``return_data``, or later when another record is being merged. The freed words reach
+``room`` no earlier than the cycle in which the record's last word is on ``take_data``, and
+``idle`` is never high while a word is on ``take_data``.
+
 Bank ports
 ----------
 
@@ -314,7 +324,7 @@ Signal              Width   Content
 =================== ======= ===================================================================
 ``lookup_valid``    4x4     in, ``[bank][lane]``, receiver ends of the lookup links
 ``lookup_ready``    4x4     out, pops
-``lookup_data``     4x4x42  in
+``lookup_data``     4x4x43  in
 ``return_valid``    4x4     out, ``[bank][lane]``, into the return pipes
 ``return_data``     4x50    out, one word a bank a cycle
 ``load_valid``      4       in, receiver ends of the load links

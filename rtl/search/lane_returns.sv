@@ -34,7 +34,7 @@ module lane_returns #(
   logic [3:0]           whole_pop, free_now;
   logic                 read_enable, finishing;
   logic [3:0][SPACE_W-1:0] space;
-  logic [3:0][49:0]     read_words;
+  logic [3:0][49:0]     read_words, held_words;
 
   // QUEUES
   for (genvar bank = 0; bank < 4; bank++) begin : queues
@@ -78,13 +78,19 @@ module lane_returns #(
     );
 
     // Space not reserved
-    // A record's words are freed a cycle after its last word is read, to keep the read counter
-    // and the reservation queue out of the room flag's cycle.
-    logic [4:0] freed;
+    // A record's words are freed two cycles after its last word is read, so room never rises
+    // before that word shows on take_data, and the read counter and the reservation queue stay
+    // out of the room flag's cycle.
+    logic [4:0] freeing, freed;
 
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) freed <= '0;
-      else        freed <= free_now[bank] ? reserved_head[bank] : 5'd0;
+      if (!rst_n) begin
+        freeing <= '0;
+        freed   <= '0;
+      end else begin
+        freeing <= free_now[bank] ? reserved_head[bank] : 5'd0;
+        freed   <= freeing;
+      end
 
     assign space_next = space[bank] - (reserve_here ? SPACE_W'(reserve_words) : '0) + SPACE_W'(freed);
 
@@ -97,8 +103,13 @@ module lane_returns #(
         room[bank]  <= space_next >= SPACE_W'(ROOM_WORDS);
       end
 
+    // The block RAM output is registered beside its queue before the merge, because the block
+    // RAM's clock-to-output delay leaves too little of the cycle for the mux into take_data.
     always_ff @(posedge clk)
       if (read_here) read_words[bank] <= memory[read_address];
+
+    always_ff @(posedge clk)
+      held_words[bank] <= read_words[bank];
 
     // synthesis translate_off
     always_ff @(posedge clk)
@@ -156,29 +167,32 @@ module lane_returns #(
     end
 
   // OUTPUT
-  // The block RAM output goes through one register before the lane's intake.
-  logic [1:0] read_bank;
-  logic       read_valid;
+  logic [1:0] read_bank, held_bank;
+  logic       read_valid, held_valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       read_valid <= 1'b0;
+      held_valid <= 1'b0;
       take_valid <= 1'b0;
     end else begin
       read_valid <= read_enable;
-      take_valid <= read_valid;
+      held_valid <= read_valid;
+      take_valid <= held_valid;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (read_enable) read_bank <= current;
+    held_bank <= read_bank;
+  end
 
   always_ff @(posedge clk) begin
-    take_data <= read_words[read_bank];
-    take_bank <= read_bank;
+    take_data <= held_words[held_bank];
+    take_bank <= held_bank;
   end
 
   // IDLE
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) idle <= 1'b0;
-    else        idle <= &reserved_empty && !reserve_valid && !active && !read_enable && !read_valid;
+    else        idle <= &reserved_empty && !reserve_valid && !active && !read_enable && !read_valid && !held_valid;
 endmodule

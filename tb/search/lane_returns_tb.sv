@@ -6,6 +6,7 @@ module lane_returns_tb;
   localparam int GRACE       = 4;              // cycles a whole record may wait before round robin is judged
   localparam int ROOM_LAG    = 3;              // cycles after a free before room must show it
   localparam int STARVED     = 4 * (MAX_WORDS + 1) + 16;
+  localparam int START_DELAY = 5;              // cycles from a record's last word in to its first word out, at best
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -164,6 +165,7 @@ module lane_returns_tb;
   int          first_reservation = -1;
   int          fairness_checks = 0;
   int          in_record = -1;              // bank of the record being taken
+  int          fastest_start = -1;          // fewest cycles from a last word in to its record's first word out
   int          takes = 0, records_taken = 0, aborted_records = 0, cut_records = 0, max_queued = 0, max_reserved = 0;
 
   function automatic int waiting_start(input int bank);
@@ -205,6 +207,8 @@ module lane_returns_tb;
       end
       if (idle && (held[0] + held[1] + held[2] + held[3] != 0))
         violation("idle", $sformatf("idle with %0d %0d %0d %0d words reserved", held[0], held[1], held[2], held[3]));
+      if (idle && take_valid)
+        violation("idle", $sformatf("idle with a word of bank %0d on take_data", take_bank));
       if (!idle && reserved[0] + reserved[1] + reserved[2] + reserved[3] == 0 && cycle - idle_cycle > 2)
         violation("idle late", "idle low with nothing reserved");
     end
@@ -227,6 +231,8 @@ module lane_returns_tb;
             else begin
               if (whole_cycle[bank][0] >= cycle)
                 violation("whole", $sformatf("bank %0d record started in the cycle of its last word", bank));
+              if (fastest_start < 0 || cycle - whole_cycle[bank][0] < fastest_start)
+                fastest_start = cycle - whole_cycle[bank][0];
               void'(whole_cycle[bank].pop_front());
             end
             for (int other = 0; other < 4; other++) begin
@@ -420,12 +426,15 @@ module lane_returns_tb;
     check(records_taken > 3000 && aborted_records > 50 && cut_records > 50 && fairness_checks > 100,
           $sformatf("only %0d records, %0d aborted, %0d cut, %0d starts while another bank waited", records_taken,
                     aborted_records, cut_records, fairness_checks));
+    check(fastest_start == START_DELAY,
+          $sformatf("fastest record start %0d cycles after its last word, not %0d", fastest_start, START_DELAY));
     check(max_reserved >= QUEUE_WORDS - 3 && max_queued > QUEUE_WORDS - ROOM_WORDS,
           $sformatf("most words reserved %0d, queued %0d, of %0d", max_reserved, max_queued, QUEUE_WORDS));
     foreach (violations[kind]) check(violations[kind] == 0, $sformatf("%0d violations of %s", violations[kind], kind));
     $display("%0d records (%0d aborted, %0d cut), %0d words, most words queued %0d, most reserved %0d", records_taken,
              aborted_records, cut_records, takes, max_queued, max_reserved);
-    $display("%0d record starts while another bank's whole record waited", fairness_checks);
+    $display("%0d record starts while another bank's whole record waited, fastest start %0d cycles after the last word",
+             fairness_checks, fastest_start);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish;
