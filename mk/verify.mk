@@ -132,7 +132,7 @@ $(TOP_CASES)/full_locate/index/params.txt: $(TOP_CASES)/full/index/params.txt
 # tb/top/locate_reference.py writes one reference with planted repeats, variants and short segments,
 # and a script per case. Each case must then show its features in the model's own output.
 LOCATE_CASES := locate_exact locate_variants locate_refused locate_walks locate_bank_reset locate_switch \
-  locate_clear
+  locate_index_error locate_clear
 LOCATE_INPUTS := $(TOP_CASES)/locate_inputs
 LOCATE_FEATURES_locate_exact := exact_counts
 LOCATE_FEATURES_locate_variants := eight_variants odd_even
@@ -140,6 +140,7 @@ LOCATE_FEATURES_locate_refused := refusals
 LOCATE_FEATURES_locate_walks := long_walk segment_start_walk position_one
 LOCATE_FEATURES_locate_bank_reset := many_walks
 LOCATE_FEATURES_locate_switch := switch
+LOCATE_FEATURES_locate_index_error := index_errors
 LOCATE_FEATURES_locate_clear := no_locate
 
 $(LOCATE_INPUTS)/reference.fa: tb/top/locate_reference.py
@@ -158,6 +159,14 @@ $(TOP_CASES)/locate_%/features.txt: $(TOP_CASES)/locate_%/expected.txt $(TOP_CAS
     tb/top/locate_reference.py
 	python3 tb/top/locate_reference.py check $(@D) $(LOCATE_FEATURES_locate_$*) > $@.part
 	mv $@.part $@
+
+# The index of this case is damaged after it is built, so that some walks end in an index error.
+$(TOP_CASES)/locate_index_error/damaged.txt: $(TOP_CASES)/locate_index_error/index/params.txt tb/top/locate_reference.py
+	python3 tb/top/locate_reference.py damage $(@D) --every 3 > $@
+
+$(TOP_CASES)/locate_index_error/expected.txt: $(TOP_CASES)/locate_index_error/damaged.txt \
+    $(TOP_CASES)/locate_index_error/script.txt
+	$(SEEDMODEL) search --case $(@D) --script $(@D)/script.txt > $(@D)/search.log
 
 # With locate clear the output must equal release 1.0's, so the model of that release is built
 # from its commit with the same flags and run on its own index of the same reference.
@@ -192,14 +201,14 @@ top-cases: $(foreach c,$(TOP_CI_CASES),$(TOP_CASES)/$(c)/expected.txt) \
 TOP_HOST_SOURCES := tb/top/host.cpp tb/top/case.cpp tb/top/ethernet.cpp
 TOP_HOST_HEADERS := tb/top/host.hpp tb/top/ethernet.hpp tb/top/frames.hpp
 TOP_LOCATE_SCENARIOS := locate_exact locate_variants locate_refused locate_walks locate_bank_reset locate_switch \
-  locate_clear
+  locate_index_error locate_clear
 TOP_SCENARIOS := basic largest_read register_between_batches n_multiple_of_64 link_faults resets core_reset \
   mode_write_waits lost_status load_reset lost_response tx_reset_first_cycle core_reset_first_cycle \
   bank_reset_first_cycle $(TOP_LOCATE_SCENARIOS)
 TOP_PLANTS := record:basic order:basic frame_cut:largest_read abort:basic latch:register_between_batches \
   wait_bit:mode_write_waits
 # Each of these must fail on the named check, given as a word of its message.
-TOP_CHECK_PLANTS := refused_count:locate_refused:refused_field index_errors:basic:index_error_headers \
+TOP_CHECK_PLANTS := refused_count:locate_refused:refused_field index_errors:locate_index_error:index_error_headers \
   layout:locate_exact:headers golden:locate_exact:0x5eed0001
 
 # Each case's feature check must name what is missing from a case that lacks its features: $(1) the

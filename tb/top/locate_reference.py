@@ -198,9 +198,34 @@ def scripts(reference, features):
     mixed = exact[:2] + mismatch[:2] + noisy[:1]
     text["switch"] = ["budget 5"] + batch(mixed) + ["locate 1"] + batch(mixed) + ["locate 0"] + batch(mixed) + \
         ["budget 8", "locate 1"] + batch(mixed) + ["locate 0", "budget 4"] + batch(mixed)
+    text["index_error"] = ["budget 5", "locate 1"]
+    for _ in range(3):
+        text["index_error"] += batch(background_reads(reference, 4) + exact[:2])
     text["clear"] = batch(exact + mismatch + noisy[:2]) + ["budget 8"] + batch(exact + mismatch) + \
         ["mismatch 0"] + batch(exact + mismatch + unique[:1])
     return text
+
+
+# DAMAGED INDEX
+# Clearing every sample mark of some rows makes walks run past the samples they should end at, so
+# some end with an index error after 15 steps. R is left alone, so the other walks still read the
+# right samples.
+def damage(folder, every):
+    folder = Path(folder)
+    rows = next(int(line.split()[1]) for line in (folder / "index" / "params.txt").read_text().splitlines()
+                if line.startswith("rows "))
+    cleared = 0
+    for row in range(1, rows, every):
+        with open(folder / "index" / f"bank{row % 4}.bin", "r+b") as image:
+            for word in range(8, 14):
+                address = (row // 4 * 26 + word) * 8
+                image.seek(address)
+                value = int.from_bytes(image.read(8), "little")
+                mask = 0xFFF << 24 if word < 13 else 0xF << 24
+                cleared += bin(value & mask).count("1")
+                image.seek(address)
+                image.write((value & ~mask).to_bytes(8, "little"))
+    return f"marks cleared in rows 1 to {rows - 1} in steps of {every}: {cleared}"
 
 
 # CHECKS ON THE MODEL'S OUTPUT
@@ -385,6 +410,15 @@ def many_walks(case):
     return [f"at least 40 walks in every batch, batches {few} have fewer"] if few or not case.batches else []
 
 
+def index_errors(case):
+    missing = []
+    if not any(s["status"] == 5 and case.header(s)["status"] == 5 for s in case.seeds):
+        missing.append("a seed that ends with an index error")
+    if not positions(case):
+        missing.append("a located seed beside them")
+    return missing
+
+
 def no_locate(case):
     missing = []
     if case.has_locate_line:
@@ -395,7 +429,7 @@ def no_locate(case):
 
 
 FEATURES = {f.__name__: f for f in (exact_counts, eight_variants, odd_even, refusals, switch, long_walk,
-                                     segment_start_walk, position_one, many_walks, no_locate)}
+                                     segment_start_walk, position_one, many_walks, index_errors, no_locate)}
 
 
 def main():
@@ -407,8 +441,14 @@ def main():
     check = commands.add_parser("check", help="features that the model's output must show")
     check.add_argument("case", help="case folder with script.txt, seeds.txt and expected.txt")
     check.add_argument("features", nargs="+", choices=sorted(FEATURES))
+    broken = commands.add_parser("damage", help="clear the sample marks of some rows of a case's index")
+    broken.add_argument("case")
+    broken.add_argument("--every", type=int, default=3)
     args = parser.parse_args()
 
+    if args.command == "damage":
+        print(damage(args.case, args.every))
+        return
     if args.command == "write":
         reference, features = build(args.seed)
         out = Path(args.out)
