@@ -15,31 +15,42 @@ rank-test: $(RANK_BUILD)/tb/rank_tb rank-mutant
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RANK_BUILD)/rank_tb.log || echo "0 passed, 1 failed"; \
 	  test $$status -eq 0 && grep -q "^20000 passed, 0 failed$$" $(RANK_BUILD)/rank_tb.log
 
-# The testbench must reject a rank unit that counts the code at the offset itself.
+# The testbench must reject a rank unit that counts the code at the offset itself, and one whose
+# walk terms count the mark bit at the offset.
 $(RANK_BUILD)/mutant/rank_unit.sv: rtl/search/rank_unit.sv
 	mkdir -p $(@D)
 	sed 's/< {1.b0, step_offset}/<= {1'"'"'b0, step_offset}/' $< > $@
 	! cmp -s $< $@
 
-$(RANK_BUILD)/mutant/rank_tb: rtl/common/seed_pkg.sv $(RANK_BUILD)/mutant/rank_unit.sv tb/search/rank_tb.sv
-	$(VERILATOR_TB) $(abspath $^) --top-module rank_tb -o rank_tb -Mdir $(abspath $(@D)) \
-	  > $(RANK_BUILD)/mutant_build.log 2>&1 || { tail -30 $(RANK_BUILD)/mutant_build.log; exit 1; }
+$(RANK_BUILD)/walk_mutant/rank_unit.sv: rtl/search/rank_unit.sv
+	mkdir -p $(@D)
+	sed 's/in_index\[2:0\] < step_mark_group/in_index[2:0] <= step_mark_group/' $< > $@
+	! cmp -s $< $@
 
-rank-mutant: $(RANK_BUILD)/mutant/rank_tb
-	! $< +records=2000 +verilator+quiet > $(RANK_BUILD)/mutant.log 2>&1
+$(RANK_BUILD)/%/rank_tb: rtl/common/seed_pkg.sv $(RANK_BUILD)/%/rank_unit.sv tb/search/rank_tb.sv
+	$(VERILATOR_TB) $(abspath $^) --top-module rank_tb -o rank_tb -Mdir $(abspath $(@D)) \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+rank-mutant: $(RANK_BUILD)/mutant/rank_tb $(RANK_BUILD)/walk_mutant/rank_tb
+	! $(RANK_BUILD)/mutant/rank_tb +records=2000 +verilator+quiet > $(RANK_BUILD)/mutant.log 2>&1
 	grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(RANK_BUILD)/mutant.log
 	@echo "rank mutant rejected: $$(grep 'passed,' $(RANK_BUILD)/mutant.log)"
+	! $(RANK_BUILD)/walk_mutant/rank_tb +records=2000 +verilator+quiet > $(RANK_BUILD)/walk_mutant.log 2>&1
+	grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(RANK_BUILD)/walk_mutant.log
+	@echo "rank walk mutant rejected: $$(grep 'passed,' $(RANK_BUILD)/walk_mutant.log)"
 
 rank-lint: $(RANK_RTL)
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM $^ --top-module rank_unit
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $^ --top-module rank_unit -GWALK=0
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $^ --top-module rank_unit -GWALK=1
 
 # OUT-OF-CONTEXT TIMING
-# The unit is given about a third of margin over the 100 MHz core clock.
+# The unit is given about a third of margin over the 100 MHz core clock. The low unit of a lane,
+# with the walk terms, is the larger of the two and is the one measured.
 RANK_OOC_MHZ := 133
 
 $(RANK_BUILD)/ooc/rank_unit.json: $(RANK_RTL)
 	mkdir -p $(@D)
-	yosys -q -l $(RANK_BUILD)/ooc/synth.log -p "read_slang $^ --top rank_unit; synth_ecp5 -top rank_unit -json $@"
+	yosys -q -l $(RANK_BUILD)/ooc/synth.log -p "read_slang $^ --top rank_unit -G WALK=1; synth_ecp5 -top rank_unit -json $@"
 
 rank-ooc: $(RANK_BUILD)/ooc/rank_unit.json
 	nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static \

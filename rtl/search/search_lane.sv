@@ -508,13 +508,18 @@ module search_lane
 
   logic             rank_valid_low, rank_valid_high;
   logic [6:0][23:0] rank_low, rank_high;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0]      low_sample_rank, high_sample_rank;
+  logic [5:0]       low_offset_code, high_offset_code;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   rank_unit low_rank (
     .clk, .rst_n,
     .word_valid(feed_low), .word(low_word), .word_index(low_index),
     .word_first(low_first), .word_last(low_last),
     .offset(low_offset), .single(low_single), .pair_candidates(low_candidates),
-    .rank_valid(rank_valid_low), .rank(rank_low)
+    .code_slot('0), .mark_group('0), .mark_slot('0), .mark_mask('0),
+    .rank_valid(rank_valid_low), .rank(rank_low), .sample_rank(low_sample_rank), .offset_code(low_offset_code)
   );
 
   rank_unit high_rank (
@@ -522,7 +527,8 @@ module search_lane
     .word_valid(feed_high), .word(high_word), .word_index(high_index),
     .word_first(high_first), .word_last(high_last),
     .offset(high_offset), .single(high_single), .pair_candidates(high_candidates),
-    .rank_valid(rank_valid_high), .rank(rank_high)
+    .code_slot('0), .mark_group('0), .mark_slot('0), .mark_mask('0),
+    .rank_valid(rank_valid_high), .rank(rank_high), .sample_rank(high_sample_rank), .offset_code(high_offset_code)
   );
 
   // RANK RESULTS
