@@ -9,7 +9,7 @@ module transport_monitor;
 
   int peak_reserved [LANES][BANKS];
   int peak_lookup_buffer, peak_seed_buffer, peak_record_buffer, peak_prefix_buffer, peak_load_buffer;
-  int peak_completion;
+  int peak_completion, peak_ring_records, peak_ring_frames;
   int trip_max;
   longint trip_sum, trip_count;
 
@@ -65,10 +65,13 @@ module transport_monitor;
       peak(peak_record_buffer, int'(seedacc_tb.dut.record_links[writer].link.held));
   end
 
-  // COMPLETION BUFFER
+  // COMPLETION BUFFER AND REPLAY RING
   always @(posedge seedacc_tb.dut.core_clk)
-    if (seedacc_tb.dut.core_rst_n)
+    if (seedacc_tb.dut.core_rst_n) begin
       peak(peak_completion, 2048 - int'(seedacc_tb.dut.results.buffer.free_slots));
+      peak(peak_ring_records, 4096 - int'(seedacc_tb.dut.results.ring_free));
+      peak(peak_ring_frames, 64 - int'(seedacc_tb.dut.results.frame_free));
+    end
 
   // Called by the testbench before the host model ends the run, which skips final blocks.
   function automatic void report();
@@ -81,5 +84,7 @@ module transport_monitor;
     $display("transport: peak link buffers: lookup %0d, seed %0d, prefix %0d, record %0d, load %0d",
              peak_lookup_buffer, peak_seed_buffer, peak_prefix_buffer, peak_record_buffer, peak_load_buffer);
     $display("transport: peak completion buffer %0d of 2048 records", peak_completion);
+    $display("transport: peak replay ring %0d of 4096 records, %0d of 64 frames", peak_ring_records,
+             peak_ring_frames);
   endfunction
 endmodule
