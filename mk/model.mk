@@ -34,9 +34,12 @@ model-test: $(SEEDMODEL) $(DIRECTSCAN) $(MODEL_TESTS)
 # FULL SIZE
 # 8,000,000 bases per strand, 100,000 random reads plus reads at segment starts and ends,
 # L = 20, stride 10, B = 4, mismatch search on. A second script at L = 21 on the same index has odd
-# halves, so it also runs branching single-base steps.
+# halves, so it also runs branching single-base steps. Both scripts run again with locate set, the
+# first at B = 5 on the same reads and the second at B = 8.
 MODEL_FULL := $(MODEL_BUILD)/full
 MODEL_FULL_ODD := $(MODEL_BUILD)/full_l21
+MODEL_FULL_LOCATE := $(MODEL_BUILD)/full_locate
+MODEL_FULL_LOCATE_ODD := $(MODEL_BUILD)/full_locate_l21
 
 model-full: $(SEEDMODEL) $(DIRECTSCAN)
 	rm -rf $(MODEL_FULL)
@@ -59,6 +62,30 @@ model-full: $(SEEDMODEL) $(DIRECTSCAN)
 	$(SEEDMODEL) search --case $(MODEL_FULL_ODD) --script $(MODEL_FULL_ODD)/script.txt
 	$(DIRECTSCAN) check --reference $(MODEL_FULL)/reference.fa --script $(MODEL_FULL_ODD)/script.txt \
 	  --seeds $(MODEL_FULL_ODD)/seeds.txt --expected $(MODEL_FULL_ODD)/expected.txt > $(MODEL_FULL_ODD)/scan.txt
+	rm -rf $(MODEL_FULL_LOCATE) $(MODEL_FULL_LOCATE_ODD)
+	mkdir -p $(MODEL_FULL_LOCATE) $(MODEL_FULL_LOCATE_ODD)
+	ln -s $(abspath $(MODEL_FULL))/index $(MODEL_FULL_LOCATE)/index
+	ln -s $(abspath $(MODEL_FULL))/index $(MODEL_FULL_LOCATE_ODD)/index
+	$(SEEDMODEL) reads --reference $(MODEL_FULL)/reference.fa --out $(MODEL_FULL_LOCATE)/script.txt --reads 100000 \
+	  --seed 8 --segment-starts 50 --segment-ends 5 --length 20 --stride 10 --budget 5 --mismatch 1 --locate 1
+	/usr/bin/time -f "locate_search_wall_seconds %e max_rss_kb %M" -o $(MODEL_FULL_LOCATE)/search_time.txt \
+	  $(SEEDMODEL) search --case $(MODEL_FULL_LOCATE) --script $(MODEL_FULL_LOCATE)/script.txt
+	/usr/bin/time -f "locate_scan_wall_seconds %e max_rss_kb %M" -o $(MODEL_FULL_LOCATE)/scan_time.txt \
+	  $(DIRECTSCAN) check --reference $(MODEL_FULL)/reference.fa --script $(MODEL_FULL_LOCATE)/script.txt \
+	  --seeds $(MODEL_FULL_LOCATE)/seeds.txt --expected $(MODEL_FULL_LOCATE)/expected.txt > $(MODEL_FULL_LOCATE)/scan.txt
+	$(SEEDMODEL) reads --reference $(MODEL_FULL)/reference.fa --out $(MODEL_FULL_LOCATE_ODD)/script.txt \
+	  --reads 50000 --seed 9 --length 21 --stride 10 --budget 8 --mismatch 1 --locate 1
+	$(SEEDMODEL) search --case $(MODEL_FULL_LOCATE_ODD) --script $(MODEL_FULL_LOCATE_ODD)/script.txt
+	$(DIRECTSCAN) check --reference $(MODEL_FULL)/reference.fa --script $(MODEL_FULL_LOCATE_ODD)/script.txt \
+	  --seeds $(MODEL_FULL_LOCATE_ODD)/seeds.txt --expected $(MODEL_FULL_LOCATE_ODD)/expected.txt \
+	  > $(MODEL_FULL_LOCATE_ODD)/scan.txt
 	cat $(MODEL_FULL)/index.txt $(MODEL_FULL)/scan.txt $(MODEL_FULL)/*_time.txt $(MODEL_FULL_ODD)/scan.txt
+	cat $(MODEL_FULL_LOCATE)/scan.txt $(MODEL_FULL_LOCATE)/*_time.txt $(MODEL_FULL_LOCATE_ODD)/scan.txt
 	grep -qx "direct scan agrees with the model" $(MODEL_FULL)/scan.txt
 	grep -qx "direct scan agrees with the model" $(MODEL_FULL_ODD)/scan.txt
+	grep -qx "direct scan agrees with the model" $(MODEL_FULL_LOCATE)/scan.txt
+	grep -qx "direct scan agrees with the model" $(MODEL_FULL_LOCATE_ODD)/scan.txt
+	for stats in $(MODEL_FULL_LOCATE)/stats.txt $(MODEL_FULL_LOCATE_ODD)/stats.txt; do \
+	  awk '$$1 == "walk_steps_max" { found = 1; print FILENAME, $$0; if ($$2 > 15) bad = 1 } \
+	    END { exit !(found && !bad) }' $$stats || exit 1; \
+	done
