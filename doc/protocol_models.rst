@@ -7,10 +7,18 @@ needs the Debian package ``rumur``. The generated verifier is compiled with ``-O
 with deadlock detection set to stuck. Idle fields are undefined in every rule that frees them, so
 that states that differ only in dead data are merged.
 
-``make formal`` runs both models and passes only when each reports no error within five minutes.
-``make formal-negative`` turns off, in a copy of each model, one protocol rule at a time and passes
-only when the verifier then finds an error. This shows that each rule is needed and that the
-properties can fail.
+``make formal`` runs the committed models on three threads and passes only when each reports no
+error within five minutes. ``make formal-negative`` turns off one protocol rule at a time in a copy
+of its model, and passes only when the copy fails on the property that the rule protects. A copy
+that fails on another property, stops on an unreached cover or runs out of time counts as a miss.
+This shows that each rule is needed and that the properties can fail.
+
+The copies run on one thread. A verifier with several threads stops on the first error that any
+thread meets, and a copy often breaks more than one property. The copy without ABORT_ANSWER, for
+example, also deadlocks and also misplaces a first flag, and on another machine it stopped on the
+deadlock. On one thread the breadth-first order is fixed, so every run stops on the same shortest
+counterexample, and that trace is the one a testbench replays. Each copy is a make target of its
+own, so ``make -j4 formal-negative`` runs four at once.
 
 Host link
 ---------
@@ -50,18 +58,18 @@ host link                  5,247,558    no error, 63 s
 lookup order               2,249,006    no error, 53 s on three cores
 ========================== ============ =========================================
 
-Each switch below is turned off in a copy by ``make formal-negative``. The run on the committed
-model gave:
+Each switch below is turned off in a copy by ``make formal-negative``, on one thread. Two runs of
+``make model`` gave the same verdicts and state counts:
 
 ============================ ============ ===============================================
-Copy without                 States       Result
+Copy without                 States       Fails on
 ============================ ============ ===============================================
-STATUS_TIMER                 61,448       deadlock
-ACKS_WHILE_WAITING           2,530,744    liveness violated, 31 s
-LINK_NUMBER_CHECK            7,493        acknowledgement beyond the next result
-REPEAT_ANSWERED              3,693,563    liveness violated, 65 s
-STORED_RESPONSE              114,846      response differs from the value the read took
-RESET_WHILE_WAITING          2,536,514    liveness violated, 30 s
+STATUS_TIMER                 226,274      deadlock, 2 s
+ACKS_WHILE_WAITING           2,530,744    liveness violated, 48 s
+LINK_NUMBER_CHECK            4,511        acknowledgement beyond the next result
+REPEAT_ANSWERED              3,693,563    liveness violated, 82 s
+STORED_RESPONSE              95,538       response differs from the value the read took
+RESET_WHILE_WAITING          2,536,514    liveness violated, 48 s
 ============================ ============ ===============================================
 
 What the model decided, now in the interface document:
@@ -152,8 +160,7 @@ The model checks:
 * every seed can still end (liveness), and no state is stuck.
 
 Each rule below is a switch, and ``make model`` runs a copy of the model with each switch turned
-off. ``formal-lookup-causes`` then requires every copy to fail on the property its rule protects,
-not on an unreached cover.
+off, which must fail on the message given in ``LOOKUP_ORDER_CAUSES``.
 
 ===================== ============================================================================
 Rule off              Counterexample found

@@ -6,15 +6,10 @@ RUMUR_CFLAGS := -std=gnu11 -O2 -mcx16
 # The verifier would otherwise start a thread for every core of the machine it was generated on.
 FORMAL_THREADS := 3
 
-# Each switch is turned off in a copy of its model, which must then fail.
-FORMAL_SWITCHES := host_link:STATUS_TIMER host_link:ACKS_WHILE_WAITING host_link:LINK_NUMBER_CHECK \
-  host_link:REPEAT_ANSWERED host_link:STORED_RESPONSE host_link:RESET_WHILE_WAITING \
-  lookup_order:RESET_BOTH_SIDES lookup_order:CLEAR_CONTROLLER lookup_order:ABORT_ANSWER \
-  lookup_order:COMPLETE_CUT_RECORD lookup_order:HOLD_CONTEXT lookup_order:STRAY_DROP lookup_order:RETURN_SPACE
-
 .PHONY: model formal formal-negative
 model: formal formal-negative
 
+# COMMITTED MODELS
 $(FORMAL_BUILD)/%.c: formal/%.m
 	mkdir -p $(@D)
 	command -v rumur > /dev/null || { echo "rumur is not installed"; exit 1; }
@@ -35,47 +30,61 @@ formal: $(addprefix $(FORMAL_BUILD)/,$(FORMAL_MODELS))
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-formal-negative:
-	@mkdir -p $(FORMAL_BUILD)/negative
-	@failed=0; passed=0; \
-	for item in $(FORMAL_SWITCHES); do \
-	  m=$${item%%:*}; switch=$${item##*:}; copy=$(FORMAL_BUILD)/negative/$${m}_$$switch; \
-	  sed "s/^  $$switch: true;/  $$switch: false;/" formal/$$m.m > $$copy.m; \
-	  if ! grep -q "^  $$switch: false;" $$copy.m; then \
-	    failed=$$((failed + 1)); echo "$$m without $$switch: switch not found"; continue; \
-	  fi; \
-	  rumur --threads $(FORMAL_THREADS) --deadlock-detection stuck --output $$copy.c $$copy.m > $$copy.log 2>&1 \
-	    && cc $(RUMUR_CFLAGS) -o $$copy $$copy.c -lpthread >> $$copy.log 2>&1 \
-	    || { failed=$$((failed + 1)); echo "$$m without $$switch: does not build"; continue; }; \
-	  timeout $(FORMAL_TIMEOUT) $$copy > $$copy.out 2>&1; rc=$$?; \
-	  if [ $$rc -eq 1 ] && grep -q "error(s) found" $$copy.out; then \
-	    passed=$$((passed + 1)); \
-	    echo "$$m without $$switch: fails as it must, $$(grep -m1 -E 'Assertion failed|violated|deadlock' $$copy.out | sed 's/^[[:space:]]*//')"; \
-	  else \
-	    failed=$$((failed + 1)); echo "$$m without $$switch: NOT caught (exit $$rc)"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+# COPIES WITHOUT A RULE
+# Each switch is turned off in a copy of its model, which must then fail on the property that
+# the rule protects. A cover left unhit or a read of an undefined field does not count.
+FORMAL_SWITCHES := host_link:STATUS_TIMER host_link:ACKS_WHILE_WAITING host_link:LINK_NUMBER_CHECK \
+  host_link:REPEAT_ANSWERED host_link:STORED_RESPONSE host_link:RESET_WHILE_WAITING \
+  lookup_order:RESET_BOTH_SIDES lookup_order:CLEAR_CONTROLLER lookup_order:ABORT_ANSWER \
+  lookup_order:COMPLETE_CUT_RECORD lookup_order:HOLD_CONTEXT lookup_order:STRAY_DROP lookup_order:RETURN_SPACE
 
-# LOOKUP ORDER CAUSES
-# A copy of the lookup-order model without a rule must fail on the property that the rule
-# protects, so a cover left unhit or a read of an undefined field does not count.
+HOST_LINK_CAUSES := "STATUS_TIMER:deadlock" "ACKS_WHILE_WAITING:job can always complete" \
+  "LINK_NUMBER_CHECK:acknowledgement beyond the next result" "REPEAT_ANSWERED:job can always complete" \
+  "STORED_RESPONSE:response differs from the value the read took" \
+  "RESET_WHILE_WAITING:job can always complete"
 LOOKUP_ORDER_CAUSES := "RESET_BOTH_SIDES:crossing entry already read" \
   "CLEAR_CONTROLLER:word of another lookup taken" "ABORT_ANSWER:record out of issue order" \
   "COMPLETE_CUT_RECORD:first flag misplaced" "HOLD_CONTEXT:record for a context that owes none" \
   "STRAY_DROP:return word without reserved space" "RETURN_SPACE:return crossing overflow"
 
-.PHONY: formal-lookup-causes
-model: formal-lookup-causes
+# A verifier with several threads reports whichever error one of them meets first, so a copy
+# with two faults can stop on either. Copies run on one thread, whose breadth-first order is
+# fixed, so every run stops on the same shortest counterexample.
+FORMAL_COPIES := $(foreach item,$(FORMAL_SWITCHES),$(FORMAL_BUILD)/negative/$(subst :,/,$(item)))
+FORMAL_ERROR := ^[[:space:]](Assertion failed: |invariant |liveness property |deadlock$$)
 
-formal-lookup-causes: formal-negative
-	@failed=0; passed=0; \
-	for cause in $(LOOKUP_ORDER_CAUSES); do \
-	  switch=$${cause%%:*}; message=$${cause#*:}; out=$(FORMAL_BUILD)/negative/lookup_order_$$switch.out; \
-	  if [ -f $$out ] && grep -q "Assertion failed: .*$$message" $$out; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "lookup_order without $$switch: not failed on \"$$message\""; \
-	  fi; \
+$(FORMAL_BUILD)/negative/%.m: $(wildcard formal/*.m)
+	mkdir -p $(@D)
+	sed "s/^  $(*F): true;/  $(*F): false;/" formal/$(*D).m > $@
+	grep -q "^  $(*F): false;" $@ || { echo "$(*D) without $(*F): switch not found"; rm $@; exit 1; }
+
+$(FORMAL_BUILD)/negative/%.c: $(FORMAL_BUILD)/negative/%.m
+	command -v rumur > /dev/null || { echo "rumur is not installed"; exit 1; }
+	rumur --threads 1 --deadlock-detection stuck --output $@ $< > $(@:.c=.log) 2>&1
+
+$(FORMAL_BUILD)/negative/%.verdict: $(FORMAL_BUILD)/negative/%.c FORCE
+	cc $(RUMUR_CFLAGS) -o $(@:.verdict=) $< -lpthread
+	@timeout $(FORMAL_TIMEOUT) $(@:.verdict=) > $(@:.verdict=.out) 2>&1; rc=$$?; \
+	message=; \
+	for cause in $(if $(filter host_link,$(*D)),$(HOST_LINK_CAUSES),$(LOOKUP_ORDER_CAUSES)); do \
+	  [ "$${cause%%:*}" = "$(*F)" ] && message=$${cause#*:}; \
 	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	error=$$(grep -m1 -E '$(FORMAL_ERROR)' $(@:.verdict=.out) | sed 's/^[[:space:]]*//'); \
+	states=$$(grep -A2 'State Space' $(@:.verdict=.out) | tail -1 | sed 's/^[[:space:]]*//'); \
+	if [ -z "$$message" ]; then \
+	  echo "FAIL $(*D) without $(*F): no protected property listed" > $@; \
+	elif [ $$rc -eq 1 ] && echo "$$error" | grep -qF "$$message"; then \
+	  echo "PASS $(*D) without $(*F): fails on \"$$message\", $$states" > $@; \
+	else \
+	  echo "FAIL $(*D) without $(*F): not failed on \"$$message\" (exit $$rc, $${error:-no error})" > $@; \
+	fi
+
+.PHONY: FORCE
+FORCE:
+
+.PRECIOUS: $(FORMAL_BUILD)/negative/%.m $(FORMAL_BUILD)/negative/%.c
+
+formal-negative: $(addsuffix .verdict,$(FORMAL_COPIES))
+	@cat $^
+	@echo "$$(cat $^ | grep -c '^PASS') passed, $$(cat $^ | grep -c '^FAIL') failed"
+	@! grep -q '^FAIL' $^
