@@ -426,10 +426,24 @@ during its search or its walks ends as aborted instead.
 Rate with locate
 ~~~~~~~~~~~~~~~~
 
-The plan estimated about 18 located occurrences a read at the rated point, about 110 words a walk
-and 2,000 words a read for locate, 3,200 words a read in all (38% of the four banks at 70%
-efficiency). The model measures these figures on the full-size reference, and they replace the
-estimates here once measured.
+The figures below were measured by the full-size model run at the rated point (``L = 20``,
+stride 10, ``B = 5``, mismatch search and locate on, 100,330 reads), as kept in the full-size
+model run record.
+
+==================================== ==============================================
+Figure                               Measured
+==================================== ==============================================
+located seeds                        78.7% of seeds exact, 15.8% one-mismatch
+located occurrences a read           20.9
+walk steps                           7.49 on average, 15 at most
+lookups and words a walk             10.4 and 102.4
+words a read for walks               2,142
+words a read in all                  3,326
+records a read                       29.2
+==================================== ==============================================
+
+At 50,000 reads a second the banks carry 166M words a second, 39.6% of the four banks at 70%
+efficiency, and each lane takes about 830 words a read against the 2,000 core cycles it has.
 
 Modes
 -----

@@ -101,7 +101,102 @@ one (4,533 passed, 9,094 failed).
 | hash table of patterns | `hi - lo` | 17.1 s | 0.90 GB |
 | sorted windows | `lo` and `hi` | 22.4 s | 0.66 GB |
 
+## Locate
+
+Command `make model-full` on commit 7f2852f, one core, 2 min 27 s in all. The two scripts above
+ran again with locate set: the L = 20 reads (same seed, so the same 100,330 reads) at B = 5, and
+the L = 21 reads at B = 8. The direct scan agreed on every seed of both, which includes the
+positions, their order, the walk steps, the variant keys and the records of every located seed,
+and that no other seed was located. No walk ended in an index error and the longest took 15
+steps.
+
+```
+direct scan: 1404620 seeds, 224881 variants, 16115577 patterns looked up in 16004054 sorted windows per length
+direct scan: 1104872 seeds located exact, 222239 one-mismatch, 2098640 positions, 175965 case B positions found as the variant on the other strand
+direct scan agrees with the model
+1405122 passed, 0 failed
+locate_scan_wall_seconds 28.77 max_rss_kb 781900
+locate_search_wall_seconds 19.51 max_rss_kb 89376
+direct scan: 650000 seeds, 109103 variants, 8182395 patterns looked up in 16004054 sorted windows per length
+direct scan: 505060 seeds located exact, 107944 one-mismatch, 965208 positions, 89190 case B positions found as the variant on the other strand
+direct scan agrees with the model
+650250 passed, 0 failed
+walk_steps_max 15
+```
+
+| Figure | L = 20, B = 5 | L = 21, B = 8 |
+|---|---|---|
+| Exact seeds located | 1,104,872 of 1,111,468 (78.7% of all seeds) | 505,060 of 507,707 (77.7%) |
+| One-mismatch seeds located | 222,239 of 223,199 (15.8%) | 107,944 of 108,389 (16.6%) |
+| Located occurrences a read | 20.92 | 19.30 |
+| Walk steps, mean and largest | 7.49, 15 | 7.49, 15 |
+| Lookups and words a walk | 10.43, 102.4 | 10.42, 102.4 |
+| Records a read | 29.24 | 27.11 |
+
+The walk steps are spread evenly over 0 to 15 (130,502 to 131,657 walks each at L = 20), as
+positions modulo 16 are, and segment starts shorten very few walks at 2,027 segments.
+
+| Walk lookups a read, L = 20 | Lookups | Words |
+|---|---|---|
+| first | 20.92 | 440.89 |
+| step | 156.65 | 1,539.59 |
+| mark | 19.61 | 140.90 |
+| sample | 20.92 | 20.92 |
+| all walks | 218.09 | 2,142.29 |
+| search (unchanged) | 172.58 | 1,183.91 |
+| search and walks | 390.66 | 3,326.20 |
+
+Words a read per bank with walks are 832.96, 831.92, 830.86 and 830.46. The search figures of the
+locate run equal those of the run without locate line for line, apart from the variants and
+records sent, which B and locate change.
+
+| Figure | Plan estimate | Measured |
+|---|---|---|
+| Located occurrences a read | 18 | 20.9 |
+| Visited positions a walk | 8.5 | 8.49 (7.49 steps) |
+| Words a walk | about 110 | 102.4 |
+| Words a read for locate | 2,000 | 2,142 |
+| Words a read in all | 3,200 | 3,326 |
+| Share of four banks at 70% and 50,000 reads | 38% | 39.6% (166M words a second) |
+| Records a read added by locate | about 11 | 13.0 (16.24 without locate at B = 4, 29.24 with) |
+
+### Outputs without locate
+
+The scripts without a locate line were run again with the model of commit 5c1658f, from before
+locate. At full size `expected.txt`, `seeds.txt`, `frames.txt` and `stats.txt` of both scripts
+are byte-identical. On the CI cases `panel` and `fragments` (before their locate scripts were
+added) the same holds for `trace.txt` and the messages on refused writes.
+
+### Checks seen to fail
+
+Each locate check was run once against a model copy with one planted fault.
+
+| Planted fault | Caught by |
+|---|---|
+| code tested before the mark | `locate_generated`, `locate_fragments`, `locate_tail_runs` |
+| walk bound 14 steps | `locate_fifteen_steps`, `locate_damaged_mark_16`, the three naive comparisons |
+| no mark lookup after a separator step | `locate_segment_start_not_16`, `locate_text_position_1`, naive comparisons |
+| mark bit at the offset counted in the sample number | every walk test, the naive comparisons |
+| located up to 9 occurrences | `locate_exact_nine`, `locate_mismatch_nine`, `repeats_scan` |
+| located up to 7 occurrences | `locate_exact_eight`, `locate_mismatch_eight`, `repeats_scan` |
+| `locate 1` taken at B = 4 | `script_locate_refused_writes`, `panel_scan` (222 seeds) |
+| B = 4 taken while locate is set | `script_locate_refused_writes`, `repeats_scan` (`panel_scan` passed, so the repeats case was added) |
+| index error ignored | the three `locate_damaged_*` tests |
+| mark word left out of a later step's lookup | model stops with "walk word 11 not fetched" |
+| walks in reverse suffix array order | `panel_scan` (5,199 seeds) |
+| first and second position of an exact record swapped | `record_exact_positions` |
+| case bit of a position record cleared | `panel_scan` (records) |
+| one record too many after an exact located header | `panel_scan` (records) |
+| one-mismatch header without its position count | `record_mismatch_positions`, `locate_mismatch_eight` |
+
+The CI checks `damaged_sample_caught` and `swapped_positions_caught` plant their faults on every
+run. Before the scan put the reverse strand's segments in the specification's order (last forward
+segment first), it agreed on every interval and failed on the positions of a panel locate script,
+so the check of positions was seen to fail on a wrong text as well.
+
 ## Not checked here
 
-The sample region and the locate fields `R` and `M` are not read by the search, so only the unit
-tests' comparison with a naive build checks them, at small size.
+The aborted status, which needs a bank reset, is not modelled, during walks either. The
+index-error status is reached only by the damaged indexes of the unit tests. The full-size trace
+with locate clear was not compared with the earlier model, since it is several gigabytes. The
+link's result bandwidth with locate (29.2 records a read) is not checked by the model.
