@@ -364,16 +364,19 @@ Walk lookups
 
 A walk reads one row at a time, with the same lookups and record rules as a search.
 
-=================== ========================================== ====================================
-Lookup              Count words                                Symbol words
-=================== ========================================== ====================================
-first step          all sixteen                                ``floor(o / 7) + 1``, through the
-                                                               code at the offset
-later step, base    ``c``, ``4 + c``, ``8 + c``, ``12 + c`` and ``floor(o / 7) + 1``
-``c``               the mark word ``8 + o div 12``
-mark                ``4`` to ``7`` and ``8`` to ``8 + o div 12`` none
-sample              one word at ``0x194000 + s div 4`` in bank ``s mod 4``
-=================== ========================================== ====================================
+=================== =============================================== ===========================
+Lookup              Count words                                     Symbol words
+=================== =============================================== ===========================
+first step          all sixteen                                     ``floor(o / 7) + 1``
+later step          ``c``, ``4 + c``, ``8 + c``, ``12 + c`` and the ``floor(o / 7) + 1``
+                    mark word ``8 + o div 12``
+mark                ``4`` to ``7`` and ``8`` to ``8 + o div 12``    none
+sample              one word at ``0x194000 + s div 4`` in bank
+                    ``s mod 4``, returned as count word 0
+=================== =============================================== ===========================
+
+Symbol words run through the code at the offset. A sample number beyond the loaded samples can
+only come from a damaged index, and what that lookup returns is undefined.
 
 The first step reads every count word, so it has ``R`` and the whole mark vector and goes to the
 sample straight away when its position is marked. A later step that finds its position marked
