@@ -57,16 +57,47 @@ release-summary:
 	{ echo; echo "$$passed passed, $$failed failed"; } >> $$summary; \
 	cat $$summary; test $$failed -eq 0
 
+# GOLDEN IMAGE
+# The golden image is release 1.0's bitstream, rebuilt from its own commit in a worktree of its
+# own with that commit's flow, and accepted only when its routed checksum and its bitstream digest
+# equal those of the release build.
+GOLDEN_BUILD := $(BUILD)/golden
+GOLDEN_COMMIT := $(shell sed -n 's/^commit //p' flow/golden_release)
+GOLDEN_CHECKSUM := $(shell sed -n 's/^routed_checksum //p' flow/golden_release)
+GOLDEN_DIGEST := $(shell sed -n 's/^bitstream_sha256 //p' flow/golden_release)
+GOLDEN_BIT := $(GOLDEN_BUILD)/seedacc_golden.bit
+
+.PHONY: golden-bit
+
+golden-bit: $(GOLDEN_BIT)
+	@echo "golden image: commit $(GOLDEN_COMMIT), checksum $(GOLDEN_CHECKSUM), sha256 $(GOLDEN_DIGEST)"
+
+$(GOLDEN_BIT): flow/golden_release
+	test -n "$(GOLDEN_COMMIT)" -a -n "$(GOLDEN_CHECKSUM)" -a -n "$(GOLDEN_DIGEST)"
+	mkdir -p $(GOLDEN_BUILD)
+	rm -rf $(GOLDEN_BUILD)/src
+	git worktree prune
+	git worktree add --force --detach $(GOLDEN_BUILD)/src $(GOLDEN_COMMIT) > $(GOLDEN_BUILD)/worktree.log 2>&1
+	$(MAKE) -C $(GOLDEN_BUILD)/src BUILD=$(abspath $(GOLDEN_BUILD))/build pack > $(GOLDEN_BUILD)/pack.log 2>&1 \
+	  || { tail -20 $(GOLDEN_BUILD)/pack.log; exit 1; }
+	bit=$$(ls $(GOLDEN_BUILD)/build/flow/pnr/*-seed*/seedacc_top.bit); test $$(echo $$bit | wc -w) -eq 1; \
+	  checksum=$$(grep "Checksum:" $$(dirname $$bit)/pnr.log | tail -1 | awk '{print $$3}'); \
+	  digest=$$(sha256sum $$bit | cut -c1-64); \
+	  echo "golden rebuild: checksum $$checksum, sha256 $$digest"; \
+	  test "$$checksum" = $(GOLDEN_CHECKSUM) || { echo "golden rebuild: routed checksum differs from $(GOLDEN_CHECKSUM)"; exit 1; }; \
+	  test "$$digest" = $(GOLDEN_DIGEST) || { echo "golden rebuild: bitstream differs from the release build"; exit 1; }; \
+	  cp $$bit $@
+
 # FLASH IMAGE
 # ecpmulti places the golden image at 0 and the update at the flash guard's boundary, and sets
-# each image's boot address to the other. Both default to the packed bitstream of the committed
-# seed, which is the only build there is until locate lands as an update. The 16 MB flash is an
-# assumed part.
+# each image's boot address to the other. The golden image is release 1.0's rebuilt bitstream and
+# the update the packed bitstream of this checkout's committed seed. The 16 MB flash is an assumed
+# part.
 FLASH_BUILD := $(BUILD)/flash
 FLASH_MBIT := 128
 FLASH_UPDATE_OFFSET := 0x400000
-FLASH_GOLDEN_BIT ?= $(PNR_CONFIG:.config=.bit)
-FLASH_UPDATE_BIT ?= $(FLASH_GOLDEN_BIT)
+FLASH_GOLDEN_BIT ?= $(GOLDEN_BIT)
+FLASH_UPDATE_BIT ?= $(PNR_CONFIG:.config=.bit)
 FLASH_CHECK = python3 flow/check_flash_image.py --update-offset $(FLASH_UPDATE_OFFSET) --flash-mbit $(FLASH_MBIT)
 
 .PHONY: flash-image flash-check flash-check-bad
