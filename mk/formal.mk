@@ -1,6 +1,6 @@
-# Murphi models of the host link and of the lookup order, run by make model.
+# Murphi models of the host link, the lookup order and the walks, run by make model.
 FORMAL_BUILD := $(BUILD)/formal
-FORMAL_MODELS := host_link lookup_order
+FORMAL_MODELS := host_link lookup_order walk_order
 FORMAL_TIMEOUT := 300
 RUMUR_CFLAGS := -std=gnu11 -O2 -mcx16
 # The verifier would otherwise start a thread for every core of the machine it was generated on.
@@ -36,7 +36,9 @@ formal: $(addprefix $(FORMAL_BUILD)/,$(FORMAL_MODELS))
 FORMAL_SWITCHES := host_link:STATUS_TIMER host_link:ACKS_WHILE_WAITING host_link:LINK_NUMBER_CHECK \
   host_link:REPEAT_ANSWERED host_link:STORED_RESPONSE host_link:RESET_WHILE_WAITING \
   lookup_order:RESET_BOTH_SIDES lookup_order:CLEAR_CONTROLLER lookup_order:ABORT_ANSWER \
-  lookup_order:COMPLETE_CUT_RECORD lookup_order:HOLD_CONTEXT lookup_order:STRAY_DROP lookup_order:RETURN_SPACE
+  lookup_order:COMPLETE_CUT_RECORD lookup_order:HOLD_CONTEXT lookup_order:STRAY_DROP lookup_order:RETURN_SPACE \
+  walk_order:SLOT_HOLD walk_order:CONTEXT_WAITS_FOR_WALKS walk_order:WALK_RESERVE walk_order:WALKS_NEVER_WAIT \
+  walk_order:RANKS_WHILE_HANDING
 
 HOST_LINK_CAUSES := "STATUS_TIMER:deadlock" "ACKS_WHILE_WAITING:job can always complete" \
   "LINK_NUMBER_CHECK:acknowledgement beyond the next result" "REPEAT_ANSWERED:job can always complete" \
@@ -46,6 +48,10 @@ LOOKUP_ORDER_CAUSES := "RESET_BOTH_SIDES:crossing entry already read" \
   "CLEAR_CONTROLLER:word of another lookup taken" "ABORT_ANSWER:record out of issue order" \
   "COMPLETE_CUT_RECORD:first flag misplaced" "HOLD_CONTEXT:record for a context that owes none" \
   "STRAY_DROP:return word without reserved space" "RETURN_SPACE:return crossing overflow"
+WALK_ORDER_CAUSES := "SLOT_HOLD:walk record for a slot that owes none" \
+  "CONTEXT_WAITS_FOR_WALKS:walk result for a seed that does not owe it" \
+  "WALK_RESERVE:return word without reserved space" "WALKS_NEVER_WAIT:deadlock" \
+  "RANKS_WHILE_HANDING:deadlock"
 
 # A verifier with several threads reports whichever error one of them meets first, so a copy
 # with two faults can stop on either. Copies run on one thread, whose breadth-first order is
@@ -66,7 +72,7 @@ $(FORMAL_BUILD)/negative/%.verdict: $(FORMAL_BUILD)/negative/%.c FORCE
 	cc $(RUMUR_CFLAGS) -o $(@:.verdict=) $< -lpthread
 	@timeout $(FORMAL_TIMEOUT) $(@:.verdict=) > $(@:.verdict=.out) 2>&1; rc=$$?; \
 	message=; \
-	for cause in $(if $(filter host_link,$(*D)),$(HOST_LINK_CAUSES),$(LOOKUP_ORDER_CAUSES)); do \
+	for cause in $($(shell echo $(*D) | tr a-z A-Z)_CAUSES); do \
 	  [ "$${cause%%:*}" = "$(*F)" ] && message=$${cause#*:}; \
 	done; \
 	error=$$(grep -m1 -E '$(FORMAL_ERROR)' $(@:.verdict=.out) | sed 's/^[[:space:]]*//'); \
