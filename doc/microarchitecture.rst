@@ -449,11 +449,12 @@ The walk engine takes one event at a time: a slot that is due to queue a lookup,
 ranks. From the ranks it applies the rules of the specification's walk in one pass and either
 queues the slot's next lookup, writes the position and frees the slot, or ends the walk with an
 index error. A walk record with an aborted word frees its slot at once, since a slot never has more
-than one lookup outstanding, and marks its context aborted. The walk engine queues lookups into
+than one lookup outstanding, and marks its context aborted. The abort frees none of the seed's
+other slots, and each stays until its own record has arrived. The walk engine queues lookups into
 the same per-bank lookup queues as the step engine, in cycles in which the step engine does not,
 and the queue depth grows to 64 for 32 context entries and 8 walk entries. Walks reserve return
 space at the pick like searches. Nothing in the walk engine waits on a context, so walks always
-drain.
+drain, and the walk engine goes on queuing while the step engine waits for a free slot.
 
 Contexts and records
 ~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +463,10 @@ The step engine keeps the first eight variants of a seed, with their intervals a
 entries 56 to 63 of the context's child store, which children never reach (48 at most), and sums
 their occurrences with saturation. When a seed finishes and is to be located, the step engine
 hands each occurrence to a free walk slot in position order, waiting while none is free, and the
-context then waits. When its last walk has ended the context is queued again, and the step engine
+context then waits. While it waits for a slot the step engine still takes the ranks of every
+search record, because the walk records that would free a slot can be queued behind one in the
+same bank's return queue. An aborted seed's context also waits for every slot it handed an
+occurrence to. When its last walk has ended the context is queued again, and the step engine
 reads the positions from the lane's position store (16 contexts x 8 positions, one block RAM),
 writes the position records and then the header. Variant records written before the seed was found
 locatable stay in their slots past ``following`` and are never framed.
