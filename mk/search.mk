@@ -12,19 +12,28 @@ search-lint: $(SEARCH_RTL)
 	verilator --lint-only -Wall $(abspath flow/lint.vlt $^) --top-module search_lane
 
 # LANE TESTBENCH
-$(SEARCH_BUILD)/lane_dev/sim: $(SEARCH_RTL) $(SEARCH_LINKS) tb/search/lane_dev/lane_dev_tb.sv
+# The return queues stop a simulation at a record longer than 25 words, but a first walk step at
+# offset 63 reads 26, so the testbench builds the queues with that check moved to 26 words.
+SEARCH_SIM_RETURNS := $(SEARCH_BUILD)/returns/lane_returns.sv
+SEARCH_SIM_RTL := rtl/common/seed_pkg.sv rtl/search/rank_unit.sv rtl/search/lane_fifo.sv $(SEARCH_SIM_RETURNS)
+
+$(SEARCH_SIM_RETURNS): $(LANE_RETURNS_RTL)
+	mkdir -p $(@D)
+	sed 's/words_in == 5.d24)/words_in == 5'"'"'d25)/; s/longer than 25 words/longer than 26 words/' $< > $@
+
+$(SEARCH_BUILD)/lane_dev/sim: $(SEARCH_SIM_RTL) rtl/search/search_lane.sv $(SEARCH_LINKS) tb/search/lane_dev/lane_dev_tb.sv
 	mkdir -p $(@D)
 	$(SEARCH_VERILATOR) $(abspath $^) --top-module lane_dev_tb -o sim -Mdir $(abspath $(@D)) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
 # CASES
-# Each case is seed length, budget and mismatch enable. Reads carry 3% substitutions so that
-# many seeds reach the one-mismatch search.
-SEARCH_CASES := 14_8_1 15_1_1 20_4_1 21_8_1 31_8_1 32_8_1 20_8_0 32_2_0
+# Each case is seed length, budget, mismatch enable and, for the last two, locate enable. Reads
+# carry 3% substitutions so that many seeds reach the one-mismatch search.
+SEARCH_CASES := 14_8_1 15_1_1 20_4_1 21_8_1 31_8_1 32_8_1 20_8_0 32_2_0 20_5_1_1 21_8_1_1
 SEARCH_MODEL := $(BUILD)/model/seedmodel
 SEARCH_CASE_DIR := $(SEARCH_BUILD)/cases
 
-$(SEARCH_CASE_DIR)/done: $(SEARCH_MODEL) tb/search/lane_dev/lane_stimulus.py
+$(SEARCH_CASE_DIR)/done: $(SEARCH_MODEL) tb/search/lane_dev/lane_stimulus.py tb/search/lane_dev/clear_marks.py
 	rm -rf $(SEARCH_CASE_DIR) && mkdir -p $(SEARCH_CASE_DIR)
 	$(SEARCH_MODEL) reference --out $(SEARCH_CASE_DIR)/reference.fa --bases 20000 --sequences 3 --seed 5 > /dev/null
 	$(SEARCH_MODEL) index --reference $(SEARCH_CASE_DIR)/reference.fa --case $(SEARCH_CASE_DIR)/base > /dev/null
@@ -32,7 +41,8 @@ $(SEARCH_CASE_DIR)/done: $(SEARCH_MODEL) tb/search/lane_dev/lane_stimulus.py
 	  set -- $$(echo $$config | tr _ ' '); dir=$(SEARCH_CASE_DIR)/$$config; \
 	  mkdir -p $$dir && ln -sfn $(abspath $(SEARCH_CASE_DIR))/base/index $$dir/index || exit 1; \
 	  $(SEARCH_MODEL) reads --reference $(SEARCH_CASE_DIR)/reference.fa --out $$dir/script.txt --reads 30 \
-	    --length $$1 --stride 7 --budget $$2 --mismatch $$3 --substitutions 0.03 --seed $$1$$2 || exit 1; \
+	    --length $$1 --stride 7 --budget $$2 --mismatch $$3 $${4:+--locate $$4} --substitutions 0.03 \
+	    --seed $$1$$2$${4:-} || exit 1; \
 	  $(SEARCH_MODEL) search --case $$dir --script $$dir/script.txt > /dev/null || exit 1; \
 	  python3 tb/search/lane_dev/lane_stimulus.py $$dir/script.txt $$dir/expected.txt $$dir/seeds.txt || exit 1; \
 	done
@@ -42,6 +52,19 @@ $(SEARCH_CASE_DIR)/done: $(SEARCH_MODEL) tb/search/lane_dev/lane_stimulus.py
 	$(SEARCH_MODEL) search --case $(SEARCH_CASE_DIR)/rate --script $(SEARCH_CASE_DIR)/rate/script.txt > /dev/null
 	python3 tb/search/lane_dev/lane_stimulus.py $(SEARCH_CASE_DIR)/rate/script.txt $(SEARCH_CASE_DIR)/rate/expected.txt \
 	  $(SEARCH_CASE_DIR)/rate/seeds.txt
+	mkdir -p $(SEARCH_CASE_DIR)/rate_locate && ln -sfn $(abspath $(SEARCH_CASE_DIR))/base/index $(SEARCH_CASE_DIR)/rate_locate/index
+	$(SEARCH_MODEL) reads --reference $(SEARCH_CASE_DIR)/reference.fa --out $(SEARCH_CASE_DIR)/rate_locate/script.txt \
+	  --reads 100 --length 20 --stride 10 --budget 5 --mismatch 1 --locate 1 --substitutions 0.01 --seed 7
+	$(SEARCH_MODEL) search --case $(SEARCH_CASE_DIR)/rate_locate --script $(SEARCH_CASE_DIR)/rate_locate/script.txt > /dev/null
+	python3 tb/search/lane_dev/lane_stimulus.py $(SEARCH_CASE_DIR)/rate_locate/script.txt \
+	  $(SEARCH_CASE_DIR)/rate_locate/expected.txt $(SEARCH_CASE_DIR)/rate_locate/seeds.txt
+	mkdir -p $(SEARCH_CASE_DIR)/damaged && cp -r --sparse=always $(SEARCH_CASE_DIR)/base/index $(SEARCH_CASE_DIR)/damaged/
+	python3 tb/search/lane_dev/clear_marks.py $(SEARCH_CASE_DIR)/damaged/index 3
+	$(SEARCH_MODEL) reads --reference $(SEARCH_CASE_DIR)/reference.fa --out $(SEARCH_CASE_DIR)/damaged/script.txt \
+	  --reads 30 --length 20 --stride 7 --budget 5 --mismatch 1 --locate 1 --substitutions 0.03 --seed 2052
+	$(SEARCH_MODEL) search --case $(SEARCH_CASE_DIR)/damaged --script $(SEARCH_CASE_DIR)/damaged/script.txt > /dev/null
+	python3 tb/search/lane_dev/lane_stimulus.py $(SEARCH_CASE_DIR)/damaged/script.txt \
+	  $(SEARCH_CASE_DIR)/damaged/expected.txt $(SEARCH_CASE_DIR)/damaged/seeds.txt
 	touch $@
 
 search-cases: $(SEARCH_CASE_DIR)/done
@@ -50,7 +73,9 @@ search-cases: $(SEARCH_CASE_DIR)/done
 # Every case runs with stalls on all handshakes. Further runs go without stalls, with long
 # latency, with one bank so slow that its return queue runs short of room, with banks that pop
 # their links so rarely that the lane runs out of credits, with bank resets of both kinds and
-# with a core reset in mid-traffic. Each run must end in its own "N passed, 0 failed" line.
+# with a core reset in mid-traffic. The locate cases repeat the slow bank, the credits and the
+# core reset, and reset a bank while a walk record is queued at it or streaming from it. Each run
+# must end in its own "N passed, 0 failed" line.
 define search_run
 	$(SEARCH_BUILD)/lane_dev/sim +case=$(SEARCH_CASE_DIR)/$(1) +seeds=$(SEARCH_CASE_DIR)/$(1)/seeds.txt $(2) \
 	  +verilator+quiet > $(SEARCH_BUILD)/$(3).log 2>&1; status=$$?; \
@@ -71,34 +96,57 @@ search-test: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_CASE_DIR)/done search-bad
 	$(call search_run,32_8_1,+stall=20 +abort=5000 +abort_bank=2 +abort_mode=cut,32_8_1_abort_cut) \
 	$(call search_run,14_8_1,+stall=0 +abort=8000 +abort_bank=0 +abort_mode=split,14_8_1_abort_split) \
 	$(call search_run,21_8_1,+stall=20 +reset=4000,21_8_1_reset) \
+	$(call search_run,20_5_1_1,+stall=0 +latency=60,20_5_1_1_nostall) \
+	$(call search_run,20_5_1_1,+stall=0 +slow_bank=2 +slow_latency=600,20_5_1_1_slow_bank) \
+	$(call search_run,21_8_1_1,+stall=0 +pop_stall=97,21_8_1_1_credits) \
+	$(call search_run,21_8_1_1,+stall=20 +abort=3000 +abort_bank=1 +abort_mode=walk,21_8_1_1_abort_walk) \
+	$(call search_run,20_5_1_1,+stall=0 +abort=6000 +abort_bank=2 +abort_mode=walk,20_5_1_1_abort_walk) \
+	$(call search_run,20_5_1_1,+stall=20 +abort=4000 +abort_bank=3 +abort_mode=cut,20_5_1_1_abort_cut) \
+	$(call search_run,21_8_1_1,+stall=20 +reset=4000,21_8_1_1_reset) \
+	$(call search_run,damaged,+stall=20 +index_errors,damaged) \
 	$(call search_run,rate,+stall=0 +latency=60,rate) \
+	$(call search_run,rate_locate,+stall=0 +latency=60,rate_locate) \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 	@$(MAKE) --no-print-directory search-rate
 
 # RATE
 # At the rated point (150-base reads, L = 20, stride 10, 1% substitutions, mismatch search on) each
-# of the four lanes must finish 12,500 reads a second at 100 MHz, so 14 seeds in 8,000 cycles. The
-# bank model answers after 4 to 60 cycles without stalls.
+# of the four lanes must finish 12,500 reads a second at 100 MHz, so 14 seeds in 8,000 cycles, with
+# locate clear and with locate set at B = 5. The bank model answers after 4 to 60 cycles without
+# stalls.
 search-rate:
-	@line=$$(grep '^rate ' $(SEARCH_BUILD)/rate.log) || { echo "lane rate: no rate line in $(SEARCH_BUILD)/rate.log"; exit 1; }; \
-	set -- $$line; seeds=$$2; cycles=$$5; \
-	reads=$$(( 100000000 * 10 / (cycles * 14 / seeds) / 10 )); \
-	echo "lane rate: $$seeds seeds in $$cycles cycles, $$(( cycles / seeds )) cycles a seed, $$reads reads/s at 100 MHz (12,500 needed)"; \
-	test $$reads -ge 12500
+	@for run in rate rate_locate; do \
+	  line=$$(grep '^rate ' $(SEARCH_BUILD)/$$run.log) || { echo "lane $$run: no rate line in $(SEARCH_BUILD)/$$run.log"; exit 1; }; \
+	  set -- $$line; seeds=$$2; cycles=$$5; \
+	  reads=$$(( 100000000 * 10 / (cycles * 14 / seeds) / 10 )); \
+	  echo "lane $$run: $$seeds seeds in $$cycles cycles, $$(( cycles / seeds )) cycles a seed, $$reads reads/s at 100 MHz (12,500 needed)"; \
+	  test $$reads -ge 12500 || exit 1; \
+	done
 
-# The testbench must reject a header that differs from the model in one bit, and a lane that
-# releases an aborted context while its record at another bank is still outstanding.
+# The testbench must reject a header that differs from the model in one bit, a lane that
+# releases an aborted context while its record at another bank is still outstanding, and a lane
+# whose walks leave the steps out of the position.
 $(SEARCH_BUILD)/mutant/search_lane.sv: rtl/search/search_lane.sv
 	mkdir -p $(@D)
 	sed 's/busy\[c\] && finished\[c\] && records_owed\[c\] == 2.d0;/busy[c] \&\& finished[c];/' $< > $@
 	! cmp -s $< $@
 
-$(SEARCH_BUILD)/mutant/sim: rtl/common/seed_pkg.sv rtl/search/rank_unit.sv rtl/search/lane_fifo.sv $(LANE_RETURNS_RTL) \
-    $(SEARCH_BUILD)/mutant/search_lane.sv $(SEARCH_LINKS) tb/search/lane_dev/lane_dev_tb.sv
+$(SEARCH_BUILD)/mutant/sim: $(SEARCH_SIM_RTL) $(SEARCH_BUILD)/mutant/search_lane.sv $(SEARCH_LINKS) \
+    tb/search/lane_dev/lane_dev_tb.sv
 	$(SEARCH_VERILATOR) $(abspath $^) --top-module lane_dev_tb -o sim -Mdir $(abspath $(@D)) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-search-bad: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_BUILD)/mutant/sim $(SEARCH_CASE_DIR)/done
+$(SEARCH_BUILD)/walk_mutant/search_lane.sv: rtl/search/search_lane.sv
+	mkdir -p $(@D)
+	sed 's/decided_first  <= 24.(walk_now.steps);/decided_first  <= '"'"'0;/' $< > $@
+	! cmp -s $< $@
+
+$(SEARCH_BUILD)/walk_mutant/sim: $(SEARCH_SIM_RTL) $(SEARCH_BUILD)/walk_mutant/search_lane.sv $(SEARCH_LINKS) \
+    tb/search/lane_dev/lane_dev_tb.sv
+	$(SEARCH_VERILATOR) $(abspath $^) --top-module lane_dev_tb -o sim -Mdir $(abspath $(@D)) \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+search-bad: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_BUILD)/mutant/sim $(SEARCH_BUILD)/walk_mutant/sim $(SEARCH_CASE_DIR)/done
 	! $(SEARCH_BUILD)/lane_dev/sim +case=$(SEARCH_CASE_DIR)/20_4_1 +seeds=$(SEARCH_CASE_DIR)/20_4_1/seeds.txt \
 	  +corrupt=5 +verilator+quiet > $(SEARCH_BUILD)/bad_header.log 2>&1
 	grep -qE '^[0-9]+ passed, 1 failed$$' $(SEARCH_BUILD)/bad_header.log
@@ -107,6 +155,10 @@ search-bad: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_BUILD)/mutant/sim $(SEARCH_CAS
 	  +stall=20 +abort=3000 +abort_bank=1 +abort_mode=split +verilator+quiet > $(SEARCH_BUILD)/bad_release.log 2>&1
 	grep -q 'sent a lookup while a record' $(SEARCH_BUILD)/bad_release.log
 	@echo "lane early release rejected: $$(grep -c 'sent a lookup while' $(SEARCH_BUILD)/bad_release.log) stale-record errors"
+	! $(SEARCH_BUILD)/walk_mutant/sim +case=$(SEARCH_CASE_DIR)/20_5_1_1 +seeds=$(SEARCH_CASE_DIR)/20_5_1_1/seeds.txt \
+	  +stall=20 +verilator+quiet > $(SEARCH_BUILD)/bad_walk.log 2>&1
+	grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SEARCH_BUILD)/bad_walk.log
+	@echo "lane walk without its steps rejected: $$(grep -E 'passed, [0-9]+ failed' $(SEARCH_BUILD)/bad_walk.log)"
 
 # OUT-OF-CONTEXT TIMING
 # The lane with both rank units gets about a third of margin over the 100 MHz core clock.

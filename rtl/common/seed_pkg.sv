@@ -34,13 +34,29 @@ package seed_pkg;
     STATUS_MISMATCH  = 3'd1,
     STATUS_NONE      = 3'd2,
     STATUS_AMBIGUOUS = 3'd3,
-    STATUS_ABORTED   = 3'd4
+    STATUS_ABORTED   = 3'd4,
+    STATUS_INDEX_ERROR = 3'd5
   } status_t;
 
   function automatic logic [71:0] header_record(
       input logic [23:0] lo, input logic [23:0] hi, input logic [7:0] seed,
       input logic [7:0] read, input status_t status, input logic [2:0] following);
     return {2'b00, following, status, read, seed, hi, lo};
+  endfunction
+
+  // Header bits 71:70 of a located seed
+  localparam logic [1:0] LOCATED_EXACT    = 2'd1;
+  localparam logic [1:0] LOCATED_MISMATCH = 2'd2;
+
+  function automatic logic [71:0] located_header(
+      input logic [23:0] lo, input logic [23:0] hi, input logic [7:0] seed, input logic [7:0] read,
+      input status_t status, input logic [2:0] following, input logic [1:0] located);
+    return {located, following, status, read, seed, hi, lo};
+  endfunction
+
+  // Variant key {case, base, position}, as in variant record bits 55:48 and position record bits 31:24
+  function automatic logic [7:0] variant_key(input logic [4:0] position, input logic [1:0] base, input logic case_b);
+    return {case_b, base, position};
   endfunction
 
   function automatic logic [71:0] variant_record(

@@ -5,7 +5,8 @@ module search_lane
   /* verilator lint_off UNUSEDPARAM */
   parameter int LANE = 0,                               // every lane is alike, the number only names it
   /* verilator lint_on UNUSEDPARAM */
-  parameter int LOOKUP_CREDITS = 8                      // DEPTH of each lookup link
+  parameter int LOOKUP_CREDITS = 8,                     // DEPTH of each lookup link
+  parameter int WALK_SLOTS = 8
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -85,6 +86,7 @@ module search_lane
     logic [23:0] hi;
     logic        empty;
     logic [6:0]  found;         // variants found so far
+    logic [3:0]  occurrences;   // of the variants found, saturating, and the positions of a located seed
     logic [5:0]  children;      // children pushed in this case
     logic [5:0]  popped;
     logic [4:0]  sub_position;  // substitution of the current child, pattern coordinates
@@ -153,6 +155,15 @@ module search_lane
       if (first[c]) lowest = lowest | 4'(c);
   endfunction
 
+  // Lowest set flag of the walk slots
+  function automatic logic [2:0] lowest_slot(input logic [WALK_SLOTS-1:0] flags);
+    logic [WALK_SLOTS-1:0] first;
+    first       = flags & (~flags + 1'b1);
+    lowest_slot = '0;
+    for (int w = 0; w < WALK_SLOTS; w++)
+      if (first[w]) lowest_slot = lowest_slot | 3'(w);
+  endfunction
+
   logic running;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -161,6 +172,10 @@ module search_lane
 
   // CONTEXT FLAGS
   logic [CTX-1:0]      busy, aborted, finished, abort_pending, prefix_wanted, generation;
+  logic [CTX-1:0]      located_wait;    // walks handed out, header not yet written
+  logic [CTX-1:0]      index_error;     // a walk of the seed met an index error
+  logic [CTX-1:0]      walking;         // register: a walk slot is owned by the context
+  logic [CTX-1:0]      abort_ready, located_ready;
   logic [CTX-1:0][1:0] prefix_case;
   logic [CTX-1:0][1:0] records_due;     // ranks still to come for the step
   logic [CTX-1:0][1:0] records_owed;    // records of lookups planned and not yet taken whole
@@ -172,6 +187,7 @@ module search_lane
     logic [5:0]  length;
     logic [3:0]  budget;
     logic        mismatch;
+    logic        locate;
     logic [10:0] slot;
     logic [5:0]  tag;
     logic [7:0]  index;
@@ -224,6 +240,7 @@ module search_lane
     seed_in.length   = seed_length;
     seed_in.budget   = seed_budget;
     seed_in.mismatch = seed_mismatch;
+    seed_in.locate   = seed_locate;
     seed_in.slot     = seed_slot;
     seed_in.tag      = seed_tag;
     seed_in.index    = seed_index;
@@ -309,15 +326,16 @@ module search_lane
   );
 
   // LOOKUP QUEUES
-  // An entry is {context, slot, record words}, so the pick never reads the plan store.
+  // An entry is {walk, context or walk slot, bound, record words}, so the pick never reads a plan
+  // store. A bank's queue holds at most two entries of each context and one of each walk slot.
   logic                 queue_push;
   logic [1:0]           queue_push_bank;
-  logic [9:0]           queue_push_entry;
+  logic [10:0]          queue_push_entry;
   logic [3:0]           queue_pop, queue_empty;
-  logic [3:0][9:0]      queue_head;
+  logic [3:0][10:0]     queue_head;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : queues
-    lane_fifo #(.WIDTH(10), .DEPTH(2 * CTX)) queue (
+    lane_fifo #(.WIDTH(11), .DEPTH(4 * CTX)) queue (
       .clk, .rst_n,
       .push(queue_push && queue_push_bank == 2'(bank)), .push_data(queue_push_entry),
       .pop(queue_pop[bank]), .head(queue_head[bank]), .empty(queue_empty[bank])
@@ -373,7 +391,7 @@ module search_lane
     if (issue_any) queue_pop[issue_bank] = 1'b1;
   end
 
-  logic       pick_valid, pick_slot;
+  logic       pick_valid, pick_slot, pick_walk;
   logic [1:0] pick_bank;
   logic [3:0] pick_context;
   logic [4:0] pick_words;
@@ -388,7 +406,7 @@ module search_lane
     end
 
   always_ff @(posedge clk)
-    {pick_context, pick_slot, pick_words} <= queue_head[issue_bank];
+    {pick_walk, pick_context, pick_slot, pick_words} <= queue_head[issue_bank];
   assign pick_bank = last_bank;
 
   // LOOKUP OUTPUT
@@ -404,12 +422,21 @@ module search_lane
     if (!rst_n) lookup_valid <= '0;
     else        lookup_valid <= pick_valid ? 4'b0001 << pick_bank : 4'b0000;
 
+  // A walk lookup has target 00 and its slot in the context field.
+  logic [36:0] walk_lookup [WALK_SLOTS];      // {sample, symbols, counts, row group}
+  logic [36:0] pick_walk_lookup;
+
+  assign pick_walk_lookup = walk_lookup[pick_context[2:0]];
+
   always_ff @(posedge clk)
-    lookup_data <= {1'b0, pick_slot ? 2'b10 : (pick_plan.shared ? 2'b11 : 2'b01),
-                    pick_context,
-                    pick_slot ? pick_plan.symbols_high : pick_plan.symbols_low,
-                    pick_plan.counts,
-                    pick_group};
+    if (pick_walk)
+      lookup_data <= {pick_walk_lookup[36], 2'b00, pick_context, pick_walk_lookup[35:0]};
+    else
+      lookup_data <= {1'b0, pick_slot ? 2'b10 : (pick_plan.shared ? 2'b11 : 2'b01),
+                      pick_context,
+                      pick_slot ? pick_plan.symbols_high : pick_plan.symbols_low,
+                      pick_plan.counts,
+                      pick_group};
 
   // RETURN QUEUES
   logic        merged_valid, returns_idle;
@@ -418,7 +445,8 @@ module search_lane
   logic [1:0]  merged_bank;            // the record carries its own context and target
   /* verilator lint_on UNUSEDSIGNAL */
 
-  lane_returns returns (
+  // A first walk step at offset 63 reads 26 words, so room covers two such records.
+  lane_returns #(.ROOM_WORDS(52)) returns (
     .clk, .rst_n,
     .return_valid, .return_data,
     .reserve_valid(pick_valid), .reserve_bank(pick_bank), .reserve_words(pick_words),
@@ -429,9 +457,11 @@ module search_lane
 
   // RETURN INTAKE
   // Records come whole and back to back. A record is dropped from its first aborted word on, and
-  // every word of a context already aborted is dropped, so the rank units never count them.
+  // every word of a context already aborted is dropped, so the rank units never count them. A walk
+  // record has target 00 and is dropped only for its own aborted words, since its context field
+  // names a walk slot.
   rank_plan_t  rank_plan [CTX];
-  logic        take_valid, take_first, take_last, take_aborted;
+  logic        take_valid, take_first, take_last, take_aborted, take_walk;
   logic [35:0] take_word;
   logic [4:0]  take_index;
   logic [3:0]  take_context;
@@ -455,8 +485,40 @@ module search_lane
 
   // The merged word comes straight from block RAM, so the context's flag is read only after the
   // word is registered.
-  assign take_drop     = take_aborted || aborted[take_context] || (!take_first && record_drop);
+  assign take_walk     = take_target == 2'b00;
+  assign take_drop     = take_aborted || (!take_walk && aborted[take_context]) || (!take_first && record_drop);
   assign inflight_push = take_valid && take_last && !take_drop;
+
+  // Walk rank plans
+  // The plan of a walk slot is read beside the take registers, so the feed only selects it.
+  typedef struct packed {
+    logic [5:0] offset;
+    logic [2:0] code_slot;      // offset mod 7
+    logic [2:0] mark_group;     // offset div 12
+    logic [3:0] mark_slot;      // offset mod 12
+  } walk_rank_plan_t;
+
+  walk_rank_plan_t walk_rank_plan [WALK_SLOTS];
+  walk_rank_plan_t take_walk_plan, merged_walk_plan;
+  logic [11:0]     take_walk_marks;
+
+  assign merged_walk_plan = walk_rank_plan[merged_data[40:38]];
+
+  always_ff @(posedge clk) begin
+    take_walk_plan <= merged_walk_plan;
+    for (int k = 0; k < 12; k++) take_walk_marks[k] <= 4'(k) < merged_walk_plan.mark_slot;
+  end
+
+  // A walk record with an aborted word ends its walk at its last word.
+  logic       walk_drop_valid;
+  logic [2:0] walk_drop_slot;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) walk_drop_valid <= 1'b0;
+    else        walk_drop_valid <= take_valid && take_last && take_walk && take_drop;
+
+  always_ff @(posedge clk)
+    walk_drop_slot <= take_context[2:0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) record_drop <= 1'b0;
@@ -472,6 +534,9 @@ module search_lane
   logic [5:0]  low_offset, high_offset;
   logic        low_single, high_single;
   logic [6:0][3:0] low_candidates, high_candidates;
+  logic [2:0]  low_code_slot, low_mark_group;
+  logic [3:0]  low_mark_slot;
+  logic [11:0] low_mark_mask;
   rank_plan_t  take_plan;
 
   assign take_plan = rank_plan[take_context];
@@ -481,19 +546,23 @@ module search_lane
       feed_low  <= 1'b0;
       feed_high <= 1'b0;
     end else begin
-      feed_low  <= take_valid && take_target[0] && !take_drop;
+      feed_low  <= take_valid && (take_target[0] || take_walk) && !take_drop;
       feed_high <= take_valid && take_target[1] && !take_drop;
     end
 
   always_ff @(posedge clk) begin
-    if (take_valid && take_target[0]) begin
+    if (take_valid && (take_target[0] || take_walk)) begin
       low_word  <= take_word;
       low_index <= take_index;
       low_first <= take_first;
       low_last  <= take_last;
-      low_offset     <= take_plan.offset_low;
-      low_single     <= take_plan.single;
+      low_offset     <= take_walk ? take_walk_plan.offset : take_plan.offset_low;
+      low_single     <= take_walk || take_plan.single;
       low_candidates <= take_plan.candidates;
+      low_code_slot  <= take_walk_plan.code_slot;
+      low_mark_group <= take_walk_plan.mark_group;
+      low_mark_slot  <= take_walk_plan.mark_slot;
+      low_mark_mask  <= take_walk_marks;
     end
     if (take_valid && take_target[1]) begin
       high_word  <= take_word;
@@ -508,21 +577,24 @@ module search_lane
 
   logic             rank_valid_low, rank_valid_high;
   logic [6:0][23:0] rank_low, rank_high;
+  logic [23:0]      low_sample_rank;
+  logic [5:0]       low_offset_code;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0]      low_sample_rank, high_sample_rank;
-  logic [5:0]       low_offset_code, high_offset_code;
+  logic [23:0]      high_sample_rank;
+  logic [5:0]       high_offset_code;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  rank_unit low_rank (
+  // Walk records go to the low unit only.
+  rank_unit #(.WALK(1)) low_rank (
     .clk, .rst_n,
     .word_valid(feed_low), .word(low_word), .word_index(low_index),
     .word_first(low_first), .word_last(low_last),
     .offset(low_offset), .single(low_single), .pair_candidates(low_candidates),
-    .code_slot('0), .mark_group('0), .mark_slot('0), .mark_mask('0),
+    .code_slot(low_code_slot), .mark_group(low_mark_group), .mark_slot(low_mark_slot), .mark_mask(low_mark_mask),
     .rank_valid(rank_valid_low), .rank(rank_low), .sample_rank(low_sample_rank), .offset_code(low_offset_code)
   );
 
-  rank_unit high_rank (
+  rank_unit #(.WALK(0)) high_rank (
     .clk, .rst_n,
     .word_valid(feed_high), .word(high_word), .word_index(high_index),
     .word_first(high_first), .word_last(high_last),
@@ -535,14 +607,16 @@ module search_lane
   logic [6:0][23:0] rank_low_store  [CTX];
   logic [6:0][23:0] rank_high_store [CTX];
   logic             inflight_empty, result_pulse, result_live, step_done_push;
-  logic [4:0]       inflight_head;
-  logic             result_low, result_high, result_generation;
+  logic [5:0]       inflight_head;
+  logic             result_low, result_high, result_generation, result_walk;
   logic [3:0]       result_context;
   logic [6:0][23:0] result_rank_low, result_rank_high;
+  logic [23:0]      result_sample_rank;
+  logic [5:0]       result_offset_code;
 
-  lane_fifo #(.WIDTH(5), .DEPTH(2 * CTX)) inflight_fifo (
+  lane_fifo #(.WIDTH(6), .DEPTH(2 * CTX)) inflight_fifo (
     .clk, .rst_n,
-    .push(inflight_push), .push_data({take_context, generation[take_context]}),
+    .push(inflight_push), .push_data({take_walk, take_context, generation[take_context]}),
     .pop(result_pulse), .head(inflight_head), .empty(inflight_empty)
   );
 
@@ -560,21 +634,26 @@ module search_lane
     end
 
   always_ff @(posedge clk) begin
+    result_walk       <= inflight_head[5];
     result_context    <= inflight_head[4:1];
     result_generation <= inflight_head[0];
-    if (rank_valid_low)  result_rank_low  <= rank_low;
+    if (rank_valid_low) begin
+      result_rank_low    <= rank_low;
+      result_sample_rank <= low_sample_rank;
+      result_offset_code <= low_offset_code;
+    end
     if (rank_valid_high) result_rank_high <= rank_high;
   end
 
-  assign result_live    = (result_low || result_high) && busy[result_context] && !aborted[result_context]
-                          && generation[result_context] == result_generation;
+  assign result_live    = (result_low || result_high) && !result_walk && busy[result_context]
+                          && !aborted[result_context] && generation[result_context] == result_generation;
   assign step_done_push = result_live && records_due[result_context] == 2'd1;
 
   // Ranks of a dropped result are stored as well. Such a result always precedes the first result
   // of the next seed in its context, which then overwrites it.
   always_ff @(posedge clk) begin
-    if (result_low)  rank_low_store[result_context]  <= result_rank_low;
-    if (result_high) rank_high_store[result_context] <= result_rank_high;
+    if (result_low && !result_walk) rank_low_store[result_context]  <= result_rank_low;
+    if (result_high)                rank_high_store[result_context] <= result_rank_high;
   end
 
   logic       step_done_pop, step_done_empty;
@@ -585,6 +664,282 @@ module search_lane
     .push(step_done_push), .push_data(result_context),
     .pop(step_done_pop), .head(step_done_context), .empty(step_done_empty)
   );
+
+  // WALK SLOTS
+  // A slot holds one walk and has at most one lookup outstanding. The plan stage writes its state
+  // and the hand-off its owner, and each reader has its own copy in LUT RAM.
+  typedef enum logic [1:0] {WALK_FIRST, WALK_STEP, WALK_MARK, WALK_SAMPLE} walk_kind_t;
+
+  typedef struct packed {
+    walk_kind_t  kind;          // of the lookup outstanding
+    logic [3:0]  steps;
+    logic [1:0]  base;          // of the next step
+    logic [23:0] index;         // suffix array index, or the sample number
+  } walk_state_t;
+
+  typedef struct packed {
+    logic [3:0] owner;
+    logic [2:0] rank;           // position within the seed
+    logic [7:0] key;            // variant key of a one-mismatch seed
+  } walk_owner_t;
+
+  walk_state_t           walk_state [WALK_SLOTS];
+  walk_owner_t           walk_owner [WALK_SLOTS];
+  logic [6:0]            walk_entry [WALK_SLOTS];       // {bank, record words} for the queue
+  logic [WALK_SLOTS-1:0] walk_live, walk_pending, walk_live_next;
+  logic [CTX-1:0]        walk_owners [WALK_SLOTS];      // one-hot copy of the owner
+
+  // Hand-off from the step engine
+  logic        engine_handoff, walk_handoff, walk_free_any, engine_pushing;
+  logic [2:0]  walk_free_slot;
+  logic [3:0]  handoff_owner;
+  logic [23:0] handoff_index;
+  logic [2:0]  handoff_rank;
+  logic [7:0]  handoff_key;
+
+  // WALK RESULTS
+  // A walk record's ranks are decided in one registered stage and applied in the next, where one
+  // adder forms the next index, the sample number or the position.
+  walk_state_t walk_now;
+  logic        result_walk_valid, walk_marked, walk_code_error;
+  logic [4:0]  walk_code;
+  logic [1:0]  walk_step_base;
+
+  assign result_walk_valid = result_low && result_walk;
+  assign walk_now          = walk_state[result_context[2:0]];
+  assign walk_marked       = result_offset_code[5];
+  assign walk_code         = result_offset_code[4:0];
+  assign walk_code_error   = walk_code[4] && walk_code[3:2] != 2'd0;
+  assign walk_step_base    = walk_now.kind == WALK_FIRST ? walk_code[1:0] : walk_now.base;
+
+  logic        decided_valid, decided_end, decided_error, decided_next;
+  logic [2:0]  decided_slot;
+  walk_kind_t  decided_kind;
+  logic [1:0]  decided_base;
+  logic [3:0]  decided_steps;
+  logic [23:0] decided_first, decided_second;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) decided_valid <= 1'b0;
+    else        decided_valid <= result_walk_valid;
+
+  always_ff @(posedge clk) begin
+    decided_slot   <= result_context[2:0];
+    decided_end    <= 1'b0;
+    decided_error  <= 1'b0;
+    decided_next   <= 1'b0;
+    decided_kind   <= WALK_SAMPLE;
+    decided_base   <= walk_code[3:2];
+    decided_steps  <= walk_now.steps;
+    decided_first  <= 24'(result_rank_low[4][5:0]) + 24'(result_rank_low[5][4:0]);
+    decided_second <= result_sample_rank;
+
+    case (walk_now.kind)
+      WALK_SAMPLE: begin
+        decided_end    <= 1'b1;
+        decided_first  <= 24'(walk_now.steps);
+        decided_second <= result_rank_low[0];
+      end
+
+      WALK_MARK:
+        if (walk_marked) decided_next <= 1'b1;
+        else             decided_error <= 1'b1;
+
+      default:
+        if (walk_marked) begin
+          // A marked later step reads the mark words of the same row before the sample.
+          decided_next <= 1'b1;
+          if (walk_now.kind == WALK_STEP) begin
+            decided_kind   <= WALK_MARK;
+            decided_first  <= '0;
+            decided_second <= walk_now.index;
+          end
+        end else if (walk_code_error || (walk_now.kind == WALK_STEP && walk_now.steps == 4'd15))
+          decided_error <= 1'b1;
+        else begin
+          // After a separator step the landing is a segment start, and only its mark is read.
+          decided_next   <= 1'b1;
+          decided_kind   <= walk_code[4] ? WALK_MARK : WALK_STEP;
+          decided_steps  <= walk_now.steps + 4'd1;
+          decided_first  <= c1[walk_step_base];
+          decided_second <= result_rank_low[walk_step_base];
+        end
+    endcase
+  end
+
+  logic        walk_end, walk_error, walk_next;
+  logic [23:0] walk_sum;
+  walk_owner_t walk_ended;
+
+  assign walk_end   = decided_valid && decided_end;
+  assign walk_error = decided_valid && decided_error;
+  assign walk_next  = decided_valid && decided_next;
+  assign walk_sum   = decided_first + decided_second;
+  assign walk_ended = walk_owner[decided_slot];
+
+  // POSITION STORE
+  (* ram_style = "block" *)
+  logic [31:0] position_store [CTX * 8];     // {key, position} at {context, rank}
+  logic [31:0] position_out;
+  logic [6:0]  position_address;
+
+  always_ff @(posedge clk)
+    if (walk_end) position_store[{walk_ended.owner, walk_ended.rank}] <= {walk_ended.key, walk_sum};
+
+  always_ff @(posedge clk)
+    position_out <= position_store[position_address];
+
+  // WALK PLAN
+  // Results and hand-offs share the plan stage. A hand-off waits for a cycle without a result.
+  logic        walk_plan_valid;
+  logic [2:0]  walk_plan_slot;
+  walk_state_t walk_plan, walk_update;
+
+  assign walk_handoff = engine_handoff && walk_free_any && !walk_next;
+
+  always_comb begin
+    walk_update.kind  = decided_kind;
+    walk_update.steps = decided_steps;
+    walk_update.base  = decided_base;
+    walk_update.index = walk_sum;
+    if (!walk_next) begin
+      walk_update.kind  = WALK_FIRST;
+      walk_update.steps = '0;
+      walk_update.index = handoff_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) walk_plan_valid <= 1'b0;
+    else        walk_plan_valid <= walk_next || walk_handoff;
+
+  always_ff @(posedge clk) begin
+    walk_plan_slot <= walk_next ? decided_slot : walk_free_slot;
+    walk_plan      <= walk_update;
+  end
+
+  // Lookup of the plan
+  logic [5:0]  walk_offset;
+  logic [3:0]  walk_symbol_word, walk_symbols, walk_mark_slot;
+  logic [2:0]  walk_code_slot, walk_mark_group;
+  logic [15:0] walk_counts;
+  logic [4:0]  walk_words;
+  logic [1:0]  walk_bank;
+  logic [36:0] walk_plan_lookup;
+
+  assign walk_offset = walk_plan.index[5:0];
+
+  // Symbol word, code slot, mark word and mark bit of each offset
+  typedef logic [13:0] offset_table_t [64];
+
+  function automatic offset_table_t offset_table();
+    for (int value = 0; value < 64; value++)
+      offset_table[value] = {4'(value / CODES_PER_WORD), 3'(value % CODES_PER_WORD), 3'(value / 12), 4'(value % 12)};
+  endfunction
+
+  localparam offset_table_t OFFSET_FIELDS = offset_table();
+
+  assign {walk_symbol_word, walk_code_slot, walk_mark_group, walk_mark_slot} = OFFSET_FIELDS[walk_offset];
+
+  // A later step reads the mark word of the offset beside its own four, unless it is one of them.
+  always_comb begin
+    walk_symbols     = walk_symbol_word + 4'd1;
+    walk_bank   = walk_plan.index[7:6];
+    walk_counts = 16'hFFFF;
+    walk_words  = 5'd17 + 5'(walk_symbol_word);
+    case (walk_plan.kind)
+      WALK_STEP: begin
+        walk_counts = (16'h1111 << walk_plan.base) | (16'h0100 << walk_mark_group);
+        walk_words  = (walk_mark_group[1:0] == walk_plan.base ? 5'd5 : 5'd6) + 5'(walk_symbol_word);
+      end
+      WALK_MARK: begin
+        walk_symbols     = '0;
+        walk_counts = 16'h00F0 | ((16'h0200 << walk_mark_group) - 16'h0100);
+        walk_words  = 5'd5 + 5'(walk_mark_group);
+      end
+      WALK_SAMPLE: begin
+        walk_symbols     = '0;
+        walk_bank   = walk_plan.index[1:0];
+        walk_words  = 5'd1;
+      end
+      default: ;
+    endcase
+    if (walk_plan.kind == WALK_SAMPLE)
+      walk_plan_lookup = {1'b1, 17'd0, walk_plan.index[20:2]};
+    else
+      walk_plan_lookup = {1'b0, walk_symbols, walk_counts, walk_plan.index[23:8]};
+  end
+
+  always_ff @(posedge clk)
+    if (walk_plan_valid) begin
+      walk_state[walk_plan_slot]     <= walk_plan;
+      walk_lookup[walk_plan_slot]    <= walk_plan_lookup;
+      walk_entry[walk_plan_slot]     <= {walk_bank, walk_words};
+      walk_rank_plan[walk_plan_slot] <= {walk_offset, walk_code_slot, walk_mark_group, walk_mark_slot};
+    end
+
+  always_ff @(posedge clk)
+    if (walk_handoff) begin
+      walk_owner[walk_free_slot]  <= {handoff_owner, handoff_rank, handoff_key};
+      walk_owners[walk_free_slot] <= CTX'(1) << handoff_owner;
+    end
+
+  // WALK ISSUE
+  // The lowest slot with a lookup to queue is chosen a cycle ahead and queued in a cycle in which
+  // the step engine does not queue.
+  logic                  walk_issue_valid, walk_push;
+  logic [2:0]            walk_issue_slot;
+  logic [WALK_SLOTS-1:0] walk_pending_next;
+  logic [6:0]            walk_issue_entry;
+
+  assign walk_push        = walk_issue_valid && !engine_pushing;
+  assign walk_issue_entry = walk_entry[walk_issue_slot];
+
+  always_comb begin
+    walk_pending_next = walk_pending;
+    if (walk_push) walk_pending_next[walk_issue_slot] = 1'b0;
+    if (walk_plan_valid) walk_pending_next[walk_plan_slot] = 1'b1;
+  end
+
+  // Slots end at a position, an index error or an aborted record, and the free slot is chosen a
+  // cycle ahead like the free context.
+  logic [3:0] walk_drop_owner;
+
+  assign walk_drop_owner = walk_owner[walk_drop_slot].owner;
+
+  always_comb begin
+    walk_live_next = walk_live;
+    if (walk_end || walk_error) walk_live_next[decided_slot] = 1'b0;
+    if (walk_drop_valid) walk_live_next[walk_drop_slot] = 1'b0;
+    if (walk_handoff) walk_live_next[walk_free_slot] = 1'b1;
+  end
+
+  logic [CTX-1:0] owned;
+
+  always_comb begin
+    owned = '0;
+    for (int w = 0; w < WALK_SLOTS; w++)
+      if (walk_live[w]) owned = owned | walk_owners[w];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      walk_live        <= '0;
+      walk_pending     <= '0;
+      walk_issue_valid <= 1'b0;
+      walk_issue_slot  <= '0;
+      walk_free_any    <= 1'b0;
+      walk_free_slot   <= '0;
+      walking          <= '0;
+    end else begin
+      walk_live        <= walk_live_next;
+      walk_pending     <= walk_pending_next;
+      walk_issue_valid <= |walk_pending_next;
+      walk_issue_slot  <= lowest_slot(walk_pending_next);
+      walk_free_any    <= running && !(&walk_live_next);
+      walk_free_slot   <= lowest_slot(~walk_live_next);
+      walking          <= owned;
+    end
 
   // RECORD OUTPUT
   logic    record_push, record_full, record_empty;
@@ -601,30 +956,28 @@ module search_lane
   always_ff @(posedge clk)
     if (record_push) {rec_slot, rec_data, rec_tag, rec_done} <= record_in;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_locate;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign unused_locate    = seed_locate;
-  assign seed_index_error = 1'b0;
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      seed_done    <= 1'b0;
-      seed_aborted <= 1'b0;
+      seed_done        <= 1'b0;
+      seed_aborted     <= 1'b0;
+      seed_index_error <= 1'b0;
     end else begin
-      seed_done    <= rec_valid && rec_ready && rec_done;
-      seed_aborted <= rec_valid && rec_ready && rec_done && rec_data[66:64] == STATUS_ABORTED;
+      seed_done        <= rec_valid && rec_ready && rec_done;
+      seed_aborted     <= rec_valid && rec_ready && rec_done && rec_data[66:64] == STATUS_ABORTED;
+      seed_index_error <= rec_valid && rec_ready && rec_done && rec_data[66:64] == STATUS_INDEX_ERROR;
     end
 
   // STEP ENGINE
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     ENGINE_IDLE, ENGINE_LOAD, ENGINE_PREFIX, ENGINE_EMPTY, ENGINE_EVALUATE, ENGINE_ADVANCE,
     ENGINE_POP, ENGINE_POP_DATA, ENGINE_VARIANT, ENGINE_FINISH, ENGINE_ISSUE, ENGINE_PLAN,
-    ENGINE_SECOND, ENGINE_ABORT, ENGINE_SETTLE, ENGINE_FETCH
+    ENGINE_SECOND, ENGINE_ABORT, ENGINE_SETTLE, ENGINE_FETCH,
+    ENGINE_WALK_SETUP, ENGINE_WALK_VARIANT, ENGINE_HANDOFF, ENGINE_WALK_DONE,
+    ENGINE_POSITION_READ, ENGINE_POSITION_TAKE, ENGINE_POSITION_WRITE
   } engine_t;
 
-  typedef enum logic [1:0] {SOURCE_ABORT, SOURCE_PREFIX, SOURCE_STEP} source_t;
-  typedef enum logic [1:0] {FINISH_EXACT, FINISH_NONE, FINISH_CASES} finish_t;
+  typedef enum logic [1:0] {SOURCE_ABORT, SOURCE_PREFIX, SOURCE_STEP, SOURCE_LOCATED} source_t;
+  typedef enum logic [2:0] {FINISH_EXACT, FINISH_NONE, FINISH_CASES, FINISH_LOCATED, FINISH_INDEX} finish_t;
 
   search_t     search_store [CTX];
   engine_t     engine;
@@ -635,7 +988,7 @@ module search_lane
   logic [63:0] pattern;
   logic [5:0]  work_length, work_half, work_upper;
   logic [3:0]  work_budget;
-  logic        work_mismatch;
+  logic        work_mismatch, work_locate;
   logic [10:0] work_slot;
   logic [5:0]  work_tag;
   logic [7:0]  work_index, work_read;
@@ -658,8 +1011,12 @@ module search_lane
   logic [1:0]  event_request_case;
   logic [3:0]  event_context;
 
-  assign prefix_done_pop = engine == ENGINE_IDLE && !(|abort_pending) && !prefix_done_empty;
-  assign step_done_pop   = engine == ENGINE_IDLE && !(|abort_pending) && prefix_done_empty && !step_done_empty;
+  // A context waits for its walks before either header, so no walk record is owed when it is reused.
+  assign abort_ready     = abort_pending & ~walking;
+  assign located_ready   = located_wait & ~walking & ~aborted;
+  assign prefix_done_pop = engine == ENGINE_IDLE && !(|abort_ready) && !(|located_ready) && !prefix_done_empty;
+  assign step_done_pop   = engine == ENGINE_IDLE && !(|abort_ready) && !(|located_ready) && prefix_done_empty
+                           && !step_done_empty;
 
   // Pattern and step geometry
   logic        case_b;
@@ -674,6 +1031,62 @@ module search_lane
       PHASE_A_EXACT: region_start = work_half;
       PHASE_B_EXACT: region_start = work_upper;
       default:       region_start = '0;
+    endcase
+
+  // Locate
+  logic        locate_now;
+  logic [3:0]  span;                     // hi - lo of the work interval, saturating, a cycle late
+  logic [4:0]  variant_position;
+  logic [1:0]  variant_base;
+  logic [23:0] walk_cursor;
+  logic [3:0]  walk_remaining;
+  logic [2:0]  walk_rank, walk_variant;
+  logic [7:0]  walk_key;
+  logic [3:0]  position_index;
+  logic [1:0]  position_fill;
+  logic [2:0]  position_records;
+  logic [71:0] position_record;
+  logic [31:0] position_entry;
+  logic [3:0]  located_choice;
+
+  always_ff @(posedge clk)
+    span <= work.hi - work.lo > 24'd15 ? 4'd15 : 4'(work.hi - work.lo);
+
+  assign variant_position = case_b ? 5'(work_length - 6'd1) - work.sub_position : work.sub_position;
+  assign variant_base     = case_b ? ~work.sub_base : work.sub_base;
+
+  // Every variant is found by the time the finish is decided. The first eight are kept, and a
+  // seed with more has more than eight occurrences.
+  assign locate_now = work_locate && (finish == FINISH_EXACT ? span <= 4'd8
+                                      : finish == FINISH_CASES && work.found != '0 && work.occurrences <= 4'd8);
+
+  assign engine_handoff = engine == ENGINE_HANDOFF;
+  assign handoff_index  = walk_cursor;
+  assign handoff_rank   = walk_rank;
+  assign handoff_key    = walk_key;
+  assign handoff_owner  = context_id;
+  assign located_choice = lowest(located_ready);
+
+  // Position records
+  // Entries past the seed's positions read as zero, so the last record's unused fields are zero.
+  assign position_address = {context_id, position_index[2:0]};
+  assign position_entry   = position_index < work.occurrences ? position_out : '0;
+
+  always_ff @(posedge clk)
+    case (engine)
+      ENGINE_LOAD: begin
+        position_index   <= '0;
+        position_fill    <= '0;
+        position_records <= '0;
+      end
+      ENGINE_POSITION_TAKE: begin
+        position_record <= case_b ? {8'd0, position_entry, position_record[63:32]}
+                                  : {position_entry[23:0], position_record[71:24]};
+        position_index  <= position_index + 4'd1;
+        position_fill   <= position_fill == (case_b ? 2'd1 : 2'd2) ? 2'd0 : position_fill + 2'd1;
+      end
+      ENGINE_POSITION_WRITE: if (!record_full) position_records <= position_records + 3'd1;
+      default: ;
     endcase
 
   logic [1:0] base_last, base_first;
@@ -781,6 +1194,10 @@ module search_lane
 
   assign stage1_nonempty = stage1_lo < stage1_hi;
 
+  logic [2:0]  following;
+  logic [10:0] variant_slot;
+  logic        variant_sent;
+
   // Child store
   child_t     child_store [CTX * 64];
   child_t     child_out;
@@ -799,13 +1216,61 @@ module search_lane
     child_in.sub_base     = stage1_base;
   end
 
+  // The first eight variants of a seed go to entries 56 to 63, which children never reach, with
+  // their low bound, their span in hi bits 3:0 and their key in the substitution fields.
+  logic       variant_keep;
+  logic [9:0] child_write_address;
+  child_t     child_write_data;
+
+  assign variant_keep = engine == ENGINE_VARIANT && (!record_full || !variant_sent) && work.found < 7'd8;
+
+  always_comb begin
+    child_write_address = {context_id, work.children};
+    child_write_data    = child_in;
+    if (engine == ENGINE_VARIANT) begin
+      child_write_address     = {context_id, 3'b111, work.found[2:0]};
+      child_write_data.lo     = work.lo;
+      child_write_data.hi[3:0] = span;
+      {child_write_data.position[0], child_write_data.sub_base, child_write_data.sub_position}
+        = variant_key(variant_position, variant_base, case_b);
+    end
+  end
+
   always_ff @(posedge clk)
-    if (child_write) child_store[{context_id, work.children}] <= child_in;
+    if (child_write || variant_keep) child_store[child_write_address] <= child_write_data;
+
+  // Hand-off
+  always_ff @(posedge clk)
+    case (engine)
+      ENGINE_FINISH: begin
+        walk_rank    <= '0;
+        walk_variant <= '0;
+      end
+      ENGINE_WALK_SETUP: begin
+        walk_cursor    <= work.lo;
+        walk_remaining <= span;
+        walk_key       <= '0;
+      end
+      ENGINE_WALK_VARIANT: begin
+        walk_cursor    <= child_out.lo;
+        walk_remaining <= child_out.hi[3:0];
+        walk_key       <= {child_out.position[0], child_out.sub_base, child_out.sub_position};
+      end
+      ENGINE_HANDOFF:
+        if (walk_handoff) begin
+          walk_cursor    <= walk_cursor + 24'd1;
+          walk_remaining <= walk_remaining - 4'd1;
+          walk_rank      <= walk_rank + 3'd1;
+          if (walk_remaining == 4'd1) walk_variant <= walk_variant + 3'd1;
+        end
+      default: ;
+    endcase
 
   // Case A pops its children last in, first out and case B first in, first out. Together with the
   // push order (last base before first, bases descending) the variants come out in key order
   // without a sort.
-  assign child_read_address = {context_id, case_b ? work.popped : work.children - work.popped - 6'd1};
+  assign child_read_address = engine == ENGINE_WALK_SETUP ? {context_id, 3'b111, walk_variant}
+                              : {context_id, case_b ? work.popped : work.children - work.popped - 6'd1};
 
   always_ff @(posedge clk)
     child_out <= child_store[child_read_address];
@@ -876,28 +1341,44 @@ module search_lane
       rank_plan[context_id]   <= rank_plan_in;
     end
 
+  assign engine_pushing = engine == ENGINE_PLAN || engine == ENGINE_SECOND;
+
+  // The record length is summed after the choice between the step engine and the walks, so the
+  // choice stays out of the adder's path into the queue.
+  logic [4:0] push_count_words;
+  logic [3:0] push_symbols;
+
   always_comb begin
-    queue_push       = 1'b0;
-    queue_push_bank  = plan_row_low[1:0];
-    queue_push_entry = {context_id, 1'b0, plan_count_words + 5'(first_symbols)};
-    if (engine == ENGINE_PLAN) queue_push = 1'b1;
+    queue_push       = walk_push;
+    queue_push_bank  = walk_issue_entry[6:5];
+    push_count_words = walk_issue_entry[4:0];
+    push_symbols     = '0;
+    queue_push_entry = {2'b10, walk_issue_slot, 1'b0, 5'd0};
+    if (engine == ENGINE_PLAN) begin
+      queue_push       = 1'b1;
+      queue_push_bank  = plan_row_low[1:0];
+      push_count_words = plan_count_words;
+      push_symbols     = first_symbols;
+      queue_push_entry = {1'b0, context_id, 1'b0, 5'd0};
+    end
     if (engine == ENGINE_SECOND) begin
       queue_push       = 1'b1;
       queue_push_bank  = plan_row_high[1:0];
-      queue_push_entry = {context_id, 1'b1, plan_count_words + 5'(plan_symbols_high)};
+      push_count_words = plan_count_words;
+      push_symbols     = plan_symbols_high;
+      queue_push_entry = {1'b0, context_id, 1'b1, 5'd0};
     end
+    queue_push_entry[4:0] = push_count_words + 5'(push_symbols);
   end
 
   // Records
-  logic [2:0]  following;
-  logic [10:0] variant_slot;
-  logic        variant_sent;
 
   // These follow the variant count a cycle late. A variant or header record is never made in the
   // cycle after the count moves.
+  // Position records use the same slot sum with their own count.
   always_ff @(posedge clk) begin
     following    <= work.found > 7'(work_budget - 4'd1) ? 3'(work_budget - 4'd1) : work.found[2:0];
-    variant_slot <= work_slot + 11'd1 + 11'(work.found);
+    variant_slot <= work_slot + 11'd1 + (source == SOURCE_LOCATED ? 11'(position_records) : 11'(work.found));
     variant_sent <= work.found < 7'(work_budget - 4'd1);
   end
 
@@ -912,12 +1393,16 @@ module search_lane
         record_push    = !record_full && variant_sent;
         record_in.slot = variant_slot;
         record_in.done = 1'b0;
-        record_in.data = variant_record(work.lo, work.hi,
-                                        case_b ? 5'(work_length - 6'd1) - work.sub_position : work.sub_position,
-                                        case_b ? ~work.sub_base : work.sub_base, case_b);
+        record_in.data = variant_record(work.lo, work.hi, variant_position, variant_base, case_b);
+      end
+      ENGINE_POSITION_WRITE: begin
+        record_push    = !record_full;
+        record_in.slot = variant_slot;
+        record_in.done = 1'b0;
+        record_in.data = position_record;
       end
       ENGINE_FINISH: begin
-        record_push = !record_full;
+        record_push = !record_full && !locate_now;
         case (finish)
           FINISH_EXACT: record_in.data = header_record(work.lo, work.hi, work_index, work_read, STATUS_EXACT, 3'd0);
           FINISH_CASES:
@@ -925,6 +1410,14 @@ module search_lane
               record_in.data = header_record(24'(work.found), '0, work_index, work_read, STATUS_MISMATCH, following);
             else
               record_in.data = header_record('0, '0, work_index, work_read, STATUS_NONE, 3'd0);
+          FINISH_LOCATED:
+            if (case_b)
+              record_in.data = located_header(24'(work.found), 24'(work.occurrences), work_index, work_read,
+                                              STATUS_MISMATCH, position_records, LOCATED_MISMATCH);
+            else
+              record_in.data = located_header(work.lo, work.hi, work_index, work_read, STATUS_EXACT,
+                                              position_records, LOCATED_EXACT);
+          FINISH_INDEX: record_in.data = header_record('0, '0, work_index, work_read, STATUS_INDEX_ERROR, 3'd0);
           default: record_in.data = header_record('0, '0, work_index, work_read, STATUS_NONE, 3'd0);
         endcase
       end
@@ -940,10 +1433,11 @@ module search_lane
   always_comb begin
     engine_request      = 1'b0;
     engine_request_case = CASE_A;
-    engine_finish       = engine == ENGINE_FINISH && !record_full;
+    engine_finish       = engine == ENGINE_FINISH && !record_full && !locate_now;
     engine_abort_done   = engine == ENGINE_ABORT && !record_full;
     engine_issue        = engine == ENGINE_PLAN;
-    engine_writeback    = engine_finish || (engine == ENGINE_PLAN && plan_shared) || engine == ENGINE_SECOND;
+    engine_writeback    = engine_finish || (engine == ENGINE_PLAN && plan_shared) || engine == ENGINE_SECOND
+                          || engine == ENGINE_WALK_DONE;
     if (engine == ENGINE_ADVANCE && exact_like && work.empty) begin
       if (work.phase == PHASE_EXACT && work_mismatch) engine_request = 1'b1;
       if (work.phase == PHASE_A_EXACT) begin
@@ -990,9 +1484,13 @@ module search_lane
     end else begin
       case (engine)
         ENGINE_IDLE:
-          if (|abort_pending) begin
-            context_id <= lowest(abort_pending);
+          if (|abort_ready) begin
+            context_id <= lowest(abort_ready);
             source     <= SOURCE_ABORT;
+            engine     <= ENGINE_FETCH;
+          end else if (|located_ready) begin
+            context_id <= located_choice;
+            source     <= SOURCE_LOCATED;
             engine     <= ENGINE_FETCH;
           end else if (!prefix_done_empty) begin
             context_id <= prefix_done_context;
@@ -1011,6 +1509,14 @@ module search_lane
           case (source)
             SOURCE_ABORT:  engine <= ENGINE_ABORT;
             SOURCE_PREFIX: engine <= ENGINE_PREFIX;
+            SOURCE_LOCATED:
+              if (index_error[context_id]) begin
+                finish <= FINISH_INDEX;
+                engine <= ENGINE_FINISH;
+              end else begin
+                finish <= FINISH_LOCATED;
+                engine <= ENGINE_POSITION_READ;
+              end
             default:       engine <= ENGINE_EVALUATE;
           endcase
         end
@@ -1061,7 +1567,28 @@ module search_lane
 
         ENGINE_VARIANT: if (!record_full || !variant_sent) engine <= ENGINE_POP;
 
-        ENGINE_FINISH, ENGINE_ABORT: if (!record_full) engine <= ENGINE_IDLE;
+        ENGINE_FINISH:
+          if (locate_now) engine <= ENGINE_WALK_SETUP;
+          else if (!record_full) engine <= ENGINE_IDLE;
+
+        ENGINE_ABORT: if (!record_full) engine <= ENGINE_IDLE;
+
+        ENGINE_WALK_SETUP:   engine <= case_b ? ENGINE_WALK_VARIANT : ENGINE_HANDOFF;
+        ENGINE_WALK_VARIANT: engine <= ENGINE_HANDOFF;
+
+        ENGINE_HANDOFF:
+          if (walk_handoff && walk_remaining == 4'd1) begin
+            if (case_b && 4'(walk_variant) + 4'd1 != work.found[3:0]) engine <= ENGINE_WALK_SETUP;
+            else engine <= ENGINE_WALK_DONE;
+          end
+
+        ENGINE_WALK_DONE: engine <= ENGINE_IDLE;
+
+        ENGINE_POSITION_READ: engine <= ENGINE_POSITION_TAKE;
+        ENGINE_POSITION_TAKE: engine <= position_fill == (case_b ? 2'd1 : 2'd2) ? ENGINE_POSITION_WRITE
+                                                                                : ENGINE_POSITION_READ;
+        ENGINE_POSITION_WRITE:
+          if (!record_full) engine <= position_index >= work.occurrences ? ENGINE_FINISH : ENGINE_POSITION_READ;
 
         ENGINE_ISSUE:  engine <= ENGINE_PLAN;
         ENGINE_PLAN:   if (plan_shared) engine <= ENGINE_IDLE;
@@ -1085,6 +1612,7 @@ module search_lane
         work_upper     <= seed_out.length - {1'b0, seed_out.length[5:1]};
         work_budget    <= seed_out.budget;
         work_mismatch  <= seed_out.mismatch;
+        work_locate    <= seed_out.locate;
         work_slot      <= seed_out.slot;
         work_tag       <= seed_out.tag;
         work_index     <= seed_out.index;
@@ -1101,8 +1629,9 @@ module search_lane
         work.popped   <= '0;
         case (work_case)
           CASE_EXACT: begin
-            work.phase <= PHASE_EXACT;
-            work.found <= '0;
+            work.phase       <= PHASE_EXACT;
+            work.found       <= '0;
+            work.occurrences <= '0;
           end
           CASE_A:  work.phase <= PHASE_A_EXACT;
           default: work.phase <= PHASE_B_EXACT;
@@ -1147,7 +1676,13 @@ module search_lane
         else        work.phase <= PHASE_A_CHILD;
       end
 
-      ENGINE_VARIANT: if (!record_full || !variant_sent) work.found <= work.found + 7'd1;
+      ENGINE_VARIANT:
+        if (!record_full || !variant_sent) begin
+          work.found       <= work.found + 7'd1;
+          work.occurrences <= 5'(work.occurrences) + 5'(span) > 5'd15 ? 4'd15 : work.occurrences + span;
+        end
+
+      ENGINE_WALK_SETUP: if (!case_b) work.occurrences <= span;
 
 
       default: ;
@@ -1164,7 +1699,7 @@ module search_lane
   always_comb
     for (int c = 0; c < CTX; c++) begin
       owed_next[c] = records_owed[c];
-      if (take_valid && take_last && take_context == 4'(c)) owed_next[c] = owed_next[c] - 2'd1;
+      if (take_valid && take_last && !take_walk && take_context == 4'(c)) owed_next[c] = owed_next[c] - 2'd1;
       if (event_issue && event_context == 4'(c)) owed_next[c] = owed_next[c] + (plan_shared ? 2'd1 : 2'd2);
     end
 
@@ -1179,15 +1714,28 @@ module search_lane
       prefix_case   <= '0;
       records_due   <= '0;
       records_owed  <= '0;
+      located_wait  <= '0;
+      index_error   <= '0;
     end else begin
       records_owed <= owed_next;
 
       for (int c = 0; c < CTX; c++) begin
         // An aborted word ends the seed, and the context stays busy until every record is in.
-        if (take_valid && take_aborted && take_context == 4'(c) && busy[c] && !aborted[c] && !finished[c]) begin
+        if (take_valid && take_aborted && !take_walk && take_context == 4'(c) && busy[c] && !aborted[c]
+            && !finished[c]) begin
           aborted[c]       <= 1'b1;
           abort_pending[c] <= 1'b1;
         end
+        if (walk_drop_valid && walk_drop_owner == 4'(c) && busy[c] && !aborted[c] && !finished[c]) begin
+          aborted[c]       <= 1'b1;
+          abort_pending[c] <= 1'b1;
+        end
+
+        // Walks
+        if (walk_error && walk_ended.owner == 4'(c)) index_error[c] <= 1'b1;
+        if (engine == ENGINE_WALK_DONE && context_id == 4'(c)) located_wait[c] <= 1'b1;
+        if (engine == ENGINE_IDLE && !(|abort_ready) && |located_ready && located_choice == 4'(c))
+          located_wait[c] <= 1'b0;
 
         // Rank results
         if (result_live && result_context == 4'(c))
@@ -1216,12 +1764,14 @@ module search_lane
           prefix_wanted[c] <= 1'b1;
           prefix_case[c]   <= CASE_EXACT;
           records_due[c]   <= '0;
+          located_wait[c]  <= 1'b0;
+          index_error[c]   <= 1'b0;
           generation[c]    <= !generation[c];
         end
       end
     end
 
-  assign idle = running && !hold_valid && !(|busy) && engine == ENGINE_IDLE && record_empty && inflight_empty
+  assign idle = running && !hold_valid && !(|busy) && !(|walk_live) && engine == ENGINE_IDLE && record_empty && inflight_empty
                 && !pick_valid && lookup_valid == '0 && returns_idle && !take_valid && !feed_low && !feed_high;
 
 endmodule

@@ -1,4 +1,4 @@
-// Search lane against the model's records, through lookup links and return pipes, with stalls and bank resets.
+// Search lane against the model's records, through lookup links and return pipes, with stalls, bank resets and walks.
 `timescale 1ns/1ps
 module lane_dev_tb;
   import seed_pkg::*;
@@ -66,6 +66,7 @@ module lane_dev_tb;
   int    slow_bank = -1;      // a bank that answers every lookup after slow_latency cycles
   int    slow_latency = 400;
   int    pop_stall = -1;      // percent of cycles a bank pops nothing, the stall setting if negative
+  bit    need_index_errors = 0;
   int    passed = 0, failed = 0;
   longint cycle = 0;
 
@@ -78,6 +79,7 @@ module lane_dev_tb;
 
   // INDEX IMAGES
   longint unsigned bank_words [4][$];
+  longint unsigned bank_samples [4][$];      // the sample region from 0x194000 on
   logic [23:0]     prefix_table_lo [16384], prefix_table_hi [16384];
   int              rows = 0;
 
@@ -112,6 +114,12 @@ module lane_dev_tb;
       file = $fopen($sformatf("%s/index/bank%0d.bin", case_dir, bank), "rb");
       if (file == 0) $fatal(1, "cannot open bank image %0d", bank);
       for (int w = 0; w < words; w++) bank_words[bank].push_back(read_le(file, 8));
+      if ($fseek(file, int'(SAMPLE_BASE) * 8, 0) == 0)
+        while (1) begin
+          longint unsigned value = read_le(file, 8);
+          if ($feof(file)) break;
+          bank_samples[bank].push_back(value);
+        end
       $fclose(file);
     end
 
@@ -127,31 +135,34 @@ module lane_dev_tb;
   // SEEDS
   typedef struct {
     logic [63:0] forward, reverse;
-    int          length, budget, mismatch, index, read;
+    int          length, budget, mismatch, locate, index, read;
     logic [71:0] header;
-    logic [71:0] variants [$];
+    logic [71:0] records [$];          // the records that follow the header
     int          slot;
     bit          done;
   } seed_t;
 
   seed_t seeds [$];
+  int    located_seeds = 0, index_error_seeds = 0;
 
   task automatic load_seeds();
-    int file, count, variants;
+    int file, count, following;
     string word;
     file = $fopen(stimulus_path, "r");
     if (file == 0) $fatal(1, "cannot open %s", stimulus_path);
     while (1) begin
       seed_t seed;
-      count = $fscanf(file, "%s %h %h %d %d %d %d %d %h %d", word, seed.forward, seed.reverse, seed.length,
-                      seed.budget, seed.mismatch, seed.index, seed.read, seed.header, variants);
+      count = $fscanf(file, "%s %h %h %d %d %d %d %d %d %h %d", word, seed.forward, seed.reverse, seed.length,
+                      seed.budget, seed.mismatch, seed.locate, seed.index, seed.read, seed.header, following);
       if (count <= 0) break;
-      if (count != 10 || word != "seed") $fatal(1, "unparsed stimulus line %0d", seeds.size() + 1);
-      for (int v = 0; v < variants; v++) begin
+      if (count != 11 || word != "seed") $fatal(1, "unparsed stimulus line %0d", seeds.size() + 1);
+      for (int v = 0; v < following; v++) begin
         logic [71:0] record;
-        if ($fscanf(file, "%h", record) != 1) $fatal(1, "short variant list at seed %0d", seeds.size());
-        seed.variants.push_back(record);
+        if ($fscanf(file, "%h", record) != 1) $fatal(1, "short record list at seed %0d", seeds.size());
+        seed.records.push_back(record);
       end
+      if (seed.header[71:70] != 2'd0) located_seeds++;
+      if (seed.header[66:64] == STATUS_INDEX_ERROR) index_error_seeds++;
       seeds.push_back(seed);
     end
     $fclose(file);
@@ -187,6 +198,7 @@ module lane_dev_tb;
         seed_length   = 6'(seeds[s].length);
         seed_budget   = 4'(seeds[s].budget);
         seed_mismatch = seeds[s].mismatch != 0;
+        seed_locate   = seeds[s].locate != 0;
         seed_slot     = 11'(seeds[s].slot);
         seed_tag      = 6'(s % 64);
         seed_index    = 8'(seeds[s].index);
@@ -227,7 +239,8 @@ module lane_dev_tb;
   // popped them, one word a cycle into its own return pipe.
   typedef struct {
     longint      due;
-    logic [3:0]  context_id;
+    logic [3:0]  context_id;       // the walk slot for a walk record
+    logic [3:0]  owner;            // context of the seed the record serves
     logic [1:0]  target;
     logic [35:0] words [$];
     logic [4:0]  indexes [$];
@@ -241,6 +254,9 @@ module lane_dev_tb;
   int      lookups_sent = 0, aborted_records = 0, abort_episodes = 0;
   bit      abort_flag [16];
   bit      hold_back [16][2];          // delay the next record of this context and target slot
+  int      walk_outstanding [8];       // walk lookups sent and records not yet wholly returned
+  logic [3:0] walk_context [8];        // context that owns each walk slot, read from the lane
+  int      walk_lookups = 0, sample_lookups = 0, walk_aborted_records = 0;
 
   always @(negedge clk)
     for (int b = 0; b < 4; b++)
@@ -266,8 +282,24 @@ module lane_dev_tb;
       automatic logic [3:0] context_id = lookup_data[39:36];
       automatic logic [1:0] target = lookup_data[41:40];
       if ($countones(lookup_valid) != 1) error($sformatf("lookup sent on links %b at once", lookup_valid));
-      if (target == 2'b00) error("lookup without a target");
-      if (lookup_data[35:32] > 9) error($sformatf("lookup of %0d symbol words", lookup_data[35:32]));
+      if (target == 2'b00) begin
+        // A walk lookup names its slot, and a slot has at most one lookup outstanding.
+        automatic int slot = context_id;
+        if (slot >= 8) error($sformatf("walk lookup of slot %0d", slot));
+        else begin
+          if (walk_outstanding[slot] != 0) error($sformatf("walk slot %0d sent a second lookup", slot));
+          walk_outstanding[slot]++;
+          walk_context[slot] = dut.walk_owner[slot][14:11];
+        end
+        if (lookup_data[42] && lookup_data[35:19] != '0) error("sample lookup with row fields set");
+        if (!lookup_data[42] && lookup_data[35:32] > 10) error($sformatf("walk lookup of %0d symbol words", lookup_data[35:32]));
+        walk_lookups++;
+        if (lookup_data[42]) sample_lookups++;
+      end else begin
+        if (lookup_data[42]) error("search lookup with the sample bit set");
+        if (lookup_data[35:32] > 9) error($sformatf("lookup of %0d symbol words", lookup_data[35:32]));
+        abort_flag[context_id] = 0;
+      end
       for (int s = 0; s < 2; s++)
         if (target[s] && outstanding[context_id][s] != 0)
           // A reused context must never see a record of its previous seed.
@@ -278,7 +310,6 @@ module lane_dev_tb;
           outstanding[context_id][s]++;
           outstanding_bank[context_id][s] = bank;
         end
-      abort_flag[context_id] = 0;
       lookups_sent++;
     end
 
@@ -293,20 +324,28 @@ module lane_dev_tb;
         record.due        = cycle + (b == slow_bank ? slow_latency : $urandom_range(latency_max, 4));
         record.context_id = bank_data[b][39:36];
         record.target     = bank_data[b][41:40];
+        record.owner      = record.target == 2'b00 ? walk_context[record.context_id[2:0]] : record.context_id;
         record.aborted    = 0;
         for (int s = 0; s < 2; s++)
           if (record.target[s] && hold_back[record.context_id][s]) begin
             hold_back[record.context_id][s] = 0;
             record.due = cycle + 400;
           end
-        for (int k = 0; k < 16; k++)
-          if (counts[k]) begin
-            record.words.push_back(row < rows ? 36'(bank_words[b][base + k]) : '0);
-            record.indexes.push_back(5'(k));
+        if (bank_data[b][42]) begin
+          automatic int sample = bank_data[b][18:0];
+          if (sample >= bank_samples[b].size()) error($sformatf("sample word %0d of bank %0d is not loaded", sample, b));
+          record.words.push_back(sample < bank_samples[b].size() ? 36'(bank_samples[b][sample]) : '0);
+          record.indexes.push_back(5'd0);
+        end else begin
+          for (int k = 0; k < 16; k++)
+            if (counts[k]) begin
+              record.words.push_back(row < rows ? 36'(bank_words[b][base + k]) : '0);
+              record.indexes.push_back(5'(k));
+            end
+          for (int w = 0; w < bank_data[b][35:32]; w++) begin
+            record.words.push_back(row < rows ? 36'(bank_words[b][base + 16 + w]) : '0);
+            record.indexes.push_back(5'(16 + w));
           end
-        for (int w = 0; w < bank_data[b][35:32]; w++) begin
-          record.words.push_back(row < rows ? 36'(bank_words[b][base + 16 + w]) : '0);
-          record.indexes.push_back(5'(16 + w));
         end
         if (record.words.size() == 0) error("lookup of no word");
         bank_pending[b].push_back(record);
@@ -322,7 +361,7 @@ module lane_dev_tb;
   always @(posedge clk) begin
     if (rst_n && send_due) begin
       if (lookup_valid != 4'(1 << due_bank)
-          || $countones(lookup_data[31:16]) + int'(lookup_data[35:32]) != due_words)
+          || (lookup_data[42] ? 1 : $countones(lookup_data[31:16]) + int'(lookup_data[35:32])) != due_words)
         error($sformatf("reserved %0d words at bank %0d but sent lookup %b with %0d count and %0d symbol words",
                         due_words, due_bank, lookup_valid, $countones(lookup_data[31:16]), lookup_data[35:32]));
     end else if (rst_n && lookup_valid != '0) error("lookup sent without a reservation the cycle before");
@@ -351,6 +390,8 @@ module lane_dev_tb;
   task automatic retire(input record_t record);
     for (int s = 0; s < 2; s++)
       if (record.target[s] && outstanding[record.context_id][s] > 0) outstanding[record.context_id][s]--;
+    if (record.target == 2'b00 && walk_outstanding[record.context_id[2:0]] > 0)
+      walk_outstanding[record.context_id[2:0]]--;
   endtask
 
   always @(posedge clk)
@@ -368,17 +409,19 @@ module lane_dev_tb;
           automatic bit  last = w == stream[b].words.size() - 1;
           automatic bit  dead = stream[b].aborted || (cut_from[b] >= 0 && w >= cut_from[b]);
           automatic logic [3:0] context_id = stream[b].context_id;
+          automatic logic [3:0] owner = stream[b].owner;
           pipe_valid[b] <= 1;
           pipe_data[b]  <= {dead, last, w == 0, dead ? 5'd0 : stream[b].indexes[w], context_id, stream[b].target,
                             dead ? 36'd0 : stream[b].words[w]};
-          if (dead && !abort_flag[context_id]) begin
-            abort_flag[context_id] = 1;
+          if (dead && !abort_flag[owner]) begin
+            abort_flag[owner] = 1;
             abort_episodes++;
           end
           stream_word[b]++;
           if (last) begin
             retire(stream[b]);
             if (dead) aborted_records++;
+            if (dead && stream[b].target == 2'b00) walk_aborted_records++;
             streaming[b] = 0;
             cut_from[b]  = -1;
           end
@@ -388,7 +431,8 @@ module lane_dev_tb;
 
   // BANK RESET
   // The reset waits for a moment of the chosen kind: a context with one record queued at the bank
-  // and the other outstanding at another bank (split), or a record of the bank half streamed (cut).
+  // and the other outstanding at another bank (split), a record of the bank half streamed (cut), or
+  // a walk record queued at the bank or streaming from it (walk).
   // Every lookup the bank has popped is then answered aborted, and lookups still in its link are
   // popped after it reopens and answered normally.
   string abort_mode = "split";
@@ -405,6 +449,11 @@ module lane_dev_tb;
   endfunction
 
   function automatic bit abort_moment();
+    if (abort_mode == "walk") begin
+      foreach (bank_pending[abort_bank][r])
+        if (bank_pending[abort_bank][r].target == 2'b00) return 1;
+      return streaming[abort_bank] && stream[abort_bank].target == 2'b00;
+    end
     if (abort_mode == "cut")
       return streaming[abort_bank] && stream_word[abort_bank] > 0
              && stream_word[abort_bank] < stream[abort_bank].words.size() - 1;
@@ -498,6 +547,7 @@ module lane_dev_tb;
       prefix_pending.delete();
       prefix_rvalid = 0;
       for (int c = 0; c < 16; c++) outstanding[c] = '{0, 0};
+      for (int w = 0; w < 8; w++) walk_outstanding[w] = 0;
       $display("cycle %0d: core reset, %0d seeds lost", cycle, lost);
       repeat (3) @(negedge clk);
       rst_n = 1;
@@ -509,6 +559,7 @@ module lane_dev_tb;
   logic [71:0] slot_data [2048];
   bit          slot_written [2048];
   int          headers = 0, aborted_headers = 0, done_pulses = 0, aborted_pulses = 0;
+  int          located_headers = 0, index_error_headers = 0, index_error_pulses = 0;
   longint      first_seed_cycle = -1, last_header_cycle = 0;
 
   always @(posedge clk)
@@ -519,6 +570,7 @@ module lane_dev_tb;
   always @(posedge clk) begin
     if (seed_done) done_pulses++;
     if (seed_aborted) aborted_pulses++;
+    if (seed_index_error) index_error_pulses++;
     if (rec_valid && rec_ready) begin
       automatic int owner = slot_owner[rec_slot];
       if (owner < 0) error($sformatf("record to free slot %0d", rec_slot));
@@ -543,14 +595,16 @@ module lane_dev_tb;
             good = 0;
             $display("ERROR seed %0d: header %018h, expected %018h", owner, rec_data, expected);
           end
-          foreach (seed.variants[v]) begin
+          foreach (seed.records[v]) begin
             automatic int slot = (seed.slot + 1 + v) % 2048;
-            if (!slot_written[slot] || slot_data[slot] !== seed.variants[v]) begin
+            if (!slot_written[slot] || slot_data[slot] !== seed.records[v]) begin
               good = 0;
-              $display("ERROR seed %0d variant %0d: %018h, expected %018h", owner, v, slot_data[slot],
-                       seed.variants[v]);
+              $display("ERROR seed %0d record %0d: %018h, expected %018h", owner, v + 1, slot_data[slot],
+                       seed.records[v]);
             end
           end
+          if (rec_data[71:70] != 2'd0) located_headers++;
+          if (rec_data[66:64] == STATUS_INDEX_ERROR) index_error_headers++;
         end
         for (int k = 0; k < seed.budget; k++) begin
           slot_owner[(seed.slot + k) % 2048]   = -1;
@@ -578,6 +632,7 @@ module lane_dev_tb;
     void'($value$plusargs("slow_bank=%d", slow_bank));
     void'($value$plusargs("slow_latency=%d", slow_latency));
     void'($value$plusargs("pop_stall=%d", pop_stall));
+    need_index_errors = $test$plusargs("index_errors");
     load_index();
     load_seeds();
     $display("%0d seeds, %0d rows, stall %0d%%, latency up to %0d, abort at %0d", seeds.size(), rows, stall,
@@ -604,6 +659,13 @@ module lane_dev_tb;
                       abort_episodes));
     if (abort_at > 0 && abort_mode == "split" && split_contexts == 0) error("no context waited on two banks at the reset");
     if (abort_at > 0 && abort_mode == "cut" && cut_records == 0) error("the bank reset cut no record");
+    if (abort_at > 0 && abort_mode == "walk" && walk_aborted_records == 0) error("the bank reset aborted no walk record");
+    if (index_error_pulses != index_error_headers)
+      error($sformatf("%0d seed_index_error pulses for %0d index error headers", index_error_pulses, index_error_headers));
+    if (located_seeds > 0 && located_headers == 0) error("no located seed was checked");
+    if (need_index_errors && index_error_headers == 0) error("no index error header was checked");
+    for (int w = 0; w < 8; w++)
+      if (walk_outstanding[w] != 0) error($sformatf("walk slot %0d still outstanding", w));
     if (link_idle != 4'hF || pipe_idle != 4'hF) error("a link or pipe still holds a transfer at the end");
     if (slow_bank >= 0 && room_low_cycles == 0) error("no return queue ran out of room, so the room rule went unchecked");
     if (pop_stall >= 50 && credit_full_cycles == 0) error("no link ran out of credits, so the credit count went unchecked");
@@ -614,6 +676,8 @@ module lane_dev_tb;
              cycle, headers, aborted_headers, lost, lookups_sent, aborted_records);
     $display("%0d reservations, %0d cycles with a return queue short of room, %0d link-cycles out of credits",
              reservations, room_low_cycles, credit_full_cycles);
+    $display("%0d located headers of %0d located seeds, %0d index errors, %0d walk lookups, %0d samples, %0d aborted walk records",
+             located_headers, located_seeds, index_error_headers, walk_lookups, sample_lookups, walk_aborted_records);
     $display("rate %0d seeds in %0d cycles", headers, last_header_cycle - first_seed_cycle);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane test failed");

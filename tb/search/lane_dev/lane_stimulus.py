@@ -3,6 +3,7 @@ import sys
 
 CODES = {"A": 0, "C": 1, "G": 2, "T": 3}
 STATUS_AMBIGUOUS = 3
+LOCATE_BUDGET = 5
 
 
 def pack(bases):
@@ -22,8 +23,8 @@ def main(script_path, expected_path, out_path):
             else:
                 batches[-1].append(int(fields[0], 16))
 
-    settings = {"length": 20, "stride": 10, "budget": 4, "mismatch": 1}
-    limits = {"length": (14, 32), "stride": (1, 255), "budget": (1, 8), "mismatch": (0, 1)}
+    settings = {"length": 20, "stride": 10, "budget": 4, "mismatch": 1, "locate": 0}
+    limits = {"length": (14, 32), "stride": (1, 255), "budget": (1, 8), "mismatch": (0, 1), "locate": (0, 1)}
     latched = None
     reads = []
     batch = 0
@@ -36,7 +37,10 @@ def main(script_path, expected_path, out_path):
             if fields[0] in settings:
                 value = int(fields[1])
                 low, high = limits[fields[0]]
-                if low <= value <= high:
+                # A write that would leave locate set with a budget below 5 is refused.
+                refused = (fields[0] == "budget" and settings["locate"] and value < LOCATE_BUDGET) or \
+                          (fields[0] == "locate" and value == 1 and settings["budget"] < LOCATE_BUDGET)
+                if low <= value <= high and not refused:
                     settings[fields[0]] = value
             elif fields[0] == "batch":
                 latched = dict(settings)
@@ -59,9 +63,9 @@ def main(script_path, expected_path, out_path):
                             continue
                         forward = [CODES[b] for b in text]
                         reverse = [3 - b for b in reversed(forward)]
-                        out.write("seed %016x %016x %d %d %d %d %d %018x %d%s\n" % (
+                        out.write("seed %016x %016x %d %d %d %d %d %d %018x %d%s\n" % (
                             pack(forward), pack(reverse), length, latched["budget"], latched["mismatch"],
-                            seed_number, read_number, header, len(variants),
+                            latched["locate"], seed_number, read_number, header, len(variants),
                             "".join(" %018x" % v for v in variants)))
                         seeds += 1
                 if cursor != len(records):
