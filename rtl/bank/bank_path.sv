@@ -8,7 +8,7 @@ module bank_path
   // LOOKUPS, [bank][lane]
   input  logic [3:0][3:0]        lookup_valid,
   output logic [3:0][3:0]        lookup_ready,
-  input  logic [3:0][3:0][41:0]  lookup_data,
+  input  logic [3:0][3:0][42:0]  lookup_data,
 
   // RETURNS, [bank][lane]
   output logic [3:0][3:0]        return_valid,
@@ -50,7 +50,7 @@ module bank_path
 
     // BANK PORT
     logic                        request_valid, request_valid_sram, request_ready_sram;
-    logic [40:0]                 request_data, request_data_sram;
+    logic [41:0]                 request_data, request_data_sram;
     logic [2:0]                  request_space, write_space;
     logic                        write_valid, write_valid_sram, write_ready_sram;
     logic [56:0]                 write_data, write_data_sram;
@@ -73,7 +73,7 @@ module bank_path
     // CROSSINGS
     // Every writer counts its own room, so no ready output of a writing side is used.
     /* verilator lint_off PINCONNECTEMPTY */
-    bank_crossing #(.WIDTH(41), .DEPTH_LOG2(2)) lookup_crossing (
+    bank_crossing #(.WIDTH(42), .DEPTH_LOG2(2)) lookup_crossing (
       .write_clk(core_clk), .write_rst_n(bank_rst_n), .write_valid(request_valid),
       .write_ready(), .write_data(request_data), .write_space(request_space),
       .read_clk(sram_clk), .read_rst_n(domain_rst_n), .read_valid(request_valid_sram),

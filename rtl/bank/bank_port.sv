@@ -7,7 +7,7 @@ module bank_port (
   // LOOKUP BUFFERS
   input  logic [3:0]        lookup_valid,
   output logic [3:0]        lookup_ready,
-  input  logic [3:0][41:0]  lookup_data,
+  input  logic [3:0][42:0]  lookup_data,       // bit 42 marks a sample lookup
 
   // RETURN PIPES
   output logic [3:0]        return_valid,
@@ -24,7 +24,7 @@ module bank_port (
 
   // LOOKUP CROSSING
   output logic              request_valid,
-  output logic [40:0]       request_data,      // {words, symbols, counts, row group}
+  output logic [41:0]       request_data,      // {sample, words, symbols, counts, row group}
   input  logic [2:0]        request_space,
 
   // LOAD CROSSING
@@ -82,7 +82,7 @@ module bank_port (
   // a read, so it is answered with the others. Nothing is popped from the buffers until the list
   // has been answered and the bank is open again.
   logic        pick_valid, pick_free, send, park, request_room;
-  logic [41:0] pick_data;
+  logic [42:0] pick_data;
   logic [1:0]  pick_lane, choice;
   logic [4:0]  pick_words;
   logic [5:0]  list_count;
@@ -111,10 +111,11 @@ module bank_port (
 
   // LOOKUP CROSSING WRITE
   // Room is taken from the crossing's free count of the last cycle less a write of the last cycle,
-  // which is never more than the room of this cycle.
-  assign pick_words    = popcount16(pick_data[31:16]) + 5'(pick_data[35:32]);
+  // which is never more than the room of this cycle. A sample lookup is one word whatever its
+  // count mask field holds, because that field carries bits 18:16 of s div 4.
+  assign pick_words    = pick_data[42] ? 5'd1 : popcount16(pick_data[31:16]) + 5'(pick_data[35:32]);
   assign request_valid = send;
-  assign request_data  = {pick_words, pick_data[35:0]};
+  assign request_data  = {pick_data[42], pick_words, pick_data[35:0]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) request_room <= 1'b0;

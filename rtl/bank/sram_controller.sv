@@ -9,7 +9,7 @@ module sram_controller
 
   input  logic               request_valid,
   output logic               request_ready,
-  input  logic [40:0]        request_data,           // {words, symbols, counts, row group}
+  input  logic [41:0]        request_data,           // {sample, words, symbols, counts, row group}
 
   input  logic               write_valid,
   output logic               write_ready,
@@ -99,7 +99,7 @@ module sram_controller
   // WAITING LOOKUP
   // A lookup waits in a register between the crossing and the current lookup, so that the
   // crossing's LUT-RAM read does not reach the row address adder.
-  logic [40:0] waiting_data;
+  logic [41:0] waiting_data;
 
   assign advance       = waiting_valid && (!current_valid || (read_go && word_last));
   assign request_ready = issue_rst_n && (!waiting_valid || advance);
@@ -117,6 +117,13 @@ module sram_controller
   assign group    = waiting_data[15:0];
   assign row_base = {1'b0, group, 4'd0} + {2'b0, group, 3'd0} + {4'b0, group, 1'b0};
 
+  // A sample lookup reads one word, at SAMPLE_BASE plus s div 4 from bits 18:0. Its mask is set
+  // to count word 0 alone, which gives the word index 0 at that address.
+  logic        sample;
+  logic [20:0] lookup_base;
+  assign sample      = waiting_data[41];
+  assign lookup_base = sample ? SAMPLE_BASE + 21'(waiting_data[18:0]) : row_base;
+
   always_ff @(posedge clk or negedge issue_rst_n)
     if (!issue_rst_n) begin
       current_valid   <= 1'b0;
@@ -129,10 +136,10 @@ module sram_controller
     end else if (advance) begin
       // a lookup with no word to read returns no record
       current_valid   <= waiting_data[40:36] != 0;
-      current_mask    <= waiting_data[31:16];
+      current_mask    <= sample ? 16'h0001 : waiting_data[31:16];
       current_symbols <= waiting_data[35:32];
       current_symbol  <= '0;
-      current_base    <= row_base;
+      current_base    <= lookup_base;
       current_first   <= 1'b1;
       current_left    <= waiting_data[40:36];
     end else if (read_go) begin

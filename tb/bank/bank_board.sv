@@ -52,7 +52,8 @@ module bank_board #(
   always @(to_sram_on, sram_on)
     if (to_sram_on && sram_on) contention++;
 
-  zbt_sram #(.BANK(BANK), .DEPTH_LOG2(16)) sram (
+  // The model holds every word of the part, so a sample read decodes all 21 address bits.
+  zbt_sram #(.BANK(BANK), .DEPTH_LOG2(21)) sram (
     .clk(sram_clk), .addr(addr), .dq(sram_dq), .ce_n(ce_n), .we_n(we_n), .adv_ld_n(adv_ld_n),
     .oe_n(oe_n));
 endmodule

@@ -14,6 +14,7 @@ module bank_port_tb;
   localparam int ROW_GROUPS    = 2500;        // groups read by lookups
   localparam int SCRATCH       = 65000;       // load targets, groups 2500 to 2519
   localparam int RESET_GRACE   = 8;           // core cycles for a bank reset to reach its port
+  localparam int SAMPLES       = 319632;      // largest sample count of one bank
 
   // CLOCKS
   logic core_clk = 0, sram_clk = 0;
@@ -27,7 +28,7 @@ module bank_port_tb;
   logic                  core_rst_n = 0;
   logic [3:0]            sram_rst_n = '0;
   logic [3:0][3:0]       lookup_valid, lookup_ready;
-  logic [3:0][3:0][41:0] lookup_data;
+  logic [3:0][3:0][42:0] lookup_data;
   logic [3:0][3:0]       return_valid;
   logic [3:0][49:0]      return_data;
   logic [3:0]            load_valid, load_ready;
@@ -44,13 +45,13 @@ module bank_port_tb;
 
   // LINKS
   logic [3:0][3:0]       send_valid = '0, send_ready, link_idle;      // [bank][lane]
-  logic [3:0][3:0][41:0] send_data;
+  logic [3:0][3:0][42:0] send_data;
   logic [3:0][3:0]       lane_valid;                                  // [lane][bank]
   logic [3:0][3:0][49:0] lane_data;
 
   for (genvar bank = 0; bank < 4; bank++) begin : lookup_links
     for (genvar lane = 0; lane < 4; lane++) begin : lane_link
-      credit_link #(.WIDTH(42), .STAGES(LOOKUP_STAGES), .DEPTH(LOOKUP_DEPTH)) link (
+      credit_link #(.WIDTH(43), .STAGES(LOOKUP_STAGES), .DEPTH(LOOKUP_DEPTH)) link (
         .clk(core_clk), .rst_n(core_rst_n),
         .send_valid(send_valid[bank][lane]), .send_ready(send_ready[bank][lane]),
         .send_data(send_data[bank][lane]), .credit_return(), .idle(link_idle[bank][lane]),
@@ -105,6 +106,15 @@ module bank_port_tb;
   bank_board #(.BANK(3)) board3 (.clk_pad(sram_clk_pad[3]), .addr_pad(sram_addr_pad[3]),
     .ce_n_pad(sram_ce_n_pad[3]), .we_n_pad(sram_we_n_pad[3]), .adv_ld_n_pad(sram_adv_ld_n_pad[3]),
     .oe_n_pad(sram_oe_n_pad[3]), .fpga_value(fpga_value[3]), .fpga_float(fpga_float[3]), .fpga_dq(sram3_dq));
+
+  function automatic void sram_poke(input int bank, input int address, input logic [35:0] word);
+    case (bank)
+      0: board0.sram.poke(address, word);
+      1: board1.sram.poke(address, word);
+      2: board2.sram.poke(address, word);
+      default: board3.sram.poke(address, word);
+    endcase
+  endfunction
 
   function automatic logic [35:0] sram_content(input int bank, input int address);
     case (bank)
@@ -170,7 +180,10 @@ module bank_port_tb;
   endtask
 
   // LOOKUPS
+  // A sample lookup carries s div 4, the sample's word in its bank, in the low 19 bits of counts
+  // and group.
   typedef struct packed {
+    logic        sample;
     logic [1:0]  target;
     logic [3:0]  context_id;
     logic [3:0]  symbols;
@@ -191,11 +204,33 @@ module bank_port_tb;
   bit          quiet = 0;                     // drivers hold back
 
   function automatic int record_length(input lookup_t item);
-    return $countones(item.counts) + int'(item.symbols);
+    return item.sample ? 1 : $countones(item.counts) + int'(item.symbols);
+  endfunction
+
+  function automatic int sample_address(input lookup_t item);
+    return int'(SAMPLE_BASE) + int'({item.counts[2:0], item.group});
+  endfunction
+
+  // Sample words are written into the models as their lookups are queued, each a 24-bit position
+  // made up from its bank and address.
+  function automatic logic [35:0] sample_word(input int bank, input int address);
+    return {12'd0, 24'(address * 32'h9E3779B1 + bank * 32'h5A5A5A5)};
+  endfunction
+
+  function automatic void queue_item(input int lane, input int bank, input lookup_t item, input bit front = 0);
+    if (item.sample) sram_poke(bank, sample_address(item), sample_word(bank, sample_address(item)));
+    if (front) begin
+      to_send[lane].push_front(item);
+      send_bank[lane].push_front(bank);
+    end else begin
+      to_send[lane].push_back(item);
+      send_bank[lane].push_back(bank);
+    end
   endfunction
 
   function automatic int word_at(input lookup_t item, input int place);
     int seen = 0;
+    if (item.sample) return 0;
     for (int k = 0; k < 16; k++)
       if (item.counts[k]) begin
         if (seen == place) return k;
@@ -204,18 +239,30 @@ module bank_port_tb;
     return 16 + place - seen;
   endfunction
 
+  // Shape 5 is a sample lookup, with the first and last sample of a bank now and then.
   function automatic lookup_t make_lookup(input int lane, input int shape, input int group);
     lookup_t item;
+    item = '0;
     item.group = 16'(group);
     case (shape)
       0: item.counts = 16'(1) << $urandom_range(15, 0);
       1: item.counts = 16'h1111 << $urandom_range(3, 0);
       2: item.counts = 16'hFFFF;
       3: item.counts = '0;
-      default: item.counts = 16'($urandom);
+      4: item.counts = 16'($urandom);
+      default: item.sample = 1'b1;
     endcase
     item.symbols = shape == 2 ? 4'd9 : 4'($urandom_range(9, 0));
     if (item.counts == 0 && item.symbols == 0) item.symbols = 4'd1;
+    if (item.sample) begin
+      int number;
+      case ($urandom_range(7, 0))
+        0:       number = 0;
+        1:       number = SAMPLES - 1;
+        default: number = int'($urandom_range(SAMPLES - 1, 0));
+      endcase
+      {item.symbols, item.counts, item.group} = 36'(number);
+    end
     item.context_id = context_next[lane];
     item.target = 2'($urandom_range(3, 1));
     context_next[lane] = context_next[lane] + 1'b1;
@@ -225,14 +272,8 @@ module bank_port_tb;
   // Full rows (25 words) when long is set.
   task automatic queue_lookup(input int lane, input int bank, input bit long, input bit front = 0);
     lookup_t item;
-    item = make_lookup(lane, long ? 2 : $urandom_range(4, 0), $urandom_range(ROW_GROUPS - 1, 0));
-    if (front) begin
-      to_send[lane].push_front(item);
-      send_bank[lane].push_front(bank);
-    end else begin
-      to_send[lane].push_back(item);
-      send_bank[lane].push_back(bank);
-    end
+    item = make_lookup(lane, long ? 2 : $urandom_range(5, 0), $urandom_range(ROW_GROUPS - 1, 0));
+    queue_item(lane, bank, item, front);
   endtask
 
   // LANE DRIVERS
@@ -271,6 +312,8 @@ module bank_port_tb;
       if (reset_cycles[bank][i] + RESET_GRACE >= taken_cycle) return reset_cycles[bank][i];
     return 0;
   endfunction
+
+  int sample_records [4], sample_aborts [4];
 
   // POPS
   int taken_order [4][$];                     // lanes of the lookups a bank took, in order
@@ -325,6 +368,7 @@ module bank_port_tb;
         word_error(lane, bank, "abort", "aborted record without a bank reset after its lookup was taken");
       if (position[lane][bank] == 1) short_aborts[bank]++;
       else                           cut_records[bank]++;
+      if (entry.item.sample) sample_aborts[bank]++;
     end else begin
       int unsigned since;
       since = reset_since(bank, entry.taken_cycle);
@@ -332,6 +376,7 @@ module bank_port_tb;
         word_error(lane, bank, "taken", $sformatf("lookup taken at cycle %0d answered with data, its first word at cycle %0d, after the reset at %0d",
                    entry.taken_cycle, first_cycle[lane][bank], since));
       normal_records[bank]++;
+      if (entry.item.sample) sample_records[bank]++;
     end
     if (!record_bad[lane][bank]) passed++;
   endtask
@@ -385,9 +430,14 @@ module bank_port_tb;
               index = word_at(item, position[lane][bank]);
               if (int'(word[46:42]) != index)
                 word_error(lane, bank, "word", $sformatf("index %0d, expected %0d", word[46:42], index));
-              if (word[35:0] != image[bank][int'(item.group) * 26 + index])
+              if (item.sample) begin
+                if (word[35:0] != sample_word(bank, sample_address(item)))
+                  word_error(lane, bank, "sample", $sformatf("sample at %06h read %09h, written %09h",
+                             sample_address(item), word[35:0], sample_word(bank, sample_address(item))));
+              end else if (word[35:0] != image[bank][int'(item.group) * 26 + index]) begin
                 word_error(lane, bank, "word", $sformatf("group %0d word %0d read %09h, image %09h", item.group,
                            index, word[35:0], image[bank][int'(item.group) * 26 + index]));
+              end
               if (word[48] != (position[lane][bank] == length - 1))
                 word_error(lane, bank, "flags", $sformatf("last flag at word %0d of %0d", position[lane][bank] + 1,
                            length));
@@ -689,6 +739,8 @@ module bank_port_tb;
       cut_records[bank] = 0;
       short_aborts[bank] = 0;
       strays[bank] = 0;
+      sample_records[bank] = 0;
+      sample_aborts[bank] = 0;
     end
     $display("%0t: %s", $time, name);
   endtask
@@ -722,13 +774,15 @@ module bank_port_tb;
     bank_reset(bank);
   endtask
 
-  // One-word records, so that the return crossing holds as many records as its entries allow.
+  // One-word records, so that the return crossing holds as many records as its entries allow. A
+  // third of them are samples.
   task automatic queue_short(input int lane, input int bank);
     lookup_t item;
-    item = make_lookup(lane, $urandom_range(1, 0) != 0 ? 0 : 3, $urandom_range(ROW_GROUPS - 1, 0));
-    item.symbols = item.counts == 0 ? 4'd1 : 4'd0;
-    to_send[lane].push_back(item);
-    send_bank[lane].push_back(bank);
+    int      shape;
+    shape = $urandom_range(2, 0) == 0 ? 5 : $urandom_range(1, 0) != 0 ? 0 : 3;
+    item = make_lookup(lane, shape, $urandom_range(ROW_GROUPS - 1, 0));
+    if (!item.sample) item.symbols = item.counts == 0 ? 4'd1 : 4'd0;
+    queue_item(lane, bank, item);
   endtask
 
   // Pairs are let through until the list is full and the lookup crossing has room again, so that
@@ -796,6 +850,9 @@ module bank_port_tb;
     check(normal_records[0] + normal_records[1] + normal_records[2] + normal_records[3] == 3000, "records",
           $sformatf("%0d normal records of 3000", normal_records[0] + normal_records[1] + normal_records[2] +
           normal_records[3]));
+    check(sample_records[0] > 0 && sample_records[1] > 0 && sample_records[2] > 0 && sample_records[3] > 0, "sample",
+          $sformatf("sample records %0d %0d %0d %0d, every bank must return some", sample_records[0],
+          sample_records[1], sample_records[2], sample_records[3]));
 
     // Bank reset in mid-traffic, and a lookup sent in the first cycle the link allows after it
     start_phase("bank 2 reset in traffic");
@@ -894,13 +951,17 @@ module bank_port_tb;
     check(short_aborts[FILL_BANK] == LIST_DEPTH + 1 && cut_records[FILL_BANK] == 0, "abort",
           $sformatf("%0d one-word and %0d cut aborted records, expected %0d and 0", short_aborts[FILL_BANK],
           cut_records[FILL_BANK], LIST_DEPTH + 1));
+    check(sample_aborts[FILL_BANK] > 0 && sample_records[FILL_BANK] > 0, "sample",
+          $sformatf("%0d sample lookups aborted and %0d answered with data around the reset, both must occur",
+          sample_aborts[FILL_BANK], sample_records[FILL_BANK]));
     check(normal_records[FILL_BANK] == 4 * FILL_PER_LANE - (LIST_DEPTH + 1), "records",
           $sformatf("%0d records with data after the reset, expected %0d", normal_records[FILL_BANK],
           4 * FILL_PER_LANE - (LIST_DEPTH + 1)));
     check(link_idle[FILL_BANK] == 4'hF, "credit", $sformatf("links to bank %0d idle only for lanes %b", FILL_BANK,
           link_idle[FILL_BANK]));
-    $display("  bank %0d: %0d normal, %0d cut, %0d one-word aborted after a reset with the list full", FILL_BANK,
-             normal_records[FILL_BANK], cut_records[FILL_BANK], short_aborts[FILL_BANK]);
+    $display("  bank %0d: %0d normal, %0d cut, %0d one-word aborted after a reset with the list full, %0d and %0d of them samples",
+             FILL_BANK, normal_records[FILL_BANK], cut_records[FILL_BANK], short_aborts[FILL_BANK],
+             sample_records[FILL_BANK], sample_aborts[FILL_BANK]);
 
     // Load words through links of LOAD_STAGES registers, counted only once in the SRAM
     start_phase("load writes");

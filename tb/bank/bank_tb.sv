@@ -12,6 +12,7 @@ module bank_tb;
   localparam int LOAD_STAGES   = 2;
   localparam int LINK_DEPTH    = 2 * LOOKUP_STAGES + 4;
   localparam logic [35:0] ALTERNATE = 36'hF_0F0F_0F0F;
+  localparam int SAMPLES       = 319632;    // largest sample count of one bank
 
   // CLOCKS
   logic core_clk = 0, sram_clk = 0;
@@ -22,7 +23,7 @@ module bank_tb;
   logic core_rst_n = 0;
   logic [3:0] sram_rst_n = '0;
   logic [3:0][3:0]       lookup_valid, lookup_ready;
-  logic [3:0][3:0][41:0] lookup_data;
+  logic [3:0][3:0][42:0] lookup_data;
   logic [3:0][3:0]       return_valid;
   logic [3:0][49:0]      return_data;
   logic [3:0]            load_valid, load_ready;
@@ -41,7 +42,7 @@ module bank_tb;
   // As at the top level: a credit link per lane and bank for lookups, a pipe per bank and lane
   // for returns, and a credit link per bank for load words.
   logic [3:0][3:0]       send_lookup = '0;             // [bank][lane]
-  logic [3:0][41:0]      send_lookup_data;             // [lane]
+  logic [3:0][42:0]      send_lookup_data;             // [lane]
   logic [3:0][3:0]       lookup_send_ready, lookup_link_idle;
   logic [3:0][3:0]       received_valid, return_pipe_idle;
   logic [3:0][3:0][49:0] received_data;
@@ -51,7 +52,7 @@ module bank_tb;
   for (genvar bank = 0; bank < 4; bank++) begin : links
     for (genvar lane = 0; lane < 4; lane++) begin : lane_links
       /* verilator lint_off PINCONNECTEMPTY */
-      credit_link #(.WIDTH(42), .STAGES(LOOKUP_STAGES), .DEPTH(LINK_DEPTH)) lookup_link (
+      credit_link #(.WIDTH(43), .STAGES(LOOKUP_STAGES), .DEPTH(LINK_DEPTH)) lookup_link (
         .clk(core_clk), .rst_n(core_rst_n),
         .send_valid(send_lookup[bank][lane]), .send_ready(lookup_send_ready[bank][lane]),
         .send_data(send_lookup_data[lane]), .credit_return(), .idle(lookup_link_idle[bank][lane]),
@@ -149,7 +150,10 @@ module bank_tb;
   endfunction
 
   // LOOKUP TRAFFIC
+  // A sample lookup carries s div 4, the sample's word in its bank, in the low 19 bits of counts
+  // and group.
   typedef struct packed {
+    logic        sample;
     logic [15:0] group;
     logic [15:0] counts;
     logic [3:0]  symbols;
@@ -159,7 +163,7 @@ module bank_tb;
   } lookup_t;
 
   lookup_t expected [4][4][$];                // [lane][bank], in issue order
-  logic [41:0] in_link [4][4][$];             // [lane][bank], sent and not yet popped by the bank
+  logic [42:0] in_link [4][4][$];             // [lane][bank], sent and not yet popped by the bank
   bit      traffic = 0;
   int      group_low = 0, group_high = ROW_GROUPS - 1;
   int      full_rows = 0;                     // read every word of the row
@@ -174,9 +178,22 @@ module bank_tb;
     return total;
   endfunction
 
+  // Samples are drawn from a generator of their own, so the phases without them draw the same
+  // traffic as the fault runs expect. The first and last sample of a bank come now and then.
+  int unsigned sample_state = 32'h2545_F491;
+  int          sample_percent = 0;
+
+  function automatic int unsigned sample_draw(input int unsigned range);
+    sample_state ^= sample_state << 13;
+    sample_state ^= sample_state >> 17;
+    sample_state ^= sample_state << 5;
+    return sample_state % range;
+  endfunction
+
   function automatic lookup_t random_lookup(input int lane);
     lookup_t item;
     int shape, base_index;
+    item = '0;
     item.group = 16'($urandom_range(group_high, group_low));
     shape = full_rows ? 3 : $urandom_range(4, 0);
     base_index = $urandom_range(3, 0);
@@ -192,14 +209,43 @@ module bank_tb;
     endcase
     item.symbols = full_rows ? 4'd9 : 4'($urandom_range(9, 0));
     if (item.counts == 0 && item.symbols == 0) item.symbols = 4'd1;
+    if (!full_rows && sample_draw(100) < sample_percent) begin
+      int number;
+      case (sample_draw(8))
+        0:       number = 0;
+        1:       number = SAMPLES - 1;
+        default: number = int'(sample_draw(SAMPLES));
+      endcase
+      item.sample = 1'b1;
+      {item.symbols, item.counts, item.group} = 36'(number);
+    end
     item.context_id = context_next[lane];
     item.target = 2'($urandom_range(3, 1));
     item.sent = longint'($time);
     return item;
   endfunction
 
-  function automatic logic [41:0] lookup_word(input lookup_t item);
-    return {item.target, item.context_id, item.symbols, item.counts, item.group};
+  function automatic logic [42:0] lookup_word(input lookup_t item);
+    return {item.sample, item.target, item.context_id, item.symbols, item.counts, item.group};
+  endfunction
+
+  function automatic int sample_address(input lookup_t item);
+    return int'(SAMPLE_BASE) + int'({item.counts[2:0], item.group});
+  endfunction
+
+  // Sample words are written into the models as their lookups are sent, each a 24-bit position
+  // made up from its bank and address.
+  function automatic logic [35:0] sample_word(input int bank, input int address);
+    return {12'd0, 24'(address * 32'h9E3779B1 + bank * 32'h5A5A5A5)};
+  endfunction
+
+  function automatic void sram_poke(input int bank, input int address, input logic [35:0] word);
+    case (bank)
+      0: board0.sram.poke(address, word);
+      1: board1.sram.poke(address, word);
+      2: board2.sram.poke(address, word);
+      default: board3.sram.poke(address, word);
+    endcase
   endfunction
 
   // RESET PROBES
@@ -225,10 +271,12 @@ module bank_tb;
   int      position [4][4];
   lookup_t current [4][4];
   int      words_checked = 0, records_checked = 0, aborted_records = 0, cut_records = 0;
+  int      sample_records = 0, sample_aborts = 0;
   int      strays = 0;
 
   function automatic int word_at(input lookup_t item, input int place);
     int seen = 0;
+    if (item.sample) return 0;
     for (int k = 0; k < 16; k++)
       if (item.counts[k]) begin
         if (seen == place) return k;
@@ -238,7 +286,7 @@ module bank_tb;
   endfunction
 
   function automatic int record_length(input lookup_t item);
-    return $countones(item.counts) + int'(item.symbols);
+    return item.sample ? 1 : $countones(item.counts) + int'(item.symbols);
   endfunction
 
   function automatic void word_error(input int lane, input int bank, input string kind, input string message);
@@ -274,6 +322,7 @@ module bank_tb;
       position[lane][bank] = 0;
       if (aborted) begin
         aborted_records++;
+        if (current[lane][bank].sample) sample_aborts++;
         if (!last) word_error(lane, bank, "abort", "aborted record of more than one word");
         if (index != 0 || word != 0) word_error(lane, bank, "abort", "aborted word not zero");
       end
@@ -290,11 +339,18 @@ module bank_tb;
     end else begin
       if (record_aborted[lane][bank]) word_error(lane, bank, "abort", "normal word after an aborted one");
       word_index = word_at(current[lane][bank], position[lane][bank]);
-      address = int'(current[lane][bank].group) * 26 + word_index;
+      address = current[lane][bank].sample ? sample_address(current[lane][bank])
+                                           : int'(current[lane][bank].group) * 26 + word_index;
       if (int'(index) != word_index)
         word_error(lane, bank, "word", $sformatf("index %0d, expected %0d", index, word_index));
-      if (!word_matches(bank, address, word))
+      if (current[lane][bank].sample) begin
+        if (word != sample_word(bank, address))
+          word_error(lane, bank, "sample", $sformatf("sample at %06h read %09h, written %09h", address, word,
+                     sample_word(bank, address)));
+        sample_records++;
+      end else if (!word_matches(bank, address, word)) begin
         word_error(lane, bank, "word", $sformatf("word %06h read %09h", address, word));
+      end
     end
     if (context_id != current[lane][bank].context_id || target != current[lane][bank].target)
       word_error(lane, bank, "word", "context or target differs inside a record");
@@ -394,6 +450,7 @@ module bank_tb;
 
       if (sending) begin
         item = random_lookup(lane);
+        if (item.sample) sram_poke(bank, sample_address(item), sample_word(bank, sample_address(item)));
         expected[lane][bank].push_back(item);
         in_link[lane][bank].push_back(lookup_word(item));
         context_next[lane] = context_next[lane] + 1'b1;
@@ -640,6 +697,23 @@ module bank_tb;
     run_traffic(2000);
     drain("scratch readback");
 
+    // Sample lookups among row lookups, through a hard reset of bank 1 and a soft reset of bank 2
+    group_low = 0;
+    group_high = ROW_GROUPS - 1;
+    full_rows = 0;
+    sample_percent = 40;
+    send_percent = 90;
+    run_traffic(2000);
+    hard_reset(1);
+    run_traffic(1500);
+    settle_probes("bank 1 with samples");
+    soft_reset(2);
+    run_traffic(1500);
+    settle_probes("bank 2 with samples");
+    drain("samples");
+    sample_percent = 0;
+    send_percent = 33;
+
     // SUMMARY
     // The models' own protocol reports are checked in the log, because their contention check
     // gives false reports under Verilator; the board check above it stands in for it.
@@ -649,10 +723,13 @@ module bank_tb;
     check(records_checked > 2000, "records", $sformatf("only %0d records", records_checked));
     check(aborted_records > 0 && cut_records > 0, "abort",
           $sformatf("%0d aborted records, %0d of them cut, both must occur", aborted_records, cut_records));
-    check(probes_presented == 12 && probes_returned == 12, "probe",
-          $sformatf("%0d reset probes presented, %0d returned, of 12", probes_presented, probes_returned));
+    check(sample_records > 0 && sample_aborts > 0, "sample",
+          $sformatf("%0d sample records with data and %0d aborted, both must occur", sample_records, sample_aborts));
+    check(probes_presented == 16 && probes_returned == 16, "probe",
+          $sformatf("%0d reset probes presented, %0d returned, of 16", probes_presented, probes_returned));
     $display("%0d records, %0d words checked; %0d aborted records, %0d cut; %0d stray words; reset probes %0d returned",
              records_checked, words_checked, aborted_records, cut_records, strays, probes_returned);
+    $display("%0d sample records with data, %0d aborted", sample_records, sample_aborts);
     $display("peak outstanding lookups %0d %0d %0d %0d; peak return crossing entries %0d %0d %0d %0d of 16",
              list_peak[0], list_peak[1], list_peak[2], list_peak[3],
              reply_peak[0], reply_peak[1], reply_peak[2], reply_peak[3]);

@@ -9,7 +9,7 @@ module bank_xcheck_tb;
   logic core_rst_n = 0;
   logic [3:0] sram_rst_n = '0;
   logic [3:0][3:0]       lookup_ready, return_valid;
-  logic [3:0][3:0][41:0] lookup_data;
+  logic [3:0][3:0][42:0] lookup_data;
   logic [3:0][49:0]      return_data;
   logic [3:0]            load_ready, stray_word;
   logic [3:0][56:0]      load_data = '0;
@@ -31,7 +31,7 @@ module bank_xcheck_tb;
     load_valid = '0;
     load_valid[0] = core_rst_n && !load_sent;
     lookup_data = '0;
-    lookup_data[2][1] = {2'd1, 4'd3, 4'd2, 16'h0003, 16'd7};
+    lookup_data[2][1] = {1'b0, 2'd1, 4'd3, 4'd2, 16'h0003, 16'd7};
   end
 
   always @(posedge core_clk) begin
