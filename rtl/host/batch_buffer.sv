@@ -15,6 +15,7 @@ module batch_buffer
   input  logic [7:0]  stride,
   input  logic [3:0]  budget,
   input  logic        mismatch,
+  input  logic        locate,
   output logic        full,
   output logic        empty,
   output logic [15:0] batch_limit,
@@ -28,7 +29,8 @@ module batch_buffer
   output logic [5:0]  batch_length,
   output logic [7:0]  batch_stride,
   output logic [3:0]  batch_budget,
-  output logic        batch_mismatch
+  output logic        batch_mismatch,
+  output logic        batch_locate
 );
   localparam int SLOTS = BATCH_SLOTS;
 
@@ -38,6 +40,7 @@ module batch_buffer
     logic [7:0]  stride;
     logic [3:0]  budget;
     logic        mismatch;
+    logic        locate;
   } slot_t;
 
   logic [7:0]  memory [SLOTS * 2048];
@@ -60,7 +63,7 @@ module batch_buffer
     if (write_enable) memory[{fill_slot, write_offset}] <= write_data;
 
   always_ff @(posedge clk)
-    if (take) slots[fill_slot] <= '{take_length, seed_length, stride, budget, mismatch};
+    if (take) slots[fill_slot] <= '{take_length, seed_length, stride, budget, mismatch, locate};
 
   // STREAM
   // The block RAM read register feeds an output skid stage, so the RAM's long clock-to-output
@@ -121,6 +124,7 @@ module batch_buffer
     logic [7:0] stride;
     logic [3:0] budget;
     logic       mismatch;
+    logic       locate;
   } byte_t;
 
   byte_t staged, spare, presented;
@@ -133,6 +137,7 @@ module batch_buffer
     staged.stride      = current.stride;
     staged.budget      = current.budget;
     staged.mismatch    = current.mismatch;
+    staged.locate      = current.locate;
   end
 
   assign stage_ready = !spare_valid;
@@ -163,4 +168,5 @@ module batch_buffer
   assign batch_stride   = presented.stride;
   assign batch_budget   = presented.budget;
   assign batch_mismatch = presented.mismatch;
+  assign batch_locate   = presented.locate;
 endmodule

@@ -28,6 +28,7 @@ module host_port
   output logic [7:0]        batch_stride,
   output logic [3:0]        batch_budget,
   output logic              batch_mismatch,
+  output logic              batch_locate,
 
   input  logic              result_valid,
   output logic              result_ready,
@@ -65,6 +66,7 @@ module host_port
   input  logic              read_done,
   input  logic [3:0]        seed_done,
   input  logic [3:0]        seed_aborted,
+  input  logic [3:0]        seed_index_error,
   input  logic              result_resent
 );
   // CORE INPUTS
@@ -72,7 +74,7 @@ module host_port
   // at a flip-flop. engine_idle is also cleared for the cycle after a transfer into the engine, as
   // it is at its source, so the extra cycle cannot show a stale idle.
   logic       engine_idle_seen, load_idle_seen, read_done_seen, result_resent_seen, rx_clock_lost_seen;
-  logic [3:0] sram_in_reset_seen, seed_done_seen, seed_aborted_seen, stray_word_seen;
+  logic [3:0] sram_in_reset_seen, seed_done_seen, seed_aborted_seen, index_error_seen, stray_word_seen;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -82,6 +84,7 @@ module host_port
       read_done_seen     <= 1'b0;
       seed_done_seen     <= '0;
       seed_aborted_seen  <= '0;
+      index_error_seen   <= '0;
       result_resent_seen <= 1'b0;
       rx_clock_lost_seen <= 1'b1;
       stray_word_seen    <= '0;
@@ -92,6 +95,7 @@ module host_port
       read_done_seen     <= read_done;
       seed_done_seen     <= seed_done;
       seed_aborted_seen  <= seed_aborted;
+      index_error_seen   <= seed_index_error;
       result_resent_seen <= result_resent;
       rx_clock_lost_seen <= rx_clock_lost;
       stray_word_seen    <= stray_word;
@@ -174,7 +178,7 @@ module host_port
   logic        load_done;
   logic [15:0] reg_address;
   logic [31:0] reg_write_data, reg_read_data, status_value, errors_value;
-  logic        mismatch_enable;
+  logic        mismatch_enable, locate_enable;
   logic [5:0]  seed_length;
   logic [7:0]  stride;
   logic [3:0]  budget;
@@ -187,7 +191,7 @@ module host_port
     .write_valid(reg_write_valid), .write_ready(reg_write_ready), .address(reg_address),
     .write_data(reg_write_data), .read_valid(reg_read_valid), .read_data(reg_read_data),
     .command_active(command_busy),
-    .search_mode, .mismatch_enable, .seed_length, .stride, .budget, .replay_timeout, .c2, .c1,
+    .search_mode, .mismatch_enable, .locate_enable, .seed_length, .stride, .budget, .replay_timeout, .c2, .c1,
     .prefix_wvalid, .prefix_windex, .prefix_wlo, .prefix_whi,
     .load_valid, .load_ready, .load_bank, .load_address, .load_data, .load_idle(load_idle_seen), .load_done,
     .soft_reset_rx, .soft_reset_tx, .soft_reset_core, .soft_reset_sram, .core_reset_pending,
@@ -195,6 +199,7 @@ module host_port
     .sram_in_reset(sram_in_reset_seen), .rx_clock_lost(rx_clock_lost_seen),
     .engine_idle(engine_idle_seen), .batch_empty,
     .read_done(read_done_seen), .seed_done(seed_done_seen), .seed_aborted(seed_aborted_seen),
+    .index_error(index_error_seen),
     .result_resent(result_resent_seen), .fcs_error, .dropped, .malformed, .flash_refused,
     .stray_word(stray_word_seen),
     .status_value, .errors_value, .mode_waiting,
@@ -207,10 +212,10 @@ module host_port
     .clk(core_clk), .rst_n(core_rst_n),
     .write_enable(batch_write), .write_offset(fill_offset), .write_data(fill_data),
     .take(batch_take), .take_length(taken_length),
-    .seed_length, .stride, .budget, .mismatch(mismatch_enable),
+    .seed_length, .stride, .budget, .mismatch(mismatch_enable), .locate(locate_enable),
     .full(batch_full), .empty(batch_empty), .batch_limit, .limit_grew,
     .batch_valid, .batch_ready, .batch_data, .batch_last,
-    .batch_length, .batch_stride, .batch_budget, .batch_mismatch
+    .batch_length, .batch_stride, .batch_budget, .batch_mismatch, .batch_locate
   );
 
   // COMMANDS

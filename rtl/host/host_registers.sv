@@ -17,6 +17,7 @@ module host_registers
   // SETTINGS
   output logic              search_mode,
   output logic              mismatch_enable,
+  output logic              locate_enable,
   output logic [5:0]        seed_length,
   output logic [7:0]        stride,
   output logic [3:0]        budget,
@@ -57,6 +58,7 @@ module host_registers
   input  logic              read_done,
   input  logic [3:0]        seed_done,
   input  logic [3:0]        seed_aborted,
+  input  logic [3:0]        index_error,
   input  logic              result_resent,
   input  logic              fcs_error,
   input  logic              dropped,
@@ -99,7 +101,10 @@ module host_registers
   localparam logic [15:0] ERRORS         = 16'h20C;
   localparam logic [15:0] RESENT         = 16'h210;
   localparam logic [15:0] STRAY_WORDS    = 16'h214;
-  localparam logic [31:0] DEVICE_ID      = 32'h5EED0001;
+  localparam logic [15:0] INDEX_ERRORS   = 16'h218;
+  localparam logic [31:0] DEVICE_ID      = 32'h5EED0102;
+
+  localparam logic [3:0]  LOCATE_BUDGET  = 4'd5;          // smallest B while locate is set
 
   logic        index_incomplete, refused_flag, rx_lost_flag, rx_lost_seen;
   logic [13:0] prefix_address;
@@ -107,7 +112,7 @@ module host_registers
   logic [1:0]  sram_bank;
   logic [20:0] sram_address;
   logic [3:0]  sram_high;
-  logic [31:0] reads_done, seeds_done, seeds_aborted, resent, stray_words;
+  logic [31:0] reads_done, seeds_done, seeds_aborted, resent, stray_words, index_errors;
   logic [7:0]  fcs_errors, drops, malformed_frames, refusals;
 
   // DECODE
@@ -137,11 +142,13 @@ module host_registers
 
   always_comb
     case (address)
-      CONTROL:       refuse_now = write_data[0] && !search_mode && index_incomplete;
+      CONTROL:       refuse_now = (write_data[0] && !search_mode && index_incomplete) ||
+                                  (write_data[2] && budget < LOCATE_BUDGET);
       SEED_LENGTH:   refuse_now = |write_data[31:6] || write_data[5:0] < 6'(MIN_SEED) ||
                                   write_data[5:0] > 6'(MAX_SEED);
       STRIDE:        refuse_now = |write_data[31:8] || write_data[7:0] == 8'd0;
-      RECORD_BUDGET: refuse_now = |write_data[31:4] || write_data[3:0] == 4'd0 || write_data[3:0] > 4'd8;
+      RECORD_BUDGET: refuse_now = |write_data[31:4] || write_data[3:0] == 4'd0 || write_data[3:0] > 4'd8 ||
+                                  (locate_enable && write_data[3:0] < LOCATE_BUDGET);
       default:       refuse_now = window_now && search_mode;
     endcase
 
@@ -226,6 +233,7 @@ module host_registers
     if (!rst_n) begin
       search_mode        <= 1'b0;
       mismatch_enable    <= 1'b1;
+      locate_enable      <= 1'b0;
       seed_length        <= 6'd20;
       stride             <= 8'd10;
       budget             <= 4'd4;
@@ -269,7 +277,7 @@ module host_registers
       if (core_reset_pending && !command_active) core_reset_pending <= 1'b0;
 
       // SETTINGS
-      if (control_write) {mismatch_enable, search_mode} <= write_data[1:0];
+      if (control_write) {locate_enable, mismatch_enable, search_mode} <= write_data[2:0];
       if (plain_write && select.seed_length)    seed_length <= write_data[5:0];
       if (plain_write && select.stride)         stride <= write_data[7:0];
       if (plain_write && select.budget)         budget <= write_data[3:0];
@@ -376,6 +384,7 @@ module host_registers
       refusals         <= '0;
       refused_flag     <= 1'b0;
       stray_words      <= '0;
+      index_errors     <= '0;
     end else begin
       reads_done       <= reads_done + 32'(read_done);
       seeds_done       <= seeds_done + 32'(ones(seed_done));
@@ -386,6 +395,7 @@ module host_registers
       malformed_frames <= saturate(malformed_frames, malformed);
       refusals         <= saturate(refusals, refused_write);
       stray_words      <= stray_words + 32'(ones(stray_word));
+      index_errors     <= index_errors + 32'(ones(index_error));
       if (refused_write)    refused_flag <= 1'b1;
       else if (errors_read) refused_flag <= 1'b0;
     end
@@ -401,7 +411,7 @@ module host_registers
     FROM_NONE, FROM_ID, FROM_CONTROL, FROM_STATUS, FROM_SEED_LENGTH, FROM_STRIDE, FROM_BUDGET,
     FROM_REPLAY_TIMEOUT, FROM_PHY_MDIO, FROM_PREFIX_ADDR, FROM_PREFIX_LO, FROM_SRAM_ADDR,
     FROM_SRAM_DATA_HI, FROM_READS_DONE, FROM_SEEDS_DONE, FROM_SEEDS_ABORTED, FROM_ERRORS,
-    FROM_RESENT, FROM_STRAY_WORDS, FROM_ARRAY
+    FROM_RESENT, FROM_STRAY_WORDS, FROM_INDEX_ERRORS, FROM_ARRAY
   } source_t;
 
   source_t     source;
@@ -448,6 +458,7 @@ module host_registers
             ERRORS:         source <= FROM_ERRORS;
             RESENT:         source <= FROM_RESENT;
             STRAY_WORDS:    source <= FROM_STRAY_WORDS;
+            INDEX_ERRORS:   source <= FROM_INDEX_ERRORS;
             default:        source <= FROM_NONE;
           endcase
       end
@@ -459,7 +470,7 @@ module host_registers
         array_value <= array_copy[read_index];
         case (source)
           FROM_ID:             other_value <= DEVICE_ID;
-          FROM_CONTROL:        other_value <= {30'd0, mismatch_enable, search_mode};
+          FROM_CONTROL:        other_value <= {29'd0, locate_enable, mismatch_enable, search_mode};
           FROM_STATUS:         other_value <= status_value;
           FROM_SEED_LENGTH:    other_value <= 32'(seed_length);
           FROM_STRIDE:         other_value <= 32'(stride);
@@ -476,6 +487,7 @@ module host_registers
           FROM_ERRORS:         other_value <= errors_value;
           FROM_RESENT:         other_value <= resent;
           FROM_STRAY_WORDS:    other_value <= stray_words;
+          FROM_INDEX_ERRORS:   other_value <= index_errors;
           default:             other_value <= '0;
         endcase
       end

@@ -28,7 +28,7 @@ module host_port_tb;
   logic              phy_mdc;
   wire               phy_mdio;
   logic              flash_cs_n, flash_mosi, flash_miso;
-  logic              batch_valid, batch_ready, batch_last, batch_mismatch;
+  logic              batch_valid, batch_ready, batch_last, batch_mismatch, batch_locate;
   logic [7:0]        batch_data, batch_stride;
   logic [5:0]        batch_length;
   logic [3:0]        batch_budget;
@@ -55,7 +55,7 @@ module host_port_tb;
   logic [3:0]        stray_word = '0;
   logic              engine_idle = 1'b1;
   logic              read_done = 1'b0, result_resent = 1'b0;
-  logic [3:0]        seed_done = '0, seed_aborted = '0;
+  logic [3:0]        seed_done = '0, seed_aborted = '0, seed_index_error = '0;
 
   host_port dut (.*);
 
@@ -288,6 +288,17 @@ module host_port_tb;
     command(1, body);
   endtask
 
+  // One command with several writes, executed in order.
+  task automatic register_writes(input int addresses[$], input int values[$]);
+    bytes_t body;
+    foreach (addresses[entry]) begin
+      put16(body, addresses[entry]);
+      put16(body, 0);
+      put32(body, values[entry]);
+    end
+    command(1, body);
+  endtask
+
   task automatic wait_response(output bytes_t data);
     for (int cycle = 0; cycle < 20_000 && responses.size() == 0; cycle++) @(posedge core_clk);
     data = {};
@@ -309,16 +320,17 @@ module host_port_tb;
   // ENGINE STAND-INS
   bytes_t batches[$];
   bytes_t batch_bytes;
-  logic [18:0] batch_settings[$];
-  logic [18:0] settings_seen;
+  logic [19:0] batch_settings[$];
+  logic [19:0] settings_seen;
   bit     batch_settings_steady = 1'b1;
   bit     batch_hold = 1'b0;
 
   always @(posedge core_clk) begin
     batch_ready <= !batch_hold && ($urandom_range(0, 3) != 0);
     if (batch_valid && batch_ready) begin
-      if (batch_bytes.size() == 0) settings_seen = {batch_length, batch_stride, batch_budget, batch_mismatch};
-      else if (settings_seen != {batch_length, batch_stride, batch_budget, batch_mismatch})
+      if (batch_bytes.size() == 0)
+        settings_seen = {batch_length, batch_stride, batch_budget, batch_mismatch, batch_locate};
+      else if (settings_seen != {batch_length, batch_stride, batch_budget, batch_mismatch, batch_locate})
         batch_settings_steady = 1'b0;
       batch_bytes.push_back(batch_data);
       if (batch_last) begin
@@ -477,7 +489,7 @@ module host_port_tb;
 
     // REGISTERS
     register_read(16'h000, value);
-    check(value == 32'h5EED0001, $sformatf("ID reads %h", value));
+    check(value == 32'h5EED0102, $sformatf("ID reads %h", value));
     check((last_status[1] & 8'h01) == 8'h00, "link start flag clears once a frame is taken");
     register_write(16'h00C, 24);
     register_read(16'h00C, value);
@@ -487,6 +499,42 @@ module host_port_tb;
     check(value == 24, "out-of-range seed length is refused");
     register_read(16'h20C, value);
     check(value[31:24] == 8'd1, "refused count grows");
+
+    // LOCATE AND THE RECORD BUDGET
+    // Writes of one command are checked in order against what the earlier ones left, so CONTROL
+    // before RECORD_BUDGET is refused at B = 4 and the budget write then stands alone.
+    register_writes('{16'h004, 16'h014}, '{32'h6, 32'd5});
+    register_read(16'h004, value);
+    check(value == 32'h2, $sformatf("locate refused while B is 4 (CONTROL %h)", value));
+    register_read(16'h014, value);
+    check(value == 5, $sformatf("budget write behind the refused CONTROL write stands (B %0d)", value));
+    register_read(16'h008, value);
+    check(value[4] == 1'b1, $sformatf("refused locate sets STATUS bit 4 (%h)", value));
+    register_read(16'h20C, value);
+    check(value[31:24] == 8'd2, $sformatf("refused locate counted (%0d)", value[31:24]));
+    register_write(16'h014, 4);
+    register_writes('{16'h014, 16'h004}, '{32'd5, 32'h6});
+    register_read(16'h004, value);
+    check(value == 32'h6, $sformatf("locate set with B written to 5 first in the same command (CONTROL %h)", value));
+    register_read(16'h20C, value);
+    check(value[31:24] == 8'd2, $sformatf("locate with B at 5 not counted as refused (%0d)", value[31:24]));
+    register_write(16'h014, 4);
+    register_read(16'h014, value);
+    check(value == 5, $sformatf("B of 4 refused while locate is set (B %0d)", value));
+    register_read(16'h008, value);
+    check(value[4] == 1'b1, $sformatf("refused budget sets STATUS bit 4 (%h)", value));
+    register_read(16'h20C, value);
+    check(value[31:24] == 8'd3, $sformatf("refused budget counted (%0d)", value[31:24]));
+    register_writes('{16'h014, 16'h014}, '{32'd8, 32'd9});
+    register_read(16'h014, value);
+    check(value == 8, $sformatf("B of 8 taken and 9 refused while locate is set (B %0d)", value));
+    register_writes('{16'h004, 16'h014}, '{32'h2, 32'd4});
+    register_read(16'h004, value);
+    check(value == 32'h2, $sformatf("locate cleared (CONTROL %h)", value));
+    register_read(16'h014, value);
+    check(value == 4, $sformatf("B of 4 taken once locate is clear (B %0d)", value));
+    register_read(16'h20C, value);
+    check(value[31:24] == 8'd4, $sformatf("refused count after the locate cases (%0d)", value[31:24]));
     register_write(16'h044, 24'h123456);
     register_read(16'h044, value);
     check(value == 32'h123456, "C2[1] in load mode");
@@ -703,6 +751,7 @@ module host_port_tb;
     wait_sent();
     register_write(16'h00C, 30);
     register_write(16'h014, 8);
+    register_write(16'h004, 7);
     body = {8'd2, 8'h10};
     send(payload(TYPE_BATCH, host_seq, 1, body));
     host_seq++;
@@ -714,8 +763,11 @@ module host_port_tb;
     wait_status();
     check(batches[0] == expected,
           "first batch leaves whole, from its header on");
-    check(batch_settings[0] == {6'd20, 8'd10, 4'd4, 1'b1}, "first batch keeps the settings it was taken with");
-    check(batch_settings[1] == {6'd30, 8'd10, 4'd8, 1'b1}, "second batch takes the later writes");
+    check(batch_settings[0] == {6'd20, 8'd10, 4'd4, 1'b1, 1'b0}, "first batch keeps the settings it was taken with");
+    check(batch_settings[1] == {6'd30, 8'd10, 4'd8, 1'b1, 1'b1}, "second batch takes the later writes");
+    register_write(16'h004, 3);
+    register_read(16'h004, value);
+    check(value == 32'h3, $sformatf("locate cleared in search mode (CONTROL %h)", value));
     check(batch_settings_steady, "settings hold for the whole batch");
     repeat (200) @(posedge core_clk);
     check(status_limit() == 10, $sformatf("limit grows by one per freed slot (%0d)", status_limit()));
@@ -903,7 +955,7 @@ module host_port_tb;
     check(frames_bad == frames_before + 1, "frame cut by a tx reset fails at the host");
     check(results.size() == 1 && same_from(results[0], data, 2), "cut frame sent again whole after the tx reset");
     register_read(16'h000, value);
-    check(value == 32'h5EED0001, "link works after the tx reset");
+    check(value == 32'h5EED0102, "link works after the tx reset");
 
     // RESET OF TX WITH A FRAME WAITING
     // A short result frame is committed behind a long one that is on the wire when tx resets.
@@ -934,6 +986,9 @@ module host_port_tb;
                     results.size(), frames_bad - frames_before));
 
     // SOFT RESETS
+    register_write(16'h004, 7);
+    register_read(16'h004, value);
+    check(value == 32'h7, $sformatf("locate set ahead of the core reset (CONTROL %h)", value));
     register_write(16'h018, 32'h0000_00F3);
     register_read(16'h000, value);
     check(soft_pulses[0] == 1 && soft_pulses[1] == 1 && soft_pulses[3] == 1 && soft_pulses[2] == 0,
@@ -981,14 +1036,18 @@ module host_port_tb;
     // EVENT COUNTERS
     @(negedge core_clk);
     read_done = 1'b1; seed_done = 4'b1011; seed_aborted = 4'b1111; result_resent = 1'b1;
+    seed_index_error = 4'b0110;
     @(negedge core_clk);
     read_done = 1'b0; seed_done = 4'b0000; seed_aborted = 4'b0000; result_resent = 1'b0;
+    seed_index_error = 4'b0000;
     @(negedge core_clk);
     read_done = 1'b1; seed_done = 4'b0110; seed_aborted = 4'b0100; result_resent = 1'b1;
+    seed_index_error = 4'b1111;
     @(negedge core_clk);
     read_done = 1'b1; seed_done = 4'b1000; seed_aborted = 4'b0000; result_resent = 1'b0;
+    seed_index_error = 4'b1000;
     @(negedge core_clk);
-    read_done = 1'b0; seed_done = 4'b0000;
+    read_done = 1'b0; seed_done = 4'b0000; seed_index_error = 4'b0000;
     register_read(16'h200, value);
     check(value == 3, $sformatf("READS_DONE counts its pulses (%0d)", value));
     register_read(16'h204, value);
@@ -997,6 +1056,8 @@ module host_port_tb;
     check(value == 5, $sformatf("SEEDS_ABORTED counts every lane's pulses (%0d)", value));
     register_read(16'h210, value);
     check(value == 2, $sformatf("RESENT counts its pulses (%0d)", value));
+    register_read(16'h218, value);
+    check(value == 7, $sformatf("INDEX_ERRORS counts every lane's pulses (%0d)", value));
 
     // STRAY RECORD WORDS
     @(negedge core_clk) stray_word = 4'b1011;
