@@ -14,6 +14,7 @@ module seed_cutter
   input  logic [7:0]                batch_stride,
   input  logic [3:0]                batch_budget,
   input  logic                      batch_mismatch,
+  input  logic                      batch_locate,
 
   // RESERVATION AND GRANT
   output logic                      rsv_valid,          // only while rsv_ready
@@ -40,6 +41,7 @@ module seed_cutter
   output logic [TAG_W-1:0]          seed_tag,
   output logic [7:0]                seed_index,
   output logic [7:0]                seed_read,
+  output logic                      seed_locate,
 
   // AMBIGUOUS HEADERS
   output logic                      rec_valid,
@@ -67,6 +69,7 @@ module seed_cutter
   logic [7:0]        stride_setting;
   logic [3:0]        budget_setting;
   logic              mismatch_setting;
+  logic              locate_setting;
   logic [15:0]       batch_seq;
   logic [15:0]       reads_left;
 
@@ -156,6 +159,7 @@ module seed_cutter
       stride_setting   <= 8'd10;
       budget_setting   <= 4'd4;
       mismatch_setting <= 1'b0;
+      locate_setting   <= 1'b0;
       batch_seq        <= '0;
       reads_left       <= '0;
       read_index       <= '0;
@@ -187,6 +191,7 @@ module seed_cutter
                 stride_setting   <= batch_stride;
                 budget_setting   <= batch_budget;
                 mismatch_setting <= batch_mismatch;
+                locate_setting   <= batch_locate;
               end
               3'd4: batch_seq[7:0]   <= byte_value;
               3'd5: batch_seq[15:8]  <= byte_value;
@@ -335,6 +340,7 @@ module seed_cutter
   assign seed_tag      = tag;
   assign seed_index    = seed_number;
   assign seed_read     = read_index;
+  assign seed_locate   = locate_setting;
 
   assign seed_forward = forward;
   assign seed_reverse = reverse;

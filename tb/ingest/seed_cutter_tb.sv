@@ -21,6 +21,7 @@ module seed_cutter_tb;
   logic [7:0]        batch_stride = '0;
   logic [3:0]        batch_budget = '0;
   logic              batch_mismatch = 1'b0;
+  logic              batch_locate = 1'b0;
   logic              rsv_valid, rsv_ready;
   logic [7:0]        rsv_seeds, rsv_read;
   logic [3:0]        rsv_budget;
@@ -33,7 +34,7 @@ module seed_cutter_tb;
   logic [63:0]       seed_forward, seed_reverse;
   logic [5:0]        seed_length;
   logic [3:0]        seed_budget;
-  logic              seed_mismatch;
+  logic              seed_mismatch, seed_locate;
   logic [10:0]       seed_slot;
   logic [5:0]        seed_tag;
   logic [7:0]        seed_index, seed_read;
@@ -74,12 +75,12 @@ module seed_cutter_tb;
 
   for (genvar lane = 0; lane < 4; lane++) begin : seed_links
     logic         unused_credit;
-    logic [171:0] unused_data;
-    credit_link #(.WIDTH(172), .STAGES(SEED_STAGES), .DEPTH(2 * SEED_STAGES + 4)) link (
+    logic [172:0] unused_data;
+    credit_link #(.WIDTH(173), .STAGES(SEED_STAGES), .DEPTH(2 * SEED_STAGES + 4)) link (
       .clk, .rst_n,
       .send_valid(seed_valid[lane]), .send_ready(seed_ready[lane]),
-      .send_data({seed_read, seed_index, seed_tag, seed_slot, seed_mismatch, seed_budget, seed_length, seed_reverse,
-                  seed_forward}),
+      .send_data({seed_locate, seed_read, seed_index, seed_tag, seed_slot, seed_mismatch, seed_budget, seed_length,
+                  seed_reverse, seed_forward}),
       .credit_return(unused_credit), .idle(seed_link_idle[lane]),
       .recv_valid(lane_valid[lane]), .recv_ready(lane_pop[lane]), .recv_data(unused_data)
     );
@@ -118,6 +119,7 @@ module seed_cutter_tb;
   int          batch_stride_of [MAX_BATCHES];
   int          batch_budget_of [MAX_BATCHES];
   bit          batch_mismatch_of [MAX_BATCHES];
+  bit          batch_locate_of [MAX_BATCHES];
   int          batch_seq_of [MAX_BATCHES];
   int          batch_reads [MAX_BATCHES];
   int          batch_first_read [MAX_BATCHES];
@@ -179,6 +181,7 @@ module seed_cutter_tb;
     batch_stride_of[batch]   = stride;
     batch_budget_of[batch]   = budget;
     batch_mismatch_of[batch] = mismatch;
+    batch_locate_of[batch]   = batch % 3 != 0;
     batch_seq_of[batch]      = (batch * 977 + 65500) % 65536;
     batch_reads[batch]       = reads;
     batch_first_read[batch]  = read_count;
@@ -257,6 +260,7 @@ module seed_cutter_tb;
         batch_stride   = 8'(batch_stride_of[batch]);
         batch_budget   = 4'(batch_budget_of[batch]);
         batch_mismatch = batch_mismatch_of[batch];
+        batch_locate   = batch_locate_of[batch];
         #1;
         while (!batch_ready) begin
           @(negedge clk);
@@ -269,6 +273,7 @@ module seed_cutter_tb;
       batch_length = 6'($urandom_range(32, 14));
       batch_stride = 8'($urandom_range(255, 1));
       batch_budget = 4'($urandom_range(8, 1));
+      batch_locate = !batch_locate;
     end
     stream_done = 1'b1;
   end
@@ -311,7 +316,7 @@ module seed_cutter_tb;
   int lane_seeds [4] = '{0, 0, 0, 0};
 
   // Both seed paths must see the seeds of every read in order, so a single pointer walks the model.
-  int  next_seed = 0, dispatched = 0, ambiguous_headers = 0;
+  int  next_seed = 0, dispatched = 0, ambiguous_headers = 0, locate_seeds = 0;
   bit  corrupt = 1'b0;
 
   always @(posedge clk) begin
@@ -422,6 +427,9 @@ module seed_cutter_tb;
         check(seed_reverse == seed_reverse_of[next_seed], $sformatf("seed %0d reverse %h, expected %h", next_seed, seed_reverse, seed_reverse_of[next_seed]));
         check(int'(seed_length) == batch_length_of[batch] && int'(seed_budget) == batch_budget_of[batch]
               && seed_mismatch == batch_mismatch_of[batch], $sformatf("seed %0d settings", next_seed));
+        check(seed_locate == batch_locate_of[batch], $sformatf("seed %0d locate %b, its batch was taken with %b",
+              next_seed, seed_locate, batch_locate_of[batch]));
+        locate_seeds += int'(seed_locate);
         check(seed_slot == 11'((read_base[read] + index * batch_budget_of[batch]) % 2048) && seed_tag == 6'(read_tag[read]),
               $sformatf("seed %0d slot %0d tag %0d", next_seed, seed_slot, seed_tag));
         check(int'(seed_index) == index && int'(seed_read) == read - batch_first_read[batch],
@@ -462,8 +470,11 @@ module seed_cutter_tb;
     check(idle, "cutter not idle at the end");
     marker_test();
     reset_test();
-    $display("seeds dispatched %0d (lanes %0d %0d %0d %0d), ambiguous headers %0d, markers %0d, cycles %0d", dispatched,
-             lane_seeds[0], lane_seeds[1], lane_seeds[2], lane_seeds[3], ambiguous_headers, markers, cycles);
+    check(locate_seeds > 0 && locate_seeds < dispatched, $sformatf("%0d of %0d seeds with locate set, both values must occur",
+          locate_seeds, dispatched));
+    $display("seeds dispatched %0d (lanes %0d %0d %0d %0d, %0d with locate), ambiguous headers %0d, markers %0d, cycles %0d",
+             dispatched, lane_seeds[0], lane_seeds[1], lane_seeds[2], lane_seeds[3], locate_seeds, ambiguous_headers, markers,
+             cycles);
     $display("longest wait for a grant %0d cycles, %0d reservations sent within two cycles of a marker's grant",
              longest_grant_wait, marker_waits);
     $display("%0d passed, %0d failed", passed, failed);
@@ -520,6 +531,7 @@ module seed_cutter_tb;
       batch_stride   = 8'(batch_stride_of[batch]);
       batch_budget   = 4'(batch_budget_of[batch]);
       batch_mismatch = batch_mismatch_of[batch];
+      batch_locate   = batch_locate_of[batch];
       #1;
       while (!batch_ready) begin
         @(negedge clk);
@@ -552,6 +564,7 @@ module seed_cutter_tb;
     batch_stride   = 8'(batch_stride_of[clean]);
     batch_budget   = 4'(batch_budget_of[clean]);
     batch_mismatch = batch_mismatch_of[clean];
+    batch_locate   = batch_locate_of[clean];
     quiet = 1'b1;
     repeat (3) begin
       #1;
