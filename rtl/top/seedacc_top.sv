@@ -112,7 +112,7 @@ module seedacc_top
   );
 
   // HOST PORT
-  logic                   batch_valid, batch_ready, batch_last, batch_mismatch;
+  logic                   batch_valid, batch_ready, batch_last, batch_mismatch, batch_locate;
   logic [7:0]             batch_data, batch_stride;
   logic [5:0]             batch_length;
   logic [3:0]             batch_budget;
@@ -136,7 +136,7 @@ module seedacc_top
   logic [35:0]            load_data;
   logic                   engine_idle;
   logic                   host_read_done, host_result_resent;
-  logic [LANES-1:0]       host_seed_done, host_seed_aborted;
+  logic [LANES-1:0]       host_seed_done, host_seed_aborted, host_seed_index_error;
   logic [15:0]            host_result_next, host_result_oldest;
 
   logic [BANKS-1:0]       host_stray_word;         // from the bank ports through stray_stages
@@ -166,6 +166,7 @@ module seedacc_top
     .batch_stride,
     .batch_budget,
     .batch_mismatch,
+    .batch_locate,
     .result_valid,
     .result_ready,
     .result_data,
@@ -200,30 +201,32 @@ module seedacc_top
     .read_done(host_read_done),
     .seed_done(host_seed_done),
     .seed_aborted(host_seed_aborted),
+    .seed_index_error(host_seed_index_error),
     .result_resent(host_result_resent)
   );
 
   // BATCH LINK
   logic                   batch_send, batch_link_idle;
   logic                   cutter_batch_valid, cutter_batch_ready, cutter_batch_last, cutter_batch_mismatch;
+  logic                   cutter_batch_locate;
   logic [7:0]             cutter_batch_data, cutter_batch_stride;
   logic [5:0]             cutter_batch_length;
   logic [3:0]             cutter_batch_budget;
 
   assign batch_send = batch_valid && batch_ready;
 
-  credit_link #(.WIDTH(28), .STAGES(BATCH_STAGES), .DEPTH(BATCH_DEPTH)) batch_link (
+  credit_link #(.WIDTH(29), .STAGES(BATCH_STAGES), .DEPTH(BATCH_DEPTH)) batch_link (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .send_valid(batch_send),
     .send_ready(batch_ready),
-    .send_data({batch_mismatch, batch_budget, batch_stride, batch_length, batch_last, batch_data}),
+    .send_data({batch_locate, batch_mismatch, batch_budget, batch_stride, batch_length, batch_last, batch_data}),
     .credit_return(),
     .idle(batch_link_idle),
     .recv_valid(cutter_batch_valid),
     .recv_ready(cutter_batch_ready),
-    .recv_data({cutter_batch_mismatch, cutter_batch_budget, cutter_batch_stride, cutter_batch_length,
-                cutter_batch_last, cutter_batch_data})
+    .recv_data({cutter_batch_locate, cutter_batch_mismatch, cutter_batch_budget, cutter_batch_stride,
+                cutter_batch_length, cutter_batch_last, cutter_batch_data})
   );
 
   // SEED CUTTER
@@ -238,7 +241,7 @@ module seedacc_top
   logic [2*MAX_SEED-1:0]  seed_forward, seed_reverse;
   logic [5:0]             seed_length;
   logic [3:0]             seed_budget;
-  logic                   seed_mismatch;
+  logic                   seed_mismatch, seed_locate;
   logic [SLOT_W-1:0]      seed_slot;
   logic [TAG_W-1:0]       seed_tag;
   logic [7:0]             seed_index, seed_read;
@@ -264,6 +267,7 @@ module seedacc_top
     .batch_stride(cutter_batch_stride),
     .batch_budget(cutter_batch_budget),
     .batch_mismatch(cutter_batch_mismatch),
+    .batch_locate(cutter_batch_locate),
     .rsv_valid,
     .rsv_ready,
     .rsv_seeds,
@@ -286,6 +290,7 @@ module seedacc_top
     .seed_tag,
     .seed_index,
     .seed_read,
+    .seed_locate,
     .rec_valid(rec_valid[CUTTER]),
     .rec_ready(rec_ready[CUTTER]),
     .rec_slot(rec_slot[CUTTER]),
@@ -333,25 +338,25 @@ module seedacc_top
   logic [LANES-1:0][2*MAX_SEED-1:0]   lane_seed_forward, lane_seed_reverse;
   logic [LANES-1:0][5:0]              lane_seed_length;
   logic [LANES-1:0][3:0]              lane_seed_budget;
-  logic [LANES-1:0]                   lane_seed_mismatch;
+  logic [LANES-1:0]                   lane_seed_mismatch, lane_seed_locate;
   logic [LANES-1:0][SLOT_W-1:0]       lane_seed_slot;
   logic [LANES-1:0][TAG_W-1:0]        lane_seed_tag;
   logic [LANES-1:0][7:0]              lane_seed_index, lane_seed_read;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : seed_links
-    credit_link #(.WIDTH(172), .STAGES(SEED_STAGES), .DEPTH(SEED_DEPTH)) link (
+    credit_link #(.WIDTH(173), .STAGES(SEED_STAGES), .DEPTH(SEED_DEPTH)) link (
       .clk(core_clk),
       .rst_n(core_rst_n),
       .send_valid(seed_valid[lane] && seed_ready[lane]),
       .send_ready(seed_ready[lane]),
-      .send_data({seed_read, seed_index, seed_tag, seed_slot, seed_mismatch, seed_budget, seed_length,
-                  seed_reverse, seed_forward}),
+      .send_data({seed_locate, seed_read, seed_index, seed_tag, seed_slot, seed_mismatch, seed_budget,
+                  seed_length, seed_reverse, seed_forward}),
       .credit_return(),
       .idle(seed_link_idle[lane]),
       .recv_valid(lane_seed_valid[lane]),
       .recv_ready(lane_seed_ready[lane]),
-      .recv_data({lane_seed_read[lane], lane_seed_index[lane], lane_seed_tag[lane], lane_seed_slot[lane],
-                  lane_seed_mismatch[lane], lane_seed_budget[lane], lane_seed_length[lane],
+      .recv_data({lane_seed_locate[lane], lane_seed_read[lane], lane_seed_index[lane], lane_seed_tag[lane],
+                  lane_seed_slot[lane], lane_seed_mismatch[lane], lane_seed_budget[lane], lane_seed_length[lane],
                   lane_seed_reverse[lane], lane_seed_forward[lane]})
     );
   end
@@ -440,10 +445,10 @@ module seedacc_top
 
   // SEARCH LANES
   logic [LANES-1:0][BANKS-1:0]      lookup_valid, lookup_credit;
-  logic [LANES-1:0][41:0]           lookup_data;
+  logic [LANES-1:0][42:0]           lookup_data;
   logic [LANES-1:0][BANKS-1:0]      lane_return_valid;
   logic [LANES-1:0][BANKS-1:0][49:0] lane_return_data;
-  logic [LANES-1:0]                 lane_idle, seed_done, seed_aborted;
+  logic [LANES-1:0]                 lane_idle, seed_done, seed_aborted, seed_index_error;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     search_lane #(.LANE(lane), .LOOKUP_CREDITS(LOOKUP_DEPTH)) search (
@@ -456,6 +461,7 @@ module seedacc_top
       .seed_length(lane_seed_length[lane]),
       .seed_budget(lane_seed_budget[lane]),
       .seed_mismatch(lane_seed_mismatch[lane]),
+      .seed_locate(lane_seed_locate[lane]),
       .seed_slot(lane_seed_slot[lane]),
       .seed_tag(lane_seed_tag[lane]),
       .seed_index(lane_seed_index[lane]),
@@ -483,18 +489,19 @@ module seedacc_top
       .rec_done(rec_done[lane]),
       .idle(lane_idle[lane]),
       .seed_done(seed_done[lane]),
-      .seed_aborted(seed_aborted[lane])
+      .seed_aborted(seed_aborted[lane]),
+      .seed_index_error(seed_index_error[lane])
     );
   end
 
   // LOOKUP LINKS
   // The lanes keep their own credit counts, so the links' send_ready is not used.
   logic [BANKS-1:0][LANES-1:0]        bank_lookup_valid, bank_lookup_ready, lookup_link_idle;
-  logic [BANKS-1:0][LANES-1:0][41:0]  bank_lookup_data;
+  logic [BANKS-1:0][LANES-1:0][42:0]  bank_lookup_data;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : lookup_links
     for (genvar lane = 0; lane < LANES; lane++) begin : from_lane
-      credit_link #(.WIDTH(42), .STAGES(LOOKUP_STAGES), .DEPTH(LOOKUP_DEPTH)) link (
+      credit_link #(.WIDTH(43), .STAGES(LOOKUP_STAGES), .DEPTH(LOOKUP_DEPTH)) link (
         .clk(core_clk),
         .rst_n(core_rst_n),
         .send_valid(lookup_valid[lane][bank]),
@@ -742,11 +749,11 @@ module seedacc_top
     .q({host_read_done, host_result_resent, host_result_next, host_result_oldest})
   );
 
-  stage_registers #(.WIDTH(2 * LANES), .STAGES(RECORD_STAGES)) seed_count_stages (
+  stage_registers #(.WIDTH(3 * LANES), .STAGES(RECORD_STAGES)) seed_count_stages (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .d({seed_done, seed_aborted}),
-    .q({host_seed_done, host_seed_aborted})
+    .d({seed_done, seed_aborted, seed_index_error}),
+    .q({host_seed_done, host_seed_aborted, host_seed_index_error})
   );
 
   // ENGINE STATE
