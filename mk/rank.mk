@@ -17,15 +17,17 @@ rank-test: $(RANK_BUILD)/tb/rank_tb rank-mutant
 
 # The testbench must reject a rank unit that counts the code at the offset itself, and one whose
 # walk terms count the mark bit at the offset.
-$(RANK_BUILD)/mutant/rank_unit.sv: rtl/search/rank_unit.sv
+$(RANK_BUILD)/mutant/rank_unit.sv: rtl/search/rank_unit.sv mk/rank.mk
 	mkdir -p $(@D)
-	sed 's/< {1.b0, step_offset}/<= {1'"'"'b0, step_offset}/' $< > $@
-	! cmp -s $< $@
+	sed 's/< {1.b0, step_offset}/<= {1'"'"'b0, step_offset}/' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
 
-$(RANK_BUILD)/walk_mutant/rank_unit.sv: rtl/search/rank_unit.sv
+$(RANK_BUILD)/walk_mutant/rank_unit.sv: rtl/search/rank_unit.sv mk/rank.mk
 	mkdir -p $(@D)
-	sed 's/in_index\[2:0\] < step_mark_group/in_index[2:0] <= step_mark_group/' $< > $@
-	! cmp -s $< $@
+	sed 's/in_index\[2:0\] < step_mark_group/in_index[2:0] <= step_mark_group/' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
 
 $(RANK_BUILD)/%/rank_tb: rtl/common/seed_pkg.sv $(RANK_BUILD)/%/rank_unit.sv tb/search/rank_tb.sv
 	$(VERILATOR_TB) $(abspath $^) --top-module rank_tb -o rank_tb -Mdir $(abspath $(@D)) \

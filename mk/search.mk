@@ -126,20 +126,22 @@ search-rate:
 # The testbench must reject a header that differs from the model in one bit, a lane that
 # releases an aborted context while its record at another bank is still outstanding, and a lane
 # whose walks leave the steps out of the position.
-$(SEARCH_BUILD)/mutant/search_lane.sv: rtl/search/search_lane.sv
+$(SEARCH_BUILD)/mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
-	sed 's/busy\[c\] && finished\[c\] && records_owed\[c\] == 2.d0;/busy[c] \&\& finished[c];/' $< > $@
-	! cmp -s $< $@
+	sed 's/busy\[c\] && finished\[c\] && records_owed\[c\] == 2.d0;/busy[c] \&\& finished[c];/' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
 
 $(SEARCH_BUILD)/mutant/sim: $(SEARCH_SIM_RTL) $(SEARCH_BUILD)/mutant/search_lane.sv $(SEARCH_LINKS) \
     tb/search/lane_dev/lane_dev_tb.sv
 	$(SEARCH_VERILATOR) $(abspath $^) --top-module lane_dev_tb -o sim -Mdir $(abspath $(@D)) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-$(SEARCH_BUILD)/walk_mutant/search_lane.sv: rtl/search/search_lane.sv
+$(SEARCH_BUILD)/walk_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
-	sed 's/decided_first  <= 24.(walk_now.steps);/decided_first  <= '"'"'0;/' $< > $@
-	! cmp -s $< $@
+	sed 's/FIRST_STEPS: decided_first <= 24.(judged_steps);/FIRST_STEPS: decided_first <= '"'"'0;/' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
 
 $(SEARCH_BUILD)/walk_mutant/sim: $(SEARCH_SIM_RTL) $(SEARCH_BUILD)/walk_mutant/search_lane.sv $(SEARCH_LINKS) \
     tb/search/lane_dev/lane_dev_tb.sv

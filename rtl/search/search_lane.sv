@@ -612,7 +612,6 @@ module search_lane
   logic [3:0]       result_context;
   logic [6:0][23:0] result_rank_low, result_rank_high;
   logic [23:0]      result_sample_rank;
-  logic [5:0]       result_offset_code;
 
   lane_fifo #(.WIDTH(6), .DEPTH(2 * CTX)) inflight_fifo (
     .clk, .rst_n,
@@ -640,7 +639,6 @@ module search_lane
     if (rank_valid_low) begin
       result_rank_low    <= rank_low;
       result_sample_rank <= low_sample_rank;
-      result_offset_code <= low_offset_code;
     end
     if (rank_valid_high) result_rank_high <= rank_high;
   end
@@ -698,19 +696,75 @@ module search_lane
   logic [7:0]  handoff_key;
 
   // WALK RESULTS
-  // A walk record's ranks are decided in one registered stage and applied in the next, where one
-  // adder forms the next index, the sample number or the position.
-  walk_state_t walk_now;
-  logic        result_walk_valid, walk_marked, walk_code_error;
-  logic [4:0]  walk_code;
-  logic [1:0]  walk_step_base;
+  // A walk record is judged in the cycle of its rank pulse, from the slot's state and the code and
+  // mark at the offset. The next stage selects the two operands, and one adder then forms the next
+  // index, the sample number or the position.
+  typedef enum logic [1:0] {FIRST_C1, FIRST_MARKS, FIRST_STEPS, FIRST_ZERO} first_t;
+  typedef enum logic [1:0] {SECOND_RANK, SECOND_SAMPLE_RANK, SECOND_INDEX} second_t;
 
-  assign result_walk_valid = result_low && result_walk;
-  assign walk_now          = walk_state[result_context[2:0]];
-  assign walk_marked       = result_offset_code[5];
-  assign walk_code         = result_offset_code[4:0];
-  assign walk_code_error   = walk_code[4] && walk_code[3:2] != 2'd0;
-  assign walk_step_base    = walk_now.kind == WALK_FIRST ? walk_code[1:0] : walk_now.base;
+  walk_state_t walk_now;
+  logic        walk_marked, walk_code_error;
+  logic [4:0]  walk_code;
+
+  assign walk_now        = walk_state[inflight_head[3:1]];
+  assign walk_marked     = low_offset_code[5];
+  assign walk_code       = low_offset_code[4:0];
+  assign walk_code_error = walk_code[4] && walk_code[3:2] != 2'd0;
+
+  logic        judged_end, judged_error, judged_next;
+  walk_kind_t  judged_kind;
+  logic [1:0]  judged_base, judged_rank;
+  logic [3:0]  judged_steps;
+  first_t      judged_first;
+  second_t     judged_second;
+  logic [23:0] judged_index;
+
+  always_ff @(posedge clk)
+    if (rank_valid_low) begin
+      judged_end    <= 1'b0;
+      judged_error  <= 1'b0;
+      judged_next   <= 1'b0;
+      judged_kind   <= WALK_SAMPLE;
+      judged_base   <= walk_code[3:2];
+      judged_rank   <= walk_now.kind == WALK_FIRST ? walk_code[1:0] : walk_now.base;
+      judged_steps  <= walk_now.steps;
+      judged_first  <= FIRST_MARKS;
+      judged_second <= SECOND_SAMPLE_RANK;
+      judged_index  <= walk_now.index;
+
+      case (walk_now.kind)
+        WALK_SAMPLE: begin
+          judged_end    <= 1'b1;
+          judged_rank   <= 2'd0;
+          judged_first  <= FIRST_STEPS;
+          judged_second <= SECOND_RANK;
+        end
+
+        WALK_MARK:
+          if (walk_marked) judged_next <= 1'b1;
+          else             judged_error <= 1'b1;
+
+        default:
+          if (walk_marked) begin
+            // A marked later step reads the mark words of the same row before the sample.
+            judged_next <= 1'b1;
+            if (walk_now.kind == WALK_STEP) begin
+              judged_kind   <= WALK_MARK;
+              judged_first  <= FIRST_ZERO;
+              judged_second <= SECOND_INDEX;
+            end
+          end else if (walk_code_error || (walk_now.kind == WALK_STEP && walk_now.steps == 4'd15))
+            judged_error <= 1'b1;
+          else begin
+            // After a separator step the landing is a segment start, and only its mark is read.
+            judged_next   <= 1'b1;
+            judged_kind   <= walk_code[4] ? WALK_MARK : WALK_STEP;
+            judged_steps  <= walk_now.steps + 4'd1;
+            judged_first  <= FIRST_C1;
+            judged_second <= SECOND_RANK;
+          end
+      endcase
+    end
 
   logic        decided_valid, decided_end, decided_error, decided_next;
   logic [2:0]  decided_slot;
@@ -721,49 +775,28 @@ module search_lane
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) decided_valid <= 1'b0;
-    else        decided_valid <= result_walk_valid;
+    else        decided_valid <= result_low && result_walk;
 
   always_ff @(posedge clk) begin
-    decided_slot   <= result_context[2:0];
-    decided_end    <= 1'b0;
-    decided_error  <= 1'b0;
-    decided_next   <= 1'b0;
-    decided_kind   <= WALK_SAMPLE;
-    decided_base   <= walk_code[3:2];
-    decided_steps  <= walk_now.steps;
-    decided_first  <= 24'(result_rank_low[4][5:0]) + 24'(result_rank_low[5][4:0]);
-    decided_second <= result_sample_rank;
+    decided_slot  <= result_context[2:0];
+    decided_end   <= judged_end;
+    decided_error <= judged_error;
+    decided_next  <= judged_next;
+    decided_kind  <= judged_kind;
+    decided_base  <= judged_base;
+    decided_steps <= judged_steps;
 
-    case (walk_now.kind)
-      WALK_SAMPLE: begin
-        decided_end    <= 1'b1;
-        decided_first  <= 24'(walk_now.steps);
-        decided_second <= result_rank_low[0];
-      end
+    case (judged_first)
+      FIRST_C1:    decided_first <= c1[judged_rank];
+      FIRST_MARKS: decided_first <= 24'(result_rank_low[4][5:0]) + 24'(result_rank_low[5][4:0]);
+      FIRST_STEPS: decided_first <= 24'(judged_steps);
+      default:     decided_first <= '0;
+    endcase
 
-      WALK_MARK:
-        if (walk_marked) decided_next <= 1'b1;
-        else             decided_error <= 1'b1;
-
-      default:
-        if (walk_marked) begin
-          // A marked later step reads the mark words of the same row before the sample.
-          decided_next <= 1'b1;
-          if (walk_now.kind == WALK_STEP) begin
-            decided_kind   <= WALK_MARK;
-            decided_first  <= '0;
-            decided_second <= walk_now.index;
-          end
-        end else if (walk_code_error || (walk_now.kind == WALK_STEP && walk_now.steps == 4'd15))
-          decided_error <= 1'b1;
-        else begin
-          // After a separator step the landing is a segment start, and only its mark is read.
-          decided_next   <= 1'b1;
-          decided_kind   <= walk_code[4] ? WALK_MARK : WALK_STEP;
-          decided_steps  <= walk_now.steps + 4'd1;
-          decided_first  <= c1[walk_step_base];
-          decided_second <= result_rank_low[walk_step_base];
-        end
+    case (judged_second)
+      SECOND_RANK:        decided_second <= result_rank_low[judged_rank];
+      SECOND_SAMPLE_RANK: decided_second <= result_sample_rank;
+      default:            decided_second <= judged_index;
     endcase
   end
 
