@@ -2,10 +2,11 @@ Protocol models
 ===============
 
 Two protocols of the design carry ordering and replay rules as their main job, so we check them in
-Murphi before and beside the RTL. Both models are in ``formal/`` and run with ``make model``, which
-needs the Debian package ``rumur``. The generated verifier is compiled with ``-O2 -mcx16`` and run
-with deadlock detection set to stuck. Idle fields are undefined in every rule that frees them, so
-that states that differ only in dead data are merged.
+Murphi before and beside the RTL. The lookup order has a second model for the walks of locate. The
+models are in ``formal/`` and run with ``make model``, which needs the Debian package ``rumur``.
+The generated verifier is compiled with ``-O2 -mcx16`` and run with deadlock detection set to
+stuck. Idle fields are undefined in every rule that frees them, so that states that differ only
+in dead data are merged.
 
 ``make formal`` runs the committed models on three threads and passes only when each reports no
 error within five minutes. ``make formal-negative`` turns off one protocol rule at a time in a copy
@@ -15,10 +16,24 @@ This shows that each rule is needed and that the properties can fail.
 
 The copies run on one thread. A verifier with several threads stops on the first error that any
 thread meets, and a copy often breaks more than one property. The copy without ABORT_ANSWER, for
-example, also deadlocks and also misplaces a first flag, and on another machine it stopped on the
+example, also deadlocks and also misplaces a first flag, and on three threads it can stop on the
 deadlock. On one thread the breadth-first order is fixed, so every run stops on the same shortest
 counterexample, and that trace is the one a testbench replays. Each copy is a make target of its
-own, so ``make -j4 formal-negative`` runs four at once.
+own, so ``make -j4 formal-negative`` runs four at once. ``make -j2 model`` keeps to four cores,
+because ``make formal`` itself runs three threads.
+
+Runs of the committed models on three threads, at be61650:
+
+========================== ============ =========================================
+Model                      States       Result
+========================== ============ =========================================
+host link                  5,247,558    no error, 59 s
+lookup order               2,249,006    no error, 55 s
+walk order                 6,384,009    no error, 135 s
+========================== ============ =========================================
+
+Two runs of ``make -j2 model`` on this commit took 402 s and 433 s and gave the same verdicts,
+state counts and rule counts for every model and copy.
 
 Host link
 ---------
@@ -49,27 +64,17 @@ Batches and the mode write must complete in sequence order. A command that does 
 it is taken, ahead of earlier batches still in the engine, and only the SOFT_RESET write may also
 overtake the waiting mode write.
 
-Runs on the committed model:
-
-========================== ============ =========================================
-Model                      States       Result
-========================== ============ =========================================
-host link                  5,247,558    no error, 63 s
-lookup order               2,249,006    no error, 53 s on three cores
-========================== ============ =========================================
-
-Each switch below is turned off in a copy by ``make formal-negative``, on one thread. Two runs of
-``make model`` gave the same verdicts and state counts:
+Each switch below is turned off in a copy by ``make formal-negative``, on one thread:
 
 ============================ ============ ===============================================
 Copy without                 States       Fails on
 ============================ ============ ===============================================
 STATUS_TIMER                 226,274      deadlock, 2 s
-ACKS_WHILE_WAITING           2,530,744    liveness violated, 48 s
+ACKS_WHILE_WAITING           2,530,744    liveness violated, 44 s
 LINK_NUMBER_CHECK            4,511        acknowledgement beyond the next result
-REPEAT_ANSWERED              3,693,563    liveness violated, 82 s
+REPEAT_ANSWERED              3,693,563    liveness violated, 81 s
 STORED_RESPONSE              95,538       response differs from the value the read took
-RESET_WHILE_WAITING          2,536,514    liveness violated, 48 s
+RESET_WHILE_WAITING          2,536,514    liveness violated, 45 s
 ============================ ============ ===============================================
 
 What the model decided, now in the interface document:
@@ -160,7 +165,22 @@ The model checks:
 * every seed can still end (liveness), and no state is stuck.
 
 Each rule below is a switch, and ``make model`` runs a copy of the model with each switch turned
-off, which must fail on the message given in ``LOOKUP_ORDER_CAUSES``.
+off, which must fail on the message given in ``LOOKUP_ORDER_CAUSES``. Every copy fails within two
+seconds:
+
+===================== ============ ==============================================
+Copy without          States       Fails on
+===================== ============ ==============================================
+RESET_BOTH_SIDES      26,262       distributor reads a crossing entry already read
+CLEAR_CONTROLLER      70,009       word of another lookup taken
+ABORT_ANSWER          51,594       record out of issue order
+COMPLETE_CUT_RECORD   12,028       first flag misplaced
+HOLD_CONTEXT          6,214        record for a context that owes none
+STRAY_DROP            9            return word without reserved space
+RETURN_SPACE          12,043       return crossing overflow
+===================== ============ ==============================================
+
+The counterexamples were these:
 
 ===================== ============================================================================
 Rule off              Counterexample found
@@ -170,11 +190,12 @@ RESET_BOTH_SIDES      Bank 0 resets after the distributor has forwarded word 0 o
                       port sees the reset later, counts one entry and reads the slot it has
                       already read (the crossing reset seen late, in the design review's
                       transport round).
-CLEAR_CONTROLLER      Lane 1's read is in flight at bank 0 when core resets. Lane 0 then sends a
-                      lookup to bank 0, and the old word is forwarded as its record and taken as
-                      another lookup's word (the core reset with reads in flight, same round).
-ABORT_ANSWER          Lane 0's low-bound lookup is in the controller and its high-bound lookup in
-                      the link buffer when bank 0 resets. The list is emptied without answers, the
+CLEAR_CONTROLLER      Lane 0's low-bound read is in flight at bank 0 when core resets. Lane 0 then
+                      starts its second seed and sends its high-bound lookup to bank 0, and the old
+                      word is forwarded as its record and taken as another lookup's word (the core
+                      reset with reads in flight, same round).
+ABORT_ANSWER          Lane 0's low-bound lookup is in the lookup crossing and its high-bound lookup
+                      in the link buffer when bank 0 resets. The list is emptied without answers, the
                       high bound's record arrives first and is out of issue order.
 COMPLETE_CUT_RECORD   The reset comes after word 0 of a two-word record, a one-word aborted record
                       follows, and the lane finds a first flag inside a record.
@@ -211,6 +232,134 @@ What the model leaves out:
 The reservation at issue never binds at this size, so it has no switch, and a copy without it
 would find no error.
 
+Walks
+-----
+
+``formal/walk_order.m`` follows the walks of one lane beside its searches, through the bank ports
+of the lookup order model. The lane has two contexts and two walk slots and sends lookups to two
+banks. Three seeds run, and the third reuses whichever context frees first. A search is one
+lookup of two words (both bounds in one row) and always finds its seed located. The first seed
+has three occurrences, one more than there are slots, so the step engine hands out two and then
+waits for a slot. The other seeds have one occurrence each. A walk is a first-step lookup of two
+words, whose ranks either end the walk with an index error or lead to a sample lookup of one word,
+whose record gives the position. Every lookup may go to either bank.
+
+The bank ports, crossings and controllers are those of the lookup order model, with its rules
+fixed as the design has them, so they have no switches here. The lane's return queue holds four
+words per bank. Bank 0's sram domain can reset once, while a lookup is at that bank, and the bank
+port answers its list with aborted records in order.
+
+The lane works as follows:
+
+* The step engine hands each occurrence of a searched seed to any free walk slot. While no slot is
+  free it waits, and meanwhile issues no search lookup for the other context.
+* A walk slot queues one lookup at a time, reserving its return space at issue, and queues the
+  next only after the walk engine has taken the ranks of its record.
+* The lane takes complete records from the two return queues in any order, each checked against
+  the head of its bank's issue order.
+* An aborted walk record frees its slot and marks the seed aborted. After an abort the step
+  engine may stop handing out or go on, and the model lets it do either.
+* A context writes its header once its search and hand-out are over and no slot holds a walk of
+  its seed. It is then free for the next seed.
+
+Cover statements confirm that the bank reset is reached with a walk lookup in the link buffer, in
+the crossing, in the controller, as a read in flight, as a word in the return crossing and part
+way through a forwarded walk record, with a search and a walk lookup both in the list, and while a
+context waits for its walks. Others confirm that a walk lookup is queued, and a search record
+taken, while the step engine waits for a slot.
+
+The model checks:
+
+* ownership: a record goes only to a slot or context that owes it, a walk that ends reports to a
+  context that still holds its seed, and no word of another seed, or of an earlier lookup of the
+  same slot, is taken,
+* data: the words of a record are those of its lookup and in place, and a header that is neither
+  aborted nor an index error is written only after every position of its seed,
+* order: records reach the lane from each bank in issue order, with first and last in place and
+  the length of their lookup, or one word when aborted,
+* no word arrives without reserved space,
+* every seed can still end (liveness), and no state is stuck.
+
+Each rule below is a switch, and ``make model`` runs a copy of the model with each switch turned
+off, which must fail on the message given in ``WALK_ORDER_CAUSES``:
+
+======================== ============ ================================================
+Copy without             States       Fails on
+======================== ============ ================================================
+SLOT_HOLD                9,232        walk record for a slot that owes none
+CONTEXT_WAITS_FOR_WALKS  9,614        walk result for a seed that does not owe it
+WALK_RESERVE             2,042        return word without reserved space
+WALKS_NEVER_WAIT         1,882        deadlock
+RANKS_WHILE_HANDING      972,890      deadlock, 12 s
+======================== ============ ================================================
+
+The counterexamples were these:
+
+======================== =========================================================================
+Rule off                 Counterexample found
+======================== =========================================================================
+SLOT_HOLD                Seed 1 in context 0 hands two occurrences to slots 0 and 1, and both
+                         send their first-step lookups to bank 0. Bank 0 resets with slot 0's
+                         lookup in the controller and slot 1's in the lookup crossing. Slot 0's
+                         aborted record aborts the seed, which frees slot 1 with it, and slot 1's
+                         own aborted record then arrives for a slot that owes none.
+CONTEXT_WAITS_FOR_WALKS  The same events. Context 0 ends as aborted on slot 0's record while slot
+                         1 still owes one, and slot 1's record then reports to a context that no
+                         longer holds its seed.
+WALK_RESERVE             Slot 0 sends its first-step lookup to bank 0 without a reservation. Bank
+                         0 resets while the lookup is in the bank port's list, and the aborted
+                         record reaches a return queue with no space reserved.
+WALKS_NEVER_WAIT         Both contexts start seeds. Seed 1 finds three occurrences, the step engine
+                         hands two to the slots and waits for a third. Neither slot may queue its
+                         lookup while the hand-out goes on, so no slot frees (deadlock).
+RANKS_WHILE_HANDING      Both contexts send their search lookups to bank 0. Seed 1's record comes
+                         back first, and the step engine hands two occurrences to the slots and
+                         waits. Both walks take their first step at bank 1 and send their sample
+                         lookups to bank 0, behind context 1's search. Context 1's search record
+                         reaches the head of bank 0's queue and its ranks wait for the step engine,
+                         so the sample records behind it never reach the walk engine and no slot
+                         frees (deadlock). In the trace bank 0 resets with context 1's search and
+                         slot 0's sample in its list, because a stuck state needs every rule
+                         spent, and the aborted records wait in the queue in the same way.
+======================== =========================================================================
+
+The reservation is needed here although it never bound in the lookup order model, because walk
+records share a queue with search records and the queue has four words.
+
+What the model decided, now in the microarchitecture (Locate):
+
+* A walk slot is freed only by its own record, normal or aborted. An abort of its seed, reported
+  by another slot or by the search, leaves the slot owed until that record arrives.
+* A context waits for every walk slot it handed an occurrence to before its header and before
+  reuse, also when its seed is already aborted.
+* While the step engine waits for a free slot it must still take the ranks of every search
+  record, because the walk records that would free a slot can queue behind one. The lane's intake
+  therefore never waits on the step engine.
+* The walk engine queues its lookups while the step engine waits for a slot.
+* The step engine may stop handing out after an abort or go on. Both are safe, and the RTL may
+  choose.
+
+What the model leaves out:
+
+* more than one lane, core resets, stray words, resets of bank 1 and a second reset, all checked
+  in the lookup order model,
+* later steps and mark lookups (a walk is at most two lookups), the values of ranks and positions,
+  and the 15-step limit,
+* the lane's 16 contexts and 8 slots. With at most eight occurrences a seed, a lane with 8 slots
+  waits for a slot only while walks of other seeds hold some, and the model gets the same wait
+  from one seed of three occurrences and two slots,
+* the step engine's per-bank lookup queues and the pick, the lane's room flag and its margin,
+* the position store, the record writes and the rank unit's latency (ranks are taken at once).
+
+What we had to decide in writing it:
+
+* While the step engine waits in a hand-out it issues no other lookup, as the microarchitecture's
+  hand-out implies. A step engine that goes on issuing search lookups meanwhile is not checked.
+* The bank reset comes only while a lookup is at bank 0, since a reset of an idle bank changes
+  nothing in the model. Without this every deadlock trace would first have to spend the reset.
+* ``ISSUE_DEPTH`` (4) bounds a bank's issue order in the model. In the design it never blocks an
+  issue, because each of the two contexts and two slots has at most one lookup outstanding.
+
 Counterexamples and tests
 -------------------------
 
@@ -221,8 +370,22 @@ counterexamples that are bank port behaviour are cases of the bank port testbenc
 ABORT_ANSWER, COMPLETE_CUT_RECORD), a core reset with reads in flight followed by new lookups
 (CLEAR_CONTROLLER), a word planted at the return crossing's write port with nothing outstanding
 (STRAY_DROP), and every lane sending full rows to one bank at full link depth (RETURN_SPACE).
-HOLD_CONTEXT is a rule of the lane, and the bank port testbench has no case for it. The link number is specified but not yet built
-in the RTL, so its case is listed as open in the README.
+HOLD_CONTEXT is a rule of the lane, and the bank port testbench has no case for it. The link
+number is specified but not yet built in the RTL, so its case is listed as open in the README.
+
+The walk model's counterexamples are cases for the lane testbench. They stay open until the
+lane's walk slots are built:
+
+* SLOT_HOLD and CONTEXT_WAITS_FOR_WALKS: a located seed whose first two walks wait at one bank,
+  one in the controller and one in the lookup crossing, when that bank resets. The second slot
+  must stay owed until its own aborted record, and the context must write its aborted header only
+  after that record.
+* WALK_RESERVE: a walk lookup that a bank reset answers with an aborted record, which must arrive
+  into space reserved for it.
+* WALKS_NEVER_WAIT: walks of an earlier seed hold slots while a seed with more occurrences than
+  free slots is handed out, and every walk must still complete.
+* RANKS_WHILE_HANDING: the same wait, with another context's search record ahead of the walk
+  records in one bank's return queue, and the lane must not hang.
 
 The three host link rules added with the kept response have these tests:
 
