@@ -489,7 +489,8 @@ sram bank    Lookups in flight to that bank end. Both sides of the bank's crossi
              side returns. The bank port answers every lookup it had taken with an aborted
              record, in order, completing a record it had started with aborted words. Every
              seed that gets an aborted record ends as aborted, and its context stays allocated
-             until every record it is owed has arrived. Lookups still in the bank port's
+             until every record it is owed has arrived, the records of every walk it started
+             included. Lookups still in the bank port's
              buffers go to the SRAM after the bank reopens and return normal data. In load
              mode a soft reset waits for the write data phase in progress, and index
              incomplete is set.
