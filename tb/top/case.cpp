@@ -286,6 +286,7 @@ void Scenario::load(const std::string& path) {
     else if (key == "allow_aborted") allow_aborted = true;
     // Read by the testbench itself, which holds and releases the domain resets.
     else if (key == "timed_release") ok = !(fields >> key);
+    else if (key == "walks_at_bank_reset") ok = !(fields >> key);
     else if (key == "no_flash") check_flash = false;
     else if (key == "fault") {
       Fault fault;

@@ -2,10 +2,13 @@
 `define TB_TRANSPORT_MONITOR
 
 module transport_monitor;
+  import "DPI-C" function void host_check(input int ok, input string what);
+
   localparam int LANES = 4;
   localparam int BANKS = 4;
   localparam int QUEUE_WORDS = 128;
   localparam int WRITERS = LANES + 1;
+  localparam int WALK_SLOTS = 8;
 
   int peak_reserved [LANES][BANKS];
   int peak_lookup_buffer, peak_seed_buffer, peak_record_buffer, peak_prefix_buffer, peak_load_buffer;
@@ -35,6 +38,96 @@ module transport_monitor;
             if (trip > trip_max) trip_max = trip;
           end
         end
+      end
+    end
+  end
+
+  // WALK SLOTS
+  // A walk's latency runs from its slot's first lookup into the lookup queues to the cycle the slot
+  // is free again. Walks ended by an aborted record are counted apart.
+  int peak_walk_slots;
+  int walk_max, walk_drops;
+  longint walk_sum, walk_count;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : walk_watch
+    longint started [WALK_SLOTS];
+    bit     running [WALK_SLOTS];
+    bit     dropped [WALK_SLOTS];
+
+    always @(posedge seedacc_tb.dut.core_clk) begin
+      if (!seedacc_tb.dut.core_rst_n) begin
+        running = '{default: 1'b0};
+        dropped = '{default: 1'b0};
+      end else begin
+        peak(peak_walk_slots, $countones(seedacc_tb.dut.lanes[lane].search.walk_live));
+        if (seedacc_tb.dut.lanes[lane].search.walk_drop_valid) begin
+          dropped[seedacc_tb.dut.lanes[lane].search.walk_drop_slot] = 1'b1;
+          walk_drops++;
+        end
+        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
+          if (running[slot] && !seedacc_tb.dut.lanes[lane].search.walk_live[slot]) begin
+            automatic int cycles = int'(($time - started[slot]) / 10000);
+            running[slot] = 1'b0;
+            if (!dropped[slot]) begin
+              walk_sum += cycles;
+              walk_count++;
+              if (cycles > walk_max) walk_max = cycles;
+            end
+            dropped[slot] = 1'b0;
+          end
+          if (!running[slot] && seedacc_tb.dut.lanes[lane].search.walk_push
+              && seedacc_tb.dut.lanes[lane].search.walk_issue_slot == 3'(slot)) begin
+            running[slot] = 1'b1;
+            started[slot] = $time;
+          end
+        end
+      end
+    end
+  end
+
+  // WALKS AT A BANK RESET
+  // A live slot whose lookup has left its pending state has a lookup outstanding to the bank in its
+  // queue entry. The counts are taken at every core edge, so the sum at a reset shows whether the
+  // reset came in mid-walk.
+  int outstanding [LANES][BANKS];
+  int bank_resets;
+  int walks_at_reset [$];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : outstanding_watch
+    always @(posedge seedacc_tb.dut.core_clk)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        automatic int count = 0;
+        for (int slot = 0; slot < WALK_SLOTS; slot++)
+          if (seedacc_tb.dut.lanes[lane].search.walk_live[slot] && !seedacc_tb.dut.lanes[lane].search.walk_pending[slot]
+              && int'(seedacc_tb.dut.lanes[lane].search.walk_entry[slot][6:5]) == bank)
+            count++;
+        outstanding[lane][bank] = count;
+      end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : reset_watch
+    always @(negedge seedacc_tb.dut.sram_rst_n[bank])
+      if (seedacc_tb.dut.core_rst_n === 1'b1) begin
+        automatic int count = 0;
+        for (int lane = 0; lane < LANES; lane++) count += outstanding[lane][bank];
+        bank_resets++;
+        walks_at_reset.push_back(count);
+      end
+  end
+
+  // A scenario with the line "walks_at_bank_reset" must have every bank reset come while walks
+  // have lookups outstanding to that bank, and some walk ended by an aborted record.
+  bit walks_required = 1'b0;
+
+  initial begin
+    string path, line, key;
+    int    file;
+    if ($value$plusargs("scenario=%s", path)) begin
+      file = $fopen(path, "r");
+      if (file != 0) begin
+        while ($fgets(line, file) != 0)
+          if ($sscanf(line, "%s", key) == 1 && key == "walks_at_bank_reset") walks_required = 1'b1;
+        $fclose(file);
       end
     end
   end
@@ -86,5 +179,16 @@ module transport_monitor;
     $display("transport: peak completion buffer %0d of 2048 records", peak_completion);
     $display("transport: peak replay ring %0d of 4096 records, %0d of 64 frames", peak_ring_records,
              peak_ring_frames);
+    $display("transport: walk latency mean %0d, max %0d core cycles over %0d walks, %0d ended aborted",
+             walk_count == 0 ? 0 : int'(walk_sum / walk_count), walk_max, walk_count, walk_drops);
+    $display("transport: peak walk slots %0d of %0d in one lane", peak_walk_slots, WALK_SLOTS);
+    if (bank_resets > 0) $display("transport: walks with a lookup outstanding at each bank reset: %p", walks_at_reset);
+    if (walks_required) begin
+      automatic int quiet = 0;
+      foreach (walks_at_reset[i]) if (walks_at_reset[i] == 0) quiet++;
+      host_check(int'(bank_resets > 0 && quiet == 0 && walk_drops > 0),
+                 $sformatf("bank resets in mid-walk: %0d resets, %0d with no walk lookup outstanding to the bank, %0d walks ended aborted",
+                           bank_resets, quiet, walk_drops));
+    end
   endfunction
 endmodule
