@@ -19,7 +19,7 @@ rank-test: $(RANK_BUILD)/tb/rank_tb rank-mutant
 # walk terms count the mark bit at the offset.
 $(RANK_BUILD)/mutant/rank_unit.sv: rtl/search/rank_unit.sv mk/rank.mk
 	mkdir -p $(@D)
-	sed 's/< {1.b0, step_offset}/<= {1'"'"'b0, step_offset}/' $< > $@.new
+	sed 's/< {1.b0, mask_offset}/<= {1'"'"'b0, mask_offset}/' $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
 

@@ -33,6 +33,7 @@ module rank_unit
   logic [WORD_W-1:0] in_word;
   logic [4:0]        in_index;
   logic [5:0]        step_offset;
+  logic [6:0]        position_mask;       // codes below the offset in the word
   logic              step_single;
   logic [6:0][3:0]   step_candidates;
   logic [2:0]        step_code_slot, step_mark_group;
@@ -43,9 +44,26 @@ module rank_unit
     if (!rst_n) in_valid <= 1'b0;
     else        in_valid <= word_valid;
 
+  // The mask is formed from the input word's index, so the offset compare is a stage ahead of the
+  // code compares. Codes 64 to 69 lie past every offset, so the 7-bit sum never wraps into a
+  // counted position.
+  logic [5:0] mask_offset, symbol_base;
+  logic       word_symbol;
+
+  assign mask_offset = word_first ? offset : step_offset;
+  assign word_symbol = word_index[4] && word_index < 5'd26;
+
+  always_comb begin
+    symbol_base = '0;
+    for (int w = 0; w < 10; w++)
+      if (word_index[3:0] == 4'(w)) symbol_base = 6'(7 * w);
+  end
+
   always_ff @(posedge clk) begin
     in_word  <= word;
     in_index <= word_index;
+    for (int j = 0; j < CODES_PER_WORD; j++)
+      position_mask[j] <= word_symbol && ({1'b0, symbol_base} + 7'(j) < {1'b0, mask_offset});
     in_first <= word_first;
     in_last  <= word_last;
     if (word_valid && word_first) begin
@@ -63,19 +81,6 @@ module rank_unit
   logic is_count, is_symbol;
   assign is_count  = !in_index[4];
   assign is_symbol = in_index[4] && in_index < 5'd26;
-
-  logic [5:0] symbol_base;
-  always_comb begin
-    symbol_base = '0;
-    for (int w = 0; w < 10; w++)
-      if (in_index[3:0] == 4'(w)) symbol_base = 6'(7 * w);
-  end
-
-  // Codes 64 to 69 lie past every offset, so the 7-bit sum never wraps into a counted position.
-  logic [6:0] position_mask;
-  always_comb
-    for (int j = 0; j < CODES_PER_WORD; j++)
-      position_mask[j] = is_symbol && ({1'b0, symbol_base} + 7'(j) < {1'b0, step_offset});
 
   // Separator correction of single-base steps: X(c) bits 11:0 in word c, bits 17:12 in word 4 + c.
   logic [BOUND_W-1:0] auxiliary_term;

@@ -612,6 +612,7 @@ module search_lane
   logic [3:0]       result_context;
   logic [6:0][23:0] result_rank_low, result_rank_high;
   logic [23:0]      result_sample_rank;
+  logic [5:0]       result_offset_code;
 
   lane_fifo #(.WIDTH(6), .DEPTH(2 * CTX)) inflight_fifo (
     .clk, .rst_n,
@@ -639,6 +640,7 @@ module search_lane
     if (rank_valid_low) begin
       result_rank_low    <= rank_low;
       result_sample_rank <= low_sample_rank;
+      result_offset_code <= low_offset_code;
     end
     if (rank_valid_high) result_rank_high <= rank_high;
   end
@@ -696,75 +698,87 @@ module search_lane
   logic [7:0]  handoff_key;
 
   // WALK RESULTS
-  // A walk record is judged in the cycle of its rank pulse, from the slot's state and the code and
-  // mark at the offset. The next stage selects the two operands, and one adder then forms the next
-  // index, the sample number or the position.
+  // A walk record is judged in the cycle after its rank pulse, from the slot's state and the code
+  // and mark at the offset, and the ranks it needs are kept with the judgement. The next stage
+  // selects the two operands, and one adder then forms the next index, the sample number or the
+  // position.
   typedef enum logic [1:0] {FIRST_C1, FIRST_MARKS, FIRST_STEPS, FIRST_ZERO} first_t;
   typedef enum logic [1:0] {SECOND_RANK, SECOND_SAMPLE_RANK, SECOND_INDEX} second_t;
 
   walk_state_t walk_now;
   logic        walk_marked, walk_code_error;
   logic [4:0]  walk_code;
+  logic [1:0]  rank_base;                // base whose rank the step takes, 0 for a sample
 
-  assign walk_now        = walk_state[inflight_head[3:1]];
-  assign walk_marked     = low_offset_code[5];
-  assign walk_code       = low_offset_code[4:0];
+  assign walk_now        = walk_state[result_context[2:0]];
+  assign walk_marked     = result_offset_code[5];
+  assign walk_code       = result_offset_code[4:0];
   assign walk_code_error = walk_code[4] && walk_code[3:2] != 2'd0;
+  assign rank_base       = walk_now.kind == WALK_SAMPLE ? 2'd0
+                           : walk_now.kind == WALK_FIRST ? walk_code[1:0] : walk_now.base;
 
-  logic        judged_end, judged_error, judged_next;
+  logic        judged_valid, judged_end, judged_error, judged_next;
+  logic [2:0]  judged_slot;
   walk_kind_t  judged_kind;
-  logic [1:0]  judged_base, judged_rank;
+  logic [1:0]  judged_base;
   logic [3:0]  judged_steps;
   first_t      judged_first;
   second_t     judged_second;
-  logic [23:0] judged_index;
+  logic [23:0] judged_c1, judged_rank, judged_sample_rank, judged_index;
+  logic [6:0]  judged_marks;
 
-  always_ff @(posedge clk)
-    if (rank_valid_low) begin
-      judged_end    <= 1'b0;
-      judged_error  <= 1'b0;
-      judged_next   <= 1'b0;
-      judged_kind   <= WALK_SAMPLE;
-      judged_base   <= walk_code[3:2];
-      judged_rank   <= walk_now.kind == WALK_FIRST ? walk_code[1:0] : walk_now.base;
-      judged_steps  <= walk_now.steps;
-      judged_first  <= FIRST_MARKS;
-      judged_second <= SECOND_SAMPLE_RANK;
-      judged_index  <= walk_now.index;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) judged_valid <= 1'b0;
+    else        judged_valid <= result_low && result_walk;
 
-      case (walk_now.kind)
-        WALK_SAMPLE: begin
-          judged_end    <= 1'b1;
-          judged_rank   <= 2'd0;
-          judged_first  <= FIRST_STEPS;
+  always_ff @(posedge clk) begin
+    judged_slot        <= result_context[2:0];
+    judged_end         <= 1'b0;
+    judged_error       <= 1'b0;
+    judged_next        <= 1'b0;
+    judged_kind        <= WALK_SAMPLE;
+    judged_base        <= walk_code[3:2];
+    judged_steps       <= walk_now.steps;
+    judged_first       <= FIRST_MARKS;
+    judged_second      <= SECOND_SAMPLE_RANK;
+    judged_c1          <= c1[rank_base];
+    judged_rank        <= result_rank_low[rank_base];
+    judged_marks       <= 7'(result_rank_low[4][5:0]) + 7'(result_rank_low[5][4:0]);
+    judged_sample_rank <= result_sample_rank;
+    judged_index       <= walk_now.index;
+
+    case (walk_now.kind)
+      WALK_SAMPLE: begin
+        judged_end    <= 1'b1;
+        judged_first  <= FIRST_STEPS;
+        judged_second <= SECOND_RANK;
+      end
+
+      WALK_MARK:
+        if (walk_marked) judged_next <= 1'b1;
+        else             judged_error <= 1'b1;
+
+      default:
+        if (walk_marked) begin
+          // A marked later step reads the mark words of the same row before the sample.
+          judged_next <= 1'b1;
+          if (walk_now.kind == WALK_STEP) begin
+            judged_kind   <= WALK_MARK;
+            judged_first  <= FIRST_ZERO;
+            judged_second <= SECOND_INDEX;
+          end
+        end else if (walk_code_error || (walk_now.kind == WALK_STEP && walk_now.steps == 4'd15))
+          judged_error <= 1'b1;
+        else begin
+          // After a separator step the landing is a segment start, and only its mark is read.
+          judged_next   <= 1'b1;
+          judged_kind   <= walk_code[4] ? WALK_MARK : WALK_STEP;
+          judged_steps  <= walk_now.steps + 4'd1;
+          judged_first  <= FIRST_C1;
           judged_second <= SECOND_RANK;
         end
-
-        WALK_MARK:
-          if (walk_marked) judged_next <= 1'b1;
-          else             judged_error <= 1'b1;
-
-        default:
-          if (walk_marked) begin
-            // A marked later step reads the mark words of the same row before the sample.
-            judged_next <= 1'b1;
-            if (walk_now.kind == WALK_STEP) begin
-              judged_kind   <= WALK_MARK;
-              judged_first  <= FIRST_ZERO;
-              judged_second <= SECOND_INDEX;
-            end
-          end else if (walk_code_error || (walk_now.kind == WALK_STEP && walk_now.steps == 4'd15))
-            judged_error <= 1'b1;
-          else begin
-            // After a separator step the landing is a segment start, and only its mark is read.
-            judged_next   <= 1'b1;
-            judged_kind   <= walk_code[4] ? WALK_MARK : WALK_STEP;
-            judged_steps  <= walk_now.steps + 4'd1;
-            judged_first  <= FIRST_C1;
-            judged_second <= SECOND_RANK;
-          end
-      endcase
-    end
+    endcase
+  end
 
   logic        decided_valid, decided_end, decided_error, decided_next;
   logic [2:0]  decided_slot;
@@ -775,10 +789,10 @@ module search_lane
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) decided_valid <= 1'b0;
-    else        decided_valid <= result_low && result_walk;
+    else        decided_valid <= judged_valid;
 
   always_ff @(posedge clk) begin
-    decided_slot  <= result_context[2:0];
+    decided_slot  <= judged_slot;
     decided_end   <= judged_end;
     decided_error <= judged_error;
     decided_next  <= judged_next;
@@ -787,15 +801,15 @@ module search_lane
     decided_steps <= judged_steps;
 
     case (judged_first)
-      FIRST_C1:    decided_first <= c1[judged_rank];
-      FIRST_MARKS: decided_first <= 24'(result_rank_low[4][5:0]) + 24'(result_rank_low[5][4:0]);
+      FIRST_C1:    decided_first <= judged_c1;
+      FIRST_MARKS: decided_first <= 24'(judged_marks);
       FIRST_STEPS: decided_first <= 24'(judged_steps);
       default:     decided_first <= '0;
     endcase
 
     case (judged_second)
-      SECOND_RANK:        decided_second <= result_rank_low[judged_rank];
-      SECOND_SAMPLE_RANK: decided_second <= result_sample_rank;
+      SECOND_RANK:        decided_second <= judged_rank;
+      SECOND_SAMPLE_RANK: decided_second <= judged_sample_rank;
       default:            decided_second <= judged_index;
     endcase
   end
@@ -851,7 +865,7 @@ module search_lane
     walk_plan      <= walk_update;
   end
 
-  // Lookup of the plan
+  // Lookup of a walk
   logic [5:0]  walk_offset;
   logic [3:0]  walk_symbol_word, walk_symbols, walk_mark_slot;
   logic [2:0]  walk_code_slot, walk_mark_group;
@@ -876,24 +890,24 @@ module search_lane
 
   // A later step reads the mark word of the offset beside its own four, unless it is one of them.
   always_comb begin
-    walk_symbols     = walk_symbol_word + 4'd1;
-    walk_bank   = walk_plan.index[7:6];
-    walk_counts = 16'hFFFF;
-    walk_words  = 5'd17 + 5'(walk_symbol_word);
+    walk_symbols = walk_symbol_word + 4'd1;
+    walk_bank    = walk_plan.index[7:6];
+    walk_counts  = 16'hFFFF;
+    walk_words   = 5'd17 + 5'(walk_symbol_word);
     case (walk_plan.kind)
       WALK_STEP: begin
-        walk_counts = (16'h1111 << walk_plan.base) | (16'h0100 << walk_mark_group);
-        walk_words  = (walk_mark_group[1:0] == walk_plan.base ? 5'd5 : 5'd6) + 5'(walk_symbol_word);
+        walk_counts  = (16'h1111 << walk_plan.base) | (16'h0100 << walk_mark_group);
+        walk_words   = (walk_mark_group[1:0] == walk_plan.base ? 5'd5 : 5'd6) + 5'(walk_symbol_word);
       end
       WALK_MARK: begin
-        walk_symbols     = '0;
-        walk_counts = 16'h00F0 | ((16'h0200 << walk_mark_group) - 16'h0100);
-        walk_words  = 5'd5 + 5'(walk_mark_group);
+        walk_symbols = '0;
+        walk_counts  = 16'h00F0 | ((16'h0200 << walk_mark_group) - 16'h0100);
+        walk_words   = 5'd5 + 5'(walk_mark_group);
       end
       WALK_SAMPLE: begin
-        walk_symbols     = '0;
-        walk_bank   = walk_plan.index[1:0];
-        walk_words  = 5'd1;
+        walk_symbols = '0;
+        walk_bank    = walk_plan.index[1:0];
+        walk_words   = 5'd1;
       end
       default: ;
     endcase
