@@ -74,8 +74,9 @@ search-cases: $(SEARCH_CASE_DIR)/done
 # latency, with one bank so slow that its return queue runs short of room, with banks that pop
 # their links so rarely that the lane runs out of credits, with bank resets of both kinds and
 # with a core reset in mid-traffic. The locate cases repeat the slow bank, the credits and the
-# core reset, and reset a bank while a walk record is queued at it or streaming from it. Each run
-# must end in its own "N passed, 0 failed" line.
+# core reset, and reset a bank while a walk record, or two of one seed, are queued at it or
+# streaming from it. The slow bank and rate runs must see the step engine wait for a free walk
+# slot while search records are taken. Each run must end in its own "N passed, 0 failed" line.
 define search_run
 	$(SEARCH_BUILD)/lane_dev/sim +case=$(SEARCH_CASE_DIR)/$(1) +seeds=$(SEARCH_CASE_DIR)/$(1)/seeds.txt $(2) \
 	  +verilator+quiet > $(SEARCH_BUILD)/$(3).log 2>&1; status=$$?; \
@@ -97,15 +98,15 @@ search-test: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_CASE_DIR)/done search-bad
 	$(call search_run,14_8_1,+stall=0 +abort=8000 +abort_bank=0 +abort_mode=split,14_8_1_abort_split) \
 	$(call search_run,21_8_1,+stall=20 +reset=4000,21_8_1_reset) \
 	$(call search_run,20_5_1_1,+stall=0 +latency=60,20_5_1_1_nostall) \
-	$(call search_run,20_5_1_1,+stall=0 +slow_bank=2 +slow_latency=600,20_5_1_1_slow_bank) \
+	$(call search_run,20_5_1_1,+stall=0 +slow_bank=2 +slow_latency=600 +handoff_waits,20_5_1_1_slow_bank) \
 	$(call search_run,21_8_1_1,+stall=0 +pop_stall=97,21_8_1_1_credits) \
-	$(call search_run,21_8_1_1,+stall=20 +abort=3000 +abort_bank=1 +abort_mode=walk,21_8_1_1_abort_walk) \
+	$(call search_run,21_8_1_1,+stall=20 +abort=3000 +abort_bank=1 +abort_mode=walks,21_8_1_1_abort_walks) \
 	$(call search_run,20_5_1_1,+stall=0 +abort=6000 +abort_bank=2 +abort_mode=walk,20_5_1_1_abort_walk) \
 	$(call search_run,20_5_1_1,+stall=20 +abort=4000 +abort_bank=3 +abort_mode=cut,20_5_1_1_abort_cut) \
 	$(call search_run,21_8_1_1,+stall=20 +reset=4000,21_8_1_1_reset) \
 	$(call search_run,damaged,+stall=20 +index_errors,damaged) \
 	$(call search_run,rate,+stall=0 +latency=60,rate) \
-	$(call search_run,rate_locate,+stall=0 +latency=60,rate_locate) \
+	$(call search_run,rate_locate,+stall=0 +latency=60 +handoff_waits,rate_locate) \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 	@$(MAKE) --no-print-directory search-rate
 
@@ -124,8 +125,9 @@ search-rate:
 	done
 
 # The testbench must reject a header that differs from the model in one bit, a lane that
-# releases an aborted context while its record at another bank is still outstanding, and a lane
-# whose walks leave the steps out of the position.
+# releases an aborted context while its record at another bank is still outstanding, a lane
+# whose walks leave the steps out of the position, and a lane that writes an aborted header
+# before the seed's walks have ended.
 $(SEARCH_BUILD)/mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
 	sed 's/busy\[c\] && finished\[c\] && records_owed\[c\] == 2.d0;/busy[c] \&\& finished[c];/' $< > $@.new
@@ -143,12 +145,19 @@ $(SEARCH_BUILD)/walk_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.
 	! cmp -s $< $@.new
 	mv $@.new $@
 
-$(SEARCH_BUILD)/walk_mutant/sim: $(SEARCH_SIM_RTL) $(SEARCH_BUILD)/walk_mutant/search_lane.sv $(SEARCH_LINKS) \
+$(SEARCH_BUILD)/wait_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
+	mkdir -p $(@D)
+	sed 's/  assign abort_ready     = abort_pending & ~walking;/  assign abort_ready     = abort_pending;/' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+$(SEARCH_BUILD)/%_mutant/sim: $(SEARCH_SIM_RTL) $(SEARCH_BUILD)/%_mutant/search_lane.sv $(SEARCH_LINKS) \
     tb/search/lane_dev/lane_dev_tb.sv
 	$(SEARCH_VERILATOR) $(abspath $^) --top-module lane_dev_tb -o sim -Mdir $(abspath $(@D)) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-search-bad: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_BUILD)/mutant/sim $(SEARCH_BUILD)/walk_mutant/sim $(SEARCH_CASE_DIR)/done
+search-bad: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_BUILD)/mutant/sim $(SEARCH_BUILD)/walk_mutant/sim \
+    $(SEARCH_BUILD)/wait_mutant/sim $(SEARCH_CASE_DIR)/done
 	! $(SEARCH_BUILD)/lane_dev/sim +case=$(SEARCH_CASE_DIR)/20_4_1 +seeds=$(SEARCH_CASE_DIR)/20_4_1/seeds.txt \
 	  +corrupt=5 +verilator+quiet > $(SEARCH_BUILD)/bad_header.log 2>&1
 	grep -qE '^[0-9]+ passed, 1 failed$$' $(SEARCH_BUILD)/bad_header.log
@@ -161,6 +170,10 @@ search-bad: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_BUILD)/mutant/sim $(SEARCH_BUI
 	  +stall=20 +verilator+quiet > $(SEARCH_BUILD)/bad_walk.log 2>&1
 	grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SEARCH_BUILD)/bad_walk.log
 	@echo "lane walk without its steps rejected: $$(grep -E 'passed, [0-9]+ failed' $(SEARCH_BUILD)/bad_walk.log)"
+	! $(SEARCH_BUILD)/wait_mutant/sim +case=$(SEARCH_CASE_DIR)/21_8_1_1 +seeds=$(SEARCH_CASE_DIR)/21_8_1_1/seeds.txt \
+	  +stall=20 +abort=3000 +abort_bank=1 +abort_mode=walks +verilator+quiet > $(SEARCH_BUILD)/bad_wait.log 2>&1
+	grep -q 'still owes it a record' $(SEARCH_BUILD)/bad_wait.log
+	@echo "lane aborted header before its walks rejected: $$(grep -c 'still owes it a record' $(SEARCH_BUILD)/bad_wait.log) early headers"
 
 # OUT-OF-CONTEXT TIMING
 # The lane with both rank units gets about a third of margin over the 100 MHz core clock.

@@ -66,7 +66,7 @@ module lane_dev_tb;
   int    slow_bank = -1;      // a bank that answers every lookup after slow_latency cycles
   int    slow_latency = 400;
   int    pop_stall = -1;      // percent of cycles a bank pops nothing, the stall setting if negative
-  bit    need_index_errors = 0;
+  bit    need_index_errors = 0, need_handoff_waits = 0;
   int    passed = 0, failed = 0;
   longint cycle = 0;
 
@@ -257,6 +257,19 @@ module lane_dev_tb;
   int      walk_outstanding [8];       // walk lookups sent and records not yet wholly returned
   logic [3:0] walk_context [8];        // context that owns each walk slot, read from the lane
   int      walk_lookups = 0, sample_lookups = 0, walk_aborted_records = 0;
+  logic [5:0] walk_tag [8];            // tag of the seed each walk slot serves
+  int      handoff_waits = 0, search_records_in_waits = 0;
+
+  // Hand-outs, seen inside the lane. A wait is a cycle in which the step engine has an occurrence
+  // to hand out and no slot is free.
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.walk_handoff) walk_tag[dut.walk_free_slot] = dut.work_tag;
+      if (dut.engine_handoff && !dut.walk_free_any) begin
+        handoff_waits++;
+        if (dut.take_valid && dut.take_last && !dut.take_walk) search_records_in_waits++;
+      end
+    end
 
   always @(negedge clk)
     for (int b = 0; b < 4; b++)
@@ -448,7 +461,19 @@ module lane_dev_tb;
     return 0;
   endfunction
 
+  // Two walk records of one seed at the bank, one of them possibly streaming
+  function automatic bit two_walks();
+    int seen [16];
+    foreach (seen[c]) seen[c] = 0;
+    foreach (bank_pending[abort_bank][r])
+      if (bank_pending[abort_bank][r].target == 2'b00) seen[bank_pending[abort_bank][r].owner]++;
+    if (streaming[abort_bank] && stream[abort_bank].target == 2'b00) seen[stream[abort_bank].owner]++;
+    foreach (seen[c]) if (seen[c] >= 2) return 1;
+    return 0;
+  endfunction
+
   function automatic bit abort_moment();
+    if (abort_mode == "walks") return two_walks();
     if (abort_mode == "walk") begin
       foreach (bank_pending[abort_bank][r])
         if (bank_pending[abort_bank][r].target == 2'b00) return 1;
@@ -585,6 +610,9 @@ module lane_dev_tb;
         automatic logic [71:0] expected = seed.header;
         headers++;
         if (owner == corrupt) expected[0] = !expected[0];
+        for (int w = 0; w < 8; w++)
+          if (walk_outstanding[w] != 0 && walk_tag[w] == rec_tag)
+            error($sformatf("seed %0d header written while walk slot %0d still owes it a record", owner, w));
         if (rec_data[66:64] == STATUS_ABORTED) begin
           aborted_headers++;
           if (abort_at == 0) good = 0;
@@ -632,7 +660,8 @@ module lane_dev_tb;
     void'($value$plusargs("slow_bank=%d", slow_bank));
     void'($value$plusargs("slow_latency=%d", slow_latency));
     void'($value$plusargs("pop_stall=%d", pop_stall));
-    need_index_errors = $test$plusargs("index_errors");
+    need_index_errors  = $test$plusargs("index_errors");
+    need_handoff_waits = $test$plusargs("handoff_waits");
     load_index();
     load_seeds();
     $display("%0d seeds, %0d rows, stall %0d%%, latency up to %0d, abort at %0d", seeds.size(), rows, stall,
@@ -660,6 +689,10 @@ module lane_dev_tb;
     if (abort_at > 0 && abort_mode == "split" && split_contexts == 0) error("no context waited on two banks at the reset");
     if (abort_at > 0 && abort_mode == "cut" && cut_records == 0) error("the bank reset cut no record");
     if (abort_at > 0 && abort_mode == "walk" && walk_aborted_records == 0) error("the bank reset aborted no walk record");
+    if (abort_at > 0 && abort_mode == "walks" && walk_aborted_records < 2) error("the bank reset aborted fewer than two walk records");
+    if (need_handoff_waits && (handoff_waits == 0 || search_records_in_waits == 0))
+      error($sformatf("%0d hand-out waits with %0d search records taken in them, so the waits went unchecked",
+                      handoff_waits, search_records_in_waits));
     if (index_error_pulses != index_error_headers)
       error($sformatf("%0d seed_index_error pulses for %0d index error headers", index_error_pulses, index_error_headers));
     if (located_seeds > 0 && located_headers == 0) error("no located seed was checked");
@@ -678,6 +711,8 @@ module lane_dev_tb;
              reservations, room_low_cycles, credit_full_cycles);
     $display("%0d located headers of %0d located seeds, %0d index errors, %0d walk lookups, %0d samples, %0d aborted walk records",
              located_headers, located_seeds, index_error_headers, walk_lookups, sample_lookups, walk_aborted_records);
+    $display("%0d hand-out waits for a free walk slot, %0d search records taken in them", handoff_waits,
+             search_records_in_waits);
     $display("rate %0d seeds in %0d cycles", headers, last_header_cycle - first_seed_cycle);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane test failed");
