@@ -12,14 +12,7 @@ search-lint: $(SEARCH_RTL)
 	verilator --lint-only -Wall $(abspath flow/lint.vlt $^) --top-module search_lane
 
 # LANE TESTBENCH
-# The return queues stop a simulation at a record longer than 25 words, but a first walk step at
-# offset 63 reads 26, so the testbench builds the queues with that check moved to 26 words.
-SEARCH_SIM_RETURNS := $(SEARCH_BUILD)/returns/lane_returns.sv
-SEARCH_SIM_RTL := rtl/common/seed_pkg.sv rtl/search/rank_unit.sv rtl/search/lane_fifo.sv $(SEARCH_SIM_RETURNS)
-
-$(SEARCH_SIM_RETURNS): $(LANE_RETURNS_RTL)
-	mkdir -p $(@D)
-	sed 's/words_in == 5.d24)/words_in == 5'"'"'d25)/; s/longer than 25 words/longer than 26 words/' $< > $@
+SEARCH_SIM_RTL := rtl/common/seed_pkg.sv rtl/search/rank_unit.sv rtl/search/lane_fifo.sv $(LANE_RETURNS_RTL)
 
 $(SEARCH_BUILD)/lane_dev/sim: $(SEARCH_SIM_RTL) rtl/search/search_lane.sv $(SEARCH_LINKS) tb/search/lane_dev/lane_dev_tb.sv
 	mkdir -p $(@D)

@@ -116,8 +116,8 @@ module lane_returns #(
       if (rst_n) begin
         if (return_valid[bank] && reserved_empty[bank])
           $error("lane_returns: a word arrived for bank %0d with nothing reserved", bank);
-        if (return_valid[bank] && !return_data[bank][LAST_BIT] && words_in == 5'd24)
-          $error("lane_returns: a record of bank %0d is longer than 25 words", bank);
+        if (return_valid[bank] && !return_data[bank][LAST_BIT] && words_in == 5'd25)
+          $error("lane_returns: a record of bank %0d is longer than 26 words", bank);
         if (reserve_here && space[bank] < SPACE_W'(reserve_words))
           $error("lane_returns: bank %0d reserved beyond its queue", bank);
         if (whole_pop[bank] && !(free_now[bank]) && whole_head[bank] > reserved_head[bank])
