@@ -459,27 +459,35 @@ drain, and the walk engine goes on queuing while the step engine waits for a fre
 Contexts and records
 ~~~~~~~~~~~~~~~~~~~~
 
-The step engine keeps the first eight variants of a seed, with their intervals and keys, in
-entries 56 to 63 of the context's child store, which children never reach (48 at most), and sums
-their occurrences with saturation. When a seed finishes and is to be located, the step engine
-hands each occurrence to a free walk slot in position order, waiting while none is free, and the
-context then waits. While it waits for a slot the step engine still takes the ranks of every
-search record, because the walk records that would free a slot can be queued behind one in the
-same bank's return queue. An aborted seed's context also waits for every slot it handed an
-occurrence to. When its last walk has ended the context is queued again, and the step engine
-reads the positions from the lane's position store (16 contexts x 8 positions, one block RAM),
-writes the position records and then the header. Variant records written before the seed was found
-locatable stay in their slots past ``following`` and are never framed.
+The step engine keeps the first eight variants of a seed, with their intervals and keys, in entries
+56 to 63 of the context's child store, which children never reach (48 at most), and sums their
+occurrences with saturation. When a seed finishes and is to be located, the step engine hands each
+occurrence to a free walk slot in position order, waiting while none is free, and the context then
+waits. While it waits for a slot the step engine still takes the ranks of every search record,
+because the walk records that would free a slot can be queued behind one in the same bank's return
+queue. An aborted seed's context also waits for every slot it handed an occurrence to. A context is
+walking while any slot names it as owner, so no count of live walks is kept. Once its occurrences
+are all handed out and no slot names it any more, the step engine takes it up again, the lowest
+such context first and after any pending abort, and reads the positions from the lane's position
+store (16 contexts x 8 positions, one block RAM), writes the position records and then the header.
+Variant records written before the seed was found locatable stay in their slots past ``following``
+and are never framed.
 
-The low rank unit gains two results from the same record, with candidates 4 and 5 unused by
-single-base steps.
+The low rank unit is built with ``WALK`` set and gains walk results from the same record. The
+lane gives it the offset's code slot (``o mod 7``), mark word (``o div 12``) and the mask of mark
+bits below the offset with the first word. The high rank unit is built without them.
 
-================= ==============================================================================
-Rank              Content
-================= ==============================================================================
-``rank[4]``       ``R + popcount(M below the offset)``, from words 4 to 7 and the mark words up to
-                  the offset's; valid for a first-step and a mark record
-``rank[5]``       ``code at the offset + 32 x mark bit at the offset``, from the symbol word and
-                  the mark word that hold the offset
-``rank[0]``       of a sample record, the sample, as count word 0 with zero auxiliary bits
-================= ==============================================================================
+=================== ============================================================================
+Result              Content
+=================== ============================================================================
+``sample_rank``     ``R``, from words 4 to 7, valid for a first-step and a mark record
+``rank[4]``,        the mark bits below the offset, counted in the popcounts of candidates 4
+``rank[5]``         (bits 6:0 of each mark word) and 5 (bits 11:7), which single-base steps leave
+                    unused. The lane adds both to ``R`` for the sample number
+``offset_code``     ``{mark bit, code}`` at the offset, from the record's last symbol word and the
+                    mark word that holds the offset
+``rank[0]``         of a sample record, the sample, as count word 0 with zero auxiliary bits
+=================== ============================================================================
+
+A first form put ``R`` and the code into the candidate accumulators as well, and measured 1,032
+LUT4 against 887 for this one.
