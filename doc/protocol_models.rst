@@ -373,19 +373,18 @@ ABORT_ANSWER, COMPLETE_CUT_RECORD), a core reset with reads in flight followed b
 HOLD_CONTEXT is a rule of the lane, and the bank port testbench has no case for it. The link
 number is specified but not yet built in the RTL, so its case is listed as open in the README.
 
-The walk model's counterexamples are cases for the lane testbench. They stay open until the
-lane's walk slots are built:
+The walk model's counterexamples are runs of the lane testbench (``make search-test``), each
+with every record compared with the model's:
 
-* SLOT_HOLD and CONTEXT_WAITS_FOR_WALKS: a located seed whose first two walks wait at one bank,
-  one in the controller and one in the lookup crossing, when that bank resets. The second slot
-  must stay owed until its own aborted record, and the context must write its aborted header only
-  after that record.
-* WALK_RESERVE: a walk lookup that a bank reset answers with an aborted record, which must arrive
-  into space reserved for it.
-* WALKS_NEVER_WAIT: walks of an earlier seed hold slots while a seed with more occurrences than
-  free slots is handed out, and every walk must still complete.
-* RANKS_WHILE_HANDING: the same wait, with another context's search record ahead of the walk
-  records in one bank's return queue, and the lane must not hang.
+* SLOT_HOLD and CONTEXT_WAITS_FOR_WALKS: ``21_8_1_1_abort_walks`` resets a bank while two walk
+  records of one seed are queued at it or streaming from it, and the testbench fails any header
+  written while a walk slot still owes its seed a record. A lane whose aborted header does not
+  wait for its walks is rejected.
+* WALK_RESERVE: the same runs and ``20_5_1_1_abort_walk``, in which every aborted walk record
+  must arrive into reserved space, since the return queues stop the simulation on a word with
+  nothing reserved.
+* WALKS_NEVER_WAIT and RANKS_WHILE_HANDING: ``20_5_1_1_slow_bank`` and ``rate_locate`` must see
+  the step engine wait for a free walk slot while search records are taken, and must finish.
 
 The three host link rules added with the kept response have these tests:
 
