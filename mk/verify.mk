@@ -1,7 +1,7 @@
 VERIFY_BUILD := $(BUILD)/verify
 
-.PHONY: sram-model-test models-test top-host-test top-test top-all top-full top-full-locate top-xcheck top-coverage \
-  top-cases
+.PHONY: sram-model-test models-test top-host-test top-test top-locate-test top-all top-full top-full-locate \
+  top-xcheck top-coverage top-cases top-cases-locked
 
 # SRAM MODEL
 SRAM_MODEL_MODES := good early contention burst unwritten image
@@ -192,7 +192,14 @@ $(TOP_CASES)/locate_clear/release_1_0.txt: $(RELEASE_MODEL)/seedmodel $(TOP_CASE
 TOP_CI_CASES := small many largest latching n64
 .PRECIOUS: $(TOP_CASES)/%/index/params.txt $(TOP_CASES)/%/script.txt $(TOP_CASES)/%/expected.txt \
   $(TOP_CASES)/locate_%/index/params.txt $(TOP_CASES)/locate_%/script.txt
-top-cases: $(foreach c,$(TOP_CI_CASES),$(TOP_CASES)/$(c)/expected.txt) \
+
+# Checks that run side by side all need the cases, so one make builds them under a lock and the
+# others then find them up to date rather than rewriting files that are being read.
+top-cases:
+	mkdir -p $(TOP_CASES)
+	flock $(TOP_CASES)/.lock $(MAKE) --no-print-directory top-cases-locked
+
+top-cases-locked: $(foreach c,$(TOP_CI_CASES),$(TOP_CASES)/$(c)/expected.txt) \
   $(foreach c,$(LOCATE_CASES),$(TOP_CASES)/$(c)/features.txt) $(TOP_CASES)/locate_clear/release_1_0.txt
 
 # HOST MODEL AGAINST THE LINK DEVICE
@@ -268,11 +275,15 @@ TOP_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal 
 TOP_CI_SCENARIOS ?= basic largest_read register_between_batches n_multiple_of_64 link_faults resets \
   lost_response tx_reset_first_cycle core_reset_first_cycle bank_reset_first_cycle
 
-# The build log keeps Verilator's own words, so a missing unit is named in the failure.
-$(VERIFY_BUILD)/top/obj/seedacc_tb: $(TOP_RTL) $(TOP_TB_SV) $(TOP_TB_CPP) $(TOP_HOST_HEADERS)
+TOP_LOCATE_CI_SCENARIOS ?= $(TOP_LOCATE_SCENARIOS)
+
+# The build log keeps Verilator's own words, so a missing unit is named in the failure. The locate
+# check has a build of its own, so that it can run beside top-test in CI.
+$(VERIFY_BUILD)/top/obj/seedacc_tb $(VERIFY_BUILD)/top_locate/obj/seedacc_tb: $(TOP_RTL) $(TOP_TB_SV) $(TOP_TB_CPP) \
+    $(TOP_HOST_HEADERS)
 	mkdir -p $(@D)
 	$(TOP_VERILATOR) $(abspath $(TOP_RTL) $(TOP_TB_SV) $(TOP_TB_CPP)) -Mdir $(abspath $(@D)) -o seedacc_tb \
-	  > $(VERIFY_BUILD)/top/build.log 2>&1 || { grep -m 20 "%Error" $(VERIFY_BUILD)/top/build.log; \
+	  > $(@D:/obj=)/build.log 2>&1 || { grep -m 20 "%Error" $(@D:/obj=)/build.log; \
 	  echo "top-level testbench does not build"; echo "0 passed, 1 failed"; exit 1; }
 
 # One run per scenario; a preloaded scenario hands the bank images to the SRAM models.
@@ -300,6 +311,9 @@ endef
 top-test: $(VERIFY_BUILD)/top/obj/seedacc_tb top-cases
 	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,$(TOP_CI_SCENARIOS),top/run)
 
+top-locate-test: $(VERIFY_BUILD)/top_locate/obj/seedacc_tb top-cases
+	$(call top_run,$(VERIFY_BUILD)/top_locate/obj/seedacc_tb,$(TOP_LOCATE_CI_SCENARIOS),top_locate/run)
+
 # Every scenario, outside CI.
 top-all: $(VERIFY_BUILD)/top/obj/seedacc_tb top-cases
 	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,$(TOP_SCENARIOS),top/all)
@@ -321,7 +335,7 @@ $(VERIFY_BUILD)/coverage/obj/seedacc_tb: $(TOP_RTL) $(TOP_TB_SV) $(TOP_TB_CPP) $
 
 top-coverage: $(VERIFY_BUILD)/coverage/obj/seedacc_tb top-cases
 	rm -f $(VERIFY_BUILD)/coverage/run/*.dat
-	-$(call top_run,$(VERIFY_BUILD)/coverage/obj/seedacc_tb,$(TOP_CI_SCENARIOS),coverage/run)
+	-$(call top_run,$(VERIFY_BUILD)/coverage/obj/seedacc_tb,$(TOP_CI_SCENARIOS) $(TOP_LOCATE_CI_SCENARIOS),coverage/run)
 	verilator_coverage --write-info $(VERIFY_BUILD)/coverage/lines.info $(VERIFY_BUILD)/coverage/run/*.dat
 	python3 tb/top/line_coverage.py $(VERIFY_BUILD)/coverage/lines.info rtl $(TOP_COVERAGE_TARGET)
 

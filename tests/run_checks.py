@@ -18,6 +18,7 @@ KNOWN = Path(__file__).with_name("known_misses.txt")
 CHECKS = [
     ("ci-pack", 3000),
     ("top-test", 1500),
+    ("top-locate-test", 1500),
     ("mutation-check", 2400),
     ("lint", 600),
     ("common-test", 300),
