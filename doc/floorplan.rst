@@ -117,6 +117,24 @@ placer to legalise, and regions of about 43 by 37 tiles gave a lower ``core_clk`
 than no lane regions on the same netlist and seed (79.1 against 86.4 MHz, 145.3 against
 146.0 MHz).
 
+Core reset
+----------
+
+Synthesis resets every core_clk register through one inverter LUT behind the core reset
+synchronizer, so a single net reaches about 11,100 LSR pins. nextpnr promotes only clocks to the
+global networks, and on fabric routing this net kept router1 from finishing on some seeds, because
+every ripup of a wire near its root queued thousands of its arcs again. ``constraints/globals.py``
+runs before packing (``--pre-pack``) and moves every reset net of more than 1,000 register pins
+behind a ``DCCA``, so the core reset reaches its pins on a global network and router1 never routes
+it. The script prints the pins it moved and fails when no reset net is that large, so a change in
+how synthesis maps the reset stops the run. The runs that showed the cause are in the run record
+"Core reset on a global network".
+
+nextpnr times the path from the synchronizer to the LSR pins like any other core_clk path, so the
+reset's release is still checked against the period. Note that the figure is optimistic, because
+nextpnr gives a global network almost no delay (0.25 ns for a whole clock path), and the insertion
+delay of the tree has not been measured.
+
 Placement pictures
 ------------------
 

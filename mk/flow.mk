@@ -71,8 +71,8 @@ SYNTH_DIR := $(FLOW_BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON := $(SYNTH_DIR)/seedacc_top.json
 
 PNR_SEED ?= $(shell cat flow/pnr_seed)
-PNR_OPTIONS := --85k --package CABGA756 --speed 8 --placer static
-PNR_KEY = $(call flow_hash,constraints/seedacc.lpf constraints/floorplan.py,echo $(SYNTH_KEY) $(PNR_OPTIONS) $(1); nextpnr-ecp5 --version 2>&1)
+PNR_OPTIONS := --85k --package CABGA756 --speed 8 --placer static --pre-pack constraints/globals.py
+PNR_KEY = $(call flow_hash,constraints/seedacc.lpf constraints/floorplan.py constraints/globals.py,echo $(SYNTH_KEY) $(PNR_OPTIONS) $(1); nextpnr-ecp5 --version 2>&1)
 PNR_DIR = $(FLOW_BUILD)/pnr/$(call PNR_KEY,$(1))-seed$(1)
 
 # SYNTHESIS
@@ -105,7 +105,7 @@ $(call PNR_DIR,$(1))/seedacc_top.config: | $(SYNTH_JSON)
 	nextpnr-ecp5 $(PNR_OPTIONS) --seed $(1) --json $(SYNTH_JSON) --lpf constraints/seedacc.lpf \
 	  --pre-place constraints/floorplan.py --report $$(@D)/report.json --write $$(@D)/routed.json \
 	  --textcfg $$@.part --log $$(@D)/pnr.log > $$(@D)/stdout.txt 2>&1; echo $$$$? > $$(@D)/status
-	grep "^floorplan:" $$(@D)/stdout.txt
+	grep -E "^(globals|floorplan):" $$(@D)/stdout.txt
 	test "$$$$(cat $$(@D)/status)" -eq 0 || { grep -E "ERROR|FAIL" $$(@D)/pnr.log | head -20; exit 1; }
 	mv $$@.part $$@
 	python3 flow/placement_picture.py $$(@D)/routed.json $$(@D)/placement.svg
