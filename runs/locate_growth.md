@@ -53,7 +53,7 @@ collector's RTL did not change.
 
 The rank unit (+8.3%), the collector (no change) and every block RAM count are within a tenth.
 The lane is not: 8,616 LUT4 against 7,410, 27.9% more than release 1.0 (35.5% for the lane without
-its rank units). Most of the growth is logic (+1,419 LUT4), against +220 in LUT RAM and +130 in
+its rank units). Most of the growth is logic (+1,419 LUT4), against +330 in LUT RAM and +130 in
 carry. By the synthesis estimates of the lane's writer it went to the walk-result and walk plan
 path (about 650, eight slots held in registers and decided with per-slot multiplexers), the lookup
 queues doubled to 64 entries (about 180), the pick's choice between context and walk plans (135),
