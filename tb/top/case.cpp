@@ -281,6 +281,7 @@ void Scenario::load(const std::string& path) {
     else if (key == "ack_delay_us") ok = static_cast<bool>(fields >> ack_delay_us);
     else if (key == "retry_us") ok = static_cast<bool>(fields >> retry_us);
     else if (key == "limit_ms") ok = static_cast<bool>(fields >> limit_ms);
+    else if (key == "min_read_rate") ok = static_cast<bool>(fields >> min_read_rate) && min_read_rate > 0;
     else if (key == "replay_timeout") ok = static_cast<bool>(fields >> replay_timeout);
     else if (key == "window") ok = static_cast<bool>(fields >> window) && window > 0;
     else if (key == "allow_aborted") allow_aborted = true;

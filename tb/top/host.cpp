@@ -1288,11 +1288,17 @@ int Host::report() {
   std::printf("status frames lost on purpose %d, bad frames from the device %d, frames of an old link %d\n",
               statuses_lost_, bad_frames_received_, stale_frames_);
   std::printf("commands repeated for a lost response %d\n", repeats_sent_);
+  double rate = 0;
   if (last_batch_time_ > first_batch_time_ && reads_compared_ > 0) {
     double seconds = (last_batch_time_ - first_batch_time_) / 1e12;
-    std::printf("read rate %.0f reads/s over %.3f ms simulated (%llu reads)\n", reads_compared_ / seconds,
-                seconds * 1e3, static_cast<unsigned long long>(reads_compared_));
+    rate = reads_compared_ / seconds;
+    std::printf("read rate %.0f reads/s over %.3f ms simulated (%llu reads)\n", rate, seconds * 1e3,
+                static_cast<unsigned long long>(reads_compared_));
   }
+  if (scenario_.min_read_rate > 0)
+    check(rate >= scenario_.min_read_rate, "read rate " + std::to_string(static_cast<long>(rate)) +
+                                               " reads/s, at least " +
+                                               std::to_string(static_cast<long>(scenario_.min_read_rate)) + " required");
   for (const std::string& failure : failures_) std::printf("failed: %s\n", failure.c_str());
   std::printf("%d passed, %zu failed\n", passed_, failures_.size());
   return static_cast<int>(failures_.size());

@@ -109,6 +109,7 @@ struct Scenario {
   double ack_delay_us = 0;
   double retry_us = 60;
   double limit_ms = 50;            // simulated time before the run counts as hung
+  double min_read_rate = 0;        // reads per simulated second, 0 for no bound
   uint32_t replay_timeout = 20000; // core cycles
   int window = 6;
   int sram_words_per_frame = 290;
