@@ -77,14 +77,19 @@ module completion_buffer
   logic [TAG_W-1:0]  alloc_tag, head_tag;
   logic              rsv_taken;
 
-  // The product seeds x B is formed by shifts and adds and registered, so ready follows valid by
-  // one cycle at least.
+  // The head of the reservation link is registered before the product seeds x B is formed by
+  // shifts and adds, and the product is registered again, so the link's buffer read and the adders
+  // are not one path. Ready follows valid by two cycles at least, and the head cannot change in
+  // between because only a take pops it.
+  logic [7:0]      held_seeds;
+  logic [3:0]      held_budget;
+  logic            held_current;
   logic [SLOT_W:0] product;
 
   always_comb begin
     product = '0;
     for (int bit_index = 0; bit_index < 4; bit_index++)
-      if (rsv_budget[bit_index]) product = product + ((SLOT_W+1)'(rsv_seeds) << bit_index);
+      if (held_budget[bit_index]) product = product + ((SLOT_W+1)'(held_seeds) << bit_index);
   end
 
   assign rsv_ready = need_current && (need <= free_slots) && (reads_held != (TAG_W+1)'(TAGS));
@@ -92,13 +97,20 @@ module completion_buffer
   assign rsv_base  = alloc_slot;
   assign rsv_tag   = alloc_tag;
 
+  always_ff @(posedge clk) begin
+    held_seeds  <= rsv_seeds;
+    held_budget <= rsv_budget;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      held_current <= 1'b0;
       need         <= '0;
       need_current <= 1'b0;
     end else begin
+      held_current <= running && rsv_valid && !rsv_taken;
       need         <= product;
-      need_current <= running && rsv_valid && !rsv_taken;
+      need_current <= held_current && rsv_valid && !rsv_taken;
     end
 
   read_entry_t reserved;

@@ -291,22 +291,33 @@ module seed_cutter
 
   // WINDOW SHIFT
   // The newest base enters forward at position L - 1 and reverse, complemented, at position 0, so
-  // both always hold the last L bases in seed order with the positions beyond L at zero.
+  // both always hold the last L bases in seed order with the positions beyond L at zero. The
+  // window takes its base a cycle after the byte, so the enable of its 128 registers is a
+  // register of its own and no link handshake reaches it in the same cycle.
+  logic                  window_shift;
+  logic [1:0]            window_base;
   logic [2*MAX_SEED-1:0] forward_shifted, reverse_shifted;
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) window_shift <= 1'b0;
+    else        window_shift <= shift;
+
+  always_ff @(posedge clk)
+    window_base <= base;
+
   assign forward_shifted = forward >> 2;
-  assign reverse_shifted = {reverse[2*MAX_SEED-3:0], ~base};
+  assign reverse_shifted = {reverse[2*MAX_SEED-3:0], ~window_base};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       forward <= '0;
       reverse <= '0;
-    end else if (shift) begin
+    end else if (window_shift) begin
       for (int position = 0; position < MAX_SEED; position++) begin
         if (position + 1 < int'(length_setting))
           forward[2*position +: 2] <= forward_shifted[2*position +: 2];
         else if (position + 1 == int'(length_setting))
-          forward[2*position +: 2] <= base;
+          forward[2*position +: 2] <= window_base;
         else
           forward[2*position +: 2] <= 2'b00;
 
@@ -332,7 +343,7 @@ module seed_cutter
       if (seed_ready[lane]) lane_pick = LANES'(1) << lane;
   end
 
-  assign seed_valid    = (pending && !ambiguous) ? lane_pick : '0;
+  assign seed_valid    = (pending && !ambiguous && !window_shift) ? lane_pick : '0;
   assign seed_length   = length_setting;
   assign seed_budget   = budget_setting;
   assign seed_mismatch = mismatch_setting;

@@ -866,17 +866,8 @@ module search_lane
   end
 
   // Lookup of a walk
-  logic [5:0]  walk_offset;
-  logic [3:0]  walk_symbol_word, walk_symbols, walk_mark_slot;
-  logic [2:0]  walk_code_slot, walk_mark_group;
-  logic [15:0] walk_counts;
-  logic [4:0]  walk_words;
-  logic [1:0]  walk_bank;
-  logic [36:0] walk_plan_lookup;
-
-  assign walk_offset = walk_plan.index[5:0];
-
-  // Symbol word, code slot, mark word and mark bit of each offset
+  // The offset's fields are looked up from the plan register and the lookup is formed a cycle
+  // later, so the table, the record length and the slot stores are not one path.
   typedef logic [13:0] offset_table_t [64];
 
   function automatic offset_table_t offset_table();
@@ -886,18 +877,42 @@ module search_lane
 
   localparam offset_table_t OFFSET_FIELDS = offset_table();
 
-  assign {walk_symbol_word, walk_code_slot, walk_mark_group, walk_mark_slot} = OFFSET_FIELDS[walk_offset];
+  logic        walk_store_valid;
+  logic [2:0]  walk_store_slot;
+  walk_state_t walk_store;
+  logic [13:0] walk_store_fields;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) walk_store_valid <= 1'b0;
+    else        walk_store_valid <= walk_plan_valid;
+
+  always_ff @(posedge clk) begin
+    walk_store_slot   <= walk_plan_slot;
+    walk_store        <= walk_plan;
+    walk_store_fields <= OFFSET_FIELDS[walk_plan.index[5:0]];
+  end
+
+  logic [5:0]  walk_offset;
+  logic [3:0]  walk_symbol_word, walk_symbols, walk_mark_slot;
+  logic [2:0]  walk_code_slot, walk_mark_group;
+  logic [15:0] walk_counts;
+  logic [4:0]  walk_words;
+  logic [1:0]  walk_bank;
+  logic [36:0] walk_plan_lookup;
+
+  assign walk_offset = walk_store.index[5:0];
+  assign {walk_symbol_word, walk_code_slot, walk_mark_group, walk_mark_slot} = walk_store_fields;
 
   // A later step reads the mark word of the offset beside its own four, unless it is one of them.
   always_comb begin
     walk_symbols = walk_symbol_word + 4'd1;
-    walk_bank    = walk_plan.index[7:6];
+    walk_bank    = walk_store.index[7:6];
     walk_counts  = 16'hFFFF;
     walk_words   = 5'd17 + 5'(walk_symbol_word);
-    case (walk_plan.kind)
+    case (walk_store.kind)
       WALK_STEP: begin
-        walk_counts  = (16'h1111 << walk_plan.base) | (16'h0100 << walk_mark_group);
-        walk_words   = (walk_mark_group[1:0] == walk_plan.base ? 5'd5 : 5'd6) + 5'(walk_symbol_word);
+        walk_counts  = (16'h1111 << walk_store.base) | (16'h0100 << walk_mark_group);
+        walk_words   = (walk_mark_group[1:0] == walk_store.base ? 5'd5 : 5'd6) + 5'(walk_symbol_word);
       end
       WALK_MARK: begin
         walk_symbols = '0;
@@ -906,23 +921,23 @@ module search_lane
       end
       WALK_SAMPLE: begin
         walk_symbols = '0;
-        walk_bank    = walk_plan.index[1:0];
+        walk_bank    = walk_store.index[1:0];
         walk_words   = 5'd1;
       end
       default: ;
     endcase
-    if (walk_plan.kind == WALK_SAMPLE)
-      walk_plan_lookup = {1'b1, 17'd0, walk_plan.index[20:2]};
+    if (walk_store.kind == WALK_SAMPLE)
+      walk_plan_lookup = {1'b1, 17'd0, walk_store.index[20:2]};
     else
-      walk_plan_lookup = {1'b0, walk_symbols, walk_counts, walk_plan.index[23:8]};
+      walk_plan_lookup = {1'b0, walk_symbols, walk_counts, walk_store.index[23:8]};
   end
 
   always_ff @(posedge clk)
-    if (walk_plan_valid) begin
-      walk_state[walk_plan_slot]     <= walk_plan;
-      walk_lookup[walk_plan_slot]    <= walk_plan_lookup;
-      walk_entry[walk_plan_slot]     <= {walk_bank, walk_words};
-      walk_rank_plan[walk_plan_slot] <= {walk_offset, walk_code_slot, walk_mark_group, walk_mark_slot};
+    if (walk_store_valid) begin
+      walk_state[walk_store_slot]     <= walk_store;
+      walk_lookup[walk_store_slot]    <= walk_plan_lookup;
+      walk_entry[walk_store_slot]     <= {walk_bank, walk_words};
+      walk_rank_plan[walk_store_slot] <= {walk_offset, walk_code_slot, walk_mark_group, walk_mark_slot};
     end
 
   always_ff @(posedge clk)
@@ -945,7 +960,7 @@ module search_lane
   always_comb begin
     walk_pending_next = walk_pending;
     if (walk_push) walk_pending_next[walk_issue_slot] = 1'b0;
-    if (walk_plan_valid) walk_pending_next[walk_plan_slot] = 1'b1;
+    if (walk_store_valid) walk_pending_next[walk_store_slot] = 1'b1;
   end
 
   // Slots end at a position, an index error or an aborted record, and the free slot is chosen a

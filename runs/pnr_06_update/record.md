@@ -8,11 +8,40 @@ are made.
 
 ## Runs
 
-| Commit | Seed | rx_clk | tx_clk | sram_clk | core_clk | Result |
-|---|---|---|---|---|---|---|
-| bbd9ec8, locate ports only | 1 | 179.9 | 185.2 | 158.9 | 97.5 | core missed, routed in 403 s |
+Every run uses the options of `make pnr` (`--placer static`, router1, the core reset on a global
+network, no allow option), one core each, four side by side.
 
-The run of bbd9ec8 is `make pnr` with the core reset on a global network, before any walk slot
-was written. Its worst core_clk path runs from the batch link's pop to the result link's send
-(10.26 ns), and no hold time was violated. The CI packing run uses the same seed, so it fails on
-this commit.
+| Run | Commit | Seed | rx_clk | tx_clk | sram_clk | core_clk | Result |
+|---|---|---|---|---|---|---|---|
+| 1 | bbd9ec8 | 1 | 179.9 | 185.2 | 158.9 | 97.5 | core missed |
+| 1 | bbd9ec8 | 2 | 179.8 | 167.8 | 169.6 | 93.2 | core missed |
+| 1 | bbd9ec8 | 3 | 172.0 | 185.6 | 156.7 | 96.4 | core missed |
+| 1 | bbd9ec8 | 4 | 174.3 | 190.1 | 159.5 | 105.3 | all met |
+
+Run 1 is the first whole-design run of the update image, with the lane's walk slots, the locate
+registers and the bank ports' sample reads. All four seeds finished routing, in 420 to 504 s after
+349 to 463 s of placement, with no hold violation, and every crossing stayed within its bound (the
+longest, core_clk to sram_clk, 6.15 ns on seed 3 against 6.67 ns). The design used 54,277
+LUT4 positions of 83,640, 40,583 flip-flops and 156 of 208 block RAMs.
+
+The three misses have two causes:
+
+* Seed 1 (10.26 ns): the seed cutter's shift enable, which drives the clock enables of its two
+  64-bit base registers, was placed 40 tiles from the rest of the cutter, and the record link's
+  send path ran through it (`cutter.shift_LUT4_Z` at (79,81), the cutter at (54,39)). This is the
+  path that limited seed 1 of release 1.0.
+* Seeds 2 and 3 (10.73 and 10.38 ns): a lane's walk plan, from its plan register through the
+  offset table, the symbol and mark word fields and the record length into the walk's queue entry
+  in LUT RAM, nine logic levels in one cycle.
+
+On seed 4 the worst core path is the collector forming seeds x B from the reservation link's
+buffer (9.50 ns), the path that was worst on the seeds of release 1.0 that met every clock.
+
+Fixes for run 2, all three on that evidence:
+
+* The cutter's window takes its base a cycle after the byte, so the enable of its 128 base
+  registers is a register of its own, and a seed is offered a cycle later.
+* The walk plan looks up the offset's fields from its plan register and forms the lookup a cycle
+  later.
+* The completion buffer registers the reservation link's head before forming seeds x B, and
+  takes a reservation two cycles after it appears instead of one.
