@@ -201,6 +201,7 @@ def scripts(reference, features):
     text["index_error"] = ["budget 5", "locate 1"]
     for _ in range(3):
         text["index_error"] += batch(background_reads(reference, 4) + exact[:2])
+    text["index_error"] += batch(walk_reads(reference))
     text["clear"] = batch(exact + mismatch + noisy[:2]) + ["budget 8"] + batch(exact + mismatch) + \
         ["mismatch 0"] + batch(exact + mismatch + unique[:1])
     return text
@@ -271,13 +272,15 @@ class ModelCase:
             if fields[0] == "seed":
                 batch, read, index, status, lo, hi, found = map(int, fields[1:8])
                 seeds.append({"batch": batch, "read": read, "index": index, "status": status, "lo": lo, "hi": hi,
-                              "found": found, "variants": [], "positions": []})
+                              "found": found, "variants": [], "positions": [], "errors": []})
             elif fields[0] == "variant":
                 seeds[-1]["variants"].append(tuple(map(int, fields[1:6])))
-            elif fields[0] == "position" and fields[2] != "error":
+            elif fields[0] == "position" and fields[2] == "error":
+                seeds[-1]["errors"].append(int(fields[3]))
+            elif fields[0] == "position":
                 rank, position, steps = map(int, fields[1:4])
                 seeds[-1]["positions"].append((rank, position, steps))
-            elif fields[0] != "position":
+            else:
                 raise SystemExit(f"{path}: cannot read '{line}'")
         return seeds
 
@@ -414,6 +417,9 @@ def index_errors(case):
     missing = []
     if not any(s["status"] == 5 and case.header(s)["status"] == 5 for s in case.seeds):
         missing.append("a seed that ends with an index error")
+    steps = {k for s in case.seeds for k in s["errors"]}
+    if 15 not in steps or not steps - {15}:
+        missing.append("walk errors at the 15-step limit and before it (a code 20 or a separator step)")
     if not positions(case):
         missing.append("a located seed beside them")
     return missing
