@@ -5,8 +5,6 @@ import sys
 from pathlib import Path
 
 LENGTH = 20
-STRIDE = 10
-HALF = LENGTH // 2
 COMPLEMENT = str.maketrans("ACGT", "TGCA")
 
 
@@ -51,9 +49,6 @@ class Reference:
     def occurrences(self, kmer):
         return len(self.kmers.get(kmer, ()))
 
-    def positions(self, kmer):
-        return self.kmers.get(kmer, [])
-
     def fasta(self):
         lines = []
         for number, sequence in enumerate(self.sequences):
@@ -76,7 +71,7 @@ def neighbours(kmer):
 
 # FEATURES
 # Exact patterns placed k times on the forward strand, and one-mismatch seeds absent from the text
-# whose variants are placed as listed: (seed position, copies). Positions below HALF are found by
+# whose variants are placed as listed: (seed position, copies). Positions below 10 are found by
 # case A, the others by case B.
 EXACT_COPIES = {"exact_3": 3, "exact_8": 8, "exact_9": 9}
 MISMATCH_PLANS = {
