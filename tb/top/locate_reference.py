@@ -204,8 +204,8 @@ def scripts(reference, features):
 
 # DAMAGED INDEX
 # Clearing every sample mark of some rows makes walks run past the samples they should end at, so
-# some end with an index error after 15 steps. R is left alone, so the other walks still read the
-# right samples.
+# some end with an index error, at the 15-step limit or at a segment start left unmarked. R is left
+# alone, so the other walks still read the right samples.
 def damage(folder, every):
     folder = Path(folder)
     rows = next(int(line.split()[1]) for line in (folder / "index" / "params.txt").read_text().splitlines()
