@@ -130,31 +130,42 @@ for bank in BANK_REGIONS:
             moved += 1
 
 # LOGIC WITHOUT A SOURCE
-# LUTs carry no source attribute. A LUT named after the bank path is released when none of its
-# neighbours is a held cell of that bank, since it then serves logic outside the bank.
+# LUTs carry no source attribute. A LUT named after the bank path is kept in the bank only when
+# a path of at most six such LUTs leads from it to a cell that is the bank's by its source, by
+# being a link receiver or by being a pad. LUTs that only reach each other are released: the
+# credit logic of a load link's send side has carried a bank port's name, and held in the bank it
+# pulled its own send register across the die.
+def neighbours_of(cell):
+    names = []
+    for item in cell.ports:
+        net = item.second.net
+        if item.first in CONTROL_PINS or net is None or net.driver.cell is None or len(net.users) > 20:
+            continue
+        names.append(net.driver.cell.name)
+        for user in net.users:
+            if user.cell is not None:
+                names.append(user.cell.name)
+    return names
+
+
+def sourceless_lut(bank, name):
+    cell = cell_by_name[name]
+    return cell.type == "TRELLIS_COMB" and not source_files(cell) and not name.startswith(tuple(receiver_links(bank)))
+
+
 released = 0
-for _ in range(3):
-    for bank in BANK_REGIONS:
-        for name in sorted(held[bank]):
-            cell = cell_by_name[name]
-            if cell.type != "TRELLIS_COMB" or source_files(cell) or name.startswith(tuple(receiver_links(bank))):
-                continue
-            near = False
-            for item in cell.ports:
-                net = item.second.net
-                if item.first in CONTROL_PINS or net is None or net.driver.cell is None or len(net.users) > 20:
-                    continue
-                names = [net.driver.cell.name]
-                for user in net.users:
-                    if user.cell is not None:
-                        names.append(user.cell.name)
-                if any(other != name and other in held[bank] for other in names):
-                    near = True
-                    break
-            if not near:
-                held[bank].discard(name)
-                bank_of.pop(name, None)
-                released += 1
+for bank in BANK_REGIONS:
+    reached = {name for name in held[bank] if not sourceless_lut(bank, name)}
+    for _ in range(6):
+        grown = {name for name in held[bank] - reached
+                 if any(other in reached for other in neighbours_of(cell_by_name[name]) if other != name)}
+        if not grown:
+            break
+        reached |= grown
+    for name in sorted(held[bank] - reached):
+        held[bank].discard(name)
+        bank_of.pop(name, None)
+        released += 1
 
 # CLUSTERS
 # The packer has tied some cells into clusters that are placed as one: a LUT with the flip-flop on

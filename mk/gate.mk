@@ -61,10 +61,12 @@ $(GATE_BUILD)/cases/smoke.fa: $(GATE_SEEDMODEL)
 
 $(GATE_CASE)/expected.txt: $(GATE_BUILD)/cases/smoke.fa $(GATE_SEEDMODEL)
 	mkdir -p $(@D)
-	$(SEEDMODEL) reads --reference $< --out $(@D)/script.txt --reads 8 --batch-reads 4 --seed 42
+	$(SEEDMODEL) reads --reference $< --out $(@D)/script.txt --reads 8 --batch-reads 4 --seed 42 --budget 5 --locate 1
 	$(SEEDMODEL) index --reference $< --case $(@D) > $(@D)/index.log
 	$(SEEDMODEL) search --case $(@D) --script $(@D)/script.txt > $(@D)/search.log
 	grep -q "^seeds_mismatch [1-9]" $(@D)/stats.txt
+	grep -q "^located_exact [1-9]" $(@D)/stats.txt
+	grep -q "^located_mismatch [1-9]" $(@D)/stats.txt
 
 # The bad case differs from the good one in one bit of the low bound of the tenth record of the
 # second batch, so it must fail with a mismatch in that batch.
@@ -93,7 +95,8 @@ $(GATE_RESETS)/expected.txt: $(GATE_CASE)/expected.txt $(GATE_SEEDMODEL)
 	$(SEEDMODEL) search --case $(@D) --script $(@D)/script.txt > $(@D)/search.log
 
 # RUN
-# The SRAM images are preloaded, the prefix table and C arrays go through commands.
+# The SRAM images are preloaded, the prefix table and C arrays go through commands. The smoke
+# case runs with locate set at B = 5, so located exact and one-mismatch seeds reach the netlist.
 GATE_RUN := $(GATE_BUILD)/run
 gate_images = $(foreach bank,0 1 2 3,+sram$(bank)_image=$(abspath $(1))/index/bank$(bank).bin)
 gate_run = (cd $(GATE_RUN) && stdbuf -oL $(abspath $(3)) +case=$(abspath $(1)) \

@@ -1,6 +1,7 @@
 # Release: every full-size result rebuilt from the checkout, and their figures in one summary.
 RELEASE_BUILD := $(BUILD)/release
-RELEASE_STEPS := model-full model top-full pnr-seeds pack rgmii-delay-check flash-check ooc top-coverage gate-test top-xcheck mutation-check
+RELEASE_STEPS := model-full model top-full top-full-locate pnr-seeds pack golden-bit rgmii-delay-check flash-check ooc \
+  top-coverage gate-test top-xcheck mutation-check
 # Jobs within a step: the four place-and-route seeds and the five out-of-context units run side by side.
 RELEASE_JOBS ?= 6
 RELEASE_READ_RATE := 50000
@@ -34,8 +35,8 @@ full:
 
 # SUMMARY
 # A step passes when make succeeded and no count line reports a failure. A step without a log or
-# status has not run and fails. The full-length run must also print a read rate of at least
-# RELEASE_READ_RATE, which top-full itself only reports.
+# status has not run and fails. The full-length runs, with locate clear and set, must also print
+# a read rate of at least RELEASE_READ_RATE.
 release-summary:
 	@passed=0; failed=0; summary=$(RELEASE_BUILD)/summary.txt; \
 	cat $(RELEASE_BUILD)/checkout.txt > $$summary 2>/dev/null || echo "no checkout record" > $$summary; \
@@ -44,7 +45,7 @@ release-summary:
 	  reason=; \
 	  if [ "$$status" != 0 ]; then reason="exit $$status"; \
 	  elif grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $$log; then reason="a count line reports failures"; \
-	  elif [ $$step = top-full ]; then \
+	  elif [ $$step = top-full -o $$step = top-full-locate ]; then \
 	    rate=$$(sed -n 's/^read rate \([0-9][0-9]*\) reads\/s.*/\1/p' $$log | tail -1); \
 	    if [ -z "$$rate" ]; then reason="no read rate"; \
 	    elif [ $$rate -lt $(RELEASE_READ_RATE) ]; then reason="read rate $$rate below $(RELEASE_READ_RATE)"; fi; \

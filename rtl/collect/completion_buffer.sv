@@ -86,10 +86,15 @@ module completion_buffer
   logic            held_current;
   logic [SLOT_W:0] product;
 
+  // Two pairs of terms are added side by side, so the product is two adders deep, not three.
+  logic [SLOT_W:0] product_low, product_high;
+
   always_comb begin
-    product = '0;
-    for (int bit_index = 0; bit_index < 4; bit_index++)
-      if (held_budget[bit_index]) product = product + ((SLOT_W+1)'(held_seeds) << bit_index);
+    product_low  = (held_budget[0] ? (SLOT_W+1)'(held_seeds) : '0)
+                 + (held_budget[1] ? (SLOT_W+1)'(held_seeds) << 1 : '0);
+    product_high = (held_budget[2] ? (SLOT_W+1)'(held_seeds) << 2 : '0)
+                 + (held_budget[3] ? (SLOT_W+1)'(held_seeds) << 3 : '0);
+    product      = product_low + product_high;
   end
 
   assign rsv_ready = need_current && (need <= free_slots) && (reads_held != (TAG_W+1)'(TAGS));

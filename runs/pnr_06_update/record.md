@@ -17,6 +17,10 @@ network, no allow option), one core each, four side by side.
 | 1 | bbd9ec8 | 2 | 179.8 | 167.8 | 169.6 | 93.2 | core missed |
 | 1 | bbd9ec8 | 3 | 172.0 | 185.6 | 156.7 | 96.4 | core missed |
 | 1 | bbd9ec8 | 4 | 174.3 | 190.1 | 159.5 | 105.3 | all met |
+| 2 | 1776ea5 | 1 | 153.2 | 150.8 | 166.6 | 102.0 | all met |
+| 2 | 1776ea5 | 2 | 179.8 | 188.2 | 156.2 | 99.1 | core missed |
+| 2 | 1776ea5 | 3 | 157.7 | 190.3 | 152.5 | 98.7 | core missed |
+| 2 | 1776ea5 | 4 | 176.0 | 185.7 | 166.6 | 95.0 | core missed |
 
 Run 1 is the first whole-design run of the update image, with the lane's walk slots, the locate
 registers and the bank ports' sample reads. All four seeds finished routing, in 420 to 504 s after
@@ -45,3 +49,22 @@ Fixes for run 2, all three on that evidence:
   later.
 * The completion buffer registers the reservation link's head before forming seeds x B, and
   takes a reservation two cycles after it appears instead of one.
+
+Run 2 met every clock on the committed seed, and neither the cutter nor the walk plan appears
+among the worst paths. Seeds 2, 3 and 4 missed core_clk on one path, 10.1 to 10.5 ns, of which
+9 ns are routing. It is load link 0's send side: its credit count and send-ready register loop
+through the split of the host's load stream, and the register was placed in bank 3's region
+(86,39) while the count's logic sat by bank 0 (35,41) and the split at (77,19):
+
+    banks.bank_side[3].port.quiet..._TRELLIS_FF_Q (86,39), source rtl/common/credit_link.sv
+    -> (86,19) -> load_links[0].link.send_valid_LUT4_Z (77,19) -> load_send[0] (35,41)
+    -> load_links[0].link.credits_next (35,41) -> banks.bank_side[0].port.quiet..._LUT4_Z (34,44)
+    -> back to the register (86,39)
+
+Synthesis named LUTs of that credit logic after a bank port net. The floorplan kept a LUT so
+named in the bank whenever one of its neighbours was held there, and two such LUTs kept each
+other, and the register, tied to its LUT by the packer, was pulled into the region with them.
+For run 3 a LUT without a source stays in the bank only when a path of at most six such LUTs
+leads to a cell that is the bank's by its source or is a link receiver. The completion buffer's
+seeds x B is also two adders deep instead of three (the collector alone went from 127.8 to 142.4
+MHz out of context).
