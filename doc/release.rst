@@ -2,26 +2,43 @@ Release build
 =============
 
 A release is every full-size result rebuilt from one commit. We build it in a fresh clone with
-``make full``, which runs the steps below one after the other, each through its own make call
-with ``-k`` and six jobs (``RELEASE_JOBS``), so the four seeds and the out-of-context units run
-side by side. A step's output goes to ``build/release/<step>.log``, and once every step has run
-``make release-summary`` collects the figures into ``build/release/summary.txt``. A failing step
-does not stop the ones after it, so one failure hides no other figure. The target fails when any
-step failed.
+``make full``. It first builds the inputs that several steps share (synthesis, the model, the
+top-level testbench and the full-size cases), and then runs four lanes side by side, each lane
+one step after another, every step through its own make call with ``-k`` and four jobs
+(``RELEASE_JOBS``), so the four seeds and the out-of-context units run side by side within their
+step. A step's output goes to ``build/release/<step>.log``, and once every lane has run ``make
+release-summary`` collects the figures into ``build/release/summary.txt``. A failing step does
+not stop the ones after it, so one failure hides no other figure. The target fails when any step
+failed.
+
+============ ===========================================================================
+Lane         Steps in order
+============ ===========================================================================
+place and    ``pnr-seeds``, ``pack``, ``golden-bit``, ``rgmii-delay-check``, ``flash-check``
+route
+model        ``model-full``, ``model``, ``ooc``
+locate       ``top-full-locate``, ``gate-test``
+top level    ``top-full``, ``top-coverage``, ``top-xcheck``, ``mutation-check``
+============ ===========================================================================
 
 ================= ======================================================================
 Step              Runs
 ================= ======================================================================
+release-inputs    the shared inputs above
 model-full        model at 8,000,000 bases per strand against the direct scan, at
-                  ``L`` = 20 and 21
-model             Murphi models of the link protocol and the lookup order, and the
-                  copies that must fail
+                  ``L`` = 20 and 21, with locate clear and set
+model             Murphi models of the link protocol, the lookup order and the walks,
+                  and the copies that must fail
 top-full          full-length rate run of the top-level testbench in Verilator
+top-full-locate   the same with locate set at ``B`` = 5
 pnr-seeds         place and route on the committed seed and three others
 pack              bitstream of the committed seed, with its timing report
+golden-bit        release 1.0's bitstream rebuilt from its commit in a worktree of its
+                  own, accepted only on its routed checksum and bitstream digest
 rgmii-delay-check ``DELAYG`` setting of every RGMII receive pin in the routed design of the
                   committed seed, against ``RX_DELAY_TAPS`` of ``rgmii_io``
-flash-check       golden and update flash image from that bitstream, read back and checked
+flash-check       golden image from release 1.0 and update image from the committed seed,
+                  read back and checked
 ooc               out-of-context runs of the units
 top-coverage      line coverage of ``rtl/`` in the top-level scenarios, target 90%
 gate-test         gate-level smoke and reset runs, below
@@ -30,8 +47,8 @@ mutation-check    planted faults that the checks must catch
 ================= ======================================================================
 
 A step passes when make exits with 0 and none of its ``N passed, M failed`` lines has ``M`` above
-zero. A step without a status file did not finish and fails. ``top-full`` only reports its read
-rate, so the summary also requires a ``read rate`` line of at least 50,000 reads/s in its log. The
+zero. A step without a status file did not finish and fails. The summary also requires a ``read
+rate`` line of at least 50,000 reads/s in the logs of ``top-full`` and ``top-full-locate``. The
 summary starts with the commit, any tracked file that differs from it and the tool versions, and
 then gives each step's verdict, time and figure lines (count lines, read rate, coverage, clock
 tables of each run, failures). ``RELEASE_STEPS`` can name a subset on the command line.

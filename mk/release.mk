@@ -1,19 +1,25 @@
 # Release: every full-size result rebuilt from the checkout, and their figures in one summary.
 RELEASE_BUILD := $(BUILD)/release
-RELEASE_STEPS := model-full model top-full top-full-locate pnr-seeds pack golden-bit rgmii-delay-check flash-check ooc \
-  top-coverage gate-test top-xcheck mutation-check
-# Jobs within a step: the four place-and-route seeds and the five out-of-context units run side by side.
-RELEASE_JOBS ?= 6
+# The steps run in four lanes side by side, each lane one step after another, once the shared
+# inputs (synthesis, the model, the top-level testbench and the full-size cases) are built, so no
+# two steps build the same file at once.
+RELEASE_LANE_PNR := pnr-seeds pack golden-bit rgmii-delay-check flash-check
+RELEASE_LANE_MODEL := model-full model ooc
+RELEASE_LANE_LOCATE := top-full-locate gate-test
+RELEASE_LANE_TOP := top-full top-coverage top-xcheck mutation-check
+RELEASE_STEPS := release-inputs $(RELEASE_LANE_PNR) $(RELEASE_LANE_MODEL) $(RELEASE_LANE_LOCATE) $(RELEASE_LANE_TOP)
+# Jobs within a step: the four place-and-route seeds and the out-of-context units run side by side.
+RELEASE_JOBS ?= 4
 RELEASE_READ_RATE := 50000
 
-.PHONY: full release-summary
+.PHONY: full release-summary release-inputs release-lane-pnr release-lane-model release-lane-locate release-lane-top
 
 # Lines of a step log that carry a figure: pass counts, rates, coverage, clocks and failures.
 RELEASE_COUNTS := passed, [0-9]+ failed$$|^failed: |^MISMATCH|^report: |^ERROR|^gate
 RELEASE_RATES := read rate|line coverage of|^direct scan agrees|^share_seeded|^[a-z]+_wall_seconds [0-9]
 RELEASE_CLOCKS := ^run |-seed[0-9]+ |^[A-Za-z_]+ +[0-9.]+ +[0-9.]+ +[A-Za-z]+|^hold violations|\.bit$$
 
-# Each step runs on its own after the one before, whatever its outcome, and with -k, so one
+# Each step runs after the one before it in its lane, whatever its outcome, and with -k, so one
 # failure hides no other figure. The step lines are marked with +, so make -n full dry-runs every
 # step into its log as well.
 define release_step
@@ -30,8 +36,27 @@ full:
 	mkdir -p $(RELEASE_BUILD)
 	{ echo "commit $$(git rev-parse HEAD)"; echo "jobs per step $(RELEASE_JOBS)"; git status --porcelain --untracked-files=no | sed 's/^/modified:/'; \
 	  yosys -V; nextpnr-ecp5 --version 2>&1 | head -1; verilator --version; } > $(RELEASE_BUILD)/checkout.txt
-	$(foreach step,$(RELEASE_STEPS),$(call release_step,$(step)))
+	$(call release_step,release-inputs)
+	+@$(MAKE) --no-print-directory -j4 release-lane-pnr release-lane-model release-lane-locate release-lane-top
 	+@$(MAKE) --no-print-directory release-summary
+
+# The testbench rules are read after this file, so the inputs are named in the recipe.
+release-inputs:
+	+$(MAKE) --no-print-directory synth model-build $(VERIFY_BUILD)/top/obj/seedacc_tb \
+	  $(TOP_CASES)/full/expected.txt $(TOP_CASES)/full_locate/expected.txt
+	@echo "release inputs: 1 passed, 0 failed"
+
+release-lane-pnr:
+	$(foreach step,$(RELEASE_LANE_PNR),$(call release_step,$(step)))
+
+release-lane-model:
+	$(foreach step,$(RELEASE_LANE_MODEL),$(call release_step,$(step)))
+
+release-lane-locate:
+	$(foreach step,$(RELEASE_LANE_LOCATE),$(call release_step,$(step)))
+
+release-lane-top:
+	$(foreach step,$(RELEASE_LANE_TOP),$(call release_step,$(step)))
 
 # SUMMARY
 # A step passes when make succeeded and no count line reports a failure. A step without a log or
