@@ -51,7 +51,7 @@ zero. A step without a status file did not finish and fails. The summary also re
 rate`` line of at least 50,000 reads/s in the logs of ``top-full`` and ``top-full-locate``. The
 summary starts with the commit, any tracked file that differs from it and the tool versions, and
 then gives each step's verdict, time and figure lines (count lines, read rate, coverage, clock
-tables of each run, failures). ``RELEASE_STEPS`` can name a subset on the command line.
+tables of each run, failures). A lane can be run alone, for example ``make release-lane-model``.
 
 The summary rules were checked on planted logs. A step with ``3 passed, 1 failed``, a step
 without a status file, a rate run at 40,000 reads/s and a rate run without a rate line each
