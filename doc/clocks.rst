@@ -100,6 +100,12 @@ bank ``b`` sram view ``core_rst_n``,              sram_clk    sram sides of the 
                                                               reset
 ==================== ============================ =========== ====================================
 
+``core_rst_n`` reaches about 11,600 register reset pins. Place and route puts it behind a
+``DCCA`` onto a global network before packing (``constraints/globals.py``), because on fabric
+routing its ripups kept router1 from finishing on some seeds. Its release is still a synchronous
+release on ``core_clk``, and its timing on the global network is checked only with the near-zero
+delay nextpnr gives such a network (floorplan notes).
+
 A core reset keeps the link number, the SRAM contents and the prefix table, as the interface
 describes.
 
