@@ -21,6 +21,10 @@ network, no allow option), one core each, four side by side.
 | 2 | 1776ea5 | 2 | 179.8 | 188.2 | 156.2 | 99.1 | core missed |
 | 2 | 1776ea5 | 3 | 157.7 | 190.3 | 152.5 | 98.7 | core missed |
 | 2 | 1776ea5 | 4 | 176.0 | 185.7 | 166.6 | 95.0 | core missed |
+| 3 | 43a641e | 1 | 176.5 | 140.1 | 153.2 | 102.3 | all met, committed seed |
+| 3 | 43a641e | 2 | 180.1 | 188.5 | 157.5 | 111.2 | all met |
+| 3 | 43a641e | 3 | 170.1 | 190.5 | 159.4 | 108.9 | all met |
+| 3 | 43a641e | 4 | 171.3 | 187.6 | 167.6 | 98.7 | core missed |
 
 Run 1 is the first whole-design run of the update image, with the lane's walk slots, the locate
 registers and the bank ports' sample reads. All four seeds finished routing, in 420 to 504 s after
@@ -68,3 +72,24 @@ For run 3 a LUT without a source stays in the bank only when a path of at most s
 leads to a cell that is the bank's by its source or is a link receiver. The completion buffer's
 seeds x B is also two adders deep instead of three (the collector alone went from 127.8 to 142.4
 MHz out of context).
+
+Run 3 meets every clock, hold too, on the committed seed 1 and on seeds 2 and 3, so the sign-off
+rule (the committed seed and one of the three others) holds, with no allow option. The floorplan
+released 461 sourceless LUTs against 444 before, and the load link no longer appears among the
+worst paths. Routing took 583 to 658 s after 408 to 528 s of placement. The longest crossing,
+core_clk to sram_clk, was 6.27 ns on seed 4 against 6.67 ns, and no hold time was violated.
+
+    seed 1  core_clk 102.3 MHz, 9.77 ns  lanes[2].search.returns.active... -> lanes[2].search.issue_any...
+            sram_clk 153.2 MHz, 6.53 ns  banks.bank_side[0].lookup_crossing.read_gray -> controller.select_base (CE)
+    seed 2  core_clk 111.2 MHz, 8.99 ns  cutter.shift... -> cutter.read_index (CE)
+    seed 3  core_clk 108.9 MHz, 9.18 ns  lanes[3].search.plan_symbols_high -> lanes[3].search.queues[3] entry
+    seed 4  core_clk  98.7 MHz, 10.13 ns lanes[2].search.prefix_free... (67,76) -> (116,47) -> prefix_context
+
+Seed 4 misses on a path inside lane 2, 3.96 ns of it one route of about 50 tiles: the placer split
+lane 2 into two groups at opposite sides of the die, and the picture of seed 1 shows the same
+split (lane 2 in red, upper and lower left). A region per lane, or a register on the lane's
+prefix choice, would be the next fix. The design used 54,220 LUT4 positions of 83,640 (65%),
+40,791 flip-flops and 156 of 208 block RAMs on seed 1, against 46,507, 36,239 and 152 for
+release 1.0.
+
+![placement of seed 1, run 3](placement.png)
