@@ -83,6 +83,13 @@ another bank (bank 2's idle register carried the name of bank 0). Two steps corr
 
 * A held cell whose neighbours all lie in one other bank is moved to that bank. Clock, reset and
   enable pins and nets of more than 20 users are not counted.
+* A cell whose source attribute names a file outside ``rtl/bank`` and the reset synchronizers is
+  not held, whatever its name.
+* LUTs carry no source attribute. A LUT named after the bank path stays held only when a path of
+  at most six such LUTs leads from it to a held cell that is the bank's by its source or is a link
+  receiver. LUTs that only reach each other are released. In run 2 of the update image two LUTs
+  of load link 0's send-side credit logic, named after a bank 3 port net, kept each other held in
+  bank 3 and pulled the link's send register there, and three seeds missed core_clk on that loop.
 * Every cell of a packer cluster (a LUT with the flip-flop on its DI, a carry chain, a LUT RAM)
   is held in the region of its held cells.
 

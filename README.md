@@ -4,7 +4,8 @@ An FPGA image for the LFE5U-85F-8BG756 that seeds DNA reads against a pair FM-in
 external 2M x 36 ZBT SRAMs. It takes read batches over RGMII gigabit Ethernet, cuts every read
 into seeds, finds each seed by backward search, searches seeds without an exact hit again with one
 substitution (cases A and B), and returns the results in read order, bit-exact with the C++ model
-in `model/`. The rated point is 50,000 reads of 150 bases a second at seed length 20, stride 10,
+in `model/`. The update image adds locate: seeds with at most eight occurrences return their text
+positions, walked back through the sampled suffix array in the same SRAMs. The rated point is 50,000 reads of 150 bases a second at seed length 20, stride 10,
 with mismatch search on. Clocks are rx 125 MHz, tx 125 MHz, SRAM 150 MHz and core 100 MHz.
 
 ## Documents
@@ -52,13 +53,14 @@ and reported as known misses. `.ci/run` installs what CI needs and calls
 |---|---|
 | `make lint` | Verilator lint of the whole design |
 | `make model-test` | model unit tests and the direct scan on small cases |
-| `make top-test` | top-level testbench, CI scenarios |
+| `make top-test`, `make top-locate-test` | top-level testbench, CI scenarios without and with locate |
 | `make synth`, `make pnr`, `make pack` | synthesis, place and route on the committed seed, bitstream |
 | `make pnr-seeds` | place and route on four seeds |
 | `make ooc` | each unit alone, out of context |
-| `make model` | Murphi models (outside CI) |
+| `make model` | Murphi models of the host link, the lookup order and the walks (outside CI) |
 | `make model-full` | full-size model run against the direct scan (outside CI) |
-| `make top-full` | full-length rate run in Verilator (outside CI) |
+| `make top-full`, `make top-full-locate` | full-length rate runs in Verilator, locate clear and set (outside CI) |
+| `make golden-bit` | release 1.0's bitstream rebuilt from its commit and checked against its digest (outside CI) |
 | `make full` | every release result from the checkout (outside CI) |
 | `make mutation-check` | planted faults that the checks must catch |
 
