@@ -266,9 +266,14 @@ Run                                       Commit   Result
 ``make full``, release 1.0, six jobs      b42148a  ``10 passed, 2 failed`` in 1 h 40 min; seed 1
                                                    misses core_clk, and the lane and one host
                                                    port seed miss their out-of-context target
+``make full``, release 1.1, four lanes     2049fa7  ``12 passed, 3 failed`` in 1 h 20 min; seed 4
+                                                   misses core_clk, the lane and two host port
+                                                   seeds miss 133 MHz, Icarus cannot elaborate
+                                                   the lane's walk logic
 ========================================= ======== ================================================
 
-The release 1.0 build has its own record with the step table and the figures of each step. Its
+The release 1.0 and 1.1 builds have their own records with the step table and the figures of
+each step. Its
 ``gate-test`` predates the reset scenario below and counted three checks, all passed.
 
 The last run was ``make full RELEASE_STEPS="model-full model gate-test top-xcheck"``. In it
