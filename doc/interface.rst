@@ -390,8 +390,8 @@ SOFT_RESET core bit and a flash transfer  Core is reset at once, chip select ris
                                           keeps bootable.
 core bit of SOFT_RESET in a command       Core is reset after the command completes. Other bits of
                                           the same write act at once.
-CONTROL and RECORD_BUDGET writes of one  Executed in order, each checked against the value that
-command with locate                       the earlier entries left. To set locate with ``B`` = 5
+CONTROL and RECORD_BUDGET writes in one   Executed in order, each checked against the value that
+command, with locate                      the earlier entries left. To set locate with ``B`` = 5
                                           from the reset values, ``B`` is written first. Writing
                                           CONTROL first is refused and counted, and the later
                                           ``B`` write then stands alone.

@@ -266,7 +266,7 @@ Run                                       Commit   Result
 ``make full``, release 1.0, six jobs      b42148a  ``10 passed, 2 failed`` in 1 h 40 min; seed 1
                                                    misses core_clk, and the lane and one host
                                                    port seed miss their out-of-context target
-``make full``, release 1.1, four lanes     2049fa7  ``12 passed, 3 failed`` in 1 h 20 min; seed 4
+``make full``, release 1.1, four lanes    2049fa7  ``12 passed, 3 failed`` in 1 h 20 min; seed 4
                                                    misses core_clk, the lane and two host port
                                                    seeds miss 133 MHz, Icarus cannot elaborate
                                                    the lane's walk logic
