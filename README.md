@@ -186,13 +186,15 @@ is empty now.
    The minimum-delay corner of the SRAM interface is not simulated, and only bank 0's pads have
    been packed on their own (`bank-pack`).
 10. The four-state run (`top-xcheck`) fails on the update image, because Icarus 13 cannot
-    elaborate two forms in the lane's walk logic: a function that returns an unpacked array (the
-    offset table) and a member select of an unpacked array of structures (a slot's owner, where
-    Icarus stops on an assertion). Release 1.0's run passed. Writing those lines in forms Icarus
-    takes is the fix, and was tried on the offset table only. The run of the Yosys conversion,
-    started by hand on the release 1.1 build after the step had stopped, passed (31 passed, 0
-    failed), but the planted unknowns were not run on it. The Yosys conversion is kept as a
-    second run, because Icarus takes an unknown condition as false and so hides an unreset
+    elaborate forms in the lane's walk logic: a function that returns an unpacked array (the
+    offset table), a member select of an element of an unpacked array of structures (a slot's
+    owner, where Icarus stops on an assertion), and a conditional expression of enumeration values
+    assigned to an enumeration without a cast (four places). Release 1.0's run passed. Writing
+    those lines in forms Icarus takes is the fix. In a scratch copy the first two were written so,
+    and Icarus then stopped on the third, so the fix was not finished. The run of the Yosys
+    conversion, started by hand on the release 1.1 build after the step had stopped, passed (31
+    passed, 0 failed), but the planted unknowns were not run on it. The Yosys conversion is kept
+    as a second run, because Icarus takes an unknown condition as false and so hides an unreset
     register that only steers branches, and the equivalence proof of the Icarus rewrite holds for
     every unit below the top level but proves nothing at the top level.
 11. After a core reset the receive crossing refuses the byte of its first open cycle, because its
