@@ -772,7 +772,12 @@ module search_lane
         else begin
           // After a separator step the landing is a segment start, and only its mark is read.
           judged_next   <= 1'b1;
+`ifdef __ICARUS__
+          // Icarus 13 wants a cast on a conditional of enumeration values.
+          judged_kind   <= walk_kind_t'(walk_code[4] ? WALK_MARK : WALK_STEP);
+`else
           judged_kind   <= walk_code[4] ? WALK_MARK : WALK_STEP;
+`endif
           judged_steps  <= walk_now.steps + 4'd1;
           judged_first  <= FIRST_C1;
           judged_second <= SECOND_RANK;
@@ -868,6 +873,13 @@ module search_lane
   // Lookup of a walk
   // The offset's fields are looked up from the plan register and the lookup is formed a cycle
   // later, so the table, the record length and the slot stores are not one path.
+`ifdef __ICARUS__
+  // Icarus 13 cannot elaborate a function that returns an unpacked array, so the four-state run
+  // forms the same fields by arithmetic. Synthesis and Verilator read the table.
+  function automatic logic [13:0] offset_fields(input logic [5:0] value);
+    offset_fields = {4'(value / CODES_PER_WORD), 3'(value % CODES_PER_WORD), 3'(value / 12), 4'(value % 12)};
+  endfunction
+`else
   typedef logic [13:0] offset_table_t [64];
 
   function automatic offset_table_t offset_table();
@@ -876,6 +888,7 @@ module search_lane
   endfunction
 
   localparam offset_table_t OFFSET_FIELDS = offset_table();
+`endif
 
   logic        walk_store_valid;
   logic [2:0]  walk_store_slot;
@@ -889,7 +902,11 @@ module search_lane
   always_ff @(posedge clk) begin
     walk_store_slot   <= walk_plan_slot;
     walk_store        <= walk_plan;
+`ifdef __ICARUS__
+    walk_store_fields <= offset_fields(walk_plan.index[5:0]);
+`else
     walk_store_fields <= OFFSET_FIELDS[walk_plan.index[5:0]];
+`endif
   end
 
   logic [5:0]  walk_offset;
@@ -967,7 +984,15 @@ module search_lane
   // cycle ahead like the free context.
   logic [3:0] walk_drop_owner;
 
+`ifdef __ICARUS__
+  // Icarus 13 stops on a member select of an element of an unpacked array of structures.
+  walk_owner_t walk_dropped;
+
+  assign walk_dropped    = walk_owner[walk_drop_slot];
+  assign walk_drop_owner = walk_dropped.owner;
+`else
   assign walk_drop_owner = walk_owner[walk_drop_slot].owner;
+`endif
 
   always_comb begin
     walk_live_next = walk_live;
@@ -1635,7 +1660,11 @@ module search_lane
 
         ENGINE_ABORT: if (!record_full) engine <= ENGINE_IDLE;
 
+`ifdef __ICARUS__
+        ENGINE_WALK_SETUP:   engine <= engine_t'(case_b ? ENGINE_WALK_VARIANT : ENGINE_HANDOFF);
+`else
         ENGINE_WALK_SETUP:   engine <= case_b ? ENGINE_WALK_VARIANT : ENGINE_HANDOFF;
+`endif
         ENGINE_WALK_VARIANT: engine <= ENGINE_HANDOFF;
 
         ENGINE_HANDOFF:
@@ -1647,10 +1676,17 @@ module search_lane
         ENGINE_WALK_DONE: engine <= ENGINE_IDLE;
 
         ENGINE_POSITION_READ: engine <= ENGINE_POSITION_TAKE;
+`ifdef __ICARUS__
+        ENGINE_POSITION_TAKE: engine <= engine_t'(position_fill == (case_b ? 2'd1 : 2'd2) ? ENGINE_POSITION_WRITE
+                                                                                          : ENGINE_POSITION_READ);
+        ENGINE_POSITION_WRITE:
+          if (!record_full) engine <= engine_t'(position_index >= work.occurrences ? ENGINE_FINISH : ENGINE_POSITION_READ);
+`else
         ENGINE_POSITION_TAKE: engine <= position_fill == (case_b ? 2'd1 : 2'd2) ? ENGINE_POSITION_WRITE
                                                                                 : ENGINE_POSITION_READ;
         ENGINE_POSITION_WRITE:
           if (!record_full) engine <= position_index >= work.occurrences ? ENGINE_FINISH : ENGINE_POSITION_READ;
+`endif
 
         ENGINE_ISSUE:  engine <= ENGINE_PLAN;
         ENGINE_PLAN:   if (plan_shared) engine <= ENGINE_IDLE;
