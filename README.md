@@ -71,8 +71,9 @@ Release 1.1, the update image with locate, is the build of commit 2049fa7 (`runs
 `make full` in a fresh clone ran every release step, and 12 passed and 3 failed, the failures
 listed below. Release 1.0, the build of b42148a (`runs/release_b42148a`), stays the golden image,
 and the release target rebuilds its bitstream from that commit and checks it against the release
-1.0 build. Later commits change documents and run records only. Figures below come from the release
-1.1 build unless another run is named with them.
+1.0 build. Later commits change documents and run records, and e81bf06 adds lines of the lane that
+only Icarus reads. Figures below come from the release 1.1 build unless another run is named with
+them.
 
 Met:
 
@@ -123,7 +124,8 @@ Met:
   carries the 74-tap receive delay on every RGMII receive pin.
 
 Open: the known issues below. Of the release steps, `pnr-seeds` fails on seed 4 (first known
-issue), `ooc` on the lane and the host port (second and fifth) and `top-xcheck` on Icarus (tenth).
+issue), `ooc` on the lane and the host port (second and fifth) and `top-xcheck` on Icarus (tenth),
+which passes from e81bf06 on.
 
 ## Known issues
 
@@ -185,18 +187,20 @@ is empty now.
    ignored in the bank testbench, because Verilator resolves the shared data net a step late.
    The minimum-delay corner of the SRAM interface is not simulated, and only bank 0's pads have
    been packed on their own (`bank-pack`).
-10. The four-state run (`top-xcheck`) fails on the update image, because Icarus 13 cannot
-    elaborate forms in the lane's walk logic: a function that returns an unpacked array (the
-    offset table), a member select of an element of an unpacked array of structures (a slot's
-    owner, where Icarus stops on an assertion), and a conditional expression of enumeration values
-    assigned to an enumeration without a cast (four places). Release 1.0's run passed. Writing
-    those lines in forms Icarus takes is the fix. In a scratch copy the first two were written so,
-    and Icarus then stopped on the third, so the fix was not finished. The run of the Yosys
-    conversion, started by hand on the release 1.1 build after the step had stopped, passed (31
-    passed, 0 failed), but the planted unknowns were not run on it. The Yosys conversion is kept
-    as a second run, because Icarus takes an unknown condition as false and so hides an unreset
-    register that only steers branches, and the equivalence proof of the Icarus rewrite holds for
-    every unit below the top level but proves nothing at the top level.
+10. The four-state run (`top-xcheck`) failed in the release 1.1 build, because Icarus 13 cannot
+    elaborate forms in the lane's walk logic: a function that returns an unpacked array (the offset
+    table), a member select of an element of an unpacked array of structures, and a conditional
+    expression of enumeration values assigned to an enumeration without a cast. From e81bf06 on,
+    those lines have forms of their own for Icarus under `__ICARUS__`, so the run no longer reads
+    the lane exactly as written. Synthesis and Verilator read the lines as before: the synthesized
+    netlist of e81bf06 equals that of 2049fa7 in every cell, connection and name, and its packing
+    run on seed 1 wrote a bitstream equal byte for byte to that of the release 1.1 build (the
+    routed checksum differs, because nextpnr counts the source line attributes in it). `make top-
+    xcheck` at e81bf06 passed, the RTL and the netlist runs 31 checks each and both planted
+    unknowns caught. The Yosys conversion is kept as a second run, because Icarus takes an unknown
+    condition as false and so hides an unreset register that only steers branches, and the
+    equivalence proof of the Icarus rewrite holds for every unit below the top level but proves
+    nothing at the top level.
 11. After a core reset the receive crossing refuses the byte of its first open cycle, because its
     room flag is a register that leaves reset low, and a frame that starts there is lost. Only
     frames of the old link can arrive at that moment, and those are dropped anyway. The frame

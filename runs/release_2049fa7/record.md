@@ -103,3 +103,12 @@ coverage run left out:
 The golden-bit step rebuilt release 1.0 in a build folder of its own and printed `golden rebuild:
 checksum 0xd5c3fcd3, sha256 4acd6136...a58b7de3` before copying it. The update image in the flash
 image has 914,369 configuration lines against the golden image's 811,788.
+
+## After the release
+
+Commit e81bf06 gives Icarus forms of its own for the lane lines it could not elaborate, under
+`__ICARUS__`. At that commit `make top-xcheck` passed (RTL and netlist runs 31 passed each, both
+planted unknowns caught). Its synthesized netlist equals this build's in every cell, connection
+and name, only the source line attributes differ, and its packing run on seed 1 wrote a bitstream
+equal byte for byte to this build's (sha256 1eaf6a80...), with a routed checksum of 0x3151acf6
+against 0x74f58ebf, since nextpnr counts the attributes in it.
