@@ -44,7 +44,6 @@ module lane_returns #(
     logic [ADDRESS_W-1:0] write_address, read_address;
     logic [4:0]           words_in;                    // words of the record being written
     logic [SPACE_W-1:0]   space_next;
-    logic [5:0]           held, held_next;             // reservations not yet freed
     logic                 reserve_here, read_here;
 
     assign reserve_here = reserve_valid && reserve_bank == 2'(bank);
@@ -84,43 +83,29 @@ module lane_returns #(
     // before that word shows on take_data, and the read counter and the reservation queue stay
     // out of the room flag's cycle.
     logic [4:0] freeing, freed;
-    logic       freeing_record, freed_record;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        freeing        <= '0;
-        freed          <= '0;
-        freeing_record <= 1'b0;
-        freed_record   <= 1'b0;
+        freeing <= '0;
+        freed   <= '0;
       end else begin
-        freeing        <= free_now[bank] ? reserved_head[bank] : 5'd0;
-        freed          <= freeing;
-        freeing_record <= free_now[bank];
-        freed_record   <= freeing_record;
+        freeing <= free_now[bank] ? reserved_head[bank] : 5'd0;
+        freed   <= freeing;
       end
 
     // The lane gives each bank's reserved words from a register of its own, so the adder has no
     // bank decode in front of it.
     assign space_next = space[bank] - SPACE_W'(reserve_space[bank]) + SPACE_W'(freed);
-    assign held_next  = held + 6'(reserve_here) - 6'(freed_record);
 
-    // A lane can have more lookups outstanding at one bank (two for each context and one for each
-    // walk slot) than the reservation queue holds. The held count is compared a cycle ahead of
-    // room, off the adder's path, so room needs a place for three more reservations: the one in
-    // that cycle and the two picks that can follow one room flag.
-    logic held_low;
-
+    // A lane has at most two lookups of each context outstanding at a bank, so the reservation
+    // queue, one entry for each, never fills.
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         space[bank] <= SPACE_W'(QUEUE_WORDS);
-        held        <= '0;
-        held_low    <= 1'b1;
         room[bank]  <= 1'b0;
       end else begin
         space[bank] <= space_next;
-        held        <= held_next;
-        held_low    <= held_next <= 6'(RECORDS - 3);
-        room[bank]  <= space_next >= SPACE_W'(ROOM_WORDS) && held_low;
+        room[bank]  <= space_next >= SPACE_W'(ROOM_WORDS);
       end
 
     // The block RAM output is registered beside its queue before the merge, because the block
@@ -132,6 +117,12 @@ module lane_returns #(
       held_words[bank] <= read_words[bank];
 
     // synthesis translate_off
+    int held;
+
+    always_ff @(posedge clk)
+      if (!rst_n) held <= 0;
+      else        held <= held + int'(reserve_here) - int'(free_now[bank]);
+
     always_ff @(posedge clk)
       if (rst_n) begin
         if (return_valid[bank] && reserved_empty[bank])
@@ -142,7 +133,7 @@ module lane_returns #(
           $error("lane_returns: bank %0d reserved beyond its queue", bank);
         if (reserve_space[bank] != (reserve_here ? reserve_words : 5'd0))
           $error("lane_returns: bank %0d reserved space differs from the reservation", bank);
-        if (reserve_here && held >= 6'(RECORDS))
+        if (reserve_here && held >= RECORDS)
           $error("lane_returns: bank %0d reserved beyond its reservation queue", bank);
         if (whole_pop[bank] && !(free_now[bank]) && whole_head[bank] > reserved_head[bank])
           $error("lane_returns: a record of bank %0d is longer than its reservation", bank);
