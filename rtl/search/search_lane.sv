@@ -5,8 +5,7 @@ module search_lane
   /* verilator lint_off UNUSEDPARAM */
   parameter int LANE = 0,                               // every lane is alike, the number only names it
   /* verilator lint_on UNUSEDPARAM */
-  parameter int LOOKUP_CREDITS = 8,                     // DEPTH of each lookup link
-  parameter int WALK_SLOTS = 8
+  parameter int LOOKUP_CREDITS = 8                      // DEPTH of each lookup link
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -62,12 +61,11 @@ module search_lane
   output logic                        seed_index_error
 );
 
-  localparam int CTX    = CONTEXTS;
-  localparam int WALK_W = $clog2(WALK_SLOTS);
+  localparam int CTX = CONTEXTS;
 
   typedef enum logic [2:0] {
     PHASE_EXACT, PHASE_A_EXACT, PHASE_A_BRANCH, PHASE_A_CHILD,
-    PHASE_B_EXACT, PHASE_B_BRANCH, PHASE_B_CHILD
+    PHASE_B_EXACT, PHASE_B_BRANCH, PHASE_B_CHILD, PHASE_WALK
   } phase_t;
 
   // Bit 0 marks a single-base step, bit 1 a branching step.
@@ -76,10 +74,21 @@ module search_lane
   localparam logic [1:0] BRANCH_PAIR   = 2'd2;
   localparam logic [1:0] BRANCH_SINGLE = 2'd3;
 
+  // Lookup kinds of a walk, held in the kind field
+  localparam logic [1:0] WALK_FIRST  = 2'd0;
+  localparam logic [1:0] WALK_STEP   = 2'd1;
+  localparam logic [1:0] WALK_MARK   = 2'd2;
+  localparam logic [1:0] WALK_SAMPLE = 2'd3;
+
   localparam logic [1:0] CASE_EXACT = 2'd0;
   localparam logic [1:0] CASE_A     = 2'd1;
   localparam logic [1:0] CASE_B     = 2'd2;
 
+  // A walking context keeps its walk in the same fields: lo holds the suffix array index (the
+  // sample number before a sample lookup), hi the low bound of the interval being walked, kind the
+  // walk's lookup, children its steps, sub_base the base of its next step, sub_position the
+  // occurrence within the interval, popped the position's rank in the seed and position the
+  // variant.
   typedef struct packed {
     phase_t      phase;
     logic [6:0]  position;      // next step position, two's complement
@@ -104,14 +113,25 @@ module search_lane
     logic [3:0]  symbols_high;
     logic [15:0] counts;
     logic        shared;        // one lookup serves both bounds
+    logic        walk;          // a walk lookup, on the low bound's target
+    logic        sample;
   } lookup_plan_t;
 
+  // A walk's record carries its offset fields in the candidates, which single-base steps leave
+  // unused.
   typedef struct packed {
     logic [5:0]      offset_low;
     logic [5:0]      offset_high;
     logic            single;
+    logic            walk;
     logic [6:0][3:0] candidates;
   } rank_plan_t;
+
+  typedef struct packed {
+    logic [2:0] code_slot;      // offset mod 7
+    logic [2:0] mark_group;     // offset div 12
+    logic [3:0] mark_slot;      // offset mod 12
+  } walk_fields_t;
 
   typedef struct packed {
     logic [23:0] lo;
@@ -135,6 +155,14 @@ module search_lane
       if (offset > 6'(7 * k)) symbol_words = 4'(k + 1);
   endfunction
 
+  // Symbol word, code slot, mark group and mark slot of an offset
+  function automatic logic [13:0] offset_fields(input logic [5:0] offset);
+    offset_fields = '0;
+    for (int value = 0; value < 64; value++)
+      if (offset == 6'(value))
+        offset_fields = {4'(value / CODES_PER_WORD), 3'(value % CODES_PER_WORD), 3'(value / 12), 4'(value % 12)};
+  endfunction
+
   // Other bases in descending order
   function automatic logic [1:0] substitute(input logic [1:0] i, input logic [1:0] base);
     logic [1:0] value;
@@ -156,13 +184,6 @@ module search_lane
       if (flags[c]) lowest = 4'(c);
   endfunction
 
-  // Lowest set flag of the walk slots
-  function automatic logic [WALK_W-1:0] lowest_slot(input logic [WALK_SLOTS-1:0] flags);
-    lowest_slot = '0;
-    for (int w = WALK_SLOTS - 1; w >= 0; w--)
-      if (flags[w]) lowest_slot = WALK_W'(w);
-  endfunction
-
   logic running;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -171,7 +192,6 @@ module search_lane
 
   // CONTEXT FLAGS
   logic [CTX-1:0]      busy, aborted, finished, abort_pending, prefix_wanted, generation;
-  logic [CTX-1:0]      walking;         // the context's count of live walks is nonzero
   logic [CTX-1:0]      abort_ready;
   logic [CTX-1:0][1:0] prefix_case;
   logic [CTX-1:0][1:0] records_due;     // ranks still to come for the step
@@ -339,55 +359,6 @@ module search_lane
     );
   end
 
-  // WALK HEADS
-  // A walk slot with a lookup to send is flagged due for its bank. Each bank has one walk head,
-  // loaded from a due slot by a loader that serves the banks in turn, one a cycle, because the slot
-  // store has one read port for the record length. The head holds the slot and the length in
-  // registers, so the pick compares registers only.
-  logic [WALK_SLOTS-1:0]      walk_due;
-  logic [WALK_SLOTS-1:0][1:0] walk_due_bank;
-  logic [3:0]                 head_valid, head_pop;
-  logic [3:0][WALK_W-1:0]     head_slot;
-  logic [3:0][4:0]            head_words;
-  logic [1:0]                 load_turn, load_bank;
-  logic                       load_valid, load_take;
-  logic [WALK_W-1:0]          load_slot, load_choice;
-  logic [WALK_SLOTS-1:0]      load_candidates;
-  logic [4:0]                 walk_words [WALK_SLOTS];      // record words of the slot's lookup
-
-  always_comb
-    for (int w = 0; w < WALK_SLOTS; w++)
-      load_candidates[w] = walk_due[w] && walk_due_bank[w] == load_turn;
-
-  assign load_take   = |load_candidates && !head_valid[load_turn];
-  assign load_choice = lowest_slot(load_candidates);
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      load_turn  <= '0;
-      load_valid <= 1'b0;
-      load_bank  <= '0;
-      load_slot  <= '0;
-    end else begin
-      load_turn  <= load_turn + 2'd1;
-      load_valid <= load_take;
-      load_bank  <= load_turn;
-      load_slot  <= load_choice;
-    end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) head_valid <= '0;
-    else
-      for (int bank = 0; bank < BANKS; bank++)
-        if (load_valid && load_bank == 2'(bank)) head_valid[bank] <= 1'b1;
-        else if (head_pop[bank])                 head_valid[bank] <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (load_valid) begin
-      head_slot[load_bank]  <= load_slot;
-      head_words[load_bank] <= walk_words[load_slot];
-    end
-
   // LOOKUP CREDITS
   // The lane's count falls at the pick, two cycles before the send, so it never exceeds the
   // link's own count.
@@ -411,19 +382,14 @@ module search_lane
       end
 
   // LOOKUP PICK
-  // The pick sees only registers: queue empty flags, walk heads, credit flags, the return queues'
-  // room flags and its own round robin. Within a bank it alternates between the queue's head and
-  // the walk head while both wait, so neither is passed over twice. The plan stores are read a
-  // cycle later for the chosen entry.
+  // The pick sees only registers: queue empty flags, credit flags, the return queues' room flags
+  // and its own round robin. The plan store is read a cycle later for the chosen entry.
   logic [3:0] returns_room;
-  logic [3:0] issue_candidates, prefer_walk, walk_choice;
+  logic [3:0] issue_candidates;
   logic [1:0] issue_bank, last_bank;
-  logic       issue_any, issue_walk;
+  logic       issue_any;
 
-  // Each bank's choice between its two heads is made beside the bank choice, not after it.
-  assign issue_candidates = (~queue_empty | head_valid) & credit_held & returns_room;
-  assign walk_choice      = head_valid & (queue_empty | prefer_walk);
-  assign issue_walk       = walk_choice[issue_bank];
+  assign issue_candidates = ~queue_empty & credit_held & returns_room;
 
   always_comb begin
     issue_any  = 1'b0;
@@ -439,54 +405,38 @@ module search_lane
   end
 
   always_comb begin
-    bank_pop  = '0;
-    queue_pop = '0;
-    head_pop  = '0;
+    bank_pop = '0;
     if (issue_any) bank_pop[issue_bank] = 1'b1;
-    queue_pop = bank_pop & ~walk_choice;
-    head_pop  = bank_pop & walk_choice;
   end
 
-  logic       pick_valid, pick_slot, pick_walk;
-  logic [1:0] pick_bank;
+  assign queue_pop = bank_pop;
+
+  logic            pick_valid, pick_slot;
+  logic [1:0]      pick_bank;
   logic [3:0][4:0] pick_space;       // the picked record's words at its bank, zero elsewhere
-  logic [3:0] pick_context;
-  logic [4:0] pick_words;
-
-`ifdef __ICARUS__
-  // Icarus 13 takes a part select of an element chosen by a loop variable for a constant
-  // expression, so the four-state run registers the reserved words in a generate loop. Synthesis
-  // and Verilator read the loop below.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : spaces
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) pick_space[bank] <= '0;
-      else        pick_space[bank] <= !bank_pop[bank] ? 5'd0 : walk_choice[bank] ? head_words[bank] : queue_head[bank][4:0];
-  end
-`endif
+  logic [3:0]      pick_context;
+  logic [4:0]      pick_words;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pick_valid  <= 1'b0;
-      last_bank   <= '0;
-      prefer_walk <= '0;
-`ifndef __ICARUS__
-      pick_space  <= '0;
-`endif
+      pick_valid <= 1'b0;
+      last_bank  <= '0;
     end else begin
       pick_valid <= issue_any;
-`ifndef __ICARUS__
-      for (int bank = 0; bank < BANKS; bank++)
-        pick_space[bank] <= !bank_pop[bank] ? 5'd0 : walk_choice[bank] ? head_words[bank] : queue_head[bank][4:0];
-`endif
-      if (issue_any) begin
-        last_bank               <= issue_bank;
-        prefer_walk[issue_bank] <= !issue_walk;
-      end
+      if (issue_any) last_bank <= issue_bank;
     end
 
+  // Each bank's reserved words come from a register of its own, so the return queue's space adder
+  // has no bank decode in front of it.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : spaces
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)             pick_space[bank] <= '0;
+      else if (bank_pop[bank]) pick_space[bank] <= queue_head[bank][4:0];
+      else                    pick_space[bank] <= '0;
+  end
+
   always_ff @(posedge clk)
-    if (issue_walk) {pick_walk, pick_context, pick_slot, pick_words} <= {1'b1, 4'(head_slot[issue_bank]), 1'b0, head_words[issue_bank]};
-    else            {pick_walk, pick_context, pick_slot, pick_words} <= {1'b0, queue_head[issue_bank]};
+    {pick_context, pick_slot, pick_words} <= queue_head[issue_bank];
   assign pick_bank = last_bank;
 
   // LOOKUP OUTPUT
@@ -494,29 +444,26 @@ module search_lane
   lookup_plan_t lookup_plan [CTX];
   lookup_plan_t pick_plan;
   logic [15:0]  pick_group;
+  logic [1:0]   pick_target;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         lookup_walk;         // the lookup on the link is a walk's, for the testbench
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign pick_plan = lookup_plan[pick_context];
-  assign pick_group = pick_slot ? pick_plan.row_high[17:2] : pick_plan.row_low[17:2];
+  assign pick_plan   = lookup_plan[pick_context];
+  assign pick_group  = pick_slot ? pick_plan.row_high[17:2] : pick_plan.row_low[17:2];
+  assign pick_target = pick_slot ? 2'b10 : pick_plan.shared ? 2'b11 : 2'b01;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) lookup_valid <= '0;
     else        lookup_valid <= pick_valid ? 4'b0001 << pick_bank : 4'b0000;
 
-  // A walk lookup has target 00 and its slot in the context field.
-  logic [36:0] walk_lookup [WALK_SLOTS];      // {sample, symbols, counts, row group}
-  logic [36:0] pick_walk_lookup;
-
-  assign pick_walk_lookup = walk_lookup[pick_context[WALK_W-1:0]];
-
-  always_ff @(posedge clk)
-    if (pick_walk)
-      lookup_data <= {pick_walk_lookup[36], 2'b00, pick_context, pick_walk_lookup[35:0]};
-    else
-      lookup_data <= {1'b0, pick_slot ? 2'b10 : (pick_plan.shared ? 2'b11 : 2'b01),
-                      pick_context,
-                      pick_slot ? pick_plan.symbols_high : pick_plan.symbols_low,
-                      pick_plan.counts,
-                      pick_group};
+  always_ff @(posedge clk) begin
+    lookup_data <= {pick_plan.sample, pick_target, pick_context,
+                    pick_slot ? pick_plan.symbols_high : pick_plan.symbols_low,
+                    pick_plan.counts,
+                    pick_group};
+    lookup_walk <= pick_plan.walk;
+  end
 
   // RETURN QUEUES
   logic        merged_valid, returns_idle;
@@ -537,10 +484,7 @@ module search_lane
 
   // RETURN INTAKE
   // Records come whole and back to back. A record is dropped from its first aborted word on, and
-  // every word of a context already aborted is dropped, so the rank units never count them. A walk
-  // record has target 00 and is dropped only for its own aborted words, since its context field
-  // names a walk slot. A dropped walk record still goes through the low rank unit, and its result
-  // ends the walk, so every walk event reaches the slot store through one path.
+  // every word of a context already aborted is dropped, so the rank units never count them.
   rank_plan_t  rank_plan [CTX];
   logic        take_valid, take_first, take_last, take_aborted, take_walk;
   logic [35:0] take_word;
@@ -566,29 +510,14 @@ module search_lane
 
   // The merged word comes straight from block RAM, so the context's flag is read only after the
   // word is registered.
-  assign take_walk     = take_target == 2'b00;
-  assign take_drop     = take_aborted || (!take_walk && aborted[take_context]) || (!take_first && record_drop);
-  assign inflight_push = take_valid && take_last && (!take_drop || take_walk);
+  rank_plan_t   take_plan;
+  walk_fields_t take_fields;
 
-  // Walk rank plans
-  // The plan of a walk slot is read beside the take registers, so the feed only selects it.
-  typedef struct packed {
-    logic [5:0] offset;
-    logic [2:0] code_slot;      // offset mod 7
-    logic [2:0] mark_group;     // offset div 12
-    logic [3:0] mark_slot;      // offset mod 12
-  } walk_rank_plan_t;
-
-  walk_rank_plan_t walk_rank_plan [WALK_SLOTS];
-  walk_rank_plan_t take_walk_plan, merged_walk_plan;
-  logic [11:0]     take_walk_marks;
-
-  assign merged_walk_plan = walk_rank_plan[merged_data[38 +: WALK_W]];
-
-  always_ff @(posedge clk) begin
-    take_walk_plan <= merged_walk_plan;
-    for (int k = 0; k < 12; k++) take_walk_marks[k] <= 4'(k) < merged_walk_plan.mark_slot;
-  end
+  assign take_plan     = rank_plan[take_context];
+  assign take_fields   = walk_fields_t'(take_plan.candidates);
+  assign take_walk     = take_plan.walk;
+  assign take_drop     = take_aborted || aborted[take_context] || (!take_first && record_drop);
+  assign inflight_push = take_valid && take_last && !take_drop;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) record_drop <= 1'b0;
@@ -607,32 +536,29 @@ module search_lane
   logic [2:0]  low_code_slot, low_mark_group;
   logic [3:0]  low_mark_slot;
   logic [11:0] low_mark_mask;
-  rank_plan_t  take_plan;
-
-  assign take_plan = rank_plan[take_context];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       feed_low  <= 1'b0;
       feed_high <= 1'b0;
     end else begin
-      feed_low  <= take_valid && ((take_target[0] && !take_drop) || take_walk);
+      feed_low  <= take_valid && take_target[0] && !take_drop;
       feed_high <= take_valid && take_target[1] && !take_drop;
     end
 
   always_ff @(posedge clk) begin
-    if (take_valid && (take_target[0] || take_walk)) begin
+    if (take_valid && take_target[0]) begin
       low_word  <= take_word;
       low_index <= take_index;
       low_first <= take_first;
       low_last  <= take_last;
-      low_offset     <= take_walk ? take_walk_plan.offset : take_plan.offset_low;
-      low_single     <= take_walk || take_plan.single;
+      low_offset     <= take_plan.offset_low;
+      low_single     <= take_plan.single;
       low_candidates <= take_plan.candidates;
-      low_code_slot  <= take_walk_plan.code_slot;
-      low_mark_group <= take_walk_plan.mark_group;
-      low_mark_slot  <= take_walk_plan.mark_slot;
-      low_mark_mask  <= take_walk_marks;
+      low_code_slot  <= take_fields.code_slot;
+      low_mark_group <= take_fields.mark_group;
+      low_mark_slot  <= take_fields.mark_slot;
+      for (int k = 0; k < 12; k++) low_mark_mask[k] <= 4'(k) < take_fields.mark_slot;
     end
     if (take_valid && take_target[1]) begin
       high_word  <= take_word;
@@ -686,7 +612,7 @@ module search_lane
 
   lane_fifo #(.WIDTH(6), .DEPTH(2 * CTX)) inflight_fifo (
     .clk, .rst_n,
-    .push(inflight_push), .push_data({take_walk, take_context, take_walk ? take_drop : generation[take_context]}),
+    .push(inflight_push), .push_data({take_walk, take_context, generation[take_context]}),
     .pop(result_pulse), .head(inflight_head), .empty(inflight_empty)
   );
 
@@ -715,15 +641,27 @@ module search_lane
     if (rank_valid_high) result_rank_high <= rank_high;
   end
 
-  assign result_live    = (result_low || result_high) && !result_walk && busy[result_context]
-                          && !aborted[result_context] && generation[result_context] == result_generation;
+  assign result_live    = (result_low || result_high) && busy[result_context] && !aborted[result_context]
+                          && generation[result_context] == result_generation;
   assign step_done_push = result_live && records_due[result_context] == 2'd1;
+
+  // A walk record counts one base only, so candidate 6 is free for R and the top bits of
+  // candidate 5, which holds at most 30 marks, for the mark and code at the offset.
+  logic [6:0][23:0] result_store_low;
+
+  always_comb begin
+    result_store_low = result_rank_low;
+    if (result_walk) begin
+      result_store_low[6]        = result_sample_rank;
+      result_store_low[5][23:18] = result_offset_code;
+    end
+  end
 
   // Ranks of a dropped result are stored as well. Such a result always precedes the first result
   // of the next seed in its context, which then overwrites it.
   always_ff @(posedge clk) begin
-    if (result_low && !result_walk) rank_low_store[result_context]  <= result_rank_low;
-    if (result_high)                rank_high_store[result_context] <= result_rank_high;
+    if (result_low)  rank_low_store[result_context]  <= result_store_low;
+    if (result_high) rank_high_store[result_context] <= result_rank_high;
   end
 
   logic       step_done_pop, step_done_empty;
@@ -734,408 +672,6 @@ module search_lane
     .push(step_done_push), .push_data(result_context),
     .pop(step_done_pop), .head(step_done_context), .empty(step_done_empty)
   );
-
-  // WALK SLOTS
-  // A slot holds one walk and has at most one lookup outstanding. Its state and owner are one
-  // entry of LUT RAM, read once for each walk record's ranks and written once by the store stage.
-  typedef enum logic [1:0] {WALK_FIRST, WALK_STEP, WALK_MARK, WALK_SAMPLE} walk_kind_t;
-
-  typedef struct packed {
-    walk_kind_t  kind;          // of the lookup outstanding
-    logic [3:0]  steps;
-    logic [1:0]  base;          // of the next step
-    logic [23:0] index;         // suffix array index, or the sample number
-  } walk_state_t;
-
-  typedef struct packed {
-    logic [3:0] owner;
-    logic [2:0] rank;           // position within the seed
-    logic [7:0] key;            // variant key of a one-mismatch seed
-  } walk_owner_t;
-
-  typedef struct packed {
-    walk_state_t state;
-    walk_owner_t owner;
-  } walk_slot_t;
-
-  walk_slot_t            walk_slots [WALK_SLOTS];
-  logic [WALK_SLOTS-1:0] walk_live, walk_live_next;
-
-  // Hand-off from the step engine
-  logic              engine_handoff, engine_walk_done, walk_handoff, walk_free_any;
-  logic              handoff_first;             // the seed's first occurrence
-  logic [WALK_W-1:0] walk_free_slot;
-  logic [3:0]        handoff_owner;
-  logic [23:0]       handoff_index;
-  logic [2:0]        handoff_rank;
-  logic [7:0]        handoff_key;
-
-  // WALK RESULTS
-  // A walk record is judged in the cycle after its rank pulse, from the slot's state and the code
-  // and mark at the offset, and the ranks it needs are kept with the judgement. The next stage
-  // selects the two operands, and one adder then forms the next index, the sample number or the
-  // position.
-  typedef enum logic [1:0] {FIRST_C1, FIRST_MARKS, FIRST_STEPS, FIRST_ZERO} first_t;
-  typedef enum logic [1:0] {SECOND_RANK, SECOND_SAMPLE_RANK, SECOND_INDEX} second_t;
-
-  walk_slot_t  walk_read;
-  walk_state_t walk_now;
-  logic        walk_marked, walk_code_error;
-  logic [4:0]  walk_code;
-  logic [1:0]  rank_base;                // base whose rank the step takes, 0 for a sample
-
-  assign walk_read       = walk_slots[result_context[WALK_W-1:0]];
-  assign walk_now        = walk_read.state;
-  assign walk_marked     = result_offset_code[5];
-  assign walk_code       = result_offset_code[4:0];
-  assign walk_code_error = walk_code[4] && walk_code[3:2] != 2'd0;
-  assign rank_base       = walk_now.kind == WALK_SAMPLE ? 2'd0
-                           : walk_now.kind == WALK_FIRST ? walk_code[1:0] : walk_now.base;
-
-  logic              judged_valid, judged_end, judged_error, judged_next, judged_drop;
-  logic [WALK_W-1:0] judged_slot;
-  walk_owner_t       judged_owner;
-  walk_kind_t  judged_kind;
-  logic [1:0]  judged_base;
-  logic [3:0]  judged_steps;
-  first_t      judged_first;
-  second_t     judged_second;
-  logic [23:0] judged_c1, judged_rank, judged_sample_rank, judged_index;
-  logic [6:0]  judged_marks;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) judged_valid <= 1'b0;
-    else        judged_valid <= result_low && result_walk;
-
-  always_ff @(posedge clk) begin
-    judged_slot        <= result_context[WALK_W-1:0];
-    judged_owner       <= walk_read.owner;
-    judged_drop        <= result_generation;     // the drop flag of a walk entry
-    judged_end         <= 1'b0;
-    judged_error       <= 1'b0;
-    judged_next        <= 1'b0;
-    judged_kind        <= WALK_SAMPLE;
-    judged_base        <= walk_code[3:2];
-    judged_steps       <= walk_now.steps;
-    judged_first       <= FIRST_MARKS;
-    judged_second      <= SECOND_SAMPLE_RANK;
-    judged_c1          <= c1[rank_base];
-    judged_rank        <= result_rank_low[rank_base];
-    judged_marks       <= 7'(result_rank_low[4][5:0]) + 7'(result_rank_low[5][4:0]);
-    judged_sample_rank <= result_sample_rank;
-    judged_index       <= walk_now.index;
-
-    case (walk_now.kind)
-      WALK_SAMPLE: begin
-        judged_end    <= 1'b1;
-        judged_first  <= FIRST_STEPS;
-        judged_second <= SECOND_RANK;
-      end
-
-      WALK_MARK:
-        if (walk_marked) judged_next <= 1'b1;
-        else             judged_error <= 1'b1;
-
-      default:
-        if (walk_marked) begin
-          // A marked later step reads the mark words of the same row before the sample.
-          judged_next <= 1'b1;
-          if (walk_now.kind == WALK_STEP) begin
-            judged_kind   <= WALK_MARK;
-            judged_first  <= FIRST_ZERO;
-            judged_second <= SECOND_INDEX;
-          end
-        end else if (walk_code_error || (walk_now.kind == WALK_STEP && walk_now.steps == 4'd15))
-          judged_error <= 1'b1;
-        else begin
-          // After a separator step the landing is a segment start, and only its mark is read.
-          judged_next   <= 1'b1;
-`ifdef __ICARUS__
-          // Icarus 13 wants a cast on a conditional of enumeration values.
-          judged_kind   <= walk_kind_t'(walk_code[4] ? WALK_MARK : WALK_STEP);
-`else
-          judged_kind   <= walk_code[4] ? WALK_MARK : WALK_STEP;
-`endif
-          judged_steps  <= walk_now.steps + 4'd1;
-          judged_first  <= FIRST_C1;
-          judged_second <= SECOND_RANK;
-        end
-    endcase
-
-    if (result_generation) begin
-      judged_end   <= 1'b0;
-      judged_error <= 1'b0;
-      judged_next  <= 1'b0;
-    end
-  end
-
-  logic              decided_valid, decided_end, decided_error, decided_next, decided_drop;
-  logic [WALK_W-1:0] decided_slot;
-  walk_owner_t       decided_owner;
-  walk_kind_t  decided_kind;
-  logic [1:0]  decided_base;
-  logic [3:0]  decided_steps;
-  logic [23:0] decided_first, decided_second;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) decided_valid <= 1'b0;
-    else        decided_valid <= judged_valid;
-
-  always_ff @(posedge clk) begin
-    decided_slot  <= judged_slot;
-    decided_owner <= judged_owner;
-    decided_drop  <= judged_drop;
-    decided_end   <= judged_end;
-    decided_error <= judged_error;
-    decided_next  <= judged_next;
-    decided_kind  <= judged_kind;
-    decided_base  <= judged_base;
-    decided_steps <= judged_steps;
-
-    case (judged_first)
-      FIRST_C1:    decided_first <= judged_c1;
-      FIRST_MARKS: decided_first <= 24'(judged_marks);
-      FIRST_STEPS: decided_first <= 24'(judged_steps);
-      default:     decided_first <= '0;
-    endcase
-
-    case (judged_second)
-      SECOND_RANK:        decided_second <= judged_rank;
-      SECOND_SAMPLE_RANK: decided_second <= judged_sample_rank;
-      default:            decided_second <= judged_index;
-    endcase
-  end
-
-  logic        walk_end, walk_error, walk_abort, walk_next, walk_over;
-  logic [23:0] walk_sum;
-  walk_owner_t walk_ended;
-
-  assign walk_end   = decided_valid && decided_end;
-  assign walk_error = decided_valid && decided_error;
-  assign walk_abort = decided_valid && decided_drop;
-  assign walk_next  = decided_valid && decided_next;
-  assign walk_over  = decided_valid && !decided_next;
-  assign walk_sum   = decided_first + decided_second;
-  assign walk_ended = decided_owner;
-
-  // POSITION STORE
-  (* ram_style = "block" *)
-  logic [31:0] position_store [CTX * 8];     // {key, position} at {context, rank}
-  logic [31:0] position_out;
-  logic [6:0]  position_address;
-
-  always_ff @(posedge clk)
-    if (walk_end) position_store[{walk_ended.owner, walk_ended.rank}] <= {walk_ended.key, walk_sum};
-
-  always_ff @(posedge clk)
-    position_out <= position_store[position_address];
-
-  // WALK PLAN
-  // Results and hand-offs share the plan stage. A hand-off waits for a cycle without a walk
-  // result, so the count of live walks changes by one event at most in a cycle.
-  logic              walk_plan_valid;
-  logic [WALK_W-1:0] walk_plan_slot;
-  walk_state_t       walk_plan, walk_update;
-  walk_owner_t       walk_plan_owner;
-
-  assign walk_handoff = engine_handoff && walk_free_any && !decided_valid;
-
-  always_comb begin
-    walk_update.kind  = decided_kind;
-    walk_update.steps = decided_steps;
-    walk_update.base  = decided_base;
-    walk_update.index = walk_sum;
-    if (!walk_next) begin
-      walk_update.kind  = WALK_FIRST;
-      walk_update.steps = '0;
-      walk_update.index = handoff_index;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) walk_plan_valid <= 1'b0;
-    else        walk_plan_valid <= walk_next || walk_handoff;
-
-  always_ff @(posedge clk) begin
-    walk_plan_slot  <= walk_next ? decided_slot : walk_free_slot;
-    walk_plan       <= walk_update;
-    walk_plan_owner <= walk_next ? decided_owner : {handoff_owner, handoff_rank, handoff_key};
-  end
-
-  // Lookup of a walk
-  // The offset's fields are looked up from the plan register and the lookup is formed a cycle
-  // later, so the table, the record length and the slot stores are not one path.
-`ifdef __ICARUS__
-  // Icarus 13 cannot elaborate a function that returns an unpacked array, so the four-state run
-  // forms the same fields by arithmetic. Synthesis and Verilator read the table.
-  function automatic logic [13:0] offset_fields(input logic [5:0] value);
-    offset_fields = {4'(value / CODES_PER_WORD), 3'(value % CODES_PER_WORD), 3'(value / 12), 4'(value % 12)};
-  endfunction
-`else
-  typedef logic [13:0] offset_table_t [64];
-
-  function automatic offset_table_t offset_table();
-    for (int value = 0; value < 64; value++)
-      offset_table[value] = {4'(value / CODES_PER_WORD), 3'(value % CODES_PER_WORD), 3'(value / 12), 4'(value % 12)};
-  endfunction
-
-  localparam offset_table_t OFFSET_FIELDS = offset_table();
-`endif
-
-  logic              walk_store_valid;
-  logic [WALK_W-1:0] walk_store_slot;
-  walk_state_t       walk_store;
-  walk_owner_t       walk_store_owner;
-  logic [13:0]       walk_store_fields;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) walk_store_valid <= 1'b0;
-    else        walk_store_valid <= walk_plan_valid;
-
-  always_ff @(posedge clk) begin
-    walk_store_slot   <= walk_plan_slot;
-    walk_store        <= walk_plan;
-    walk_store_owner  <= walk_plan_owner;
-`ifdef __ICARUS__
-    walk_store_fields <= offset_fields(walk_plan.index[5:0]);
-`else
-    walk_store_fields <= OFFSET_FIELDS[walk_plan.index[5:0]];
-`endif
-  end
-
-  logic [5:0]  walk_offset;
-  logic [3:0]  walk_symbol_word, walk_symbols, walk_mark_slot;
-  logic [2:0]  walk_code_slot, walk_mark_group;
-  logic [15:0] walk_counts;
-  logic [4:0]  walk_words_next;
-  logic [1:0]  walk_bank;
-  logic [36:0] walk_plan_lookup;
-
-  assign walk_offset = walk_store.index[5:0];
-  assign {walk_symbol_word, walk_code_slot, walk_mark_group, walk_mark_slot} = walk_store_fields;
-
-  // A later step reads the mark word of the offset beside its own four, unless it is one of them.
-  always_comb begin
-    walk_symbols = walk_symbol_word + 4'd1;
-    walk_bank    = walk_store.index[7:6];
-    walk_counts  = 16'hFFFF;
-    walk_words_next = 5'd17 + 5'(walk_symbol_word);
-    case (walk_store.kind)
-      WALK_STEP: begin
-        walk_counts  = (16'h1111 << walk_store.base) | (16'h0100 << walk_mark_group);
-        walk_words_next = (walk_mark_group[1:0] == walk_store.base ? 5'd5 : 5'd6) + 5'(walk_symbol_word);
-      end
-      WALK_MARK: begin
-        walk_symbols = '0;
-        walk_counts  = 16'h00F0 | ((16'h0200 << walk_mark_group) - 16'h0100);
-        walk_words_next = 5'd5 + 5'(walk_mark_group);
-      end
-      WALK_SAMPLE: begin
-        walk_symbols = '0;
-        walk_bank    = walk_store.index[1:0];
-        walk_words_next = 5'd1;
-      end
-      default: ;
-    endcase
-    if (walk_store.kind == WALK_SAMPLE)
-      walk_plan_lookup = {1'b1, 17'd0, walk_store.index[20:2]};
-    else
-      walk_plan_lookup = {1'b0, walk_symbols, walk_counts, walk_store.index[23:8]};
-  end
-
-  always_ff @(posedge clk)
-    if (walk_store_valid) begin
-      walk_slots[walk_store_slot]     <= {walk_store, walk_store_owner};
-      walk_lookup[walk_store_slot]    <= walk_plan_lookup;
-      walk_words[walk_store_slot]     <= walk_words_next;
-      walk_rank_plan[walk_store_slot] <= {walk_offset, walk_code_slot, walk_mark_group, walk_mark_slot};
-    end
-
-  // The loader clears the slot's due flag as it chooses the slot, a cycle before the head is loaded.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) walk_due <= '0;
-    else
-      for (int w = 0; w < WALK_SLOTS; w++)
-        if (walk_store_valid && walk_store_slot == WALK_W'(w)) walk_due[w] <= 1'b1;
-        else if (load_take && load_choice == WALK_W'(w))      walk_due[w] <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (walk_store_valid) walk_due_bank[walk_store_slot] <= walk_bank;
-
-  // SLOT AND WALK COUNTS
-  // A slot ends at a position, an index error or an aborted record, and the free slot is chosen a
-  // cycle ahead like the free context. Each context keeps the count of its live walks in LUT RAM,
-  // and its walking flag follows the count.
-  always_comb begin
-    walk_live_next = walk_live;
-    if (walk_over) walk_live_next[decided_slot] = 1'b0;
-    if (walk_handoff) walk_live_next[walk_free_slot] = 1'b1;
-  end
-
-  // A located seed's count holds one more while the step engine hands out its occurrences, so it
-  // reaches zero once, after the hand-out and every walk. The seed then joins the located queue
-  // with its index error flag, unless it was aborted, in which case its abort is now ready.
-  typedef struct packed {
-    logic       error;          // a walk of the seed met an index error
-    logic [3:0] live;
-  } walk_count_t;
-
-  walk_count_t walk_count [CTX];
-  walk_count_t count_now, count_next;
-  logic [3:0]  count_context;
-  logic        count_valid, count_first, count_add, count_error, count_zero, handout_done;
-
-  // The event is registered before the count is read. A seed's first hand-out writes its count
-  // without reading it, so the entry needs no reset.
-  assign handout_done = engine_walk_done && !decided_valid;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) count_valid <= 1'b0;
-    else        count_valid <= walk_handoff || walk_over || handout_done;
-
-  always_ff @(posedge clk) begin
-    count_context <= walk_over ? decided_owner.owner : handoff_owner;
-    count_first   <= walk_handoff && handoff_first;
-    count_add     <= walk_handoff;
-    count_error   <= walk_error;
-  end
-
-  assign count_now = walk_count[count_context];
-
-  always_comb begin
-    count_next.live  = count_first ? 4'd2 : count_add ? count_now.live + 4'd1 : count_now.live - 4'd1;
-    count_next.error = !count_first && (count_now.error || count_error);
-  end
-
-  assign count_zero = count_valid && count_next.live == 4'd0;
-
-  always_ff @(posedge clk)
-    if (count_valid) walk_count[count_context] <= count_next;
-
-  logic       located_empty, located_pop, located_error;
-  logic [4:0] located_head;
-
-  lane_fifo #(.WIDTH(5), .DEPTH(CTX)) located_fifo (
-    .clk, .rst_n,
-    .push(count_zero && !aborted[count_context]), .push_data({count_next.error, count_context}),
-    .pop(located_pop), .head(located_head), .empty(located_empty)
-  );
-
-  always_ff @(posedge clk)
-    if (located_pop) located_error <= located_head[4];
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      walk_live     <= '0;
-      walk_free_any <= 1'b0;
-      walk_free_slot <= '0;
-      walking       <= '0;
-    end else begin
-      walk_live      <= walk_live_next;
-      walk_free_any  <= running && !(&walk_live_next);
-      walk_free_slot <= lowest_slot(~walk_live_next);
-      if (count_valid) walking[count_context] <= !count_zero;
-    end
 
   // RECORD OUTPUT
   logic    record_push, record_full, record_empty;
@@ -1168,11 +704,11 @@ module search_lane
     ENGINE_IDLE, ENGINE_LOAD, ENGINE_PREFIX, ENGINE_EMPTY, ENGINE_EVALUATE, ENGINE_ADVANCE,
     ENGINE_POP, ENGINE_POP_DATA, ENGINE_VARIANT, ENGINE_FINISH, ENGINE_ISSUE, ENGINE_PLAN,
     ENGINE_SECOND, ENGINE_ABORT, ENGINE_SETTLE, ENGINE_FETCH,
-    ENGINE_WALK_SETUP, ENGINE_WALK_VARIANT, ENGINE_HANDOFF, ENGINE_WALK_DONE,
+    ENGINE_WALK_SETUP, ENGINE_WALK_READ, ENGINE_WALK_VARIANT, ENGINE_WALK_START, ENGINE_WALK_NEXT,
     ENGINE_POSITION_READ, ENGINE_POSITION_TAKE, ENGINE_POSITION_WRITE
   } engine_t;
 
-  typedef enum logic [1:0] {SOURCE_ABORT, SOURCE_PREFIX, SOURCE_STEP, SOURCE_LOCATED} source_t;
+  typedef enum logic [1:0] {SOURCE_ABORT, SOURCE_PREFIX, SOURCE_STEP} source_t;
   typedef enum logic [2:0] {FINISH_EXACT, FINISH_NONE, FINISH_CASES, FINISH_LOCATED, FINISH_INDEX} finish_t;
 
   search_t     search_store [CTX];
@@ -1207,12 +743,9 @@ module search_lane
   logic [1:0]  event_request_case;
   logic [3:0]  event_context;
 
-  // A context waits for its walks before either header, so no walk record is owed when it is reused.
-  assign abort_ready     = abort_pending & ~walking;
-  assign located_pop     = engine == ENGINE_IDLE && !(|abort_ready) && !located_empty;
-  assign prefix_done_pop = engine == ENGINE_IDLE && !(|abort_ready) && located_empty && !prefix_done_empty;
-  assign step_done_pop   = engine == ENGINE_IDLE && !(|abort_ready) && located_empty && prefix_done_empty
-                           && !step_done_empty;
+  assign abort_ready     = abort_pending;
+  assign prefix_done_pop = engine == ENGINE_IDLE && !(|abort_ready) && !prefix_done_empty;
+  assign step_done_pop   = engine == ENGINE_IDLE && !(|abort_ready) && prefix_done_empty && !step_done_empty;
 
   // Pattern and step geometry
   logic        case_b;
@@ -1230,15 +763,11 @@ module search_lane
     endcase
 
   // Locate
-  logic        locate_now;
+  logic        locate_now, walking, located_mismatch;
   logic [3:0]  span;                     // hi - lo of the work interval, saturating, two cycles late
   logic [23:0] width;
   logic [4:0]  variant_position;
   logic [1:0]  variant_base;
-  logic [23:0] walk_cursor;
-  logic [3:0]  walk_remaining;
-  logic [2:0]  walk_rank, walk_variant;
-  logic [7:0]  walk_key;
   logic [3:0]  position_index;
   logic [1:0]  position_fill;
   logic [2:0]  position_records;
@@ -1260,18 +789,43 @@ module search_lane
   assign locate_now = work_locate && (finish == FINISH_EXACT ? span <= 4'd8
                                       : finish == FINISH_CASES && work.found != '0 && work.occurrences <= 4'd8);
 
-  assign engine_handoff = engine == ENGINE_HANDOFF;
-  assign engine_walk_done = engine == ENGINE_WALK_DONE;
-  assign handoff_first  = walk_rank == '0;
-  assign handoff_index  = walk_cursor;
-  assign handoff_rank   = walk_rank;
-  assign handoff_key    = walk_key;
-  assign handoff_owner  = context_id;
+  // An exact seed has no variant, and its interval is walked as entry 0 of the variant store.
+  assign walking          = work.phase == PHASE_WALK;
+  assign located_mismatch = work.found != '0;
 
-  // Position records
-  // Entries past the seed's positions read as zero, so the last record's unused fields are zero.
-  assign position_address = {context_id, position_index[2:0]};
-  assign position_entry   = position_index < work.occurrences ? position_out : '0;
+  // WALK JUDGEMENT
+  // A walk record is judged from the mark and code at its offset, stored with its ranks, and the
+  // search's bound update then forms the next index, the sample number or the position.
+  logic [5:0] walk_code;
+  logic       walk_marked, walk_code_error, walk_error, walk_add, walk_small;
+  logic [1:0] walk_base;                // base whose rank the step takes
+  logic [2:0] walk_slot;                // rank that the adder takes
+  logic [6:0] walk_marks;
+
+  assign walk_code       = stored_rank_low[5][23:18];
+  assign walk_marked     = walk_code[5];
+  assign walk_code_error = walk_code[4] && walk_code[3:2] != 2'd0;
+  assign walk_base       = work.kind == WALK_FIRST ? walk_code[1:0] : work.sub_base;
+  assign walk_marks      = 7'(stored_rank_low[4][5:0]) + 7'(stored_rank_low[5][4:0]);
+
+  always_comb begin
+    walk_error = 1'b0;
+    walk_add   = 1'b1;
+    walk_small = 1'b1;
+    walk_slot  = 3'd6;
+    case (work.kind)
+      WALK_SAMPLE: walk_slot = 3'd0;
+      WALK_MARK:   walk_error = !walk_marked;
+      default:
+        if (walk_marked) walk_add = work.kind == WALK_FIRST;
+        else begin
+          walk_error = walk_code_error || (work.kind == WALK_STEP && work.children[3:0] == 4'd15);
+          walk_small = 1'b0;
+          walk_slot  = {1'b0, walk_base};
+        end
+    endcase
+    if (walk_error) walk_add = 1'b0;
+  end
 
   always_ff @(posedge clk)
     case (engine)
@@ -1281,10 +835,10 @@ module search_lane
         position_records <= '0;
       end
       ENGINE_POSITION_TAKE: begin
-        position_record <= case_b ? {8'd0, position_entry, position_record[63:32]}
-                                  : {position_entry[23:0], position_record[71:24]};
+        position_record <= located_mismatch ? {8'd0, position_entry, position_record[63:32]}
+                                            : {position_entry[23:0], position_record[71:24]};
         position_index  <= position_index + 4'd1;
-        position_fill   <= position_fill == (case_b ? 2'd1 : 2'd2) ? 2'd0 : position_fill + 2'd1;
+        position_fill   <= position_fill == (located_mismatch ? 2'd1 : 2'd2) ? 2'd0 : position_fill + 2'd1;
       end
       ENGINE_POSITION_WRITE: if (!record_full) position_records <= position_records + 3'd1;
       default: ;
@@ -1314,7 +868,8 @@ module search_lane
   logic [3:0]  item_code;
   logic [4:0]  item_position;
   logic [1:0]  item_base;
-  logic        select_valid, select_true, select_single;
+  logic        select_valid, select_true, select_single, select_small;
+  logic [6:0]  select_small_value;
   logic [2:0]  select_slot;
   logic [3:0]  select_code;
   logic [4:0]  select_position;
@@ -1326,7 +881,8 @@ module search_lane
   logic [6:0]  next_position;
   logic        stage1_nonempty;
 
-  assign evaluate_total = work.kind == BRANCH_PAIR ? 3'd7 : work.kind == BRANCH_SINGLE ? 3'd4 : 3'd1;
+  assign evaluate_total = walking ? 3'(walk_add)
+                          : work.kind == BRANCH_PAIR ? 3'd7 : work.kind == BRANCH_SINGLE ? 3'd4 : 3'd1;
   assign next_position  = work.position - (work.kind[0] ? 7'd1 : 7'd2);
 
   always_comb begin
@@ -1360,6 +916,11 @@ module search_lane
         item_true = item_base == work.step_last;
       end
     endcase
+    if (walking) begin
+      item_true = 1'b1;
+      item_slot = walk_slot;
+      item_base = walk_base;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1375,13 +936,15 @@ module search_lane
 
   always_ff @(posedge clk) begin
     select_true     <= item_true;
-    select_single   <= work.kind[0];
+    select_single   <= walking || work.kind[0];
+    select_small    <= walking && walk_small;
+    select_small_value <= work.kind == WALK_SAMPLE ? 7'(work.children[3:0]) : walk_marks;
     select_slot     <= item_slot;
     select_code     <= item_code;
     select_position <= item_position;
     select_base     <= item_base;
     stage0_true     <= select_true;
-    stage0_offset   <= select_single ? c1[select_base] : c2[select_code];
+    stage0_offset   <= select_small ? 24'(select_small_value) : select_single ? c1[select_base] : c2[select_code];
     stage0_low      <= stored_rank_low[select_slot];
     stage0_high     <= stored_rank_high[select_slot];
     stage0_position <= select_position;
@@ -1418,17 +981,20 @@ module search_lane
   end
 
   // The first eight variants of a seed go to entries 56 to 63, which children never reach, with
-  // their low bound, their span in hi bits 3:0 and their key in the substitution fields.
-  logic       variant_keep;
+  // their low bound, their span in hi bits 3:0 and their key in the substitution fields. A located
+  // exact seed writes its interval as entry 56, so every walk reads its interval from there.
+  logic       variant_keep, variant_entry;
   logic [9:0] child_write_address;
   child_t     child_write_data;
 
-  assign variant_keep = engine == ENGINE_VARIANT && (!record_full || !variant_sent) && work.found < 7'd8;
+  assign variant_entry = engine == ENGINE_VARIANT || engine == ENGINE_WALK_SETUP;
+  assign variant_keep  = (engine == ENGINE_VARIANT && (!record_full || !variant_sent) && work.found < 7'd8)
+                         || (engine == ENGINE_WALK_SETUP && !located_mismatch);
 
   always_comb begin
     child_write_address = {context_id, work.children};
     child_write_data    = child_in;
-    if (engine == ENGINE_VARIANT) begin
+    if (variant_entry) begin
       child_write_address     = {context_id, 3'b111, work.found[2:0]};
       child_write_data.lo     = work.lo;
       child_write_data.hi[3:0] = span;
@@ -1440,56 +1006,95 @@ module search_lane
   always_ff @(posedge clk)
     if (child_write || variant_keep) child_store[child_write_address] <= child_write_data;
 
-  // Hand-off
-  always_ff @(posedge clk)
-    case (engine)
-      ENGINE_FINISH: begin
-        walk_rank    <= '0;
-        walk_variant <= '0;
-      end
-      ENGINE_WALK_SETUP: begin
-        walk_cursor    <= work.lo;
-        walk_remaining <= span;
-        walk_key       <= '0;
-      end
-      ENGINE_WALK_VARIANT: begin
-        walk_cursor    <= child_out.lo;
-        walk_remaining <= child_out.hi[3:0];
-        walk_key       <= {child_out.position[0], child_out.sub_base, child_out.sub_position};
-      end
-      ENGINE_HANDOFF:
-        if (walk_handoff) begin
-          walk_cursor    <= walk_cursor + 24'd1;
-          walk_remaining <= walk_remaining - 4'd1;
-          walk_rank      <= walk_rank + 3'd1;
-          if (walk_remaining == 4'd1) walk_variant <= walk_variant + 3'd1;
-        end
-      default: ;
-    endcase
-
   // Case A pops its children last in, first out and case B first in, first out. Together with the
   // push order (last base before first, bases descending) the variants come out in key order
   // without a sort.
-  assign child_read_address = engine == ENGINE_WALK_SETUP ? {context_id, 3'b111, walk_variant}
+  assign child_read_address = walking ? {context_id, 3'b111, work.position[2:0]}
                               : {context_id, case_b ? work.popped : work.children - work.popped - 6'd1};
 
   always_ff @(posedge clk)
     child_out <= child_store[child_read_address];
+
+  // Position records
+  // Entries past the seed's positions read as zero, so the last record's unused fields are zero.
+  (* ram_style = "block" *)
+  logic [31:0] position_store [CTX * 8];     // {key, position} at {context, rank}
+  logic [31:0] position_out;
+  logic [6:0]  position_address;
+  logic        position_write;
+
+  assign position_write   = engine == ENGINE_WALK_NEXT && work.kind == WALK_SAMPLE;
+  assign position_address = {context_id, position_index[2:0]};
+  assign position_entry   = position_index < work.occurrences ? position_out : '0;
+
+  always_ff @(posedge clk)
+    if (position_write)
+      position_store[{context_id, work.popped[2:0]}] <= {child_out.position[0], child_out.sub_base,
+                                                         child_out.sub_position, work.lo};
+
+  always_ff @(posedge clk)
+    position_out <= position_store[position_address];
+
+
+  // The walk's interval ends when its occurrence count reaches the span kept with the variant.
+  logic interval_done, variants_done;
+
+  assign interval_done = work.sub_position == 5'(child_out.hi[3:0]);
+  assign variants_done = 7'(work.position[2:0]) + 7'd1 >= work.found;
 
   // Lookup planning
   logic [17:0] plan_row_low, plan_row_high;
   logic [3:0]  plan_symbols_low, plan_symbols_high;
   logic [15:0] plan_counts;
   logic [4:0]  plan_count_words;
-  logic        plan_shared;
+  logic        plan_shared, plan_walk, plan_sample, plan_single;
   logic [6:0][3:0] plan_candidates;
+  walk_fields_t plan_fields;
+
+  // A walk lookup reads the symbol words through its offset, and a later step reads the mark
+  // word of the offset beside the four count words of its base, unless it is one of them.
+  logic [3:0]   walk_symbol_word;
+  walk_fields_t walk_fields;
+  logic [3:0]   walk_symbols;
+  logic [15:0]  walk_counts;
+  logic [4:0]   walk_count_words;
+
+  assign {walk_symbol_word, walk_fields} = offset_fields(work.lo[5:0]);
+
+  always_comb begin
+    walk_symbols     = '0;
+    walk_counts      = {13'd0, work.lo[20:18]};       // sample word address bits 18:16
+    walk_count_words = 5'd1;
+    case (work.kind)
+      WALK_FIRST: begin
+        walk_symbols     = walk_symbol_word + 4'd1;
+        walk_counts      = 16'hFFFF;
+        walk_count_words = 5'd16;
+      end
+      WALK_STEP: begin
+        walk_symbols     = walk_symbol_word + 4'd1;
+        walk_counts      = (16'h1111 << work.sub_base) | (16'h0100 << walk_fields.mark_group);
+        walk_count_words = walk_fields.mark_group[1:0] == work.sub_base ? 5'd4 : 5'd5;
+      end
+      WALK_MARK: begin
+        walk_counts      = 16'h00F0 | ((16'h0200 << walk_fields.mark_group) - 16'h0100);
+        walk_count_words = 5'd5 + 5'(walk_fields.mark_group);
+      end
+      default: ;
+    endcase
+  end
+
+  assign plan_single = plan_shared || plan_walk;
 
   always_ff @(posedge clk)
     if (engine == ENGINE_ISSUE) begin
-      plan_row_low      <= work.lo[23:6];
+      plan_row_low      <= walking && work.kind == WALK_SAMPLE ? work.lo[17:0] : work.lo[23:6];
       plan_row_high     <= work.hi[23:6];
-      plan_shared       <= work.lo[23:6] == work.hi[23:6];
-      plan_symbols_low  <= symbol_words(work.lo[5:0]);
+      plan_shared       <= !walking && work.lo[23:6] == work.hi[23:6];
+      plan_walk         <= walking;
+      plan_sample       <= walking && work.kind == WALK_SAMPLE;
+      plan_fields       <= walk_fields;
+      plan_symbols_low  <= walking ? walk_symbols : symbol_words(work.lo[5:0]);
       plan_symbols_high <= symbol_words(work.hi[5:0]);
       case (work.kind)
         EXACT_PAIR: begin
@@ -1509,6 +1114,10 @@ module search_lane
           plan_count_words <= 5'd16;
         end
       endcase
+      if (walking) begin
+        plan_counts      <= walk_counts;
+        plan_count_words <= walk_count_words;
+      end
       plan_candidates[0] <= {work.step_first, work.step_last};
       for (int i = 0; i < 3; i++) begin
         plan_candidates[1 + i] <= {work.step_first, substitute(2'(i), work.step_last)};
@@ -1530,10 +1139,13 @@ module search_lane
     lookup_plan_in.symbols_high = plan_symbols_high;
     lookup_plan_in.counts       = plan_counts;
     lookup_plan_in.shared       = plan_shared;
+    lookup_plan_in.walk         = plan_walk;
+    lookup_plan_in.sample       = plan_sample;
     rank_plan_in.offset_low     = work.lo[5:0];
     rank_plan_in.offset_high    = work.hi[5:0];
-    rank_plan_in.single         = work.kind[0];
-    rank_plan_in.candidates     = plan_candidates;
+    rank_plan_in.single         = plan_walk || work.kind[0];
+    rank_plan_in.walk           = plan_walk;
+    rank_plan_in.candidates     = plan_walk ? 28'(plan_fields) : plan_candidates;
   end
 
   always_ff @(posedge clk)
@@ -1557,7 +1169,7 @@ module search_lane
   // Position records use the same slot sum with their own count.
   always_ff @(posedge clk) begin
     following    <= work.found > 7'(work_budget - 4'd1) ? 3'(work_budget - 4'd1) : work.found[2:0];
-    variant_slot <= work_slot + 11'd1 + (source == SOURCE_LOCATED ? 11'(position_records) : 11'(work.found));
+    variant_slot <= work_slot + 11'd1 + (walking ? 11'(position_records) : 11'(work.found));
     variant_sent <= work.found < 7'(work_budget - 4'd1);
   end
 
@@ -1589,12 +1201,13 @@ module search_lane
               record_in.data = header_record(24'(work.found), '0, work_index, work_read, STATUS_MISMATCH, following);
             else
               record_in.data = header_record('0, '0, work_index, work_read, STATUS_NONE, 3'd0);
+          // A located exact seed ends its walks with its low bound in hi and its high bound in lo.
           FINISH_LOCATED:
-            if (case_b)
+            if (located_mismatch)
               record_in.data = located_header(24'(work.found), 24'(work.occurrences), work_index, work_read,
                                               STATUS_MISMATCH, position_records, LOCATED_MISMATCH);
             else
-              record_in.data = located_header(work.lo, work.hi, work_index, work_read, STATUS_EXACT,
+              record_in.data = located_header(work.hi, work.lo, work_index, work_read, STATUS_EXACT,
                                               position_records, LOCATED_EXACT);
           FINISH_INDEX: record_in.data = header_record('0, '0, work_index, work_read, STATUS_INDEX_ERROR, 3'd0);
           default: record_in.data = header_record('0, '0, work_index, work_read, STATUS_NONE, 3'd0);
@@ -1615,8 +1228,7 @@ module search_lane
     engine_finish       = engine == ENGINE_FINISH && !record_full && !locate_now;
     engine_abort_done   = engine == ENGINE_ABORT && !record_full;
     engine_issue        = engine == ENGINE_PLAN;
-    engine_writeback    = engine_finish || (engine == ENGINE_PLAN && plan_shared) || engine == ENGINE_SECOND
-                          || handout_done;
+    engine_writeback    = engine_finish || (engine == ENGINE_PLAN && plan_single) || engine == ENGINE_SECOND;
     if (engine == ENGINE_ADVANCE && exact_like && work.empty) begin
       if (work.phase == PHASE_EXACT && work_mismatch) engine_request = 1'b1;
       if (work.phase == PHASE_A_EXACT) begin
@@ -1667,10 +1279,6 @@ module search_lane
             context_id <= lowest(abort_ready);
             source     <= SOURCE_ABORT;
             engine     <= ENGINE_FETCH;
-          end else if (!located_empty) begin
-            context_id <= located_head[3:0];
-            source     <= SOURCE_LOCATED;
-            engine     <= ENGINE_FETCH;
           end else if (!prefix_done_empty) begin
             context_id <= prefix_done_context;
             source     <= SOURCE_PREFIX;
@@ -1688,14 +1296,6 @@ module search_lane
           case (source)
             SOURCE_ABORT:  engine <= ENGINE_ABORT;
             SOURCE_PREFIX: engine <= ENGINE_PREFIX;
-            SOURCE_LOCATED:
-              if (located_error) begin
-                finish <= FINISH_INDEX;
-                engine <= ENGINE_FINISH;
-              end else begin
-                finish <= FINISH_LOCATED;
-                engine <= ENGINE_POSITION_READ;
-              end
             default:       engine <= ENGINE_EVALUATE;
           endcase
         end
@@ -1705,7 +1305,10 @@ module search_lane
 
         ENGINE_EVALUATE:
           if (evaluate_count < evaluate_total) evaluate_count <= evaluate_count + 3'd1;
-          else if (!select_valid && !stage0_valid && !stage1_valid) engine <= ENGINE_SETTLE;
+          else if (!select_valid && !stage0_valid && !stage1_valid) begin
+            if (walking) engine <= ENGINE_WALK_NEXT;
+            else         engine <= ENGINE_SETTLE;
+          end
 
         ENGINE_ADVANCE:
           if (exact_like && work.empty) begin
@@ -1752,36 +1355,39 @@ module search_lane
 
         ENGINE_ABORT: if (!record_full) engine <= ENGINE_IDLE;
 
-`ifdef __ICARUS__
-        ENGINE_WALK_SETUP:   engine <= engine_t'(case_b ? ENGINE_WALK_VARIANT : ENGINE_HANDOFF);
-`else
-        ENGINE_WALK_SETUP:   engine <= case_b ? ENGINE_WALK_VARIANT : ENGINE_HANDOFF;
-`endif
-        ENGINE_WALK_VARIANT: engine <= ENGINE_HANDOFF;
+        ENGINE_WALK_SETUP:   engine <= ENGINE_WALK_READ;
+        ENGINE_WALK_READ:    engine <= ENGINE_WALK_VARIANT;
+        ENGINE_WALK_VARIANT: engine <= ENGINE_WALK_START;
 
-        ENGINE_HANDOFF:
-          if (walk_handoff && walk_remaining == 4'd1) begin
-            if (case_b && 4'(walk_variant) + 4'd1 != work.found[3:0]) engine <= ENGINE_WALK_SETUP;
-            else engine <= ENGINE_WALK_DONE;
+        ENGINE_WALK_START:
+          if (!interval_done) engine <= ENGINE_ISSUE;
+          else if (!variants_done) engine <= ENGINE_WALK_READ;
+          else begin
+            finish <= FINISH_LOCATED;
+            engine <= ENGINE_POSITION_READ;
           end
 
-        ENGINE_WALK_DONE: if (!decided_valid) engine <= ENGINE_IDLE;
+        ENGINE_WALK_NEXT:
+          if (walk_error) begin
+            finish <= FINISH_INDEX;
+            engine <= ENGINE_FINISH;
+          end else if (work.kind == WALK_SAMPLE) engine <= ENGINE_WALK_START;
+          else engine <= ENGINE_ISSUE;
 
         ENGINE_POSITION_READ: engine <= ENGINE_POSITION_TAKE;
-`ifdef __ICARUS__
-        ENGINE_POSITION_TAKE: engine <= engine_t'(position_fill == (case_b ? 2'd1 : 2'd2) ? ENGINE_POSITION_WRITE
-                                                                                          : ENGINE_POSITION_READ);
+
+        ENGINE_POSITION_TAKE:
+          if (position_fill == (located_mismatch ? 2'd1 : 2'd2)) engine <= ENGINE_POSITION_WRITE;
+          else engine <= ENGINE_POSITION_READ;
+
         ENGINE_POSITION_WRITE:
-          if (!record_full) engine <= engine_t'(position_index >= work.occurrences ? ENGINE_FINISH : ENGINE_POSITION_READ);
-`else
-        ENGINE_POSITION_TAKE: engine <= position_fill == (case_b ? 2'd1 : 2'd2) ? ENGINE_POSITION_WRITE
-                                                                                : ENGINE_POSITION_READ;
-        ENGINE_POSITION_WRITE:
-          if (!record_full) engine <= position_index >= work.occurrences ? ENGINE_FINISH : ENGINE_POSITION_READ;
-`endif
+          if (!record_full) begin
+            if (position_index >= work.occurrences) engine <= ENGINE_FINISH;
+            else engine <= ENGINE_POSITION_READ;
+          end
 
         ENGINE_ISSUE:  engine <= ENGINE_PLAN;
-        ENGINE_PLAN:   if (plan_shared) engine <= ENGINE_IDLE;
+        ENGINE_PLAN:   if (plan_single) engine <= ENGINE_IDLE;
                        else             engine <= ENGINE_SECOND;
         ENGINE_SECOND: engine <= ENGINE_IDLE;
 
@@ -1832,12 +1438,14 @@ module search_lane
 
       ENGINE_EVALUATE: begin
         if (stage1_valid && stage1_true) begin
-          work.lo    <= stage1_lo;
-          work.hi    <= stage1_hi;
-          work.empty <= !stage1_nonempty;
+          work.lo <= stage1_lo;
+          if (!walking) begin
+            work.hi    <= stage1_hi;
+            work.empty <= !stage1_nonempty;
+          end
         end
         if (child_write) work.children <= work.children + 6'd1;
-        if (evaluate_count == evaluate_total && !select_valid && !stage0_valid && !stage1_valid)
+        if (evaluate_count == evaluate_total && !select_valid && !stage0_valid && !stage1_valid && !walking)
           work.position <= next_position;
       end
 
@@ -1872,7 +1480,40 @@ module search_lane
           work.occurrences <= 5'(work.occurrences) + 5'(span) > 5'd15 ? 4'd15 : work.occurrences + span;
         end
 
-      ENGINE_WALK_SETUP: if (!case_b) work.occurrences <= span;
+      ENGINE_WALK_SETUP: begin
+        work.phase    <= PHASE_WALK;
+        work.position <= '0;
+        work.popped   <= '0;
+        if (!located_mismatch) work.occurrences <= span;
+      end
+
+      ENGINE_WALK_VARIANT: begin
+        work.hi           <= child_out.lo;
+        work.sub_position <= '0;
+      end
+
+      ENGINE_WALK_START: begin
+        work.lo       <= work.hi + 24'(work.sub_position);
+        work.kind     <= WALK_FIRST;
+        work.children <= '0;
+        if (interval_done) work.position <= work.position + 7'd1;
+      end
+
+      ENGINE_WALK_NEXT:
+        case (work.kind)
+          WALK_SAMPLE: begin
+            work.popped       <= work.popped + 6'd1;
+            work.sub_position <= work.sub_position + 5'd1;
+          end
+          WALK_MARK: work.kind <= WALK_SAMPLE;
+          default:
+            if (walk_marked) work.kind <= work.kind == WALK_FIRST ? WALK_SAMPLE : WALK_MARK;
+            else begin
+              work.kind     <= walk_code[4] ? WALK_MARK : WALK_STEP;
+              work.children <= work.children + 6'd1;
+              work.sub_base <= walk_code[3:2];
+            end
+        endcase
 
 
       default: ;
@@ -1889,8 +1530,8 @@ module search_lane
   always_comb
     for (int c = 0; c < CTX; c++) begin
       owed_next[c] = records_owed[c];
-      if (take_valid && take_last && !take_walk && take_context == 4'(c)) owed_next[c] = owed_next[c] - 2'd1;
-      if (event_issue && event_context == 4'(c)) owed_next[c] = owed_next[c] + (plan_shared ? 2'd1 : 2'd2);
+      if (take_valid && take_last && take_context == 4'(c)) owed_next[c] = owed_next[c] - 2'd1;
+      if (event_issue && event_context == 4'(c)) owed_next[c] = owed_next[c] + (plan_single ? 2'd1 : 2'd2);
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1909,24 +1550,17 @@ module search_lane
 
       for (int c = 0; c < CTX; c++) begin
         // An aborted word ends the seed, and the context stays busy until every record is in.
-        if (take_valid && take_aborted && !take_walk && take_context == 4'(c) && busy[c] && !aborted[c]
-            && !finished[c]) begin
+        if (take_valid && take_aborted && take_context == 4'(c) && busy[c] && !aborted[c] && !finished[c]) begin
           aborted[c]       <= 1'b1;
           abort_pending[c] <= 1'b1;
         end
-        if (walk_abort && walk_ended.owner == 4'(c) && busy[c] && !aborted[c] && !finished[c]) begin
-          aborted[c]       <= 1'b1;
-          abort_pending[c] <= 1'b1;
-        end
-
-        // Walks
 
         // Rank results
         if (result_live && result_context == 4'(c))
           records_due[c] <= records_due[c] - 2'd1;
 
         // Step engine
-        if (event_issue && event_context == 4'(c)) records_due[c] <= plan_shared ? 2'd1 : 2'd2;
+        if (event_issue && event_context == 4'(c)) records_due[c] <= plan_single ? 2'd1 : 2'd2;
         if (event_request && event_context == 4'(c)) begin
           prefix_wanted[c] <= 1'b1;
           prefix_case[c]   <= event_request_case;
@@ -1953,7 +1587,7 @@ module search_lane
       end
     end
 
-  assign idle = running && !hold_valid && !(|busy) && !(|walk_live) && engine == ENGINE_IDLE && record_empty && inflight_empty
+  assign idle = running && !hold_valid && !(|busy) && engine == ENGINE_IDLE && record_empty && inflight_empty
                 && !pick_valid && lookup_valid == '0 && returns_idle && !take_valid && !feed_low && !feed_high;
 
 endmodule

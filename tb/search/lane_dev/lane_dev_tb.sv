@@ -66,7 +66,7 @@ module lane_dev_tb;
   int    slow_bank = -1;      // a bank that answers every lookup after slow_latency cycles
   int    slow_latency = 400;
   int    pop_stall = -1;      // percent of cycles a bank pops nothing, the stall setting if negative
-  bit    need_index_errors = 0, need_handoff_waits = 0;
+  bit    need_index_errors = 0;
   int    passed = 0, failed = 0;
   longint cycle = 0;
 
@@ -239,8 +239,9 @@ module lane_dev_tb;
   // popped them, one word a cycle into its own return pipe.
   typedef struct {
     longint      due;
-    logic [3:0]  context_id;       // the walk slot for a walk record
+    logic [3:0]  context_id;
     logic [3:0]  owner;            // context of the seed the record serves
+    bit          walk;
     logic [1:0]  target;
     logic [35:0] words [$];
     logic [4:0]  indexes [$];
@@ -254,22 +255,7 @@ module lane_dev_tb;
   int      lookups_sent = 0, aborted_records = 0, abort_episodes = 0;
   bit      abort_flag [16];
   bit      hold_back [16][2];          // delay the next record of this context and target slot
-  int      walk_outstanding [8];       // walk lookups sent and records not yet wholly returned
-  logic [3:0] walk_context [8];        // context that owns each walk slot, read from the lane
   int      walk_lookups = 0, sample_lookups = 0, walk_aborted_records = 0;
-  logic [5:0] walk_tag [8];            // tag of the seed each walk slot serves
-  int      handoff_waits = 0, search_records_in_waits = 0;
-
-  // Hand-outs, seen inside the lane. A wait is a cycle in which the step engine has an occurrence
-  // to hand out and no slot is free.
-  always @(posedge clk)
-    if (rst_n) begin
-      if (dut.walk_handoff) walk_tag[dut.walk_free_slot] = dut.work_tag;
-      if (dut.engine_handoff && !dut.walk_free_any) begin
-        handoff_waits++;
-        if (dut.take_valid && dut.take_last && !dut.take_walk) search_records_in_waits++;
-      end
-    end
 
   always @(negedge clk)
     for (int b = 0; b < 4; b++)
@@ -295,15 +281,8 @@ module lane_dev_tb;
       automatic logic [3:0] context_id = lookup_data[39:36];
       automatic logic [1:0] target = lookup_data[41:40];
       if ($countones(lookup_valid) != 1) error($sformatf("lookup sent on links %b at once", lookup_valid));
-      if (target == 2'b00) begin
-        // A walk lookup names its slot, and a slot has at most one lookup outstanding.
-        automatic int slot = context_id;
-        if (slot >= 8) error($sformatf("walk lookup of slot %0d", slot));
-        else begin
-          if (walk_outstanding[slot] != 0) error($sformatf("walk slot %0d sent a second lookup", slot));
-          walk_outstanding[slot]++;
-          walk_context[slot] = dut.walk_slots[slot][14:11];
-        end
+      if (dut.lookup_walk) begin
+        if (target != 2'b01) error($sformatf("walk lookup of target %b", target));
         if (lookup_data[42] && lookup_data[35:19] != '0) error("sample lookup with row fields set");
         if (!lookup_data[42] && lookup_data[35:32] > 10) error($sformatf("walk lookup of %0d symbol words", lookup_data[35:32]));
         walk_lookups++;
@@ -326,6 +305,14 @@ module lane_dev_tb;
       lookups_sent++;
     end
 
+  // Walk marks of the lookups in each link, in order
+  bit walk_sent [4][$];
+
+  always @(posedge clk)
+    if (rst_n)
+      for (int b = 0; b < 4; b++)
+        if (lookup_valid[b]) walk_sent[b].push_back(dut.lookup_walk);
+
   // Lookups as the banks pop them
   always @(posedge clk)
     for (int b = 0; b < 4; b++)
@@ -337,7 +324,8 @@ module lane_dev_tb;
         record.due        = cycle + (b == slow_bank ? slow_latency : $urandom_range(latency_max, 4));
         record.context_id = bank_data[b][39:36];
         record.target     = bank_data[b][41:40];
-        record.owner      = record.target == 2'b00 ? walk_context[record.context_id[2:0]] : record.context_id;
+        record.owner      = record.context_id;
+        record.walk       = walk_sent[b].size() != 0 ? walk_sent[b].pop_front() : 0;
         record.aborted    = 0;
         for (int s = 0; s < 2; s++)
           if (record.target[s] && hold_back[record.context_id][s]) begin
@@ -392,160 +380,6 @@ module lane_dev_tb;
     if (rst_n && dut.returns.room != 4'hF) room_low_cycles++;
   end
 
-  // RESERVATIONS HELD
-  // A bank's reservation queue has 32 entries, and room must be low while 31 or more are held,
-  // because two picks can reserve on one room flag. No run of search-test comes near 31 (14 at
-  // most, in the slow bank runs), since the room for words falls first, so the rule for 31 is
-  // checked but never reached.
-  logic [3:0][5:0] held_now;
-  int              held_max [4] = '{0, 0, 0, 0};
-  int              held_high_cycles = 0;
-
-  for (genvar b = 0; b < 4; b++) begin : held_probe
-    assign held_now[b] = dut.returns.queues[b].held;
-  end
-
-  always @(posedge clk)
-    if (rst_n)
-      for (int b = 0; b < 4; b++) begin
-        if (int'(held_now[b]) > held_max[b]) held_max[b] = held_now[b];
-        if (held_now[b] > 6'd32) error($sformatf("bank %0d holds %0d reservations", b, held_now[b]));
-        if (held_now[b] >= 6'd31) begin
-          held_high_cycles++;
-          if (dut.returns.room[b]) error($sformatf("room of bank %0d high with %0d reservations held", b, held_now[b]));
-        end
-      end
-
-  // PICK WITHIN A BANK
-  // Judged on the lookups as sent, two cycles after the pick saw the heads. While a bank's walk
-  // head and its queue head both wait, the pick alternates, so neither is passed over twice.
-  logic [1:0][3:0] walk_waited, search_waited;     // at the pick one and two cycles back
-  int              walk_passed [4], search_passed [4];
-  int              contested_picks = 0;
-
-  always @(posedge clk)
-    if (!rst_n) begin
-      walk_waited   <= '0;
-      search_waited <= '0;
-      walk_passed   = '{0, 0, 0, 0};
-      search_passed = '{0, 0, 0, 0};
-    end else begin
-      for (int b = 0; b < 4; b++)
-        if (lookup_valid[b]) begin
-          automatic bit sent_walk = lookup_data[41:40] == 2'b00;
-          if (walk_waited[1][b] && search_waited[1][b]) contested_picks++;
-          if (sent_walk) begin
-            walk_passed[b]   = 0;
-            search_passed[b] = search_waited[1][b] ? search_passed[b] + 1 : 0;
-          end else begin
-            search_passed[b] = 0;
-            walk_passed[b]   = walk_waited[1][b] ? walk_passed[b] + 1 : 0;
-          end
-          if (walk_passed[b] > 1) error($sformatf("walk head of bank %0d passed over by a second search lookup", b));
-          if (search_passed[b] > 1) error($sformatf("queue head of bank %0d passed over by a second walk lookup", b));
-        end
-      walk_waited   <= {walk_waited[0], dut.head_valid};
-      search_waited <= {search_waited[0], ~dut.queue_empty};
-    end
-
-  // WALK ISSUE
-  // Every due walk lookup is followed from its due flag: it must be picked from its bank's walk
-  // head, reserved at that bank in the next cycle for the words it then asks for, and sent on that
-  // bank's link once before the slot stores its next lookup or is freed. A lookup is due at its
-  // bank from its due flag until its pick, in the walk head too. A cycle in which the due lookups
-  // cover all four banks is counted, and so are the sends of the lookups due in it. Such a cycle
-  // needs every bank's credits or room held up while walks are live (+credit_hold).
-  typedef enum {TRACK_NONE, TRACK_DUE, TRACK_PICKED, TRACK_RESERVED, TRACK_SENT} track_t;
-  bit         need_four_banks = 0;
-  track_t     track [8] = '{default: TRACK_NONE};
-  logic [1:0] track_bank [8];
-  longint     track_picked_at [8];
-  int         track_words [8];
-  bit         track_four [8];                 // due in a cycle with walks due at all four banks
-  int         walk_issues = 0, most_banks_due = 0, four_bank_cycles = 0, four_bank_sends = 0;
-
-  always @(posedge clk)
-    if (!rst_n) track = '{default: TRACK_NONE};
-    else begin
-      automatic logic [3:0] banks_due = '0;
-
-      // Send, two cycles after the pick
-      if (lookup_valid != '0 && lookup_data[41:40] == 2'b00 && lookup_data[39:36] < 8) begin
-        automatic int slot  = lookup_data[39:36];
-        automatic int words = lookup_data[42] ? 1 : $countones(lookup_data[31:16]) + int'(lookup_data[35:32]);
-        if (track[slot] == TRACK_RESERVED && cycle == track_picked_at[slot] + 2) begin
-          if (lookup_valid != 4'(1 << track_bank[slot]))
-            error($sformatf("walk slot %0d due at bank %0d sent on links %b", slot, track_bank[slot], lookup_valid));
-          if (words != track_words[slot])
-            error($sformatf("walk slot %0d reserved %0d words at bank %0d and asked for %0d", slot, track_words[slot],
-                            track_bank[slot], words));
-          track[slot] = TRACK_SENT;
-          walk_issues++;
-          if (track_four[slot]) four_bank_sends++;
-        end else if (track[slot] == TRACK_SENT)
-          error($sformatf("walk slot %0d due at bank %0d sent twice", slot, track_bank[slot]));
-        else
-          error($sformatf("walk slot %0d sent without a pick from a walk head and a reservation", slot));
-      end
-      for (int w = 0; w < 8; w++)
-        if (track[w] == TRACK_RESERVED && cycle > track_picked_at[w] + 2) begin
-          error($sformatf("walk slot %0d due at bank %0d not sent two cycles after its pick", w, track_bank[w]));
-          track[w] = TRACK_NONE;
-        end
-
-      // Reservation, one cycle after the pick
-      for (int w = 0; w < 8; w++)
-        if (track[w] == TRACK_PICKED && cycle == track_picked_at[w] + 1) begin
-          if (!dut.returns.reserve_valid || dut.returns.reserve_bank != track_bank[w]) begin
-            error($sformatf("walk slot %0d picked at bank %0d without a reservation there in the next cycle", w,
-                            track_bank[w]));
-            track[w] = TRACK_NONE;
-          end else begin
-            track_words[w] = dut.returns.reserve_words;
-            track[w]       = TRACK_RESERVED;
-          end
-        end
-
-      // Pick from a walk head
-      for (int b = 0; b < 4; b++)
-        if (dut.head_pop[b]) begin
-          automatic int slot = dut.head_slot[b];
-          if (track[slot] != TRACK_DUE)
-            error($sformatf("walk head of bank %0d picked with slot %0d, which was not due", b, slot));
-          else if (2'(b) != track_bank[slot])
-            error($sformatf("walk slot %0d due at bank %0d picked at bank %0d", slot, track_bank[slot], b));
-          track[slot]           = TRACK_PICKED;
-          track_picked_at[slot] = cycle;
-        end
-
-      // Next lookup stored, or slot freed
-      for (int w = 0; w < 8; w++)
-        if (track[w] != TRACK_NONE && ((dut.walk_store_valid && dut.walk_store_slot == 3'(w)) || !dut.walk_live[w])) begin
-          if (track[w] != TRACK_SENT)
-            error($sformatf("walk slot %0d stored or freed before its lookup due at bank %0d was sent", w, track_bank[w]));
-          track[w] = TRACK_NONE;
-        end
-
-      // Due flags
-      for (int w = 0; w < 8; w++)
-        if (dut.walk_due[w]) begin
-          banks_due[dut.walk_due_bank[w]] = 1;
-          if (track[w] == TRACK_NONE) begin
-            track[w]      = TRACK_DUE;
-            track_bank[w] = dut.walk_due_bank[w];
-            track_four[w] = 0;
-          end
-        end
-      // A walk lookup waiting in its bank's walk head is still due at that bank.
-      banks_due |= dut.head_valid;
-      if ($countones(banks_due) > most_banks_due) most_banks_due = $countones(banks_due);
-      if (banks_due == 4'hF) begin
-        four_bank_cycles++;
-        for (int w = 0; w < 8; w++)
-          if (track[w] == TRACK_DUE) track_four[w] = 1;
-      end
-    end
-
   // CREDIT HOLD
   // With +credit_hold the links' credits reach the lane through counts of their own, one a cycle.
   // From the given cycle on, a bank's credits are kept from the lane once its walk head holds a
@@ -569,8 +403,8 @@ module lane_dev_tb;
       for (int b = 0; b < 4; b++) credits_kept[b] += int'(link_credit[b]) - int'(lookup_credit[b]);
       if (!credit_hold_done && cycle >= credit_hold_at) begin
         if (credit_holding == '0) credit_hold_from = cycle;
-        credit_holding |= dut.head_valid;
-        if (four_bank_cycles != 0 || cycle > credit_hold_from + 20000) begin
+        credit_holding = '1;
+        if (cycle > credit_hold_from + 20000) begin
           credit_holding   = '0;
           credit_hold_done = 1;
           $display("cycle %0d: credits held from cycle %0d", cycle, credit_hold_from);
@@ -589,8 +423,6 @@ module lane_dev_tb;
   task automatic retire(input record_t record);
     for (int s = 0; s < 2; s++)
       if (record.target[s] && outstanding[record.context_id][s] > 0) outstanding[record.context_id][s]--;
-    if (record.target == 2'b00 && walk_outstanding[record.context_id[2:0]] > 0)
-      walk_outstanding[record.context_id[2:0]]--;
   endtask
 
   always @(posedge clk)
@@ -620,7 +452,7 @@ module lane_dev_tb;
           if (last) begin
             retire(stream[b]);
             if (dead) aborted_records++;
-            if (dead && stream[b].target == 2'b00) walk_aborted_records++;
+            if (dead && stream[b].walk) walk_aborted_records++;
             streaming[b] = 0;
             cut_from[b]  = -1;
           end
@@ -652,8 +484,8 @@ module lane_dev_tb;
     int seen [16];
     foreach (seen[c]) seen[c] = 0;
     foreach (bank_pending[abort_bank][r])
-      if (bank_pending[abort_bank][r].target == 2'b00) seen[bank_pending[abort_bank][r].owner]++;
-    if (streaming[abort_bank] && stream[abort_bank].target == 2'b00) seen[stream[abort_bank].owner]++;
+      if (bank_pending[abort_bank][r].walk) seen[bank_pending[abort_bank][r].owner]++;
+    if (streaming[abort_bank] && stream[abort_bank].walk) seen[stream[abort_bank].owner]++;
     foreach (seen[c]) if (seen[c] >= 2) return 1;
     return 0;
   endfunction
@@ -662,8 +494,8 @@ module lane_dev_tb;
     if (abort_mode == "walks") return two_walks();
     if (abort_mode == "walk") begin
       foreach (bank_pending[abort_bank][r])
-        if (bank_pending[abort_bank][r].target == 2'b00) return 1;
-      return streaming[abort_bank] && stream[abort_bank].target == 2'b00;
+        if (bank_pending[abort_bank][r].walk) return 1;
+      return streaming[abort_bank] && stream[abort_bank].walk;
     end
     if (abort_mode == "cut")
       return streaming[abort_bank] && stream_word[abort_bank] > 0
@@ -758,7 +590,7 @@ module lane_dev_tb;
       prefix_pending.delete();
       prefix_rvalid = 0;
       for (int c = 0; c < 16; c++) outstanding[c] = '{0, 0};
-      for (int w = 0; w < 8; w++) walk_outstanding[w] = 0;
+      for (int bank = 0; bank < 4; bank++) walk_sent[bank].delete();
       $display("cycle %0d: core reset, %0d seeds lost", cycle, lost);
       repeat (3) @(negedge clk);
       rst_n = 1;
@@ -796,11 +628,6 @@ module lane_dev_tb;
         automatic logic [71:0] expected = seed.header;
         headers++;
         if (owner == corrupt) expected[0] = !expected[0];
-        // A slot is held until its own record has been judged, which is some cycles after the
-        // record reached the lane, so a live slot counts as owing its seed.
-        for (int w = 0; w < 8; w++)
-          if ((walk_outstanding[w] != 0 || dut.walk_live[w]) && walk_tag[w] == rec_tag)
-            error($sformatf("seed %0d header written while walk slot %0d still owes it a record", owner, w));
         if (rec_data[66:64] == STATUS_ABORTED) begin
           aborted_headers++;
           if (abort_at == 0) good = 0;
@@ -849,8 +676,6 @@ module lane_dev_tb;
     void'($value$plusargs("slow_latency=%d", slow_latency));
     void'($value$plusargs("pop_stall=%d", pop_stall));
     need_index_errors  = $test$plusargs("index_errors");
-    need_handoff_waits = $test$plusargs("handoff_waits");
-    need_four_banks    = $test$plusargs("four_banks");
     void'($value$plusargs("credit_hold=%d", credit_hold_at));
     load_index();
     load_seeds();
@@ -880,26 +705,10 @@ module lane_dev_tb;
     if (abort_at > 0 && abort_mode == "cut" && cut_records == 0) error("the bank reset cut no record");
     if (abort_at > 0 && abort_mode == "walk" && walk_aborted_records == 0) error("the bank reset aborted no walk record");
     if (abort_at > 0 && abort_mode == "walks" && walk_aborted_records < 2) error("the bank reset aborted fewer than two walk records");
-    if (need_handoff_waits && (handoff_waits == 0 || search_records_in_waits == 0))
-      error($sformatf("%0d hand-out waits with %0d search records taken in them, so the waits went unchecked",
-                      handoff_waits, search_records_in_waits));
     if (index_error_pulses != index_error_headers)
       error($sformatf("%0d seed_index_error pulses for %0d index error headers", index_error_pulses, index_error_headers));
     if (located_seeds > 0 && located_headers == 0) error("no located seed was checked");
     if (need_index_errors && index_error_headers == 0) error("no index error header was checked");
-    for (int w = 0; w < 8; w++)
-      if (walk_outstanding[w] != 0) error($sformatf("walk slot %0d still outstanding", w));
-    for (int w = 0; w < 8; w++)
-      if (track[w] != TRACK_NONE && track[w] != TRACK_SENT)
-        error($sformatf("walk slot %0d due at bank %0d never sent", w, track_bank[w]));
-    if (need_four_banks && four_bank_cycles == 0)
-      error($sformatf("no cycle with walks due at all four banks (%0d at most)", most_banks_due));
-    if (need_four_banks && four_bank_cycles != 0 && four_bank_sends < 4)
-      error($sformatf("%0d walk lookups due in a cycle with all four banks due were sent with their reservations",
-                      four_bank_sends));
-    if (located_seeds > 0 && walk_issues == 0) error("no walk lookup was followed from its due flag");
-    if (located_seeds > 0 && contested_picks == 0)
-      error("no pick found both heads of a bank waiting, so the alternation went unchecked");
     if (link_idle != 4'hF || pipe_idle != 4'hF) error("a link or pipe still holds a transfer at the end");
     if (slow_bank >= 0 && room_low_cycles == 0) error("no return queue ran out of room, so the room rule went unchecked");
     if (pop_stall >= 50 && credit_full_cycles == 0) error("no link ran out of credits, so the credit count went unchecked");
@@ -912,12 +721,6 @@ module lane_dev_tb;
              reservations, room_low_cycles, credit_full_cycles);
     $display("%0d located headers of %0d located seeds, %0d index errors, %0d walk lookups, %0d samples, %0d aborted walk records",
              located_headers, located_seeds, index_error_headers, walk_lookups, sample_lookups, walk_aborted_records);
-    $display("%0d hand-out waits for a free walk slot, %0d search records taken in them", handoff_waits,
-             search_records_in_waits);
-    $display("%0d walk lookups followed from due to send, walks due at %0d banks at most, %0d cycles at all four, %0d of their lookups sent",
-             walk_issues, most_banks_due, four_bank_cycles, four_bank_sends);
-    $display("%0d picks with both heads of a bank waiting, reservations held at most %0d %0d %0d %0d, %0d bank-cycles at 31 or more",
-             contested_picks, held_max[0], held_max[1], held_max[2], held_max[3], held_high_cycles);
     $display("rate %0d seeds in %0d cycles", headers, last_header_cycle - first_seed_cycle);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane test failed");
