@@ -1037,10 +1037,19 @@ module search_lane
 
 
   // The walk's interval ends when its occurrence count reaches the span kept with the variant.
+  // The compare is made as the count moves, because the span comes straight from block RAM.
   logic interval_done, variants_done;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic occurrence_start;               // for the testbench's walk latency
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign interval_done = work.sub_position == 5'(child_out.hi[3:0]);
-  assign variants_done = 7'(work.position[2:0]) + 7'd1 >= work.found;
+  always_ff @(posedge clk)
+    if (engine == ENGINE_WALK_VARIANT) interval_done <= 1'b0;
+    else if (engine == ENGINE_WALK_NEXT)
+      interval_done <= work.sub_position + 5'd1 == 5'(child_out.hi[3:0]);
+
+  assign variants_done    = 7'(work.position[2:0]) + 7'd1 >= work.found;
+  assign occurrence_start = engine == ENGINE_WALK_START && !interval_done;
 
   // Lookup planning
   logic [17:0] plan_row_low, plan_row_high;

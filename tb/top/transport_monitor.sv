@@ -8,7 +8,6 @@ module transport_monitor;
   localparam int BANKS = 4;
   localparam int QUEUE_WORDS = 128;
   localparam int WRITERS = LANES + 1;
-  localparam int WALK_SLOTS = 8;
 
   int peak_reserved [LANES][BANKS];
   int peak_lookup_buffer, peak_seed_buffer, peak_record_buffer, peak_prefix_buffer, peak_load_buffer;
@@ -42,68 +41,73 @@ module transport_monitor;
     end
   end
 
-  // WALK SLOTS
-  // A walk's latency runs from the loader's first choice of its slot to the cycle the slot is free
-  // again. Walks ended by an aborted record are counted apart.
-  int peak_walk_slots;
+  // WALKS
+  // A walk runs from the step engine's start of an occurrence to the position it writes, and a
+  // context walks from its first occurrence to its header. Walks of a context that takes an
+  // aborted record are counted apart. Each bank answers one lane's lookups in order, so a queue of
+  // walk marks per lane and bank pairs the lookups with their records.
+  int peak_walking;
   int walk_max, walk_drops;
   longint walk_sum, walk_count;
+  int outstanding [LANES][BANKS];       // walk lookups sent and records not yet in
 
   for (genvar lane = 0; lane < LANES; lane++) begin : walk_watch
-    longint started [WALK_SLOTS];
-    bit     running [WALK_SLOTS];
-    bit     dropped [WALK_SLOTS];
+    longint started [16];
+    bit     running [16];
+    logic [15:0] in_walk;
+    bit     walk_marks [BANKS][$];
 
     always @(posedge seedacc_tb.dut.core_clk) begin
       if (!seedacc_tb.dut.core_rst_n) begin
         running = '{default: 1'b0};
-        dropped = '{default: 1'b0};
-      end else begin
-        peak(peak_walk_slots, $countones(seedacc_tb.dut.lanes[lane].search.walk_live));
-        if (seedacc_tb.dut.lanes[lane].search.walk_abort) begin
-          dropped[seedacc_tb.dut.lanes[lane].search.decided_slot] = 1'b1;
-          walk_drops++;
+        in_walk = '0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          walk_marks[bank].delete();
+          outstanding[lane][bank] = 0;
         end
-        for (int slot = 0; slot < WALK_SLOTS; slot++) begin
-          if (running[slot] && !seedacc_tb.dut.lanes[lane].search.walk_live[slot]) begin
-            automatic int cycles = int'(($time - started[slot]) / 10000);
-            running[slot] = 1'b0;
-            if (!dropped[slot]) begin
-              walk_sum += cycles;
-              walk_count++;
-              if (cycles > walk_max) walk_max = cycles;
-            end
-            dropped[slot] = 1'b0;
+      end else begin
+        automatic int context_id = int'(seedacc_tb.dut.lanes[lane].search.context_id);
+        if (seedacc_tb.dut.lanes[lane].search.occurrence_start) begin
+          in_walk[context_id] = 1'b1;
+          if (!running[context_id]) begin
+            running[context_id] = 1'b1;
+            started[context_id] = $time;
           end
-          if (!running[slot] && seedacc_tb.dut.lanes[lane].search.load_take
-              && seedacc_tb.dut.lanes[lane].search.load_choice == 3'(slot)) begin
-            running[slot] = 1'b1;
-            started[slot] = $time;
+        end
+        if (seedacc_tb.dut.lanes[lane].search.position_write && running[context_id]) begin
+          automatic int cycles = int'(($time - started[context_id]) / 10000);
+          running[context_id] = 1'b0;
+          walk_sum += cycles;
+          walk_count++;
+          if (cycles > walk_max) walk_max = cycles;
+        end
+        for (int c = 0; c < 16; c++)
+          if (!seedacc_tb.dut.lanes[lane].search.busy[c] || seedacc_tb.dut.lanes[lane].search.finished[c]
+              || seedacc_tb.dut.lanes[lane].search.aborted[c]) begin
+            if (running[c] && seedacc_tb.dut.lanes[lane].search.aborted[c]) walk_drops++;
+            running[c] = 1'b0;
+            in_walk[c] = 1'b0;
           end
+        peak(peak_walking, $countones(in_walk));
+
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (seedacc_tb.dut.lanes[lane].search.lookup_valid[bank]) begin
+            walk_marks[bank].push_back(seedacc_tb.dut.lanes[lane].search.lookup_walk);
+            if (seedacc_tb.dut.lanes[lane].search.lookup_walk) outstanding[lane][bank]++;
+          end
+          if (seedacc_tb.dut.lanes[lane].search.returns.return_valid[bank]
+              && seedacc_tb.dut.lanes[lane].search.returns.return_data[bank][48] && walk_marks[bank].size() > 0)
+            if (walk_marks[bank].pop_front()) outstanding[lane][bank]--;
         end
       end
     end
   end
 
   // WALKS AT A BANK RESET
-  // A live slot that is not due has a lookup outstanding to the bank of its last lookup, in its walk
-  // head, in flight or being judged. The counts are taken at every core edge, so the sum at a reset shows whether the
-  // reset came in mid-walk.
-  int outstanding [LANES][BANKS];
+  // The counts are taken at every core edge, so the sum at a reset shows whether the reset came in
+  // mid-walk.
   int bank_resets;
   int walks_at_reset [$];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : outstanding_watch
-    always @(posedge seedacc_tb.dut.core_clk)
-      for (int bank = 0; bank < BANKS; bank++) begin
-        automatic int count = 0;
-        for (int slot = 0; slot < WALK_SLOTS; slot++)
-          if (seedacc_tb.dut.lanes[lane].search.walk_live[slot] && !seedacc_tb.dut.lanes[lane].search.walk_due[slot]
-              && int'(seedacc_tb.dut.lanes[lane].search.walk_due_bank[slot]) == bank)
-            count++;
-        outstanding[lane][bank] = count;
-      end
-  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : reset_watch
     always @(negedge seedacc_tb.dut.sram_rst_n[bank])
@@ -181,7 +185,7 @@ module transport_monitor;
              peak_ring_frames);
     $display("transport: walk latency mean %0d, max %0d core cycles over %0d walks, %0d ended aborted",
              walk_count == 0 ? 0 : int'(walk_sum / walk_count), walk_max, walk_count, walk_drops);
-    $display("transport: peak walk slots %0d of %0d in one lane", peak_walk_slots, WALK_SLOTS);
+    $display("transport: peak walking contexts %0d of 16 in one lane", peak_walking);
     if (bank_resets > 0) $display("transport: walks with a lookup outstanding at each bank reset: %p", walks_at_reset);
     if (walks_required) begin
       automatic int quiet = 0;
