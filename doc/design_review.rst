@@ -262,3 +262,51 @@ LS-5 Sixteen contexts each with both        moderate ``room`` also needs at most
      queue keeps the lengths of 32, so the           follow one flag still fit.
      33rd overwrites the oldest.
 ==== ====================================== ======== ====================================== ==============================
+
+Walks on the search path
+------------------------
+
+The revision that moves the walks onto the contexts was read against the requirements and the
+whole plan across ordinary operation, limits, mode changes and budgets. The reservations (at most
+two lookups a context, 32 a bank, equal to the length queue), deadlock and starvation between
+searching and walking contexts, aborts and bank resets in mid-walk, an abort before an index error,
+the output order of serial walks written at their rank, 8 and 9 occurrences, eight one-occurrence
+variants at ``B = 5``, locate switched between batches, the rank unit, collector and block RAM
+figures and the rejected shared engine were recomputed without a fault. The plan's walk time was
+corrected (1,275 cycles measured, so serial walks hold a context about a fifth longer and the
+contexts saturate near 90,000 reads a second). These cases changed the plan.
+
+==== ====================================== ======== ====================================== ==============================
+Case Failing case                           Severity Fix                                    Covered by
+==== ====================================== ======== ====================================== ==============================
+WS-1 Removing the slot machine does not     serious  The shared walk path is built and      the parts of the new form in
+     reach the allowance: of 1,526 LUT4              measured before the rest, every part   the growth record; the new
+     that locate adds to the lane's own              of the new form gets a figure, and the form's out-of-context run
+     logic, the removed parts measure                estimates must name where the          against 5,608
+     about 644, the kept parts 435, so the           remaining LUT4 come from. A form that
+     walk results and addresses (447)                misses 509 is kept when it is smaller
+     would have to fit in 74 on the search           than revision 4 and meets 133 MHz and
+     stages.                                         the rate, and the limit stays listed.
+WS-2 Bank 1's return queue has 78 of 128    serious  The return queues stay as in release   ``lane_returns_tb``'s two
+     words reserved, so 50 are free and              1.2 less the held counts: room for two 26-word reservations on one
+     room is high. Context 3 picks a first           records of 26 words, the registered    room flag; the lane testbench's
+     walk step at offset 63 (26 words) and           block RAM output and the registered    first walk steps at offset 63
+     context 11 picks another on the same            per-bank reserved words.               picked on one bank in
+     flag: 130 words in 128, and two words                                                  consecutive cycles; the lane
+     of a record are overwritten with no                                                    alone at 133 MHz on three seeds
+     error.
+WS-3 A host that acknowledges each frame    moderate No host message that acknowledges      both full-length runs, which
+     2 ms after it arrives but keeps its             frames, a resend request included,     print the acknowledgements each
+     resend request after 500 us without             covers a frame before its 2 ms are up, kind of host message carried and
+     results acknowledges every frame                and no acknowledgement goes below one  fail on an early one
+     about every 1.6 ms, so the rated run            already sent.
+     gives 86,188 reads a second where a
+     true 2 ms host gives 66,955.
+WS-4 An exact seed with lo 5,000 and hi     moderate ``lo`` is kept and ``j`` takes the     top-level located exact seeds
+     5,002 writes ``j`` into the interval            high bound's field, and ``hi`` is      with 2 to 8 occurrences and
+     fields. After the first walk of seven           rebuilt from ``lo`` and the occurrence one-mismatch seeds with several
+     steps the fields hold LF applied seven          count (the lane swaps the two fields,  variants, equal to the model; a
+     times to 5,000, and neither the next            as the microarchitecture says, and     lane case whose headers carry
+     occurrence (5,001) nor the header's             keeps each interval in the variant     the interval after the walks
+     interval can be formed.                         store).
+==== ====================================== ======== ====================================== ==============================

@@ -288,19 +288,18 @@ a row lookup of no words                  The bank port refuses it. It is taken 
                                           must reserve one word for its record. The lanes never
                                           send one, since every step reads at least one count
                                           word.
-walks of one located seed                 Run side by side and end in any order. The order is
-                                          free, because each position is placed by its rank in
+walks of one located seed                 Run one at a time, in the order of the positions in the
+                                          seed's records. Each position is placed by its rank in
                                           suffix array (and variant key) order, and the seed's
                                           records are sent only after its last walk has ended.
 a walk lookup and a reset of its bank     Answered like a search lookup with an aborted record.
-                                          The seed ends aborted, even when other walks of it had
-                                          ended or had met an index error, and is counted in
-                                          SEEDS_ABORTED. Its other walks run to their end before
-                                          the header is sent, so no record of the seed is owed
-                                          when its context is reused.
+                                          The seed ends aborted and is counted in SEEDS_ABORTED.
+                                          A walking context has one lookup outstanding, so no
+                                          record of the seed is owed once that record is in, and
+                                          the context is then reused.
 walks and searches of one lane            Share the lane's lookup queues, links and return
                                           queues, one lookup a cycle. The order is free, because
-                                          every record names its context or walk slot.
+                                          every record names its context.
 ========================================= ==========================================================
 
 Loading
@@ -436,9 +435,9 @@ Registers are 32 bits wide on the core clock. Addresses are byte addresses.
 ======= ==================== ==== ============ ===============================================
 Address Name                 Type Reset        Content
 ======= ==================== ==== ============ ===============================================
-0x000   ID                   RO   0x5EED0103   bits 31:16 0x5EED, bit 8 locate built in, bits
+0x000   ID                   RO   0x5EED0104   bits 31:16 0x5EED, bit 8 locate built in, bits
                                                7:0 image revision (1 release 1.0, 2 release
-                                               1.1, 3 release 1.2)
+                                               1.1, 3 release 1.2, 4 release 1.3)
 0x004   CONTROL              RW   0x00000002   bit 0 mode (0 load, 1 search), bit 1 mismatch
                                                search enable, bit 2 locate enable
 0x008   STATUS               RO   see below    bit 0 mode, bit 1 index incomplete, bit 2
@@ -480,9 +479,9 @@ Address Name                 Type Reset        Content
 0x218   INDEX_ERRORS         RO   0            seeds ended with status index error, wraps
 ======= ==================== ==== ============ ===============================================
 
-The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0103. Release 1.1's
-update image answered 0x5EED0102, and the revision field is the only output in which release 1.2
-differs from it, so a host can tell which update image a unit runs. A host reads ID after every
+The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0104. Release 1.1's
+update image answered 0x5EED0102 and release 1.2's 0x5EED0103. The revision field is the only
+output in which these update images differ, so a host can tell which of them a unit runs. A host reads ID after every
 configuration and sets locate only when bit 8 is set. The golden image ignores CONTROL
 bit 2, reads it back as zero and never sends a header with bits 71:70 set.
 

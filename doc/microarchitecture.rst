@@ -454,18 +454,18 @@ ring, independent of whether the frame that holds them has been closed.
 Locate
 ------
 
-Locate adds walk slots to each lane, three outputs to the lane's low rank unit, one block RAM of
-positions to each lane and a sample read to each bank. The streams keep their links and stages.
-The new bits are these.
+Locate adds a walk to each context of every lane, three outputs to the lane's low rank unit, one
+block RAM of positions to each lane and a sample read to each bank. The streams keep their links
+and stages. The new bits are these.
 
 ==================== ========================================================================
 Stream               Change
 ==================== ========================================================================
 batch                ``batch_locate`` in bit 28, 29 bits
 seed                 ``seed_locate`` after ``seed_read``, in bit 172, 173 bits
-lookup               bit 42 ``sample``, 43 bits. Target ``00`` marks a walk lookup, whose
-                     context field holds the walk slot
-return               unchanged. Target ``00`` marks a walk record
+lookup               bit 42 ``sample``, 43 bits. A walk lookup is a low-bound lookup (target
+                     ``01``) of its own context
+return               unchanged
 lookup crossing      ``request_data`` gains ``sample`` in bit 41, 42 bits
 lane counters        ``seed_index_error`` pulses beside ``seed_aborted``, for INDEX_ERRORS
 ==================== ========================================================================
@@ -473,18 +473,21 @@ lane counters        ``seed_index_error`` pulses beside ``seed_aborted``, for IN
 A sample lookup has ``sample`` set, ``s div 4`` in bits 18:0 and bits 35:19 zero. The bank port
 counts it as one word, and the SRAM controller reads address ``0x194000 + bits 18:0`` and returns
 one word with index 0. The largest walk record is a first step at offset 63, 16 count words and 10
-symbol words, so ``ROOM_WORDS`` grows to 52, two records of 26.
+symbol words, so ``ROOM_WORDS`` is 52, two records of 26.
 
-Walk slots
-~~~~~~~~~~
+Walks on the search path
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has ``WALK_SLOTS`` (8) walk slots beside its 16 contexts. A slot holds the suffix array
-index ``j``, the steps taken, the base of the next step, the kind of its outstanding lookup, the
-owning context, the position's rank within the seed (0 to 7) and, for a one-mismatch seed, the
-variant key.
+A context whose seed is to be located walks the seed's occurrences itself, one at a time, in the
+order of the positions in its records. There are no walk slots. A walk lookup is an ordinary
+lookup of the context on its low bound: it is planned by the step engine's issue and plan states,
+waits in its bank's lookup queue as the context's entry, is picked by the pick of the search, has
+its return space reserved at the pick and comes back as a low-bound record through the low rank
+unit. A walk needs one lookup at a time, so a walking context never has more outstanding than a
+searching one.
 
 ============== =================================================================================
-Kind           Lookup outstanding
+Kind           Lookup
 ============== =================================================================================
 first          first step: all 16 count words and the symbol words up to the offset
 step           later step: the base's four count words, the offset's mark word and symbols
@@ -492,83 +495,104 @@ mark           the mark words up to the offset's, and the four ``R`` words
 sample         one word of the sampled suffix array
 ============== =================================================================================
 
-The walk engine takes one event a cycle, either a hand-out from the step engine or a walk
-record's ranks, so a slot's state is read once for an event and written once. The state lives in
-LUT RAM addressed by slot number, not in registers: the kind, steps, base, index, owner, rank
-and key are one entry, read when the record's ranks come out of the low rank unit and carried
-through two judging stages, which apply the specification's walk rules and form the next index,
-the sample number or the position with one adder. The store stage writes the entry back with
-the next lookup already formed, its record length and bank, and the offset's fields for the
-rank unit, each in a LUT RAM of its own with one read port for its one reader. Only what must be
-seen for all slots at once is held in registers: a live bit and a due bit a slot, and the bank
-of each due lookup.
+The walk lives in the context's search store entry, in fields the finished search no longer needs,
+so it is read once for a record and written back like a search step. The phase field takes a value
+of its own, ``PHASE_WALK``.
 
-A walk record with an aborted word is not dropped at the intake. It goes through the low rank
-unit like any walk record, and its result ends the walk, frees its slot and marks the context
-aborted. Every walk event then reaches the slot store through the same two stages, and a slot
-is freed only by its own record. The abort frees none of the seed's other slots.
+=================== ================================================================================
+Field               During a walk
+=================== ================================================================================
+``lo``              suffix array index ``j``, the sample number before a sample lookup, then the
+                    position
+``hi``              low bound of the interval being walked
+``kind``            kind of the lookup outstanding
+``children``        steps taken
+``sub_base``        base of the next step
+``sub_position``    occurrence within the interval
+``popped``          rank of the position within the seed (0 to 7)
+``position``        variant being walked (entry ``56 + position`` of the variant store)
+``found``,          as the search left them, for the header and the position count
+``occurrences``
+=================== ================================================================================
 
-Walk lookups do not use the per-bank lookup queues, which hold only the step engine's lookups
-(32 entries, two for each context). A slot whose next lookup is formed is due for that lookup's
-bank. Each bank has one walk head (slot and record length, in registers). A loader serves the
-banks in turn, one a cycle: when the bank's head is empty it chooses the lowest slot due there,
-clears its due bit, and a cycle later loads the head with the slot and its record length, read
-through the length store's single read port. A walk lookup therefore waits at most four cycles
-for its head, against a round trip of 30 to 40 cycles. The pick chooses among the banks by round
-robin as before, and within a bank between the queue's head and the walk head. While both wait it
-alternates, so neither is passed over more than once, and a walk lookup waiting in its head is
-never held behind more than one search lookup of its bank. The pick reads registers only (empty
-flags, heads, credits, room flags), the record length goes to the reservation from the chosen
-head a cycle later, and the walk lookup's data is read from the lookup store by slot number in
-the cycle after the pick. Return space is reserved at the pick as for searches, and a slot has at
-most one lookup outstanding, since its due bit is set only by the store stage that follows its
-record's result.
+The plan put ``j`` in the high bound's field and kept the low bound in its own. We swap the two,
+because a walk lookup then takes exactly the low bound's path: the row, offset and symbol count
+of its lookup, the rank plan's offset and the bound update's result are those of ``lo``, with no
+choice in front of them. The kept bound is read only by the occurrence cursor and the located
+header.
 
-Nothing in the walk engine waits on a context, so walks always drain, and the loader and the pick
-go on serving walk heads while the step engine waits for a free slot.
+Every walk reads its interval from the variant store. A one-mismatch seed keeps its variants in
+entries 56 to 63 of its child store, as the search already does, and a located exact seed writes
+its interval there as entry 56 when it starts its walks. At the start of each interval ``hi``
+takes the entry's low bound and the occurrence count clears. Each occurrence then starts at
+``j = hi + sub_position``, formed by one adder. When the count reaches the interval's span the
+walk moves to the next variant, or, after the last, ``lo`` holds ``hi + span``, the exact seed's
+high bound, and the located finish begins.
 
-The number of slots stays at eight. The full-length locate run keeps all eight busy at its peak,
-and LUT RAM of 16 entries costs the same for one to sixteen slots, so fewer slots would save only
-the per-slot live and due bits and their choice logic.
+Judging a walk record
+~~~~~~~~~~~~~~~~~~~~~
 
-Live walks and located seeds
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A walk record's ranks are stored in the context's low rank store like any record's. A walk record
+counts one base only, so candidate 6 is free and takes ``R``, and the top six bits of candidate 5,
+which counts at most 30 mark bits, take the mark and code at the offset. The rank result carries
+a walk bit from the intake, set from the context's rank plan, and the store's write data chooses
+these fields by it.
 
-Each context keeps the count of its live walks and an index error flag in a LUT RAM of 16 entries,
-changed by at most one event a cycle: a hand-out adds one, the end of a walk (position, index
-error or aborted record) takes one away, and the end of a seed's hand-out takes away one more.
-The first hand-out of a seed adds two, so the count holds one while the step engine is still
-handing out and reaches zero exactly once, after the hand-out and every walk. A hand-out and the
-end of the hand-out wait for a cycle without a walk result. The event is registered before the
-count is read, and the first hand-out writes the count without reading it, so the LUT RAM needs no
-reset. The context's ``walking`` register follows the count.
+When the step engine loads a walking context for its record, it judges the record from the stored
+mark and code and the walk's kind, steps and base, and then runs the search's bound update once
+(one candidate through the select, offset and sum stages) or not at all.
 
-When a seed's count reaches zero the context joins the located queue (16 entries) with its index
-error flag, unless it was aborted, in which case its abort is now ready. The step engine takes
-ready aborts first, then the located queue, then prefix results and rank results.
+=========================== ================= ======================== ===============================
+Record                      Rank taken        Added to it              Next
+=========================== ================= ======================== ===============================
+first or step, unmarked     base ``b``        ``C1[b]``                step, or mark after a separator
+first, marked               ``R`` (slot 6)    marks below the offset   sample at ``s``
+step, marked                none                                       mark at the same ``j``
+mark, marked                ``R`` (slot 6)    marks below the offset   sample at ``s``
+sample                      sample (slot 0)   steps                    position, next occurrence
+=========================== ================= ======================== ===============================
 
-The lane's return queues can hold more reservations for one bank than their length queues have
-entries (two for each context and one for each walk slot, 40, against 32). ``room`` therefore also
-requires that no more than 29 reservations of the bank were held a cycle earlier, so the
-reservation of that cycle and the two picks that can follow one ``room`` flag still fit. The lane
-gives the return queues each bank's reserved words from a register of its own
-(``reserve_space``), so the room adder has no bank decode in front of it.
+The base of a first step is the low base of the code at the offset, and of a later step the base
+kept from the previous code. The marks below the offset are the sum of candidates 4 and 5, a
+seven-bit add in front of the stage register. A mark record that is unmarked, an unmarked step
+with a code 20 to 31 that is not ``16 + c``, and a 16th step are index errors, which end the seed
+with its index error header at once, since no other walk of the seed is outstanding.
 
-Contexts and records
-~~~~~~~~~~~~~~~~~~~~
+The issue state forms a walk lookup from ``lo`` with a walk mask: the row is ``j div 64``, or for
+a sample ``s`` itself, with ``s mod 4`` as the bank and ``s div 4`` across the group and the low
+count mask bits; the count mask and count words follow the kind, and the symbol words run through
+the offset. The offset's code slot, mark group and mark slot come from a 64-entry table and travel
+in the rank plan's candidate field, which single-base steps leave unused.
 
-The step engine keeps the first eight variants of a seed, with their intervals and keys, in entries
-56 to 63 of the context's child store, which children never reach (48 at most), and sums their
-occurrences with saturation. When a seed finishes and is to be located, the step engine hands each
-occurrence to a free walk slot in position order, waiting while none is free, and the context then
-waits. While it waits for a slot the step engine still takes the ranks of every search record,
-because the walk records that would free a slot can be queued behind one in the same bank's return
-queue. An aborted seed's context also waits for every slot it handed an occurrence to. Once the
-seed's count of live walks reaches zero, the step engine takes it up again from the located queue
-and reads the positions from the lane's position store (16 contexts x 8 positions, one block
-RAM), writes the position records and then the header.
-Variant records written before the seed was found locatable stay in their slots past ``following``
-and are never framed.
+Positions and the located finish
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample record's sum is the position. The step engine writes it, with the variant's key read from
+the variant store, into the lane's position store (16 contexts x 8 positions, one block RAM) at the
+position's rank. After the last occurrence it reads the positions back in rank order, writes the
+position records and then the located header. Each position has its own rank, so the records do not
+depend on the order in which banks answer.
+
+A walk record with an aborted word is dropped at the intake like any record, and marks its context
+aborted. The context writes its aborted header and is freed once every record it is owed has
+arrived, which for a walking context is at most the one walk record outstanding. No rule of the
+walk is needed for aborts.
+
+Return queues and the pick
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A context has at most two lookups outstanding, so a bank's reservations can never outnumber the 32
+entries of its length queue, and ``room`` depends on the free words alone. Room needs space for two
+records of 26 words, because two picks can follow one registered ``room`` flag (design review case
+WS-2). The return queues keep the registered block RAM output before the merge, and the lane gives
+them each bank's reserved words from a register of its own (``reserve_space``), so the room adder
+has no bank decode in front of it.
+
+The pick is that of the search: round robin over the banks whose queue is not empty, with credits
+and room. Searching and walking contexts share the queues in the order their lookups were planned.
+
+Rank unit
+~~~~~~~~~
 
 The low rank unit is built with ``WALK`` set and gains walk results from the same record. The
 lane gives it the offset's code slot (``o mod 7``), mark word (``o div 12``) and the mask of mark
@@ -580,7 +604,7 @@ Result              Content
 ``sample_rank``     ``R``, from words 4 to 7, valid for a first-step and a mark record
 ``rank[4]``,        the mark bits below the offset, counted in the popcounts of candidates 4
 ``rank[5]``         (bits 6:0 of each mark word) and 5 (bits 11:7), which single-base steps leave
-                    unused. The lane adds both to ``R`` for the sample number
+                    unused. The lane adds both for the sample number
 ``offset_code``     ``{mark bit, code}`` at the offset, from the record's last symbol word and the
                     mark word that holds the offset
 ``rank[0]``         of a sample record, the sample, as count word 0 with zero auxiliary bits
@@ -588,3 +612,12 @@ Result              Content
 
 A first form put ``R`` and the code into the candidate accumulators as well, and measured 1,032
 LUT4 against 887 for this one.
+
+Earlier forms
+~~~~~~~~~~~~~
+
+Release 1.1 walked occurrences in eight walk slots held in registers beside the contexts, with
+lookup queues of 64 entries, and release 1.2 (revision 4) kept the slots in LUT RAM with a walk head
+for each bank, a loader and a pick alternating between the heads. Both kept the slots as a second
+machine beside the contexts, with their own store, issue path, counts of live walks and a limit on
+the reservations held at a bank. Their figures stand beside this form's in the growth record.
