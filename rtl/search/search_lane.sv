@@ -802,7 +802,11 @@ module search_lane
   logic [2:0] walk_slot;                // rank that the adder takes
   logic [6:0] walk_marks;
 
-  assign walk_code       = stored_rank_low[5][23:18];
+  // The mark and code are registered as the context is loaded, so the judgement starts from
+  // registers and not from the rank store's read.
+  always_ff @(posedge clk)
+    if (engine == ENGINE_LOAD) walk_code <= stored_rank_low[5][23:18];
+
   assign walk_marked     = walk_code[5];
   assign walk_code_error = walk_code[4] && walk_code[3:2] != 2'd0;
   assign walk_base       = work.kind == WALK_FIRST ? walk_code[1:0] : work.sub_base;
@@ -1037,16 +1041,20 @@ module search_lane
 
 
   // The walk's interval ends when its occurrence count reaches the span kept with the variant.
-  // The compare is made as the count moves, because the span comes straight from block RAM.
-  logic interval_done, variants_done;
+  // The span is registered from the block RAM's output, which holds the walked variant's entry from
+  // the evaluation on, and compared as the count moves.
+  logic       interval_done, variants_done;
+  logic [3:0] interval_span;
   /* verilator lint_off UNUSEDSIGNAL */
   logic occurrence_start;               // for the testbench's walk latency
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    interval_span <= child_out.hi[3:0];
     if (engine == ENGINE_WALK_VARIANT) interval_done <= 1'b0;
     else if (engine == ENGINE_WALK_NEXT)
-      interval_done <= work.sub_position + 5'd1 == 5'(child_out.hi[3:0]);
+      interval_done <= work.sub_position + 5'd1 == 5'(interval_span);
+  end
 
   assign variants_done    = 7'(work.position[2:0]) + 7'd1 >= work.found;
   assign occurrence_start = engine == ENGINE_WALK_START && !interval_done;
