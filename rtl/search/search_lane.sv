@@ -641,9 +641,18 @@ module search_lane
     if (rank_valid_high) result_rank_high <= rank_high;
   end
 
-  assign result_live    = (result_low || result_high) && busy[result_context] && !aborted[result_context]
-                          && generation[result_context] == result_generation;
-  assign step_done_push = result_live && records_due[result_context] == 2'd1;
+  assign result_live = (result_low || result_high) && busy[result_context] && !aborted[result_context]
+                       && generation[result_context] == result_generation;
+
+  // The step's last result joins the queue a cycle later, off the context flag reads.
+  logic [3:0] step_done_context_in;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) step_done_push <= 1'b0;
+    else        step_done_push <= result_live && records_due[result_context] == 2'd1;
+
+  always_ff @(posedge clk)
+    step_done_context_in <= result_context;
 
   // A walk record counts one base only, so candidate 6 is free for R and the top bits of
   // candidate 5, which holds at most 30 marks, for the mark and code at the offset.
@@ -669,7 +678,7 @@ module search_lane
 
   lane_fifo #(.WIDTH(4), .DEPTH(CTX)) step_done_fifo (
     .clk, .rst_n,
-    .push(step_done_push), .push_data(result_context),
+    .push(step_done_push), .push_data(step_done_context_in),
     .pop(step_done_pop), .head(step_done_context), .empty(step_done_empty)
   );
 
@@ -704,7 +713,8 @@ module search_lane
     ENGINE_IDLE, ENGINE_LOAD, ENGINE_PREFIX, ENGINE_EMPTY, ENGINE_EVALUATE, ENGINE_ADVANCE,
     ENGINE_POP, ENGINE_POP_DATA, ENGINE_VARIANT, ENGINE_FINISH, ENGINE_ISSUE, ENGINE_PLAN,
     ENGINE_SECOND, ENGINE_ABORT, ENGINE_SETTLE, ENGINE_FETCH,
-    ENGINE_WALK_SETUP, ENGINE_WALK_READ, ENGINE_WALK_VARIANT, ENGINE_WALK_START, ENGINE_WALK_NEXT,
+    ENGINE_WALK_SETUP, ENGINE_WALK_READ, ENGINE_WALK_HOLD, ENGINE_WALK_VARIANT, ENGINE_WALK_START,
+    ENGINE_WALK_NEXT,
     ENGINE_POSITION_READ, ENGINE_POSITION_TAKE, ENGINE_POSITION_WRITE
   } engine_t;
 
@@ -968,7 +978,7 @@ module search_lane
 
   // Child store
   child_t     child_store [CTX * 64];
-  child_t     child_out;
+  child_t     child_out, child_held;
   logic       child_write;
   logic [9:0] child_read_address;
 
@@ -1016,8 +1026,13 @@ module search_lane
   assign child_read_address = walking ? {context_id, 3'b111, work.position[2:0]}
                               : {context_id, case_b ? work.popped : work.children - work.popped - 6'd1};
 
-  always_ff @(posedge clk)
-    child_out <= child_store[child_read_address];
+  // The block RAM's output is registered once more before it is used, because its clock-to-output
+  // delay leaves too little of the cycle for the working registers' choice. The read address is
+  // steady for at least one cycle before each pop, so the held entry is the popped child.
+  always_ff @(posedge clk) begin
+    child_out  <= child_store[child_read_address];
+    child_held <= child_out;
+  end
 
   // Position records
   // Entries past the seed's positions read as zero, so the last record's unused fields are zero.
@@ -1033,28 +1048,24 @@ module search_lane
 
   always_ff @(posedge clk)
     if (position_write)
-      position_store[{context_id, work.popped[2:0]}] <= {child_out.position[0], child_out.sub_base,
-                                                         child_out.sub_position, work.lo};
+      position_store[{context_id, work.popped[2:0]}] <= {child_held.position[0], child_held.sub_base,
+                                                         child_held.sub_position, work.lo};
 
   always_ff @(posedge clk)
     position_out <= position_store[position_address];
 
 
-  // The walk's interval ends when its occurrence count reaches the span kept with the variant.
-  // The span is registered from the block RAM's output, which holds the walked variant's entry from
-  // the evaluation on, and compared as the count moves.
-  logic       interval_done, variants_done;
-  logic [3:0] interval_span;
+  // The walk's interval ends when its occurrence count reaches the span kept with the variant,
+  // compared as the count moves.
+  logic interval_done, variants_done;
   /* verilator lint_off UNUSEDSIGNAL */
   logic occurrence_start;               // for the testbench's walk latency
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
-    interval_span <= child_out.hi[3:0];
+  always_ff @(posedge clk)
     if (engine == ENGINE_WALK_VARIANT) interval_done <= 1'b0;
     else if (engine == ENGINE_WALK_NEXT)
-      interval_done <= work.sub_position + 5'd1 == 5'(interval_span);
-  end
+      interval_done <= work.sub_position + 5'd1 == 5'(child_held.hi[3:0]);
 
   assign variants_done    = 7'(work.position[2:0]) + 7'd1 >= work.found;
   assign occurrence_start = engine == ENGINE_WALK_START && !interval_done;
@@ -1174,10 +1185,17 @@ module search_lane
   // The second bound's entry goes to its own bank's queue a cycle after the first.
   logic [3:0] push_symbols;
 
-  assign queue_push       = engine == ENGINE_PLAN || engine == ENGINE_SECOND;
-  assign queue_push_bank  = engine == ENGINE_SECOND ? plan_row_high[1:0] : plan_row_low[1:0];
+  // The entry is registered before it is written, so the record length's adder and the symbol
+  // count's choice are not one path with the queue's LUT RAM write.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) queue_push <= 1'b0;
+    else        queue_push <= engine == ENGINE_PLAN || engine == ENGINE_SECOND;
+
+  always_ff @(posedge clk) begin
+    queue_push_bank  <= engine == ENGINE_SECOND ? plan_row_high[1:0] : plan_row_low[1:0];
+    queue_push_entry <= {context_id, engine == ENGINE_SECOND, plan_count_words + 5'(push_symbols)};
+  end
   assign push_symbols     = engine == ENGINE_SECOND ? plan_symbols_high : first_symbols;
-  assign queue_push_entry = {context_id, engine == ENGINE_SECOND, plan_count_words + 5'(push_symbols)};
 
   // Records
 
@@ -1373,7 +1391,8 @@ module search_lane
         ENGINE_ABORT: if (!record_full) engine <= ENGINE_IDLE;
 
         ENGINE_WALK_SETUP:   engine <= ENGINE_WALK_READ;
-        ENGINE_WALK_READ:    engine <= ENGINE_WALK_VARIANT;
+        ENGINE_WALK_READ:    engine <= ENGINE_WALK_HOLD;
+        ENGINE_WALK_HOLD:    engine <= ENGINE_WALK_VARIANT;
         ENGINE_WALK_VARIANT: engine <= ENGINE_WALK_START;
 
         ENGINE_WALK_START:
@@ -1481,11 +1500,11 @@ module search_lane
       ENGINE_POP: if (work.popped != work.children) work.popped <= work.popped + 6'd1;
 
       ENGINE_POP_DATA: begin
-        work.lo           <= child_out.lo;
-        work.hi           <= child_out.hi;
-        work.position     <= child_out.position;
-        work.sub_position <= child_out.sub_position;
-        work.sub_base     <= child_out.sub_base;
+        work.lo           <= child_held.lo;
+        work.hi           <= child_held.hi;
+        work.position     <= child_held.position;
+        work.sub_position <= child_held.sub_position;
+        work.sub_base     <= child_held.sub_base;
         work.empty        <= 1'b0;
         if (case_b) work.phase <= PHASE_B_CHILD;
         else        work.phase <= PHASE_A_CHILD;
@@ -1505,7 +1524,7 @@ module search_lane
       end
 
       ENGINE_WALK_VARIANT: begin
-        work.hi           <= child_out.lo;
+        work.hi           <= child_held.lo;
         work.sub_position <= '0;
       end
 
@@ -1604,7 +1623,7 @@ module search_lane
       end
     end
 
-  assign idle = running && !hold_valid && !(|busy) && engine == ENGINE_IDLE && record_empty && inflight_empty
+  assign idle = running && !hold_valid && !(|busy) && engine == ENGINE_IDLE && !step_done_push && !queue_push && record_empty && inflight_empty
                 && !pick_valid && lookup_valid == '0 && returns_idle && !take_valid && !feed_low && !feed_high;
 
 endmodule
