@@ -1,455 +1,390 @@
--- Walks and searches of one lane through two bank ports and back, with a bank reset.
+-- Searches and walks of one lane's contexts on their own lookups, through two banks and back.
 
 const
   CONTEXTS: 2;
   SEEDS: 3;                 -- the third reuses a context
-  WALK_SLOTS: 2;
-  LINK_DEPTH: 1;
-  LIST_ENTRIES: 2;
-  READS_IN_FLIGHT: 1;
-  CROSSING_WORDS: 1;
-  QUEUE_WORDS: 4;           -- lane return queue of one bank
-  ISSUE_DEPTH: 4;           -- lookups outstanding at one bank, never reached in the design
-  BANK_RESETS: 1;           -- of bank 0's sram domain
+  OCCURRENCES: 2;           -- most of any seed
+  BANK_RESETS: 1;
+  QUEUE_WORDS: 6;           -- return queue of one bank
+
+  SEARCH_WORDS: 2;          -- a row, or one bound of it
+  FIRST_STEP_WORDS: 3;      -- one more than a search record, as at offset 63
+  LATER_STEP_WORDS: 2;
+  MARK_WORDS: 2;
+  SAMPLE_WORDS: 1;
+
+  -- suffix array indices and positions beside those of the seed's occurrences 0 and 1
+  OUTSIDE: OCCURRENCES;     -- an index outside the seed's interval
+  JUNK: OCCURRENCES + 1;    -- a value taken from an aborted record
 
   -- protocol switches, all true in the design
-  SLOT_HOLD: true;
-  CONTEXT_WAITS_FOR_WALKS: true;
-  WALK_RESERVE: true;
-  WALKS_NEVER_WAIT: true;
-  RANKS_WHILE_HANDING: true;
-  LOADER_CLEARS_DUE: true;
-  ALTERNATE_PICK: true;
+  ROOM_FOR_TWO_FIRST_STEPS: true;
+  WALK_RECORD_LENGTH: true;
+  FREE_RESERVED_LENGTH: true;
+  HOLD_UNTIL_OWED: true;
+  FINISH_AFTER_LAST_WALK: true;
+  KEEP_LOW_BOUND: true;
+  ABORT_ON_WALK_RECORD: true;
+  ROUND_ROBIN_PICK: true;
+  QUEUE_HEADS_ONLY: true;
+  TWO_ENTRIES_A_CONTEXT: true;
 
 type
   bank_t: 0..1;
   context_index_t: scalarset(CONTEXTS);
-  slot_t: scalarset(WALK_SLOTS);
   use_t: 0..SEEDS;          -- seed number, 0 for none
-  occurrence_t: 0..2;
-  count_t: 0..3;
-  step_t: 0..1;             -- first step, sample
-  index_t: 0..1;
-  pointer_t: 0..2 * CROSSING_WORDS - 1;
+  rank_t: 0..OCCURRENCES - 1;
+  index_t: 0..OUTSIDE;      -- suffix array index walked, counted from lo
+  position_t: 0..JUNK;      -- checker only: the occurrence whose position was written
+  owed_t: 0..2;
+  pass_t: 0..2;
+  entries_t: 0..2 * CONTEXTS;
 
-  tag_t: record             -- context and target fields of a lookup and its record
-    walk: boolean;          -- target 00
+  kind_t: enum { row, low, high, first_step, later_step, mark, sample };
+
+  lookup_t: record
     context: context_index_t;
-    slot: slot_t;           -- of a walk lookup, the context field undefined
+    use: use_t;             -- checker only
+    kind: kind_t;
+    index: index_t;         -- of a walk lookup, checker only
   end;
 
-  owner_t: record           -- checker only: the lookup a word was read for
-    tag: tag_t;
-    use: use_t;
-    occurrence: occurrence_t;
-    step: step_t;
+  queued_t: record          -- lookup queue entry of a bank
+    lookup: lookup_t;
+    passed: pass_t;         -- checker only: later entries of its bank sent before it
   end;
 
-  sram_word_t: record
-    owner: owner_t;
-    index: index_t;
-  end;
-
-  entry_t: record           -- outstanding lookup of a bank port
-    owner: owner_t;
-    sent: 0..2;
-  end;
-
-  return_t: record
-    data: sram_word_t;
-    tag: tag_t;             -- from the bank port's list
-    first: boolean;
-    last: boolean;
-    aborted: boolean;
-  end;
-
-  kind_t: enum { search, walk };
-
-  head_t: record            -- registered head a bank's pick sees
-    valid: boolean;
-    owner: owner_t;         -- the lookup, and the slot of a walk
-    length: 1..2;
-    passed: 0..2;           -- checker only: sends of the other kind while this head was ready
-  end;
-
-  issue_t: record           -- a lane's issue order at one bank
-    tag: tag_t;
-    length: 1..2;
-  end;
-
-  controller_t: record
-    valid: boolean;
-    owner: owner_t;
-    issued: 0..2;
+  issued_t: record          -- lane's issue order at a bank
+    lookup: lookup_t;
+    aborted: boolean;       -- its record, once the bank has answered
+    next_bank: bank_t;      -- of the lookup its judging forms, known once the record is back
   end;
 
   context_t: record
     busy: boolean;
     use: use_t;
-    need: boolean;          -- search lookup still to issue
-    owed: boolean;
-    searched: boolean;
-    occurrences: count_t;
-    handed: count_t;
+    owed: owed_t;           -- records owed
     aborted: boolean;
+    walking: boolean;
+    rank: rank_t;           -- occurrence walked
+    step: kind_t;           -- walk lookup outstanding
     index_error: boolean;
-    positions: array [occurrence_t] of boolean;    -- checker only
-  end;
-
-  slot_state_t: enum { free, walking, ranked };
-
-  slot_record_t: record
-    state: slot_state_t;
-    due: boolean;           -- next lookup formed and not yet loaded
-    bank: bank_t;           -- of the loaded lookup until its record
-    context: context_index_t;
-    use: use_t;             -- checker only
-    occurrence: occurrence_t;
-    step: step_t;
-    owed: boolean;
+    index: index_t;         -- j at the walk's start, checker only
+    low_kept: boolean;
+    junk: boolean;          -- walk state formed from an aborted record
+    positions: array [rank_t] of position_t;   -- position store entries, checker only
   end;
 
 var
   -- LANE
   context: array [context_index_t] of context_t;
-  slots: array [slot_t] of slot_record_t;
   uses: use_t;
-  heads: array [bank_t] of array [kind_t] of head_t;
-  prefer: array [bank_t] of kind_t;
+  lookups: array [bank_t] of array [0..2 * CONTEXTS - 1] of queued_t;
+  lookups_count: array [bank_t] of entries_t;
+  turn: bank_t;
+  bank_passed: array [bank_t] of pass_t;     -- checker only: picks of the other bank while ready
+  room: array [bank_t] of boolean;
+  picks_since_room: array [bank_t] of 0..2;
   reserved: array [bank_t] of 0..QUEUE_WORDS;
-  issued: array [bank_t] of array [0..ISSUE_DEPTH - 1] of issue_t;
-  issued_count: array [bank_t] of 0..ISSUE_DEPTH;
-  queue: array [bank_t] of array [0..QUEUE_WORDS - 1] of return_t;
-  queue_count: array [bank_t] of 0..QUEUE_WORDS;
 
-  -- BANK PORTS
-  link: array [bank_t] of array [0..LINK_DEPTH - 1] of owner_t;
-  link_count: array [bank_t] of 0..LINK_DEPTH;
-  list: array [bank_t] of array [0..LIST_ENTRIES - 1] of entry_t;
-  list_count: array [bank_t] of 0..LIST_ENTRIES;
-
-  -- CROSSINGS AND SRAM SIDE
-  lookup_crossing: array [bank_t] of owner_t;
-  lookup_crossing_full: array [bank_t] of boolean;
-  controller: array [bank_t] of controller_t;
-  reads: array [bank_t] of array [0..READS_IN_FLIGHT - 1] of sram_word_t;
-  reads_count: array [bank_t] of 0..READS_IN_FLIGHT;
-  crossing: array [bank_t] of array [0..CROSSING_WORDS - 1] of sram_word_t;
-  write_pointer: array [bank_t] of pointer_t;
-  read_pointer: array [bank_t] of pointer_t;
-  sram_in_reset: array [bank_t] of boolean;
-
+  -- BANKS
+  -- Records of a bank come back in issue order, so the arrived ones are a prefix of it.
+  issued: array [bank_t] of array [0..2 * CONTEXTS - 1] of issued_t;
+  issued_count: array [bank_t] of entries_t;
+  arrived_count: array [bank_t] of entries_t;
   bank_resets_left: 0..BANK_RESETS;
 
 -- RECORDS
-function record_length(owner: owner_t): 1..2;
+function is_walk(kind: kind_t): boolean;
 begin
-  return (owner.tag.walk & owner.step = 1) ? 1 : 2;
+  return kind != row & kind != low & kind != high;
 end;
 
--- The first seed has more occurrences than there are slots, so the step engine waits for one.
-function occurrences_of(use: use_t): count_t;
+function record_words(kind: kind_t): 1..FIRST_STEP_WORDS;
 begin
-  return (use = 1) ? 3 : 1;
+  switch kind
+    case first_step: return FIRST_STEP_WORDS;
+    case later_step: return LATER_STEP_WORDS;
+    case mark: return MARK_WORDS;
+    case sample: return SAMPLE_WORDS;
+  else
+    return SEARCH_WORDS;
+  end;
 end;
 
-function same_tag(a: tag_t; b: tag_t): boolean;
+-- Without WALK_RECORD_LENGTH a walk lookup reserves the length of a search record.
+function reserved_words(kind: kind_t): 1..FIRST_STEP_WORDS;
 begin
-  return a.walk = b.walk & (a.walk ? a.slot = b.slot : a.context = b.context);
+  return (WALK_RECORD_LENGTH | !is_walk(kind)) ? record_words(kind) : SEARCH_WORDS;
 end;
 
-function crossing_count(b: bank_t): pointer_t;
+function arrived_words(e: issued_t): 1..FIRST_STEP_WORDS;
 begin
-  return (write_pointer[b] + 2 * CROSSING_WORDS - read_pointer[b]) % (2 * CROSSING_WORDS);
+  return e.aborted ? 1 : record_words(e.lookup.kind);
 end;
 
-function walks_of_seed(c: context_index_t): count_t;
-var n: count_t;
+function queued_words(b: bank_t): 0..4 * FIRST_STEP_WORDS;
+var n: 0..4 * FIRST_STEP_WORDS;
 begin
   n := 0;
-  for s: slot_t do
-    if slots[s].state != free & slots[s].context = c & slots[s].use = context[c].use then
-      n := n + 1;
+  for i := 0 to 2 * CONTEXTS - 1 do
+    if i < arrived_count[b] then
+      n := n + arrived_words(issued[b][i]);
     end;
   end;
   return n;
 end;
 
-function handing(c: context_index_t): boolean;
+function reserved_of_issued(b: bank_t): 0..4 * FIRST_STEP_WORDS;
+var n: 0..4 * FIRST_STEP_WORDS;
 begin
-  return context[c].busy & context[c].searched & context[c].handed < context[c].occurrences;
+  n := 0;
+  for i := 0 to 2 * CONTEXTS - 1 do
+    if i < issued_count[b] then
+      n := n + reserved_words(issued[b][i].lookup.kind);
+    end;
+  end;
+  return n;
 end;
 
--- The step engine waits in a hand-out while no slot is free.
-function step_engine_waits(): boolean;
+-- SEEDS
+-- Seed 1 has two occurrences and seed 2 is searched in one row lookup.
+function occurrences_of(use: use_t): 1..OCCURRENCES;
 begin
-  return exists c: context_index_t do handing(c) endexists
-         & forall s: slot_t do slots[s].state != free endforall;
+  return (use = 1) ? 2 : 1;
 end;
 
-function done(): boolean;
+function two_lookups(use: use_t): boolean;
 begin
-  return uses = SEEDS
-         & forall c: context_index_t do !context[c].busy endforall
-         & forall s: slot_t do slots[s].state = free endforall;
+  return use != 2;
 end;
 
-function room(b: bank_t; length: count_t): boolean;
+-- LOOKUP QUEUES AND PICK
+function queue_entries(): entries_t;
 begin
-  return link_count[b] < LINK_DEPTH & issued_count[b] < ISSUE_DEPTH
-         & reserved[b] + length <= QUEUE_WORDS;
+  return TWO_ENTRIES_A_CONTEXT ? 2 * CONTEXTS : CONTEXTS;
 end;
 
-function other(k: kind_t): kind_t;
+function room_words(): 0..QUEUE_WORDS;
 begin
-  return (k = search) ? walk : search;
+  return ROOM_FOR_TWO_FIRST_STEPS ? 2 * FIRST_STEP_WORDS : 2 * SEARCH_WORDS;
 end;
 
--- Without WALKS_NEVER_WAIT neither the loader nor the pick serves walks during a hand-out.
-function walks_served(): boolean;
+function ready(b: bank_t): boolean;
 begin
-  return WALKS_NEVER_WAIT | !exists c: context_index_t do handing(c) endexists;
+  return lookups_count[b] > 0 & room[b] & picks_since_room[b] < 2;
 end;
 
-function ready(b: bank_t; k: kind_t): boolean;
+function chosen(b: bank_t): boolean;
 begin
-  return heads[b][k].valid & (k = search | walks_served());
+  return ready(b)
+         & (ROUND_ROBIN_PICK ? (turn = b | !ready(1 - b)) : (b = 0 | !ready(0)));
 end;
 
--- With both heads ready the pick alternates, and without ALTERNATE_PICK a walk goes first.
-function chosen(b: bank_t; k: kind_t): boolean;
+-- Without QUEUE_HEADS_ONLY the pick takes a bank's first walk lookup ahead of searches.
+function picked_entry(b: bank_t): 0..2 * CONTEXTS - 1;
+var picked: 0..2 * CONTEXTS - 1;
+var found: boolean;
 begin
-  return ready(b, k)
-         & (!ready(b, other(k)) | (ALTERNATE_PICK ? prefer[b] = k : k = walk));
+  picked := 0;
+  found := false;
+  if !QUEUE_HEADS_ONLY then
+    for i := 0 to 2 * CONTEXTS - 1 do
+      if !found & i < lookups_count[b] & is_walk(lookups[b][i].lookup.kind) then
+        picked := i;
+        found := true;
+      end;
+    end;
+  end;
+  return picked;
 end;
 
-function record_complete(b: bank_t): boolean;
+procedure queue_lookup(b: bank_t; c: context_index_t; kind: kind_t; index: index_t);
 begin
-  return exists i: 0..QUEUE_WORDS - 1 do i < queue_count[b] & queue[b][i].last endexists;
+  assert lookups_count[b] < queue_entries() "lookup queue overflow";
+  alias q: lookups[b][lookups_count[b]] do
+    q.lookup.context := c;
+    q.lookup.use := context[c].use;
+    q.lookup.kind := kind;
+    if is_walk(kind) then
+      q.lookup.index := index;
+    else
+      undefine q.lookup.index;
+    end;
+    q.passed := 0;
+  end;
+  lookups_count[b] := lookups_count[b] + 1;
 end;
 
 -- CONTEXT
--- A header is written when the search and the hand-out are over and no walk of the seed is left.
-procedure finish_if_done(c: context_index_t);
+-- Every occurrence has its position written at its own rank before the header.
+procedure check_positions(c: context_index_t);
+begin
+  for r: rank_t do
+    if r < occurrences_of(context[c].use) then
+      alias p: context[c].positions[r] do
+        assert !isundefined(p) "located header without every position";
+        assert p != JUNK "located position from an aborted record";
+        assert p = r "position of another occurrence";
+      end;
+    end;
+  end;
+end;
+
+procedure end_seed(c: context_index_t);
+begin
+  if !context[c].aborted & !context[c].index_error then
+    check_positions(c);
+  end;
+  undefine context[c];
+  context[c].busy := false;
+end;
+
+procedure send_walk(c: context_index_t; kind: kind_t; b: bank_t);
+begin
+  context[c].step := kind;
+  context[c].owed := 1;
+  queue_lookup(b, c, kind, context[c].index);
+end;
+
+procedure start_walk(c: context_index_t; index: index_t; b: bank_t);
 begin
   alias x: context[c] do
-    if x.busy & !x.need & !x.owed
-       & (x.aborted | (x.searched & x.handed = x.occurrences))
-       & (!CONTEXT_WAITS_FOR_WALKS | walks_of_seed(c) = 0) then
-      if !x.aborted & !x.index_error then
-        for k: occurrence_t do
-          assert k >= x.occurrences | x.positions[k] "header before every position";
-        end;
-      end;
-      undefine x;
-      x.busy := false;
+    x.walking := true;
+    x.index := index;
+    x.junk := false;
+    send_walk(c, first_step, b);
+
+    -- Without FINISH_AFTER_LAST_WALK the finish starts once the last walk is under way.
+    if !FINISH_AFTER_LAST_WALK & x.rank = occurrences_of(x.use) - 1 then
+      check_positions(c);
     end;
   end;
 end;
 
-procedure free_slot(s: slot_t);
+procedure next_walk(c: context_index_t; b: bank_t);
 begin
-  undefine slots[s];
-  slots[s].state := free;
-  slots[s].due := false;
-  slots[s].owed := false;
-end;
-
--- Without the hold, an abort frees every slot of the seed at once, owed records or not.
-procedure abort_seed(c: context_index_t);
-begin
-  context[c].aborted := true;
-  if !SLOT_HOLD then
-    for s: slot_t do
-      if slots[s].state != free & slots[s].context = c & slots[s].use = context[c].use then
-        free_slot(s);
-      end;
+  alias x: context[c] do
+    if x.rank + 1 < occurrences_of(x.use) then
+      x.rank := x.rank + 1;
+      start_walk(c, x.low_kept ? x.rank : OUTSIDE, b);
+    else
+      end_seed(c);
     end;
   end;
 end;
 
--- A walk slot that ends reports to the context of its seed.
-procedure walk_ends(s: slot_t; aborted: boolean; index_error: boolean; position: boolean);
+-- Without ABORT_ON_WALK_RECORD an aborted walk record is judged as ranks.
+function judged_aborted(e: issued_t): boolean;
+begin
+  return e.aborted & (ABORT_ON_WALK_RECORD | !is_walk(e.lookup.kind));
+end;
+
+-- Does the record at the head of bank b's issue order lead to a lookup? A marked first step
+-- goes to the sample and an unmarked one to a later step. After the one later step that a walk
+-- may take here, the position must be marked, or the walk ends with an index error.
+function next_lookup(b: bank_t; marked: boolean): boolean;
 var c: context_index_t;
 begin
-  c := slots[s].context;
-  assert context[c].busy & context[c].use = slots[s].use "walk result for a seed that does not owe it";
-  if index_error then
-    context[c].index_error := true;
+  alias e: issued[b][0] do
+    c := e.lookup.context;
+    if !context[c].busy | context[c].use != e.lookup.use | context[c].aborted
+       | judged_aborted(e) then
+      return false;
+    end;
+    switch e.lookup.kind
+      case row, low, high:
+        return context[c].owed = 1;
+      case first_step, mark:
+        return true;
+      case later_step:
+        return marked | context[c].rank + 1 < occurrences_of(context[c].use);
+      case sample:
+        return context[c].rank + 1 < occurrences_of(context[c].use);
+    end;
   end;
-  if position then
-    context[c].positions[slots[s].occurrence] := true;
-  end;
-  free_slot(s);
-  if aborted then
-    abort_seed(c);
-  end;
-  finish_if_done(c);
 end;
 
--- LANE RECORD INTAKE
--- A record's reservation is freed by the length kept in issue order, whatever arrived.
-procedure take_record(b: bank_t);
-  var head: issue_t;
-  var words: 0..QUEUE_WORDS;
-  var ended: boolean;
-  var aborted: boolean;
-  var expected: owner_t;
+-- LANE INTAKE
+-- The reservation is freed by the length kept in issue order, whatever arrived.
+procedure take_record(b: bank_t; marked: boolean);
+var e: issued_t;
+var c: context_index_t;
 begin
-  assert issued_count[b] > 0 "record without a lookup";
-  head := issued[b][0];
-  expected.tag := head.tag;
-  if head.tag.walk then
-    assert slots[head.tag.slot].owed "walk record for a slot that owes none";
-    expected.use := slots[head.tag.slot].use;
-    expected.occurrence := slots[head.tag.slot].occurrence;
-    expected.step := slots[head.tag.slot].step;
-  else
-    assert context[head.tag.context].busy & context[head.tag.context].owed
-      "record for a context that owes none";
-    expected.use := context[head.tag.context].use;
-    expected.occurrence := 0;
-    expected.step := 0;
-  end;
+  e := issued[b][0];
+  c := e.lookup.context;
 
-  words := 0;
-  ended := false;
-  aborted := false;
-  for i := 0 to QUEUE_WORDS - 1 do
-    if !ended & i < queue_count[b] then
-      alias w: queue[b][i] do
-        assert w.first = (i = 0) "first flag misplaced";
-        assert same_tag(w.tag, head.tag) "record out of issue order";
-        if w.aborted then
-          aborted := true;
-        else
-          assert !aborted "normal word after an aborted one";
-          assert same_tag(w.data.owner.tag, expected.tag)
-                 & w.data.owner.use = expected.use
-            "word of another seed taken";
-          assert w.data.owner.occurrence = expected.occurrence
-                 & w.data.owner.step = expected.step
-            "stale walk record taken";
-          assert w.data.index = i "word out of place";
-        end;
-        if w.last then
-          words := i + 1;
-          ended := true;
-        end;
-      end;
-    end;
-  end;
-  assert words = head.length | (words = 1 & aborted) "record length differs from its lookup";
-
-  for i := 0 to QUEUE_WORDS - 1 do
-    if i + words < QUEUE_WORDS then
-      queue[b][i] := queue[b][i + words];
+  alias x: context[c] do
+    assert x.busy & x.owed > 0 "record for a context that owes none";
+    assert x.use = e.lookup.use "record taken by another seed";
+    if x.walking then
+      assert e.lookup.kind = x.step & e.lookup.index = x.index "stale walk record taken";
     else
-      undefine queue[b][i];
+      assert !is_walk(e.lookup.kind) "walk record for a searching context";
     end;
   end;
-  queue_count[b] := queue_count[b] - words;
-  if !head.tag.walk | WALK_RESERVE then
-    reserved[b] := reserved[b] - head.length;
-  end;
-  for i := 0 to ISSUE_DEPTH - 1 do
-    if i + 1 < ISSUE_DEPTH & i + 1 < issued_count[b] then
+
+  for i := 0 to 2 * CONTEXTS - 1 do
+    if i + 1 < issued_count[b] then
       issued[b][i] := issued[b][i + 1];
     else
       undefine issued[b][i];
     end;
   end;
   issued_count[b] := issued_count[b] - 1;
-
-  if head.tag.walk then
-    slots[head.tag.slot].owed := false;
-    undefine slots[head.tag.slot].bank;
-    if aborted then
-      walk_ends(head.tag.slot, true, false, false);
-    elsif slots[head.tag.slot].step = 1 then
-      walk_ends(head.tag.slot, false, false, true);
-    else
-      slots[head.tag.slot].state := ranked;
-    end;
+  arrived_count[b] := arrived_count[b] - 1;
+  if FREE_RESERVED_LENGTH then
+    reserved[b] := reserved[b] - reserved_words(e.lookup.kind);
   else
-    alias x: context[head.tag.context] do
-      x.owed := false;
-      if aborted then
-        abort_seed(head.tag.context);
-      else
-        x.searched := true;
-        x.occurrences := occurrences_of(x.use);
-        x.handed := 0;
-      end;
-    end;
-    finish_if_done(head.tag.context);
+    reserved[b] := reserved[b] - arrived_words(e);
   end;
-end;
 
--- RETURN PIPE
--- The lane reserved the record's words at issue, so the pipe has no flow control.
-procedure deliver(b: bank_t; word: return_t);
-begin
-  assert queue_count[b] < reserved[b] "return word without reserved space";
-  queue[b][queue_count[b]] := word;
-  queue_count[b] := queue_count[b] + 1;
-end;
+  -- Judging
+  alias x: context[c] do
+    x.owed := x.owed - 1;
+    if judged_aborted(e) then
+      x.aborted := true;
+    end;
 
-procedure aborted_word(b: bank_t; tag: tag_t; first: boolean; last: boolean);
-var word: return_t;
-begin
-  undefine word.data;
-  word.data.index := 0;
-  word.tag := tag;
-  word.first := first;
-  word.last := last;
-  word.aborted := true;
-  deliver(b, word);
-end;
+    if x.aborted then
+      if x.owed = 0 | !HOLD_UNTIL_OWED then
+        end_seed(c);
+      end;
 
--- BANK PORT RESET
--- Every outstanding lookup is answered in order, a started record completed with aborted words.
-procedure answer_outstanding(b: bank_t);
-begin
-  for i := 0 to LIST_ENTRIES - 1 do
-    if i < list_count[b] then
-      alias e: list[b][i] do
-        if e.sent > 0 then
-          for k: index_t do
-            if k >= e.sent & k < record_length(e.owner) then
-              aborted_word(b, e.owner.tag, false, k = record_length(e.owner) - 1);
-            end;
+    elsif !x.walking then
+      if x.owed = 0 then
+        x.rank := 0;
+        x.low_kept := true;
+        x.index_error := false;
+        start_walk(c, 0, e.next_bank);
+      end;
+
+    else
+      if e.aborted then
+        x.junk := true;
+      end;
+      switch e.lookup.kind
+        case first_step:
+          -- Without KEEP_LOW_BOUND the first step's j is written over lo.
+          if !KEEP_LOW_BOUND & !marked then
+            x.low_kept := false;
           end;
-        else
-          aborted_word(b, e.owner.tag, true, true);
-        end;
+          send_walk(c, marked ? sample : later_step, e.next_bank);
+        case later_step:
+          if marked then
+            send_walk(c, mark, e.next_bank);
+          else
+            x.index_error := true;
+            next_walk(c, e.next_bank);
+          end;
+        case mark:
+          send_walk(c, sample, e.next_bank);
+        case sample:
+          x.positions[x.rank] := x.junk ? JUNK : x.index;
+          next_walk(c, e.next_bank);
       end;
     end;
   end;
-  undefine list[b];
-  list_count[b] := 0;
-end;
-
-procedure clear_sram_side(b: bank_t);
-begin
-  undefine lookup_crossing[b];
-  lookup_crossing_full[b] := false;
-  undefine controller[b];
-  controller[b].valid := false;
-  undefine reads[b];
-  reads_count[b] := 0;
-end;
-
-procedure send_lookup(b: bank_t; owner: owner_t; length: count_t);
-begin
-  link[b][link_count[b]] := owner;
-  link_count[b] := link_count[b] + 1;
-  if !owner.tag.walk | WALK_RESERVE then
-    reserved[b] := reserved[b] + length;
-  end;
-  issued[b][issued_count[b]].tag := owner.tag;
-  issued[b][issued_count[b]].length := length;
-  issued_count[b] := issued_count[b] + 1;
 end;
 
 startstate "power up"
@@ -457,328 +392,181 @@ startstate "power up"
     undefine context[c];
     context[c].busy := false;
   end;
-  for s: slot_t do
-    undefine slots[s];
-    slots[s].state := free;
-    slots[s].due := false;
-    slots[s].owed := false;
-  end;
   uses := 0;
+  turn := 0;
   for b: bank_t do
-    for k: kind_t do
-      undefine heads[b][k];
-      heads[b][k].valid := false;
-    end;
-    prefer[b] := search;
+    undefine lookups[b];
+    lookups_count[b] := 0;
+    bank_passed[b] := 0;
+    room[b] := true;
+    picks_since_room[b] := 0;
     reserved[b] := 0;
     undefine issued[b];
     issued_count[b] := 0;
-    undefine queue[b];
-    queue_count[b] := 0;
-    undefine link[b];
-    link_count[b] := 0;
-    undefine list[b];
-    list_count[b] := 0;
-    clear_sram_side(b);
-    undefine crossing[b];
-    write_pointer[b] := 0;
-    read_pointer[b] := 0;
-    sram_in_reset[b] := false;
+    arrived_count[b] := 0;
   end;
   bank_resets_left := BANK_RESETS;
 end;
 
 -- STEP ENGINE
--- A search is one lookup, both bounds in one row, and every search finds its seed located.
-ruleset c: context_index_t do
+-- A search is one step, of a row lookup or of a lookup for each bound at any pair of banks.
+ruleset c: context_index_t; low_bank: bank_t; high_bank: bank_t do
   rule "lane starts a seed"
     !context[c].busy & uses < SEEDS
+    & (two_lookups(uses + 1) | high_bank = low_bank)
+    & (two_lookups(uses + 1) & low_bank = high_bank
+       ? lookups_count[low_bank] + 1 < queue_entries()
+       : lookups_count[low_bank] < queue_entries() & lookups_count[high_bank] < queue_entries())
   ==>
     uses := uses + 1;
     alias x: context[c] do
       undefine x;
       x.busy := true;
       x.use := uses;
-      x.need := true;
-      x.owed := false;
-      x.searched := false;
       x.aborted := false;
-      x.index_error := false;
-      for k: occurrence_t do
-        x.positions[k] := false;
+      x.walking := false;
+      if two_lookups(x.use) then
+        x.owed := 2;
+        queue_lookup(low_bank, c, low, 0);
+        queue_lookup(high_bank, c, high, 0);
+      else
+        x.owed := 1;
+        queue_lookup(low_bank, c, row, 0);
       end;
-    end;
-  end;
-end;
-
--- The search queue of each bank is its head alone.
-ruleset c: context_index_t; b: bank_t do
-  rule "step engine queues a search lookup"
-    context[c].busy & context[c].need & !heads[b][search].valid & !step_engine_waits()
-  ==>
-    alias h: heads[b][search] do
-      h.valid := true;
-      h.owner.tag.walk := false;
-      h.owner.tag.context := c;
-      undefine h.owner.tag.slot;
-      h.owner.use := context[c].use;
-      h.owner.occurrence := 0;
-      h.owner.step := 0;
-      h.length := record_length(h.owner);
-      h.passed := 0;
-    end;
-    context[c].need := false;
-    context[c].owed := true;
-  end;
-end;
-
-ruleset c: context_index_t; s: slot_t do
-  rule "step engine hands an occurrence to a walk slot"
-    handing(c) & slots[s].state = free
-  ==>
-    alias w: slots[s] do
-      w.state := walking;
-      w.due := true;
-      w.context := c;
-      w.use := context[c].use;
-      w.occurrence := context[c].handed;
-      w.step := 0;
-      w.owed := false;
-    end;
-    context[c].handed := context[c].handed + 1;
-  end;
-end;
-
--- After an abort the step engine may stop handing out or go on, and both choices are checked.
-ruleset c: context_index_t do
-  rule "step engine stops handing out after an abort"
-    handing(c) & context[c].aborted
-  ==>
-    context[c].handed := context[c].occurrences;
-    finish_if_done(c);
-  end;
-end;
-
--- WALK ENGINE
-ruleset s: slot_t do
-  rule "walk engine takes the ranks, position marked"
-    slots[s].state = ranked
-  ==>
-    slots[s].step := 1;
-    slots[s].state := walking;
-    slots[s].due := true;
-  end;
-
-  rule "walk engine takes the ranks, index error"
-    slots[s].state = ranked
-  ==>
-    walk_ends(s, false, true, false);
-  end;
-end;
-
--- WALK HEAD LOADER
--- The slot store has one read port, so a firing loads one bank's head. Without LOADER_CLEARS_DUE
--- the slot stays flagged after the load.
--- A due slot's bank is chosen here, not when the walk engine forms the lookup, because nothing
--- reads it before the load and this halves the due states. A slot still due keeps its bank.
-ruleset b: bank_t; s: slot_t do
-  rule "loader fills a walk head"
-    !heads[b][walk].valid & slots[s].due
-    & (isundefined(slots[s].bank) | slots[s].bank = b) & walks_served()
-  ==>
-    cover "walk head loaded while the step engine waits for a slot" step_engine_waits();
-    cover "walk head loaded while the other bank's walk head is valid" heads[1 - b][walk].valid;
-    alias h: heads[b][walk] do
-      h.valid := true;
-      h.owner.tag.walk := true;
-      undefine h.owner.tag.context;
-      h.owner.tag.slot := s;
-      h.owner.use := slots[s].use;
-      h.owner.occurrence := slots[s].occurrence;
-      h.owner.step := slots[s].step;
-      h.length := record_length(h.owner);
-      h.passed := 0;
-    end;
-    slots[s].bank := b;
-    if LOADER_CLEARS_DUE then
-      slots[s].due := false;
     end;
   end;
 end;
 
 -- PICK
--- One lookup a firing over both banks, to a bank with a credit and return room for the head.
-ruleset b: bank_t; k: kind_t do
-  rule "pick sends a head"
-    chosen(b, k) & room(b, heads[b][k].length)
+-- One lookup a firing, from the head of a bank's queue, with the bank's room flag.
+ruleset b: bank_t do
+  rule "pick sends a lookup"
+    chosen(b)
   ==>
-    cover "walk sent while a search head waits" k = walk & ready(b, search);
-    cover "search sent while a walk head waits" k = search & ready(b, walk);
-    cover "walk sent while the step engine waits for a slot" k = walk & step_engine_waits();
-    if ready(b, other(k)) then
-      heads[b][other(k)].passed := heads[b][other(k)].passed + 1;
+    var i: 0..2 * CONTEXTS - 1;
+    var l: lookup_t;
+  begin
+    i := picked_entry(b);
+    l := lookups[b][i].lookup;
+    cover "two first steps picked on one room flag"
+      l.kind = first_step & picks_since_room[b] = 1 & issued_count[b] > 0
+      & issued[b][issued_count[b] - 1].lookup.kind = first_step;
+    cover "walk lookup picked with a search lookup waiting at the other bank"
+      is_walk(l.kind) & lookups_count[1 - b] > 0 & !is_walk(lookups[1 - b][0].lookup.kind);
+    cover "walk lookups waiting at both banks"
+      exists k: 0..2 * CONTEXTS - 1 do exists m: 0..2 * CONTEXTS - 1 do
+        k < lookups_count[0] & m < lookups_count[1]
+        & is_walk(lookups[0][k].lookup.kind) & is_walk(lookups[1][m].lookup.kind) endexists endexists;
+    cover "walk lookup picked behind a search lookup of the same bank"
+      is_walk(l.kind) & exists k: 0..2 * CONTEXTS - 1 do
+        k < issued_count[b] & !is_walk(issued[b][k].lookup.kind) endexists;
+
+    if ready(1 - b) then
+      bank_passed[1 - b] := bank_passed[1 - b] + 1;
     end;
-    if k = walk then
-      assert !slots[heads[b][k].owner.tag.slot].owed "slot with two lookups outstanding";
-      slots[heads[b][k].owner.tag.slot].owed := true;
+    bank_passed[b] := 0;
+    for k := 0 to 2 * CONTEXTS - 1 do
+      if k < i then
+        lookups[b][k].passed := lookups[b][k].passed + 1;
+      end;
     end;
-    send_lookup(b, heads[b][k].owner, heads[b][k].length);
-    undefine heads[b][k];
-    heads[b][k].valid := false;
-    if ALTERNATE_PICK then
-      prefer[b] := other(k);
+
+    assert reserved[b] + reserved_words(l.kind) <= QUEUE_WORDS "return queue over-reserved";
+    reserved[b] := reserved[b] + reserved_words(l.kind);
+    picks_since_room[b] := picks_since_room[b] + 1;
+    issued[b][issued_count[b]].lookup := l;
+    issued[b][issued_count[b]].aborted := false;
+    undefine issued[b][issued_count[b]].next_bank;
+    issued_count[b] := issued_count[b] + 1;
+
+    for k := 0 to 2 * CONTEXTS - 1 do
+      if k >= i & k + 1 < lookups_count[b] then
+        lookups[b][k] := lookups[b][k + 1];
+      elsif k >= i then
+        undefine lookups[b][k];
+      end;
+    end;
+    lookups_count[b] := lookups_count[b] - 1;
+
+    if ROUND_ROBIN_PICK then
+      turn := 1 - b;
+    end;
+  end;
+
+  -- The flag is a register, so it can lag the reservations by the two picks that follow it.
+  rule "room flag registered"
+    room[b] != (QUEUE_WORDS - reserved[b] >= room_words()) | picks_since_room[b] > 0
+  ==>
+    room[b] := QUEUE_WORDS - reserved[b] >= room_words();
+    picks_since_room[b] := 0;
+  end;
+end;
+
+-- BANKS
+-- The bank of the next lookup is chosen as the record comes back, because its row is in the
+-- record's data, and the lane cannot change it by waiting.
+ruleset b: bank_t; next_bank: bank_t do
+  rule "bank returns a record"
+    arrived_count[b] < issued_count[b]
+    & (!judged_aborted(issued[b][arrived_count[b]]) | next_bank = 0)
+  ==>
+    assert queued_words(b) + arrived_words(issued[b][arrived_count[b]]) <= reserved[b]
+      "return word without reserved space";
+    issued[b][arrived_count[b]].next_bank := next_bank;
+    arrived_count[b] := arrived_count[b] + 1;
+  end;
+end;
+
+ruleset b: bank_t do
+
+  -- Every lookup the bank holds is answered by a one-word aborted record.
+  rule "bank reset"
+    bank_resets_left > 0 & arrived_count[b] < issued_count[b]
+  ==>
+    cover "bank reset with a walk record owed"
+      exists k: 0..2 * CONTEXTS - 1 do
+        k >= arrived_count[b] & k < issued_count[b] & is_walk(issued[b][k].lookup.kind) endexists;
+    cover "bank reset with a search and a walk record owed"
+      exists k: 0..2 * CONTEXTS - 1 do exists m: 0..2 * CONTEXTS - 1 do
+        k >= arrived_count[b] & k < issued_count[b] & m >= arrived_count[b] & m < issued_count[b]
+        & is_walk(issued[b][k].lookup.kind) & !is_walk(issued[b][m].lookup.kind) endexists endexists;
+    cover "bank reset with one bound of a search owed at the other bank"
+      exists k: 0..2 * CONTEXTS - 1 do exists m: 0..2 * CONTEXTS - 1 do
+        k >= arrived_count[b] & k < issued_count[b] & m < issued_count[1 - b]
+        & issued[b][k].lookup.context = issued[1 - b][m].lookup.context
+        & issued[b][k].lookup.use = issued[1 - b][m].lookup.use endexists endexists;
+    bank_resets_left := bank_resets_left - 1;
+    for k := 0 to 2 * CONTEXTS - 1 do
+      if k >= arrived_count[b] & k < issued_count[b] then
+        issued[b][k].aborted := true;
+      end;
     end;
   end;
 end;
 
 -- LANE INTAKE
--- The queues are merged in any order. Without RANKS_WHILE_HANDING the ranks of a search record
--- wait while the step engine waits in a hand-out, and so does the queue behind them.
-ruleset b: bank_t do
+-- Records of the two banks are taken in any order. Whether a step's position is marked is read
+-- from its record, and the intake waits while the lookup it forms finds its queue full.
+ruleset b: bank_t; marked: boolean do
   rule "lane takes a record"
-    record_complete(b)
-    & (RANKS_WHILE_HANDING | issued[b][0].tag.walk | !step_engine_waits())
+    arrived_count[b] > 0
+    & (!marked | issued[b][0].lookup.kind = first_step | issued[b][0].lookup.kind = later_step)
+    & (!next_lookup(b, marked) | lookups_count[issued[b][0].next_bank] < queue_entries())
   ==>
-    cover "search record taken while the step engine waits for a slot"
-      !issued[b][0].tag.walk & step_engine_waits();
-    take_record(b);
+    cover "walk record taken while a search record of the other bank waits"
+      is_walk(issued[b][0].lookup.kind)
+      & arrived_count[1 - b] > 0 & !is_walk(issued[1 - b][0].lookup.kind);
+    cover "index error in a walk before the seed's last"
+      issued[b][0].lookup.kind = later_step & !marked & !issued[b][0].aborted
+      & context[issued[b][0].lookup.context].rank = 0
+      & occurrences_of(issued[b][0].lookup.use) = 2;
+    take_record(b, marked);
   end;
 end;
 
--- BANK PORTS
-ruleset b: bank_t do
-  rule "bank port writes a lookup into its crossing"
-    link_count[b] > 0 & !sram_in_reset[b] & !lookup_crossing_full[b] & list_count[b] < LIST_ENTRIES
-  ==>
-    lookup_crossing[b] := link[b][0];
-    lookup_crossing_full[b] := true;
-    list[b][list_count[b]].owner := link[b][0];
-    list[b][list_count[b]].sent := 0;
-    list_count[b] := list_count[b] + 1;
-    for i := 0 to LINK_DEPTH - 1 do
-      if i + 1 < LINK_DEPTH then
-        link[b][i] := link[b][i + 1];
-      else
-        undefine link[b][i];
-      end;
-    end;
-    link_count[b] := link_count[b] - 1;
-  end;
-
-  -- SRAM SIDE
-  rule "controller takes a lookup"
-    lookup_crossing_full[b] & !controller[b].valid & !sram_in_reset[b]
-  ==>
-    controller[b].valid := true;
-    controller[b].owner := lookup_crossing[b];
-    controller[b].issued := 0;
-    undefine lookup_crossing[b];
-    lookup_crossing_full[b] := false;
-  end;
-
-  rule "controller issues a read"
-    controller[b].valid & reads_count[b] < READS_IN_FLIGHT & !sram_in_reset[b]
-    & crossing_count(b) + reads_count[b] < CROSSING_WORDS
-  ==>
-    alias c: controller[b]; r: reads[b][reads_count[b]] do
-      r.owner := c.owner;
-      r.index := c.issued;
-      reads_count[b] := reads_count[b] + 1;
-      c.issued := c.issued + 1;
-      if c.issued = record_length(c.owner) then
-        undefine c;
-        c.valid := false;
-      end;
-    end;
-  end;
-
-  rule "read data enters the return crossing"
-    reads_count[b] > 0 & !sram_in_reset[b]
-  ==>
-    crossing[b][write_pointer[b] % CROSSING_WORDS] := reads[b][0];
-    write_pointer[b] := (write_pointer[b] + 1) % (2 * CROSSING_WORDS);
-    for i := 0 to READS_IN_FLIGHT - 1 do
-      if i + 1 < READS_IN_FLIGHT then
-        reads[b][i] := reads[b][i + 1];
-      else
-        undefine reads[b][i];
-      end;
-    end;
-    reads_count[b] := reads_count[b] - 1;
-  end;
-
-  -- DISTRIBUTOR
-  rule "distributor forwards a word"
-    crossing_count(b) > 0 & list_count[b] > 0
-  ==>
-    var word: return_t;
-  begin
-    alias slot: crossing[b][read_pointer[b] % CROSSING_WORDS]; e: list[b][0] do
-      word.data := slot;
-      undefine slot;
-      read_pointer[b] := (read_pointer[b] + 1) % (2 * CROSSING_WORDS);
-      word.aborted := false;
-      word.tag := e.owner.tag;
-      word.first := e.sent = 0;
-      word.last := e.sent + 1 = record_length(e.owner);
-      if word.last then
-        for i := 0 to LIST_ENTRIES - 1 do
-          if i + 1 < LIST_ENTRIES then
-            list[b][i] := list[b][i + 1];
-          else
-            undefine list[b][i];
-          end;
-        end;
-        list_count[b] := list_count[b] - 1;
-      else
-        e.sent := e.sent + 1;
-      end;
-    end;
-    deliver(b, word);
-  end;
-end;
-
--- BANK 0 RESET
--- Both sides of the crossings empty at once and the bank port answers its list in the same step.
--- The reset comes only while a lookup is at the bank, because a reset of an idle bank changes
--- nothing here, and a deadlock trace then need not spend it first.
-rule "sram 0 reset asserted"
-  bank_resets_left > 0 & !sram_in_reset[0] & (link_count[0] > 0 | list_count[0] > 0)
-==>
-  cover "bank reset with a walk lookup in the link buffer"
-    link_count[0] > 0 & link[0][0].tag.walk;
-  cover "bank reset with a walk lookup in the crossing"
-    lookup_crossing_full[0] & lookup_crossing[0].tag.walk;
-  cover "bank reset with a walk lookup in the controller"
-    controller[0].valid & controller[0].owner.tag.walk;
-  cover "bank reset with a walk read in flight"
-    reads_count[0] > 0 & reads[0][0].owner.tag.walk;
-  cover "bank reset with a walk word in the return crossing"
-    crossing_count(0) > 0 & crossing[0][read_pointer[0] % CROSSING_WORDS].owner.tag.walk;
-  cover "bank reset part way through a forwarded walk record"
-    list_count[0] > 0 & list[0][0].sent > 0 & list[0][0].owner.tag.walk;
-  cover "bank reset with a search and a walk lookup outstanding"
-    list_count[0] = 2 & list[0][0].owner.tag.walk != list[0][1].owner.tag.walk;
-  cover "bank reset with a walk lookup in bank 0's walk head"
-    heads[0][walk].valid;
-  cover "bank reset while a context waits for its walks"
-    exists c: context_index_t do
-      context[c].busy & context[c].searched & context[c].handed = context[c].occurrences
-      & walks_of_seed(c) > 0
-    endexists;
-  bank_resets_left := bank_resets_left - 1;
-  sram_in_reset[0] := true;
-  clear_sram_side(0);
-  write_pointer[0] := 0;
-  read_pointer[0] := 0;
-  undefine crossing[0];
-  answer_outstanding(0);
-end;
-
-rule "sram 0 reset released"
-  sram_in_reset[0]
-==>
-  sram_in_reset[0] := false;
+function done(): boolean;
+begin
+  return uses = SEEDS & forall c: context_index_t do !context[c].busy endforall;
 end;
 
 -- A finished job stays put, so that deadlock detection set to stuck does not report it.
@@ -789,12 +577,16 @@ begin
 end;
 
 -- PROPERTIES
-invariant "head passed over twice"
-  forall b: bank_t do
-    forall k: kind_t do
-      !heads[b][k].valid | heads[b][k].passed <= 1
-    endforall
-  endforall;
+invariant "reservations differ from the records owed"
+  forall b: bank_t do reserved[b] = reserved_of_issued(b) endforall;
+
+invariant "bank passed over twice"
+  forall b: bank_t do bank_passed[b] <= 1 endforall;
+
+invariant "lookup passed over twice in its queue"
+  forall b: bank_t do forall k: 0..2 * CONTEXTS - 1 do
+    k >= lookups_count[b] | lookups[b][k].passed <= 1
+  endforall endforall;
 
 liveness "every seed can end"
   done();

@@ -37,8 +37,10 @@ FORMAL_SWITCHES := host_link:STATUS_TIMER host_link:ACKS_WHILE_WAITING host_link
   host_link:REPEAT_ANSWERED host_link:STORED_RESPONSE host_link:RESET_WHILE_WAITING \
   lookup_order:RESET_BOTH_SIDES lookup_order:CLEAR_CONTROLLER lookup_order:ABORT_ANSWER \
   lookup_order:COMPLETE_CUT_RECORD lookup_order:HOLD_CONTEXT lookup_order:STRAY_DROP lookup_order:RETURN_SPACE \
-  walk_order:SLOT_HOLD walk_order:CONTEXT_WAITS_FOR_WALKS walk_order:WALK_RESERVE walk_order:WALKS_NEVER_WAIT \
-  walk_order:RANKS_WHILE_HANDING walk_order:LOADER_CLEARS_DUE walk_order:ALTERNATE_PICK
+  walk_order:ROOM_FOR_TWO_FIRST_STEPS walk_order:WALK_RECORD_LENGTH walk_order:FREE_RESERVED_LENGTH \
+  walk_order:HOLD_UNTIL_OWED walk_order:FINISH_AFTER_LAST_WALK walk_order:KEEP_LOW_BOUND \
+  walk_order:ABORT_ON_WALK_RECORD walk_order:ROUND_ROBIN_PICK walk_order:QUEUE_HEADS_ONLY \
+  walk_order:TWO_ENTRIES_A_CONTEXT
 
 HOST_LINK_CAUSES := "STATUS_TIMER:deadlock" "ACKS_WHILE_WAITING:job can always complete" \
   "LINK_NUMBER_CHECK:acknowledgement beyond the next result" "REPEAT_ANSWERED:job can always complete" \
@@ -48,11 +50,15 @@ LOOKUP_ORDER_CAUSES := "RESET_BOTH_SIDES:crossing entry already read" \
   "CLEAR_CONTROLLER:word of another lookup taken" "ABORT_ANSWER:record out of issue order" \
   "COMPLETE_CUT_RECORD:first flag misplaced" "HOLD_CONTEXT:record for a context that owes none" \
   "STRAY_DROP:return word without reserved space" "RETURN_SPACE:return crossing overflow"
-WALK_ORDER_CAUSES := "SLOT_HOLD:walk record for a slot that owes none" \
-  "CONTEXT_WAITS_FOR_WALKS:walk result for a seed that does not owe it" \
-  "WALK_RESERVE:return word without reserved space" "WALKS_NEVER_WAIT:deadlock" \
-  "RANKS_WHILE_HANDING:deadlock" "LOADER_CLEARS_DUE:slot with two lookups outstanding" \
-  "ALTERNATE_PICK:head passed over twice"
+WALK_ORDER_CAUSES := "ROOM_FOR_TWO_FIRST_STEPS:return queue over-reserved" \
+  "WALK_RECORD_LENGTH:return word without reserved space" \
+  "FREE_RESERVED_LENGTH:reservations differ from the records owed" \
+  "HOLD_UNTIL_OWED:record for a context that owes none" \
+  "FINISH_AFTER_LAST_WALK:located header without every position" \
+  "KEEP_LOW_BOUND:position of another occurrence" \
+  "ABORT_ON_WALK_RECORD:located position from an aborted record" \
+  "ROUND_ROBIN_PICK:bank passed over twice" "QUEUE_HEADS_ONLY:lookup passed over twice in its queue" \
+  "TWO_ENTRIES_A_CONTEXT:deadlock"
 
 # A verifier with several threads reports whichever error one of them meets first, so a copy
 # with two faults can stop on either. Copies run on one thread, whose breadth-first order is
