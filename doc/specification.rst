@@ -448,6 +448,41 @@ records a read                       29.2
 At 50,000 reads a second the banks carry 166M words a second, 39.6% of the four banks at 70%
 efficiency, and each lane takes about 830 words a read against the 2,000 core cycles it has.
 
+Walk model
+~~~~~~~~~~
+
+In the revision 5 lane a context walks its own seed's occurrences one at a time, each walk lookup
+an ordinary lookup on the context's own queue entry and return space. We checked this in Murphi
+(``formal/walk_order.m``, run by ``make model``) before the RTL, with two contexts, two banks,
+three seeds and one bank reset. A walk there is a first step, at most one later step, a mark
+lookup and a sample, and the step after the later step stands for the 16th, so it ends the walk
+with an index error. The model checks that every record is taken by the context and seed that
+issued it, that a located seed gets exactly its own positions at their ranks, that no lookup is
+passed over twice, that no word arrives without reserved space, and that every seed can end.
+
+Each rule below was shown necessary by a copy of the model without it, which fails. The lane
+must keep every one:
+
+* Each bank's lookup queue holds two entries for every context (32), so a lookup formed at the
+  intake always finds its entry. With one entry a context, the intake waits on a full queue
+  whose head waits for return room that the waiting record holds, and the lane deadlocks.
+* The pick takes queue heads only and serves the banks by round robin, so a lookup is never
+  overtaken in its own queue and a ready bank waits for at most one pick of each other bank.
+  Searches and walks therefore never starve each other.
+* A lookup reserves the words of its own record at the pick, and a first step at offset 63 has
+  26, one more than any search record. ``ROOM_WORDS`` is 52, two first steps, because two picks
+  can follow one registered room flag.
+* A record frees its whole reservation when it leaves, also as a one-word aborted record.
+* An aborted record of any kind marks its seed aborted and is never judged as ranks, and the
+  context is freed only when it is owed no record.
+* The located finish starts after the last walk's last record has been judged.
+* The walk index ``j`` is held apart from ``lo``, because the next occurrence is ``lo + rank``.
+
+The model leaves out the bank ports' inner stages, link credits, core resets and stray words,
+which the lookup order model checks, as well as one-mismatch variants and the values of ranks and
+positions. With three contexts it did not finish within ten minutes. Every counterexample is a
+directed case for the lane testbench, listed in the walk model run record.
+
 Modes
 -----
 
