@@ -858,6 +858,7 @@ module search_lane
       default: ;
     endcase
 
+  // SEARCH STEP
   logic [1:0] base_last, base_first;
   assign base_last  = pattern[2 * work.position[4:0] +: 2];
   assign base_first = pattern[2 * (work.position[4:0] - 5'd1) +: 2];

@@ -44,8 +44,8 @@ TARGETS = {
 # and locate logic, the register map's scope its locate registers.
 SCOPES = {
     "rtl/search/search_lane.sv": (
-        ["WALK HEADS", "WALK SLOTS", "WALK RESULTS", "POSITION STORE", "WALK PLAN", "SLOT AND WALK COUNTS"],
-        re.compile(r"\w*(walk|locate|handoff|handout|position_)\w*", re.IGNORECASE),
+        ["WALK JUDGEMENT"],
+        re.compile(r"\w*(walk|locate|position_|interval|variants_done)\w*", re.IGNORECASE),
     ),
     "rtl/host/host_registers.sv": (
         [],
@@ -126,6 +126,8 @@ def main():
     # Later draws only add rows; a new seed offset keeps them from repeating earlier ones.
 
     rng = random.Random(args.seed + len(rows))
+    # Identifiers are never reused, since a row whose line is gone leaves the table.
+    next_id = max((int(row["id"][1:]) for row in rows), default=0) + 1
     for path in args.files or sorted(TARGETS):
         if path not in TARGETS:
             sys.exit(f"{path} is not a mutation target")
@@ -136,7 +138,7 @@ def main():
             number, text, ops = candidates.pop(rng.randrange(len(candidates)))
             operator = ops[rng.randrange(len(ops))]
             rows.append({
-                "id": f"m{len(rows) + 1:02d}",
+                "id": f"m{next_id:02d}",
                 "file": path,
                 "number": str(number),
                 "operator": operator[0],
@@ -145,6 +147,7 @@ def main():
                 "check": TARGETS[path],
             })
             taken.add((path, text))
+            next_id += 1
 
     with TABLE.open("w", newline="") as handle:
         writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
