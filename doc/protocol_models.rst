@@ -22,22 +22,19 @@ counterexample, and that trace is the one a testbench replays. Each copy is a ma
 own, so ``make -j4 formal-negative`` runs four at once. ``make -j2 model`` keeps to four cores,
 because ``make formal`` itself runs three threads.
 
-Runs of the committed models on three threads, on b1fd0be with the walk heads added to the walk
-model:
+Runs of the committed models on three threads, on df5b77e with the walk model of the revision 5
+lane:
 
 ========================== ============ =========================================
 Model                      States       Result
 ========================== ============ =========================================
-host link                  5,247,558    no error, 79 s and 83 s
-lookup order               2,249,006    no error, 73 s and 71 s
-walk order                 3,704,795    no error, 122 s and 132 s
+host link                  5,247,558    no error, 87 s
+lookup order               2,249,006    no error, 93 s
+walk order                 1,264,506    no error, 67 s
 ========================== ============ =========================================
 
-Two runs of ``make -j2 model`` took 721 s and 979 s on a machine shared with other jobs (load
-average 14 to 24 on 15 cores) and gave the same verdicts, state counts and rule counts for every
-model and copy. The walk model spends about a quarter of its time in the search on three threads
-and the rest in the liveness pass, which runs on one thread, so its time grows with the load more
-than the state count suggests.
+``make -j2 model`` took 10 min 58 s on a machine shared with other jobs (load average 9 to 16 on
+15 cores), with 3 models and 23 copies passing.
 
 Host link
 ---------
@@ -239,202 +236,69 @@ would find no error.
 Walks
 -----
 
-``formal/walk_order.m`` follows the walks of one lane beside its searches, through the bank ports
-of the lookup order model. The lane has two contexts and two walk slots and sends lookups to two
-banks. Three seeds run, and the third reuses whichever context frees first. A search is one
-lookup of two words (both bounds in one row) and always finds its seed located. The first seed
-has three occurrences, one more than there are slots, so the step engine hands out two and then
-waits for a slot. The other seeds have one occurrence each. A walk is a first-step lookup of two
-words, whose ranks either end the walk with an index error or lead to a sample lookup of one word,
-whose record gives the position. Every lookup may go to either bank.
+``formal/walk_order.m`` follows the walks of one lane beside its searches. In the revision 5 lane
+a context walks its own seed's occurrences one at a time, and every walk lookup (first step, later
+step, mark, sample) is an ordinary lookup on the context's own entry of a bank's lookup queue,
+with its own return space reserved at the pick. The model has two contexts (a scalarset), two
+banks and three seeds. Seed 1 is searched with a lookup for each bound and has two occurrences,
+seed 2 is searched in one row lookup and has one, and seed 3 reuses a context. A walk is a first
+step, at most one later step, a mark lookup and a sample, and the step after the later step stands
+for the 16th, so it ends the walk with an index error. Every lookup may go to either bank, and the
+bank of a lookup is fixed when the record it follows comes back, because the row is in that
+record's data.
 
-The bank ports, crossings and controllers are those of the lookup order model, with its rules
-fixed as the design has them, so they have no switches here. The lane's return queue holds four
-words per bank. Bank 0's sram domain can reset once, while a lookup is at that bank, and the bank
-port answers its list with aborted records in order.
+The pick takes queue heads by round robin over the banks and needs the bank's room flag, which is
+a register, so at most two picks follow one flag. Records of one bank return in issue order and
+records of the two banks in any order. A bank reset, once, turns every record the bank still owes
+into a one-word aborted record. Record words are scaled down (2 for a search record, 3 for a first
+step, 2 for a later step or a mark lookup, 1 for a sample) in a return queue of 6 words whose room
+flag needs 6 free. The bank ports' stages are one ordered list per bank, since the lookup order
+model checks them.
 
-The lane issues through the walk heads planned in the architecture's section Lane size with locate
-(revision 4), ahead of their RTL. Walk lookups no longer pass through the per-bank lookup queues,
-which hold only the step engine's searches. The lane works as follows:
+The model checks that every record is taken by the context and seed that issued it, that a located
+seed gets exactly its own positions at their ranks, that no lookup is passed over twice in its
+queue and no bank twice by the pick, that no word arrives without reserved space, that the
+reservations equal the records owed, and that every seed can end. Each rule below is a switch, and
+``make model`` runs a copy of the model with each switch turned off, which must fail on the message
+given in ``WALK_ORDER_CAUSES``. Counts and times are from ``make -j2 model`` on df5b77e (10 min 58 s
+in all), one thread per copy:
 
-* The step engine queues a search lookup into the search queue of a bank. While no walk slot is
-  free it waits in a hand-out, and meanwhile queues no search lookup for the other context.
-* The step engine hands each occurrence of a searched seed to any free walk slot, which is then
-  due for the bank of its first-step lookup. When the walk engine takes the ranks of a first-step
-  record, the slot is due again, for its sample lookup.
-* Each bank has one walk head. The loader fills an empty walk head from a slot due for that bank,
-  one bank per step, because the slot store has one read port. Loading clears the slot's due flag.
-* The pick sends one lookup per step, from any bank with a link credit and return room for the
-  head it sends, and reserves that head's record length. At a bank whose search head and walk head
-  are both valid it alternates, taking the kind it did not send last. A head empties when it is
-  sent.
-* The lane takes complete records from the two return queues in any order, each checked against
-  the head of its bank's issue order.
-* An aborted walk record frees its slot and marks the seed aborted. After an abort the step
-  engine may stop handing out or go on, and the model lets it do either.
-* A context writes its header once its search and hand-out are over and no slot holds a walk of
-  its seed. It is then free for the next seed.
+========================== ============ ======== ============================================
+Copy without               States       Time     Fails on
+========================== ============ ======== ============================================
+ROOM_FOR_TWO_FIRST_STEPS   3,945        < 1 s    return queue over-reserved
+WALK_RECORD_LENGTH         3,208        < 1 s    return word without reserved space
+FREE_RESERVED_LENGTH       198          < 1 s    reservations differ from the records owed
+HOLD_UNTIL_OWED            2,422        < 1 s    record for a context that owes none
+FINISH_AFTER_LAST_WALK     341          < 1 s    located header without every position
+KEEP_LOW_BOUND             396,242      12 s     position of another occurrence
+ABORT_ON_WALK_RECORD       36,154       2 s      located position from an aborted record
+ROUND_ROBIN_PICK           52           < 1 s    bank passed over twice
+QUEUE_HEADS_ONLY           5,501        1 s      lookup passed over twice in its queue
+TWO_ENTRIES_A_CONTEXT      30,997       1 s      deadlock
+========================== ============ ======== ============================================
 
-Cover statements confirm that the bank reset is reached with a walk lookup in the link buffer, in
-the crossing, in the controller, as a read in flight, as a word in the return crossing, part way
-through a forwarded walk record and in bank 0's walk head, with a search and a walk lookup both in
-the list, and while a context waits for its walks. Others confirm that a walk head is loaded, a
-walk lookup sent and a search record taken while the step engine waits for a slot, that a walk
-head is loaded while the other bank's walk head is valid, and that the pick sends each kind while
-the other kind's head waits at the same bank.
-
-The model checks:
-
-* ownership: a record goes only to a slot or context that owes it, a slot never has two lookups
-  outstanding, a walk that ends reports to a context that still holds its seed, and no word of
-  another seed, or of an earlier lookup of the same slot, is taken,
-* data: the words of a record are those of its lookup and in place, and a header that is neither
-  aborted nor an index error is written only after every position of its seed,
-* order: records reach the lane from each bank in issue order, with first and last in place and
-  the length of their lookup, or one word when aborted, and no head at a bank is passed over more
-  than once by the other kind,
-* no word arrives without reserved space,
-* every seed can still end (liveness), and no state is stuck.
-
-The last order check counts, for each valid head, the lookups of the other kind that the pick sent
-from the same bank while both heads were ready. The count is kept by the checker only, and an
-invariant holds it at one or less.
-
-Each rule below is a switch, and ``make model`` runs a copy of the model with each switch turned
-off, which must fail on the message given in ``WALK_ORDER_CAUSES``. Counts and times are from the
-runs of ``make -j2 model`` given above, on one thread per copy. The time is the verifier's own, and
-each copy's compilation takes far longer:
-
-======================== ============ ======== ============================================
-Copy without             States       Time     Fails on
-======================== ============ ======== ============================================
-SLOT_HOLD                8,715        < 2 s    walk record for a slot that owes none
-CONTEXT_WAITS_FOR_WALKS  9,048        < 2 s    walk result for a seed that does not owe it
-WALK_RESERVE             1,558        < 2 s    return word without reserved space
-WALKS_NEVER_WAIT         1,097        < 2 s    deadlock
-RANKS_WHILE_HANDING      12,208       < 2 s    deadlock
-LOADER_CLEARS_DUE        2,033        < 2 s    slot with two lookups outstanding
-ALTERNATE_PICK           2,735        < 2 s    head passed over twice
-======================== ============ ======== ============================================
-
-The counterexamples were these. Contexts and slots are scalarsets (below), so the trace names
-them by symmetry class, and the table numbers them in the order in which they appear:
-
-======================== =========================================================================
-Rule off                 Counterexample found
-======================== =========================================================================
-SLOT_HOLD                Seed 1 in context 0 queues its search at bank 0 and finds three
-                         occurrences. The step engine hands two to slots 0 and 1, and both
-                         first-step lookups are due at bank 0. The loader puts slot 0 into bank
-                         0's walk head, the pick sends it, and slot 1 follows the same way. Bank
-                         0 resets with slot 0's lookup in the controller and slot 1's in the
-                         lookup crossing. Slot 0's aborted record aborts the seed, which frees
-                         slot 1 with it, and slot 1's own aborted record then arrives for a slot
-                         that owes none.
-CONTEXT_WAITS_FOR_WALKS  The same events. Context 0 ends as aborted on slot 0's record while slot
-                         1 still owes one, and slot 1's record then reports to a context that no
-                         longer holds its seed.
-WALK_RESERVE             Slot 0's first-step lookup is loaded into bank 0's walk head and sent
-                         without a reservation. Bank 0 resets while the lookup is in the bank
-                         port's list, and the aborted record reaches a return queue with no space
-                         reserved.
-WALKS_NEVER_WAIT         Both contexts start seeds. Seed 1 finds three occurrences, the step engine
-                         hands two to the slots and waits for a third. Neither slot may be loaded
-                         into a walk head while the hand-out goes on, so no slot frees (deadlock).
-RANKS_WHILE_HANDING      Both contexts queue their search lookups at bank 0, and the pick sends
-                         both. Seed 1's record comes back first, and the step engine hands two
-                         occurrences to the slots and waits. Both first steps are due at bank 0.
-                         Slot 0's lookup is sent behind context 1's search, which fills bank 0's
-                         four words of return room, and slot 1 waits in bank 0's walk head.
-                         Context 1's search record reaches the head of bank 0's queue and its
-                         ranks wait for the step engine, so slot 0's record behind it never
-                         reaches the walk engine and no slot frees (deadlock). In the trace bank
-                         0 resets with context 1's search in the controller and slot 0's lookup
-                         in the crossing, because a stuck state needs every rule spent, and the
-                         aborted records wait in the queue in the same way.
-LOADER_CLEARS_DUE        Seed 1 in context 0 is searched at bank 0, and the step engine hands its
-                         first occurrence to slot 0, due at bank 0. The loader puts slot 0 into
-                         bank 0's walk head and the pick sends it. Slot 0 is still flagged, so
-                         the loader puts it into the empty head again, and once the bank port has
-                         taken the first lookup from the link the pick sends the second while the
-                         first is outstanding.
-ALTERNATE_PICK           Context 0 queues seed 1's search at bank 0 and context 1 queues seed 2's
-                         at bank 1, where it waits in the search head. Seed 1's record comes back,
-                         and the step engine hands two occurrences to slots 0 and 1, both due at
-                         bank 1. The loader puts slot 0 into bank 1's walk head and the pick sends
-                         it ahead of the waiting search. The loader puts slot 1 into the head, and
-                         the pick sends it ahead of the search again.
-======================== =========================================================================
-
-The reservation is needed here although it never bound in the lookup order model, because walk
-records share a queue with search records and the queue has four words.
-
-What the model decided, now in the microarchitecture (Locate):
-
-* A walk slot is freed only by its own record, normal or aborted. An abort of its seed, reported
-  by another slot or by the search, leaves the slot owed until that record arrives.
-* A context waits for every walk slot it handed an occurrence to before its header and before
-  reuse, also when its seed is already aborted.
-* While the step engine waits for a free slot it must still take the ranks of every search
-  record, because the walk records that would free a slot can queue behind one. The lane's intake
-  therefore never waits on the step engine.
-* The walk engine queues its lookups while the step engine waits for a slot.
-* The step engine may stop handing out after an abort or go on. Both are safe, and the RTL may
-  choose.
-
-What the model decided for the walk heads, for the microarchitecture of the revision 4 lane:
-
-* The loader clears a slot's due flag when it loads the slot into a walk head. Nothing else stops
-  a slot from being loaded again once its head has been sent.
-* The pick alternates at a bank whose two heads are both valid. A pick that always takes the walk
-  head passes a waiting search over as often as the walk head is refilled, and two slots due at
-  one bank are enough to pass it twice.
-* The loader and the pick serve walk heads while the step engine waits for a slot, like the walk
-  engine before them.
-* The model leaves the loader's order of banks and the pick's order between banks free, so every
-  check other than liveness holds whatever rotation the RTL uses. Liveness is shown as an end
-  that can still be reached, not under one given rotation.
-
-What the model leaves out:
-
-* more than one lane, core resets, stray words, resets of bank 1 and a second reset, all checked
-  in the lookup order model,
-* later steps and mark lookups (a walk is at most two lookups), the values of ranks and positions,
-  and the 15-step limit,
-* the lane's 16 contexts and 8 slots. With at most eight occurrences a seed, a lane with 8 slots
-  waits for a slot only while walks of other seeds hold some, and the model gets the same wait
-  from one seed of three occurrences and two slots,
-* the search queue behind its head. A deeper queue adds only order behind the head, which the
-  pick never sees,
-* the cycle timing of the loader and the pick. One model step stands for one cycle of either, and
-  their rotations are free,
-* the lane's room flag and its margin, the position store, the record writes and the rank unit's
-  latency (ranks are taken at once).
-
-To keep the model within its time, contexts and slots are scalarsets, so states that differ only
-by a renaming of contexts or slots are merged. Nothing in the lane tells contexts or slots apart,
-and seeds, which do differ, are kept as numbers. A due slot's bank is chosen by the loader that
-takes it, not when its lookup is formed, because nothing reads the bank earlier, and this halves
-the states of due slots. A slot that stays due after a load keeps that bank, as it would in the
-design. No behaviour of the lane was cut. Without these two steps the model had 17,075,713
-states and took 617 s on three threads of the same loaded machine, against the 300 s limit of
-``make formal``.
+The committed model reaches 1,264,506 states in 67 s on three threads, against 3,704,795 for the
+revision 4 model with its walk slots, heads and loader. The rules it showed necessary are given in
+the specification (Locate, Walk model). The counterexamples are written out as twelve directed
+lane cases in the run record "Walk model for walks on the search path", ten from the copies above
+and two from the revision 4 model's loader and pick copies (LOADER_CLEARS_DUE, a slot with two
+lookups outstanding in 2,033 states, and ALTERNATE_PICK, a head passed over twice in 2,735
+states), restated for a lane without slots.
 
 What we had to decide in writing it:
 
-* While the step engine waits in a hand-out it queues no other lookup, as the microarchitecture's
-  hand-out implies. A step engine that goes on queuing search lookups meanwhile is not checked.
-  Search lookups already in a search head are still sent.
-* The bank reset comes only while a lookup is at bank 0, since a reset of an idle bank changes
-  nothing in the model. Without this every deadlock trace would first have to spend the reset.
-* ``ISSUE_DEPTH`` (4) bounds a bank's issue order in the model. In the design it never blocks an
-  issue, because each of the two contexts and two slots has at most one lookup outstanding.
-* The pick chooses the kind at a bank first and then needs return room for that head's record,
-  so a bank whose chosen head lacks room waits. In the lane the room flag covers the longest
-  record and never depends on the kind. A trial copy that let the pick fall back to the other head
-  reached the same 3,704,795 states, so this model does not decide the point.
-* The pick prefers the search head after reset. The count of passes is taken only when both heads
-  are ready, so a walk head held back by the copy without WALKS_NEVER_WAIT is not counted.
+* The next lookup's bank is fixed by the record it follows. Without this the intake of the copy
+  without two entries a context chose a bank with a free entry and never deadlocked (271,074
+  states, no error).
+* The room flag may stay stale for any time, so long as at most two picks follow it. That allows
+  more than the lane's one-cycle register.
+
+What the model leaves out: link credits (the pick needs only room), the bank ports' stages, core
+resets, stray words and a second bank reset, which the lookup order model checks, one-mismatch
+variants, walks of more than one later step, the values of ranks and positions, and the lane's 16
+contexts and four banks. A form with three contexts found no error in 24,412,132 states in 422 s,
+but its liveness pass had not finished at 600 s, so the committed model keeps two.
 
 Counterexamples and tests
 -------------------------
