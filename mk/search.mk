@@ -5,7 +5,7 @@ SEARCH_RTL := rtl/common/seed_pkg.sv rtl/search/rank_unit.sv rtl/search/lane_fif
 SEARCH_LINKS := rtl/common/credit_link.sv rtl/common/link_pipe.sv
 SEARCH_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: search-lint search-cases search-test search-locate-test search-bad search-rate search-ooc
+.PHONY: search-lint search-cases search-walk-cases search-test search-locate-test search-bad search-rate search-ooc
 
 # LINT
 search-lint: $(SEARCH_RTL)
@@ -26,7 +26,8 @@ SEARCH_CASES := 14_8_1 15_1_1 20_4_1 21_8_1 31_8_1 32_8_1 20_8_0 32_2_0 20_5_1_1
 SEARCH_MODEL := $(BUILD)/model/seedmodel
 SEARCH_CASE_DIR := $(SEARCH_BUILD)/cases
 
-$(SEARCH_CASE_DIR)/done: $(SEARCH_MODEL) tb/search/lane_dev/lane_stimulus.py tb/search/lane_dev/clear_marks.py
+$(SEARCH_CASE_DIR)/done: $(SEARCH_MODEL) tb/search/lane_dev/lane_stimulus.py tb/search/lane_dev/clear_marks.py \
+    tests/cases/lane/walk_cases.py
 	rm -rf $(SEARCH_CASE_DIR) && mkdir -p $(SEARCH_CASE_DIR)
 	$(SEARCH_MODEL) reference --out $(SEARCH_CASE_DIR)/reference.fa --bases 20000 --sequences 3 --seed 5 > /dev/null
 	$(SEARCH_MODEL) index --reference $(SEARCH_CASE_DIR)/reference.fa --case $(SEARCH_CASE_DIR)/base > /dev/null
@@ -58,7 +59,42 @@ $(SEARCH_CASE_DIR)/done: $(SEARCH_MODEL) tb/search/lane_dev/lane_stimulus.py tb/
 	$(SEARCH_MODEL) search --case $(SEARCH_CASE_DIR)/damaged --script $(SEARCH_CASE_DIR)/damaged/script.txt > /dev/null
 	python3 tb/search/lane_dev/lane_stimulus.py $(SEARCH_CASE_DIR)/damaged/script.txt \
 	  $(SEARCH_CASE_DIR)/damaged/expected.txt $(SEARCH_CASE_DIR)/damaged/seeds.txt
+	$(MAKE) --no-print-directory search-walk-cases
 	touch $@
+
+# WALK CASES
+# located: a reference with exact patterns of 2 to 9 occurrences and one-mismatch seeds of two to
+# eight variants planted in it. first_steps: seeds whose only lookup at bank 0 is a walk's first
+# step of 26 or 24 words, picked from the model's trace of every 20-mer of a reference as a read
+# of its own. The trace is large and is removed once read.
+WALK_CASES := tests/cases/lane/walk_cases.py
+
+search-walk-cases: $(SEARCH_MODEL) $(WALK_CASES)
+	rm -rf $(SEARCH_CASE_DIR)/located $(SEARCH_CASE_DIR)/first_steps
+	mkdir -p $(SEARCH_CASE_DIR)/located $(SEARCH_CASE_DIR)/first_steps/candidates
+	python3 $(WALK_CASES) planted --out $(SEARCH_CASE_DIR)/located/reference.fa \
+	  --script $(SEARCH_CASE_DIR)/located/script.txt
+	$(SEARCH_MODEL) index --reference $(SEARCH_CASE_DIR)/located/reference.fa --case $(SEARCH_CASE_DIR)/located > /dev/null
+	$(SEARCH_MODEL) search --case $(SEARCH_CASE_DIR)/located --script $(SEARCH_CASE_DIR)/located/script.txt > /dev/null
+	python3 tb/search/lane_dev/lane_stimulus.py $(SEARCH_CASE_DIR)/located/script.txt \
+	  $(SEARCH_CASE_DIR)/located/expected.txt $(SEARCH_CASE_DIR)/located/seeds.txt
+	$(SEARCH_MODEL) reference --out $(SEARCH_CASE_DIR)/first_steps/reference.fa --bases 80000 --sequences 2 --seed 9 \
+	  > /dev/null
+	$(SEARCH_MODEL) index --reference $(SEARCH_CASE_DIR)/first_steps/reference.fa --case $(SEARCH_CASE_DIR)/first_steps \
+	  > /dev/null
+	ln -sfn $(abspath $(SEARCH_CASE_DIR))/first_steps/index $(SEARCH_CASE_DIR)/first_steps/candidates/index
+	python3 $(WALK_CASES) candidates --reference $(SEARCH_CASE_DIR)/first_steps/reference.fa \
+	  --out $(SEARCH_CASE_DIR)/first_steps/candidates/script.txt
+	$(SEARCH_MODEL) search --case $(SEARCH_CASE_DIR)/first_steps/candidates \
+	  --script $(SEARCH_CASE_DIR)/first_steps/candidates/script.txt \
+	  --trace $(SEARCH_CASE_DIR)/first_steps/candidates/trace.txt > /dev/null
+	python3 $(WALK_CASES) first-steps --candidates $(SEARCH_CASE_DIR)/first_steps/candidates/script.txt \
+	  --trace $(SEARCH_CASE_DIR)/first_steps/candidates/trace.txt --bank 0 --out $(SEARCH_CASE_DIR)/first_steps/script.txt
+	rm $(SEARCH_CASE_DIR)/first_steps/candidates/trace.txt
+	$(SEARCH_MODEL) search --case $(SEARCH_CASE_DIR)/first_steps --script $(SEARCH_CASE_DIR)/first_steps/script.txt \
+	  > /dev/null
+	python3 tb/search/lane_dev/lane_stimulus.py $(SEARCH_CASE_DIR)/first_steps/script.txt \
+	  $(SEARCH_CASE_DIR)/first_steps/expected.txt $(SEARCH_CASE_DIR)/first_steps/seeds.txt
 
 search-cases: $(SEARCH_CASE_DIR)/done
 
@@ -67,12 +103,15 @@ search-cases: $(SEARCH_CASE_DIR)/done
 # latency, with one bank so slow that its return queue runs short of room, with banks that pop
 # their links so rarely that the lane runs out of credits, with bank resets of both kinds and
 # with a core reset in mid-traffic. The locate cases repeat the slow bank, the credits and the
-# core reset, and reset a bank while a walk record, or two of one seed, are queued at it or
-# streaming from it. The slow bank and rate runs must see the step engine wait for a free walk
-# slot while search records are taken. The four-bank run must see walk lookups due at all four
-# banks in one cycle, and each of them picked, reserved and sent at its own bank. Each run must end
-# in its own "N passed, 0 failed" line. With stop_at_failure set, the runs after a failed one are
-# skipped.
+# core reset, and reset a bank while a walk record is queued at it or streaming from it, while walk
+# records of two contexts are, and while a walk record streams from it cut after its first word.
+# The slow bank run must see search and walk lookups wait in one bank's queue and be sent. The
+# four-bank run must see walk lookups wait at the heads of all four banks' queues in one cycle,
+# each then reserved and sent at its own bank. located must check located exact seeds of 2 to 8
+# occurrences and a located one-mismatch seed of two or more variants. first_steps must see two
+# first steps of 26 words picked at bank 0 in consecutive cycles with 52 words free before the
+# first. Each run must end in its own "N passed, 0 failed" line. With stop_at_failure set, the
+# runs after a failed one are skipped.
 define search_run
 	if [ -z "$$stop_at_failure" ] || [ $$failed -eq 0 ]; then \
 	$(SEARCH_BUILD)/lane_dev/sim +case=$(SEARCH_CASE_DIR)/$(1) +seeds=$(SEARCH_CASE_DIR)/$(1)/seeds.txt $(2) \
@@ -86,14 +125,17 @@ endef
 
 define search_locate_runs
 	$(call search_run,20_5_1_1,+stall=0 +latency=60,20_5_1_1_nostall) \
-	$(call search_run,20_5_1_1,+stall=0 +slow_bank=2 +slow_latency=600 +handoff_waits,20_5_1_1_slow_bank) \
+	$(call search_run,20_5_1_1,+stall=0 +slow_bank=2 +slow_latency=600 +mixed_queues,20_5_1_1_slow_bank) \
 	$(call search_run,21_8_1_1,+stall=0 +pop_stall=97,21_8_1_1_credits) \
 	$(call search_run,21_8_1_1,+stall=20 +abort=3000 +abort_bank=1 +abort_mode=walks,21_8_1_1_abort_walks) \
 	$(call search_run,20_5_1_1,+stall=0 +abort=6000 +abort_bank=2 +abort_mode=walk,20_5_1_1_abort_walk) \
+	$(call search_run,20_5_1_1,+stall=20 +abort=2000 +abort_bank=1 +abort_mode=walk_cut +abort_repeat=3,20_5_1_1_abort_walk_cut) \
 	$(call search_run,20_5_1_1,+stall=20 +abort=4000 +abort_bank=3 +abort_mode=cut,20_5_1_1_abort_cut) \
 	$(call search_run,21_8_1_1,+stall=20 +reset=4000,21_8_1_1_reset) \
 	$(call search_run,damaged,+stall=20 +index_errors,damaged) \
-	$(call search_run,rate_locate,+stall=0 +latency=60 +handoff_waits,rate_locate) \
+	$(call search_run,located,+stall=30 +located_counts,located) \
+	$(call search_run,first_steps,+stall=0 +latency=60 +slow_bank=0 +slow_latency=600 +first_pairs,first_steps) \
+	$(call search_run,rate_locate,+stall=0 +latency=60,rate_locate) \
 	$(call search_run,rate_locate,+stall=0 +credit_hold=5000 +four_banks,rate_locate_four_banks)
 endef
 
@@ -144,43 +186,59 @@ search-locate-test: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_CASE_DIR)/done
 	else failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# The testbench must reject a header that differs from the model in one bit, a lane that
-# releases an aborted context while its record at another bank is still outstanding, a lane
-# whose walks leave the steps out of the position, a lane that writes an aborted header before
-# the seed's walks have ended, a lane whose pick always takes a waiting walk head before the
-# bank's queue head, and a lane whose loader leaves a slot's due flag set.
-$(SEARCH_BUILD)/mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
+# PLANTED LANES
+# The testbench must reject a header that differs from the model in one bit and each planted
+# lane below, on the run named with it and by the check named in its grep:
+#   release     frees an aborted context while its record at another bank is still outstanding
+#   abort_free  frees an aborted context at once, before the rest of its cut walk record is in
+#   steps       leaves the walk's steps out of the position
+#   late        ends a walked interval one occurrence late, so the rebuilt interval is one too high
+#   room        keeps return room for two records of 25 words, not 26
+#   mark        skips the mark test on a walk's later steps
+#   limit       ends a walk with an index error before its 15th step, not its 16th
+# Each sed must change its copy of the lane.
+$(SEARCH_BUILD)/release_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
 	sed 's/busy\[c\] && finished\[c\] && records_owed\[c\] == 2.d0;/busy[c] \&\& finished[c];/' $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
 
-$(SEARCH_BUILD)/mutant/sim: $(SEARCH_SIM_RTL) $(SEARCH_BUILD)/mutant/search_lane.sv $(SEARCH_LINKS) \
-    tb/search/lane_dev/lane_dev_tb.sv
-	$(SEARCH_VERILATOR) $(abspath $^) --top-module lane_dev_tb -o sim -Mdir $(abspath $(@D)) \
-	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
-
-$(SEARCH_BUILD)/walk_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
+$(SEARCH_BUILD)/abort_free_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
-	sed 's/FIRST_STEPS: decided_first <= 24.(judged_steps);/FIRST_STEPS: decided_first <= '"'"'0;/' $< > $@.new
+	sed 's/busy\[c\] && finished\[c\] && records_owed\[c\] == 2.d0;/busy[c] \&\& finished[c] \&\& (records_owed[c] == 2'"'"'d0 || aborted[c]);/' \
+	  $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
 
-$(SEARCH_BUILD)/wait_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
+$(SEARCH_BUILD)/steps_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
-	sed 's/  assign abort_ready     = abort_pending & ~walking;/  assign abort_ready     = abort_pending;/' $< > $@.new
+	sed 's/work.kind == WALK_SAMPLE ? 7.(work.children\[3:0\]) : walk_marks;/work.kind == WALK_SAMPLE ? 7'"'"'d0 : walk_marks;/' \
+	  $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
 
-$(SEARCH_BUILD)/first_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
+$(SEARCH_BUILD)/late_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
-	sed 's/walk_choice      = head_valid & (queue_empty | prefer_walk);/walk_choice      = head_valid \& (queue_empty | 4'"'"'hF);/' $< > $@.new
+	sed 's/interval_done <= work.sub_position + 5.d1 == 5.(child_out.hi\[3:0\]);/interval_done <= work.sub_position == 5'"'"'(child_out.hi[3:0]);/' \
+	  $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
 
-$(SEARCH_BUILD)/due_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
+$(SEARCH_BUILD)/room_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
-	sed '/else if (load_take && load_choice == WALK_W.(w)) *walk_due\[w\] <= 1.b0;/d' $< > $@.new
+	sed 's/lane_returns #(.ROOM_WORDS(52)) returns (/lane_returns #(.ROOM_WORDS(50)) returns (/' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+$(SEARCH_BUILD)/mark_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
+	mkdir -p $(@D)
+	sed 's/assign walk_marked     = walk_code\[5\];/assign walk_marked     = walk_code[5] \&\& work.kind != WALK_STEP;/' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+$(SEARCH_BUILD)/limit_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
+	mkdir -p $(@D)
+	sed 's/work.kind == WALK_STEP && work.children\[3:0\] == 4.d15/work.kind == WALK_STEP \&\& work.children[3:0] == 4'"'"'d14/' $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
 
@@ -189,33 +247,30 @@ $(SEARCH_BUILD)/%_mutant/sim: $(SEARCH_SIM_RTL) $(SEARCH_BUILD)/%_mutant/search_
 	$(SEARCH_VERILATOR) $(abspath $^) --top-module lane_dev_tb -o sim -Mdir $(abspath $(@D)) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-search-bad: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_BUILD)/mutant/sim $(SEARCH_BUILD)/walk_mutant/sim \
-    $(SEARCH_BUILD)/wait_mutant/sim $(SEARCH_BUILD)/first_mutant/sim $(SEARCH_BUILD)/due_mutant/sim \
+# A planted lane $(1) on case $(2) with options $(3) must fail, and its log must hold $(4).
+define search_reject
+	! $(SEARCH_BUILD)/$(1)_mutant/sim +case=$(SEARCH_CASE_DIR)/$(2) +seeds=$(SEARCH_CASE_DIR)/$(2)/seeds.txt $(3) \
+	  +verilator+quiet > $(SEARCH_BUILD)/bad_$(1).log 2>&1
+	grep -q '$(4)' $(SEARCH_BUILD)/bad_$(1).log
+	@echo "lane $(1) rejected on $(2): $$(grep -c '$(4)' $(SEARCH_BUILD)/bad_$(1).log) lines '$(4)'," \
+	  "$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SEARCH_BUILD)/bad_$(1).log || echo 'stopped by the return queue check')"
+endef
+
+SEARCH_PLANTED := release abort_free steps late room mark limit
+
+search-bad: $(SEARCH_BUILD)/lane_dev/sim $(foreach lane,$(SEARCH_PLANTED),$(SEARCH_BUILD)/$(lane)_mutant/sim) \
     $(SEARCH_CASE_DIR)/done
 	! $(SEARCH_BUILD)/lane_dev/sim +case=$(SEARCH_CASE_DIR)/20_4_1 +seeds=$(SEARCH_CASE_DIR)/20_4_1/seeds.txt \
 	  +corrupt=5 +verilator+quiet > $(SEARCH_BUILD)/bad_header.log 2>&1
 	grep -qE '^[0-9]+ passed, 1 failed$$' $(SEARCH_BUILD)/bad_header.log
 	@echo "lane altered header rejected: $$(grep -E 'passed, [0-9]+ failed' $(SEARCH_BUILD)/bad_header.log)"
-	! $(SEARCH_BUILD)/mutant/sim +case=$(SEARCH_CASE_DIR)/20_4_1 +seeds=$(SEARCH_CASE_DIR)/20_4_1/seeds.txt \
-	  +stall=20 +abort=3000 +abort_bank=1 +abort_mode=split +verilator+quiet > $(SEARCH_BUILD)/bad_release.log 2>&1
-	grep -q 'sent a lookup while a record' $(SEARCH_BUILD)/bad_release.log
-	@echo "lane early release rejected: $$(grep -c 'sent a lookup while' $(SEARCH_BUILD)/bad_release.log) stale-record errors"
-	! $(SEARCH_BUILD)/walk_mutant/sim +case=$(SEARCH_CASE_DIR)/20_5_1_1 +seeds=$(SEARCH_CASE_DIR)/20_5_1_1/seeds.txt \
-	  +stall=20 +verilator+quiet > $(SEARCH_BUILD)/bad_walk.log 2>&1
-	grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(SEARCH_BUILD)/bad_walk.log
-	@echo "lane walk without its steps rejected: $$(grep -E 'passed, [0-9]+ failed' $(SEARCH_BUILD)/bad_walk.log)"
-	! $(SEARCH_BUILD)/wait_mutant/sim +case=$(SEARCH_CASE_DIR)/21_8_1_1 +seeds=$(SEARCH_CASE_DIR)/21_8_1_1/seeds.txt \
-	  +stall=20 +abort=3000 +abort_bank=1 +abort_mode=walks +verilator+quiet > $(SEARCH_BUILD)/bad_wait.log 2>&1
-	grep -q 'still owes it a record' $(SEARCH_BUILD)/bad_wait.log
-	@echo "lane aborted header before its walks rejected: $$(grep -c 'still owes it a record' $(SEARCH_BUILD)/bad_wait.log) early headers"
-	! $(SEARCH_BUILD)/first_mutant/sim +case=$(SEARCH_CASE_DIR)/21_8_1_1 +seeds=$(SEARCH_CASE_DIR)/21_8_1_1/seeds.txt \
-	  +stall=0 +pop_stall=97 +verilator+quiet > $(SEARCH_BUILD)/bad_first.log 2>&1
-	grep -q 'passed over by a second walk lookup' $(SEARCH_BUILD)/bad_first.log
-	@echo "lane pick with walks first rejected: $$(grep -c 'passed over by a second walk lookup' $(SEARCH_BUILD)/bad_first.log) queue heads passed twice"
-	! $(SEARCH_BUILD)/due_mutant/sim +case=$(SEARCH_CASE_DIR)/20_5_1_1 +seeds=$(SEARCH_CASE_DIR)/20_5_1_1/seeds.txt \
-	  +stall=20 +verilator+quiet > $(SEARCH_BUILD)/bad_due.log 2>&1
-	grep -q 'sent a second lookup' $(SEARCH_BUILD)/bad_due.log
-	@echo "lane loader that keeps the due flag rejected: $$(grep -c 'sent a second lookup' $(SEARCH_BUILD)/bad_due.log) second lookups"
+	$(call search_reject,release,20_4_1,+stall=20 +abort=3000 +abort_bank=1 +abort_mode=split,freed while it is owed)
+	$(call search_reject,abort_free,20_5_1_1,+stall=20 +abort=2000 +abort_bank=1 +abort_mode=walk_cut +abort_repeat=3,freed while it is owed)
+	$(call search_reject,steps,20_5_1_1,+stall=20,ERROR seed [0-9]* record)
+	$(call search_reject,late,located,+stall=30,ERROR seed [0-9]*: header)
+	$(call search_reject,room,first_steps,+stall=0 +latency=60 +slow_bank=0 +slow_latency=600 +verilator+error+limit+100,reserved beyond its return queue)
+	$(call search_reject,mark,20_5_1_1,+stall=20,ERROR seed [0-9]*: header)
+	$(call search_reject,limit,20_5_1_1,+stall=20,ERROR seed [0-9]*: header)
 
 # OUT-OF-CONTEXT TIMING
 # The lane with both rank units gets about a third of margin over the 100 MHz core clock.

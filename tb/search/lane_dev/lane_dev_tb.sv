@@ -61,12 +61,13 @@ module lane_dev_tb;
   int    stall = 30;          // percent of cycles a handshake is held off
   int    latency_max = 40;
   int    abort_at = 0;        // cycle of a bank reset, 0 for none
+  int    abort_repeat = 1;    // bank resets, each abort_at cycles after the last
   int    abort_bank = 1;
   int    corrupt = -1;        // seed whose expected header is altered, to see the check fail
   int    slow_bank = -1;      // a bank that answers every lookup after slow_latency cycles
   int    slow_latency = 400;
   int    pop_stall = -1;      // percent of cycles a bank pops nothing, the stall setting if negative
-  bit    need_index_errors = 0;
+  bit    need_index_errors = 0, need_pairs = 0, need_mixed = 0, need_counts = 0;
   int    passed = 0, failed = 0;
   longint cycle = 0;
 
@@ -380,34 +381,273 @@ module lane_dev_tb;
     if (rst_n && dut.returns.room != 4'hF) room_low_cycles++;
   end
 
+  // LOOKUP QUEUES
+  // Each bank's lookup queue is followed from the step engine's pushes (its plan cycle for the low
+  // bound, the next cycle for the high bound) to the picks, which show as reservations one cycle
+  // later. The followed queue must match the lane's queue head and empty flag in every cycle, the
+  // reservation must be for the head's words, and the lookup sent next must be the head's.
+  typedef struct {
+    logic [3:0] context_id;
+    bit         bound;
+    bit         walk;
+    bit         first;          // a walk's first step, which reads all sixteen count words
+    int         words;
+    bit         mixed;          // waited in its queue beside a lookup of the other kind
+  } entry_t;
+
+  entry_t     queues [4][$];
+  int         free_now [4];                        // words free in the cycle, not reserved and not being reserved
+  longint     last_pick_cycle [4];
+  bit         last_pick_first [4];
+  int         last_pick_free [4];
+  int         first_pairs = 0, threshold_pairs = 0, fewest_free = 128, fewest_pair_free = 128;
+  entry_t     reserved_records [4][$];             // reserved at each bank and not yet freed, in order
+  int         owed [16];                           // lookups planned and records not yet freed
+  logic [15:0] busy_before = '0;
+  int         releases = 0, releases_after_abort = 0;
+  entry_t     picked;
+  bit         picked_valid = 0;
+  logic [3:0] plan_context;
+  bit         plan_pushed = 0, second_pushed = 0, queues_broken = 0;
+  int         queue_checks = 0, mixed_cycles = 0, mixed_walks_sent = 0, mixed_searches_sent = 0;
+
+  function automatic entry_t planned_entry(input logic [3:0] context_id, input bit bound, output int bank);
+    entry_t      entry;
+    logic [15:0] counts = dut.lookup_plan[context_id].counts;
+    bit          sample = dut.lookup_plan[context_id].sample;
+    entry.context_id = context_id;
+    entry.bound      = bound;
+    entry.walk       = dut.lookup_plan[context_id].walk;
+    entry.first      = entry.walk && !sample && counts == 16'hFFFF;
+    entry.mixed      = 0;
+    bank             = bound ? dut.lookup_plan[context_id].row_high[1:0] : dut.lookup_plan[context_id].row_low[1:0];
+    entry.words      = sample ? 1 : $countones(counts) + int'(bound ? dut.lookup_plan[context_id].symbols_high
+                                                                    : dut.lookup_plan[context_id].symbols_low);
+    return entry;
+  endfunction
+
+  task automatic queue_error(input string message);
+    error(message);
+    queues_broken = 1;
+  endtask
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      foreach (queues[b]) queues[b].delete();
+      foreach (reserved_records[b]) reserved_records[b].delete();
+      owed            = '{default: 0};
+      busy_before     = '0;
+      free_now        = '{128, 128, 128, 128};
+      last_pick_cycle = '{-10, -10, -10, -10};
+      picked_valid  = 0;
+      plan_pushed   = 0;
+      second_pushed = 0;
+    end else if (!queues_broken) begin
+      // Send of the lookup reserved in the cycle before
+      if (picked_valid) begin
+        automatic logic [1:0] target = lookup_data[41:40];
+        if (lookup_data[39:36] != picked.context_id || dut.lookup_walk != picked.walk
+            || (picked.bound ? target != 2'b10 : !target[0]))
+          queue_error($sformatf("sent context %0d target %b, the queue head was context %0d bound %0d", lookup_data[39:36],
+                                target, picked.context_id, picked.bound));
+        if (picked.mixed && picked.walk) mixed_walks_sent++;
+        if (picked.mixed && !picked.walk) mixed_searches_sent++;
+        picked_valid = 0;
+      end
+
+      // Pick of the cycle before
+      if (dut.returns.reserve_valid) begin
+        automatic int bank = dut.returns.reserve_bank;
+        if (queues[bank].size() == 0) queue_error($sformatf("reserved at bank %0d with its queue empty", bank));
+        else begin
+          picked = queues[bank].pop_front();
+          picked_valid = 1;
+          reserved_records[bank].push_back(picked);
+          if (picked.words != int'(dut.returns.reserve_words))
+            queue_error($sformatf("reserved %0d words at bank %0d for a head of %0d", dut.returns.reserve_words, bank,
+                                  picked.words));
+
+          // Two first steps of 26 words picked at one bank in consecutive cycles
+          if (last_pick_cycle[bank] == cycle - 2 && last_pick_first[bank] && picked.first && picked.words == 26) begin
+            first_pairs++;
+            if (last_pick_free[bank] <= 52) threshold_pairs++;
+            if (last_pick_free[bank] < fewest_pair_free) fewest_pair_free = last_pick_free[bank];
+          end
+          last_pick_cycle[bank] = cycle - 1;
+          last_pick_first[bank] = picked.first && picked.words == 26;
+          last_pick_free[bank]  = free_now[bank];
+        end
+      end
+
+      // Records freed from the return queues in the last cycle, and words free in this one
+      for (int b = 0; b < 4; b++) begin
+        automatic int freed = int'(dut.returns.space[b]) - free_now[b];
+        if (freed != 0) begin
+          if (reserved_records[b].size() == 0 || reserved_records[b][0].words != freed)
+            queue_error($sformatf("bank %0d freed %0d words, its oldest reservation is for %0d", b, freed,
+                                  reserved_records[b].size() == 0 ? 0 : reserved_records[b][0].words));
+          else begin
+            automatic entry_t freed_record = reserved_records[b].pop_front();
+            owed[freed_record.context_id]--;
+          end
+        end
+        free_now[b]  = int'(dut.returns.space[b])
+                       - (dut.returns.reserve_valid && dut.returns.reserve_bank == 2'(b) ? int'(dut.returns.reserve_words) : 0);
+        if (free_now[b] < fewest_free) fewest_free = free_now[b];
+        if (free_now[b] < 0 || dut.returns.space[b] > 128)
+          queue_error($sformatf("bank %0d reserved beyond its return queue: %0d words unreserved, %0d being reserved",
+                                b, dut.returns.space[b], int'(dut.returns.space[b]) - free_now[b]));
+      end
+
+      // Pushes of the cycle before
+      if (plan_pushed || second_pushed) begin
+        automatic int bank;
+        automatic entry_t entry = planned_entry(plan_context, second_pushed, bank);
+        queues[bank].push_back(entry);
+        owed[plan_context]++;
+      end
+
+      // A context frees only once every record it is owed has been freed from the return queues.
+      for (int c = 0; c < 16; c++)
+        if (busy_before[c] && !dut.busy[c]) begin
+          releases++;
+          if (dut.aborted[c]) releases_after_abort++;
+          if (owed[c] != 0) queue_error($sformatf("context %0d freed while it is owed %0d records", c, owed[c]));
+        end
+      busy_before = dut.busy;
+
+      // The followed queues against the lane's
+      for (int b = 0; b < 4; b++) begin
+        if (dut.queue_empty[b] != (queues[b].size() == 0))
+          queue_error($sformatf("bank %0d queue empty flag %0d with %0d lookups followed", b, dut.queue_empty[b],
+                                queues[b].size()));
+        else if (queues[b].size() != 0
+                 && dut.queue_head[b] != {queues[b][0].context_id, queues[b][0].bound, 5'(queues[b][0].words)})
+          queue_error($sformatf("bank %0d queue head %h, followed head context %0d bound %0d of %0d words", b,
+                                dut.queue_head[b], queues[b][0].context_id, queues[b][0].bound, queues[b][0].words));
+        queue_checks++;
+      end
+
+      // A searching and a walking context waiting at one bank
+      for (int b = 0; b < 4; b++) begin
+        automatic bit walks = 0, searches = 0;
+        foreach (queues[b][e]) if (queues[b][e].walk) walks = 1; else searches = 1;
+        if (walks && searches) begin
+          mixed_cycles++;
+          foreach (queues[b][e]) queues[b][e].mixed = 1;
+        end
+      end
+
+      // Pushes of this cycle
+      plan_pushed   = dut.engine == dut.ENGINE_PLAN;
+      second_pushed = dut.engine == dut.ENGINE_SECOND;
+      if (plan_pushed) plan_context = dut.context_id;
+    end
+
   // CREDIT HOLD
   // With +credit_hold the links' credits reach the lane through counts of their own, one a cycle.
-  // From the given cycle on, a bank's credits are kept from the lane once its walk head holds a
-  // lookup, until the due walk lookups cover all four banks or 20,000 cycles pass. The banks go on
-  // answering what they popped, so the lane runs out of credits at each bank in turn with a walk
-  // waiting there, as when every link is full.
-  int       credit_hold_at = 0;
-  int       credits_kept [4] = '{0, 0, 0, 0};
-  bit [3:0] credit_holding = '0;
-  bit       credit_hold_done = 0;
-  longint   credit_hold_from;
+  // From the given cycle on, a bank gets a credit only while the lane holds none for it and its
+  // queue head is a search lookup, so each queue stops with a walk lookup at its head once the
+  // lane has spent its credits there. The banks go on answering what they popped. The hold ends in
+  // the first cycle in which walk lookups wait at the heads of all four queues, or after 20,000
+  // cycles. Each of those four walk lookups must then be the next one reserved at its bank, for
+  // its own words, and sent in the cycle after.
+  int          credit_hold_at = 0;
+  bit          need_four_banks = 0;
+  int          credits_kept [4] = '{0, 0, 0, 0};
+  int          credits_given [4] = '{0, 0, 0, 0}, picks_seen [4] = '{0, 0, 0, 0};
+  logic [3:0]  credit_give = '0;
+  bit          credit_holding = 0, credit_hold_done = 0;
+  longint      credit_hold_from;
+  logic [9:0]  held_head [4];
+  logic [3:0]  held_waiting = '0, held_sending = '0;
+  int          four_bank_cycles = 0, four_bank_sends = 0, most_walk_heads = 0;
+  longint      last_pick_seen = 0;
 
   always_comb
     if (credit_hold_at == 0) lookup_credit = link_credit;
-    else
-      for (int b = 0; b < 4; b++) lookup_credit[b] = !credit_holding[b] && credits_kept[b] != 0;
+    else                     lookup_credit = credit_give;
+
+  function automatic bit walk_at_head(input int b);
+    return !dut.queue_empty[b] && !dut.queue_head[b][5] && dut.lookup_plan[dut.queue_head[b][9:6]].walk;
+  endfunction
+
+  // The lane's own credit count in this cycle: the credits given up to the last cycle less its
+  // picks up to the last cycle, each of which shows as a reservation in the cycle after it.
+  function automatic int lane_credits(input int b);
+    return LOOKUP_DEPTH + credits_given[b] - picks_seen[b]
+           - int'(dut.returns.reserve_valid && dut.returns.reserve_bank == 2'(b));
+  endfunction
+
+  always @(negedge clk)
+    if (!rst_n || credit_hold_at == 0) credit_give = '0;
+    else begin
+      automatic int walk_heads = 0;
+      for (int b = 0; b < 4; b++) walk_heads += int'(walk_at_head(b) && lane_credits(b) == 0);
+      if (walk_heads > most_walk_heads) most_walk_heads = walk_heads;
+      if (!credit_hold_done && cycle >= credit_hold_at) begin
+        if (!credit_holding) credit_hold_from = cycle;
+        credit_holding = 1;
+        if (walk_heads == 4) begin
+          for (int b = 0; b < 4; b++) held_head[b] = dut.queue_head[b];
+          held_waiting     = '1;
+          four_bank_cycles++;
+          credit_holding   = 0;
+          credit_hold_done = 1;
+          $display("cycle %0d: walk lookups of contexts %0d %0d %0d %0d wait at the heads of all four banks", cycle,
+                   held_head[0][9:6], held_head[1][9:6], held_head[2][9:6], held_head[3][9:6]);
+        end else if (cycle > credit_hold_from + 20000) begin
+          credit_holding   = 0;
+          credit_hold_done = 1;
+          $display("cycle %0d: credits held from cycle %0d, at most %0d banks with a walk lookup waiting", cycle,
+                   credit_hold_from, most_walk_heads);
+        end
+      end
+      for (int b = 0; b < 4; b++)
+        credit_give[b] = credits_kept[b] != 0
+                         && (!credit_holding || (lane_credits(b) == 0 && !dut.queue_empty[b] && !walk_at_head(b)));
+
+      // Every context can come to wait behind the held banks while another bank has none waiting,
+      // so after 100 cycles without a pick the held bank with the longest queue gets one credit.
+      if (credit_holding && cycle > last_pick_seen + 100) begin
+        automatic int longest = -1;
+        for (int b = 0; b < 4; b++)
+          if (credits_kept[b] != 0 && lane_credits(b) == 0 && walk_at_head(b)
+              && (longest < 0 || queues[b].size() > queues[longest].size()))
+            longest = b;
+        if (longest >= 0) credit_give[longest] = 1;
+        last_pick_seen = cycle;
+      end
+    end
 
   always @(posedge clk)
-    if (!rst_n) credits_kept = '{0, 0, 0, 0};
-    else if (credit_hold_at != 0) begin
-      for (int b = 0; b < 4; b++) credits_kept[b] += int'(link_credit[b]) - int'(lookup_credit[b]);
-      if (!credit_hold_done && cycle >= credit_hold_at) begin
-        if (credit_holding == '0) credit_hold_from = cycle;
-        credit_holding = '1;
-        if (cycle > credit_hold_from + 20000) begin
-          credit_holding   = '0;
-          credit_hold_done = 1;
-          $display("cycle %0d: credits held from cycle %0d", cycle, credit_hold_from);
+    if (!rst_n) begin
+      credits_kept  = '{0, 0, 0, 0};
+      credits_given = '{0, 0, 0, 0};
+      picks_seen    = '{0, 0, 0, 0};
+      held_waiting  = '0;
+      held_sending  = '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        credits_kept[b]  += int'(link_credit[b]) - int'(lookup_credit[b]);
+        credits_given[b] += int'(lookup_credit[b]);
+        if (held_sending[b]) begin
+          if (lookup_valid != 4'(1 << b) || lookup_data[39:36] != held_head[b][9:6] || !dut.lookup_walk)
+            error($sformatf("walk lookup of context %0d held at bank %0d not sent after its reservation", held_head[b][9:6], b));
+          else four_bank_sends++;
+          held_sending[b] = 0;
+        end
+      end
+      if (dut.returns.reserve_valid) begin
+        automatic int b = dut.returns.reserve_bank;
+        picks_seen[b]++;
+        last_pick_seen = cycle;
+        if (held_waiting[b]) begin
+          if (dut.returns.reserve_words != held_head[b][4:0])
+            error($sformatf("bank %0d reserved %0d words, its held walk lookup needs %0d", b, dut.returns.reserve_words,
+                            held_head[b][4:0]));
+          held_waiting[b] = 0;
+          held_sending[b] = 1;
         end
       end
     end
@@ -462,12 +702,16 @@ module lane_dev_tb;
 
   // BANK RESET
   // The reset waits for a moment of the chosen kind: a context with one record queued at the bank
-  // and the other outstanding at another bank (split), a record of the bank half streamed (cut), or
-  // a walk record queued at the bank or streaming from it (walk).
-  // Every lookup the bank has popped is then answered aborted, and lookups still in its link are
-  // popped after it reopens and answered normally.
+  // and the other outstanding at another bank (split), a record of the bank half streamed (cut), a
+  // walk record queued at the bank or streaming from it (walk), walk records of two contexts queued
+  // or streaming there (walks), or a walk record streaming from it and cut after its first word
+  // (walk_cut). Every lookup the bank has popped is then answered aborted, and lookups still in its
+  // link are popped after it reopens and answered normally. Each context with a walk record at the
+  // bank must end its seed aborted before it frees.
   string abort_mode = "split";
   int    split_contexts = 0, cut_records = 0;
+  bit    reset_walkers [16];
+  int    walkers_aborted = 0, walkers_freed = 0;
 
   function automatic bit split_context(input int c);
     for (int s = 0; s < 2; s++)
@@ -479,24 +723,24 @@ module lane_dev_tb;
     return 0;
   endfunction
 
-  // Two walk records of one seed at the bank, one of them possibly streaming
-  function automatic bit two_walks();
-    int seen [16];
-    foreach (seen[c]) seen[c] = 0;
+  // Contexts with a walk record queued at the bank or streaming from it
+  function automatic int walk_owners(output bit owners [16]);
+    int count = 0;
+    foreach (owners[c]) owners[c] = 0;
     foreach (bank_pending[abort_bank][r])
-      if (bank_pending[abort_bank][r].walk) seen[bank_pending[abort_bank][r].owner]++;
-    if (streaming[abort_bank] && stream[abort_bank].walk) seen[stream[abort_bank].owner]++;
-    foreach (seen[c]) if (seen[c] >= 2) return 1;
-    return 0;
+      if (bank_pending[abort_bank][r].walk) owners[bank_pending[abort_bank][r].owner] = 1;
+    if (streaming[abort_bank] && stream[abort_bank].walk) owners[stream[abort_bank].owner] = 1;
+    foreach (owners[c]) count += int'(owners[c]);
+    return count;
   endfunction
 
   function automatic bit abort_moment();
-    if (abort_mode == "walks") return two_walks();
-    if (abort_mode == "walk") begin
-      foreach (bank_pending[abort_bank][r])
-        if (bank_pending[abort_bank][r].walk) return 1;
-      return streaming[abort_bank] && stream[abort_bank].walk;
-    end
+    bit owners [16];
+    if (abort_mode == "walks") return walk_owners(owners) >= 2;
+    if (abort_mode == "walk") return walk_owners(owners) >= 1;
+    if (abort_mode == "walk_cut")
+      return streaming[abort_bank] && stream[abort_bank].walk && stream_word[abort_bank] == 1
+             && stream[abort_bank].words.size() >= 24;
     if (abort_mode == "cut")
       return streaming[abort_bank] && stream_word[abort_bank] > 0
              && stream_word[abort_bank] < stream[abort_bank].words.size() - 1;
@@ -505,10 +749,29 @@ module lane_dev_tb;
     return 0;
   endfunction
 
+  // A walking context hit by the reset must see its aborted flag before it frees.
+  bit walker_aborted [16];
+
+  always @(posedge clk)
+    if (rst_n)
+      for (int c = 0; c < 16; c++)
+        if (reset_walkers[c]) begin
+          if (dut.aborted[c] && !walker_aborted[c]) begin
+            walker_aborted[c] = 1;
+            walkers_aborted++;
+          end
+          if (!dut.busy[c]) begin
+            if (!walker_aborted[c]) error($sformatf("context %0d walking at the bank reset freed without ending aborted", c));
+            else walkers_freed++;
+            reset_walkers[c] = 0;
+          end
+        end
+
   initial begin
     wait (rst_n);
-    if (abort_at > 0) begin
-      int waited = 0;
+    if (abort_at > 0) repeat (abort_repeat) begin
+      int  waited = 0;
+      bit  walkers [16];
       repeat (abort_at) @(posedge clk);
       @(negedge clk);
       while (!abort_moment() && waited < 20000) begin
@@ -516,6 +779,14 @@ module lane_dev_tb;
         waited++;
       end
       if (!abort_moment()) error($sformatf("no %s moment for the bank reset", abort_mode));
+      if (walk_owners(walkers) != 0) begin
+        $display("cycle %0d: bank %0d reset with walk records of %0d contexts queued or streaming", cycle, abort_bank,
+                 walk_owners(walkers));
+        foreach (walkers[c]) if (walkers[c]) begin
+          reset_walkers[c]  = 1;
+          walker_aborted[c] = 0;
+        end
+      end
       for (int c = 0; c < 16; c++)
         if (split_context(c)) begin
           split_contexts++;
@@ -603,6 +874,8 @@ module lane_dev_tb;
   bit          slot_written [2048];
   int          headers = 0, aborted_headers = 0, done_pulses = 0, aborted_pulses = 0;
   int          located_headers = 0, index_error_headers = 0, index_error_pulses = 0;
+  int          located_exact [9] = '{default: 0};     // located exact seeds passed, by positions
+  int          located_mismatch = 0, located_variants = 0;
   longint      first_seed_cycle = -1, last_header_cycle = 0;
 
   always @(posedge clk)
@@ -655,6 +928,11 @@ module lane_dev_tb;
         end
         seeds[owner].done = 1;
         last_header_cycle = cycle;
+        if (good && rec_data[71:70] == LOCATED_EXACT) located_exact[rec_data[47:24] - rec_data[23:0]]++;
+        if (good && rec_data[71:70] == LOCATED_MISMATCH) begin
+          located_mismatch++;
+          if (rec_data[23:0] >= 2) located_variants++;
+        end
         if (good) passed++; else failed++;
       end
     end
@@ -669,6 +947,7 @@ module lane_dev_tb;
     void'($value$plusargs("latency=%d", latency_max));
     void'($value$plusargs("abort=%d", abort_at));
     void'($value$plusargs("abort_bank=%d", abort_bank));
+    void'($value$plusargs("abort_repeat=%d", abort_repeat));
     void'($value$plusargs("corrupt=%d", corrupt));
     void'($value$plusargs("abort_mode=%s", abort_mode));
     void'($value$plusargs("reset=%d", reset_at));
@@ -676,6 +955,10 @@ module lane_dev_tb;
     void'($value$plusargs("slow_latency=%d", slow_latency));
     void'($value$plusargs("pop_stall=%d", pop_stall));
     need_index_errors  = $test$plusargs("index_errors");
+    need_four_banks    = $test$plusargs("four_banks");
+    need_pairs         = $test$plusargs("first_pairs");
+    need_mixed         = $test$plusargs("mixed_queues");
+    need_counts        = $test$plusargs("located_counts");
     void'($value$plusargs("credit_hold=%d", credit_hold_at));
     load_index();
     load_seeds();
@@ -703,8 +986,31 @@ module lane_dev_tb;
                       abort_episodes));
     if (abort_at > 0 && abort_mode == "split" && split_contexts == 0) error("no context waited on two banks at the reset");
     if (abort_at > 0 && abort_mode == "cut" && cut_records == 0) error("the bank reset cut no record");
-    if (abort_at > 0 && abort_mode == "walk" && walk_aborted_records == 0) error("the bank reset aborted no walk record");
-    if (abort_at > 0 && abort_mode == "walks" && walk_aborted_records < 2) error("the bank reset aborted fewer than two walk records");
+    if (abort_at > 0 && abort_mode.substr(0, 3) == "walk" && (walk_aborted_records == 0 || walkers_freed == 0))
+      error("the bank reset aborted no walk record of a walking context");
+    if (abort_at > 0 && abort_mode == "walks" && walkers_freed < 2) error("the bank reset aborted walks of fewer than two contexts");
+    if (abort_at > 0 && abort_mode == "walk_cut" && cut_records == 0) error("the bank reset cut no walk record");
+    foreach (reset_walkers[c]) if (reset_walkers[c]) error($sformatf("context %0d walking at the bank reset never freed", c));
+    if (need_four_banks && four_bank_cycles == 0)
+      error($sformatf("no cycle with walk lookups waiting at all four banks (%0d at most)", most_walk_heads));
+    if (need_four_banks && four_bank_sends != 4)
+      error($sformatf("%0d of the four held walk lookups sent after their reservations", four_bank_sends));
+    if (need_pairs && threshold_pairs == 0)
+      error($sformatf("no two first steps of 26 words picked at one bank in consecutive cycles with 52 words free (%0d pairs, fewest %0d free)",
+                      first_pairs, fewest_pair_free));
+    if (need_mixed && (mixed_cycles == 0 || mixed_walks_sent == 0 || mixed_searches_sent == 0))
+      error($sformatf("%0d cycles with search and walk lookups in one queue, %0d and %0d of them sent", mixed_cycles,
+                      mixed_searches_sent, mixed_walks_sent));
+    if (need_counts) begin
+      for (int n = 2; n <= 8; n++)
+        if (located_exact[n] == 0) error($sformatf("no located exact seed of %0d occurrences was checked", n));
+      if (located_variants == 0) error("no located one-mismatch seed of two or more variants was checked");
+    end
+    for (int b = 0; b < 4; b++)
+      if (queues[b].size() != 0 || reserved_records[b].size() != 0)
+        error($sformatf("bank %0d still has %0d lookups queued and %0d records reserved", b, queues[b].size(),
+                        reserved_records[b].size()));
+    if (queue_checks == 0) error("the lookup queues were never followed");
     if (index_error_pulses != index_error_headers)
       error($sformatf("%0d seed_index_error pulses for %0d index error headers", index_error_pulses, index_error_headers));
     if (located_seeds > 0 && located_headers == 0) error("no located seed was checked");
@@ -721,6 +1027,17 @@ module lane_dev_tb;
              reservations, room_low_cycles, credit_full_cycles);
     $display("%0d located headers of %0d located seeds, %0d index errors, %0d walk lookups, %0d samples, %0d aborted walk records",
              located_headers, located_seeds, index_error_headers, walk_lookups, sample_lookups, walk_aborted_records);
+    $display("%0d queue-cycles followed, %0d cycles with search and walk lookups in one queue, %0d and %0d of them sent",
+             queue_checks, mixed_cycles, mixed_searches_sent, mixed_walks_sent);
+    $display("%0d pairs of 26-word first steps at one bank, %0d with 52 or fewer words free, fewest %0d; fewest words free %0d",
+             first_pairs, threshold_pairs, fewest_pair_free, fewest_free);
+    $display("%0d contexts freed, %0d after an abort; %0d walking contexts at the bank reset aborted, %0d freed",
+             releases, releases_after_abort, walkers_aborted, walkers_freed);
+    $display("located exact seeds by positions 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d; located one-mismatch %0d, %0d of 2 or more variants",
+             located_exact[1], located_exact[2], located_exact[3], located_exact[4], located_exact[5], located_exact[6],
+             located_exact[7], located_exact[8], located_mismatch, located_variants);
+    if (credit_hold_at != 0)
+      $display("%0d cycles with walk lookups waiting at all four banks, %0d of them sent", four_bank_cycles, four_bank_sends);
     $display("rate %0d seeds in %0d cycles", headers, last_header_cycle - first_seed_cycle);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane test failed");
