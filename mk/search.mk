@@ -64,7 +64,8 @@ $(SEARCH_CASE_DIR)/done: $(SEARCH_MODEL) tb/search/lane_dev/lane_stimulus.py tb/
 
 # WALK CASES
 # located: a reference with exact patterns of 2 to 9 occurrences and one-mismatch seeds of two to
-# eight variants planted in it. first_steps: seeds whose only lookup at bank 0 is a walk's first
+# eight variants planted in it, one pattern of two occurrences whose first walk takes 7 steps and
+# whose second is marked at its first step, checked in the model's output. first_steps: seeds whose only lookup at bank 0 is a walk's first
 # step of 26 or 24 words, picked from the model's trace of every 20-mer of a reference as a read
 # of its own. The trace is large and is removed once read.
 WALK_CASES := tests/cases/lane/walk_cases.py
@@ -76,6 +77,7 @@ search-walk-cases: $(SEARCH_MODEL) $(WALK_CASES)
 	  --script $(SEARCH_CASE_DIR)/located/script.txt
 	$(SEARCH_MODEL) index --reference $(SEARCH_CASE_DIR)/located/reference.fa --case $(SEARCH_CASE_DIR)/located > /dev/null
 	$(SEARCH_MODEL) search --case $(SEARCH_CASE_DIR)/located --script $(SEARCH_CASE_DIR)/located/script.txt > /dev/null
+	python3 $(WALK_CASES) check --seeds $(SEARCH_CASE_DIR)/located/seeds.txt
 	python3 tb/search/lane_dev/lane_stimulus.py $(SEARCH_CASE_DIR)/located/script.txt \
 	  $(SEARCH_CASE_DIR)/located/expected.txt $(SEARCH_CASE_DIR)/located/seeds.txt
 	$(SEARCH_MODEL) reference --out $(SEARCH_CASE_DIR)/first_steps/reference.fa --bases 80000 --sequences 2 --seed 9 \
@@ -101,17 +103,31 @@ search-cases: $(SEARCH_CASE_DIR)/done
 # RUNS
 # Every case runs with stalls on all handshakes. Further runs go without stalls, with long
 # latency, with one bank so slow that its return queue runs short of room, with banks that pop
-# their links so rarely that the lane runs out of credits, with bank resets of both kinds and
+# their links so rarely that the lane runs out of credits, with bank resets of several kinds and
 # with a core reset in mid-traffic. The locate cases repeat the slow bank, the credits and the
-# core reset, and reset a bank while a walk record is queued at it or streaming from it, while walk
-# records of two contexts are, and while a walk record streams from it cut after its first word.
-# The slow bank run must see search and walk lookups wait in one bank's queue and be sent. The
-# four-bank run must see walk lookups wait at the heads of all four banks' queues in one cycle,
-# each then reserved and sent at its own bank. located must check located exact seeds of 2 to 8
-# occurrences and a located one-mismatch seed of two or more variants. first_steps must see two
-# first steps of 26 words picked at bank 0 in consecutive cycles with 52 words free before the
-# first. Each run must end in its own "N passed, 0 failed" line. With stop_at_failure set, the
-# runs after a failed one are skipped.
+# core reset, and reset a bank at walk records of every kind. Each run must end in its own
+# "N passed, 0 failed" line. With stop_at_failure set, the runs after a failed one are skipped.
+# The walk model's directed cases are runs or checks in runs, named by their number:
+#   1, 2   first_steps: pairs of 26-word first steps at bank 0 on one room flag with 52 words
+#          free, and picks refused at 50 words free
+#   3      14_8_1_abort_row and first_steps_abort: a bank reset at a queued search record of 25
+#          words and at a first step of 26, each freed at its reserved length
+#   4      21_8_1_abort_both: a bank reset at both bound records of one context, freed to a
+#          waiting seed only after both
+#   5      every run: no record but an aborted header while its context is owed a record;
+#          located_slow_bank runs located seeds of 2 to 8 occurrences behind a slow bank
+#   6      located: a seed whose first walk takes 7 steps and whose second is marked at once
+#   7      20_5_1_1_abort_walk_kinds: bank resets at a walk's first step, later step, mark and
+#          sample lookups, each seed aborted with no position record
+#   8      every run: no bank picked twice while another waits; required in the credit runs
+#   9, 12  20_5_1_1_slow_bank and rate_locate_four_banks: walk lookups sent behind the search
+#          lookups ahead of them in one queue; every run fails a walk lookup formed while its
+#          context is owed a record
+#   10     20_5_1_1_crowded: bank 0's credits held until all 16 contexts wait in its queue and a
+#          walk lookup joins behind 15
+#   11     first_steps: one walk lookup a context behind a slow bank; rate_locate_four_banks:
+#          walk lookups held at all four banks' heads are the next four picks, each reserved and
+#          sent at its own bank
 define search_run
 	if [ -z "$$stop_at_failure" ] || [ $$failed -eq 0 ]; then \
 	$(SEARCH_BUILD)/lane_dev/sim +case=$(SEARCH_CASE_DIR)/$(1) +seeds=$(SEARCH_CASE_DIR)/$(1)/seeds.txt $(2) \
@@ -133,10 +149,14 @@ define search_locate_runs
 	$(call search_run,20_5_1_1,+stall=20 +abort=4000 +abort_bank=3 +abort_mode=cut,20_5_1_1_abort_cut) \
 	$(call search_run,21_8_1_1,+stall=20 +reset=4000,21_8_1_1_reset) \
 	$(call search_run,damaged,+stall=20 +index_errors,damaged) \
+	$(call search_run,20_5_1_1,+stall=20 +abort=2000 +abort_bank=2 +abort_mode=walk_kinds +abort_repeat=4,20_5_1_1_abort_walk_kinds) \
+	$(call search_run,20_5_1_1,+stall=0 +slow_bank=0 +slow_latency=600 +hold_bank=0 +hold_at=5000 +hold_for=3000 +crowded,20_5_1_1_crowded) \
 	$(call search_run,located,+stall=30 +located_counts,located) \
+	$(call search_run,located,+stall=0 +slow_bank=0 +slow_latency=600 +located_counts,located_slow_bank) \
 	$(call search_run,first_steps,+stall=0 +latency=60 +slow_bank=0 +slow_latency=600 +first_pairs,first_steps) \
+	$(call search_run,first_steps,+stall=0 +latency=60 +abort=3000 +abort_bank=0 +abort_mode=first26,first_steps_abort) \
 	$(call search_run,rate_locate,+stall=0 +latency=60,rate_locate) \
-	$(call search_run,rate_locate,+stall=0 +credit_hold=5000 +four_banks,rate_locate_four_banks)
+	$(call search_run,rate_locate,+stall=0 +credit_hold=5000 +four_banks +mixed_queues,rate_locate_four_banks)
 endef
 
 search-test: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_CASE_DIR)/done search-bad
@@ -150,6 +170,8 @@ search-test: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_CASE_DIR)/done search-bad
 	$(call search_run,32_8_1,+stall=20 +abort=5000 +abort_bank=2 +abort_mode=cut,32_8_1_abort_cut) \
 	$(call search_run,14_8_1,+stall=0 +abort=8000 +abort_bank=0 +abort_mode=split,14_8_1_abort_split) \
 	$(call search_run,21_8_1,+stall=20 +reset=4000,21_8_1_reset) \
+	$(call search_run,14_8_1,+stall=20 +latency=200 +abort=1000 +abort_wait=200000 +abort_bank=3 +abort_mode=search25,14_8_1_abort_row) \
+	$(call search_run,21_8_1,+stall=20 +abort=3000 +abort_bank=3 +abort_mode=both,21_8_1_abort_both) \
 	$(call search_run,rate,+stall=0 +latency=60,rate) \
 	$(search_locate_runs) \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -62,12 +62,13 @@ module lane_dev_tb;
   int    latency_max = 40;
   int    abort_at = 0;        // cycle of a bank reset, 0 for none
   int    abort_repeat = 1;    // bank resets, each abort_at cycles after the last
+  int    abort_wait = 20000;  // cycles a bank reset may wait for its moment
   int    abort_bank = 1;
   int    corrupt = -1;        // seed whose expected header is altered, to see the check fail
   int    slow_bank = -1;      // a bank that answers every lookup after slow_latency cycles
   int    slow_latency = 400;
   int    pop_stall = -1;      // percent of cycles a bank pops nothing, the stall setting if negative
-  bit    need_index_errors = 0, need_pairs = 0, need_mixed = 0, need_counts = 0;
+  bit    need_index_errors = 0, need_pairs = 0, need_mixed = 0, need_counts = 0, need_crowding = 0;
   int    passed = 0, failed = 0;
   longint cycle = 0;
 
@@ -243,6 +244,7 @@ module lane_dev_tb;
     logic [3:0]  context_id;
     logic [3:0]  owner;            // context of the seed the record serves
     bit          walk;
+    string       kind;             // of a walk record: first, step, mark or sample
     logic [1:0]  target;
     logic [35:0] words [$];
     logic [4:0]  indexes [$];
@@ -327,6 +329,8 @@ module lane_dev_tb;
         record.target     = bank_data[b][41:40];
         record.owner      = record.context_id;
         record.walk       = walk_sent[b].size() != 0 ? walk_sent[b].pop_front() : 0;
+        record.kind       = !record.walk ? "search" : bank_data[b][42] ? "sample" : counts == 16'hFFFF ? "first"
+                            : counts[7:4] == 4'hF ? "mark" : "step";
         record.aborted    = 0;
         for (int s = 0; s < 2; s++)
           if (record.target[s] && hold_back[record.context_id][s]) begin
@@ -393,6 +397,7 @@ module lane_dev_tb;
     bit         first;          // a walk's first step, which reads all sixteen count words
     int         words;
     bit         mixed;          // waited in its queue beside a lookup of the other kind
+    bit         behind;         // a walk lookup that waited behind a search lookup
   } entry_t;
 
   entry_t     queues [4][$];
@@ -400,7 +405,7 @@ module lane_dev_tb;
   longint     last_pick_cycle [4];
   bit         last_pick_first [4];
   int         last_pick_free [4];
-  int         first_pairs = 0, threshold_pairs = 0, fewest_free = 128, fewest_pair_free = 128;
+  int         first_pairs = 0, threshold_pairs = 0, fewest_free = 128, fewest_pair_free = 128, refused_at_fifty = 0;
   entry_t     reserved_records [4][$];             // reserved at each bank and not yet freed, in order
   int         owed [16];                           // lookups planned and records not yet freed
   logic [15:0] busy_before = '0;
@@ -410,6 +415,8 @@ module lane_dev_tb;
   logic [3:0] plan_context;
   bit         plan_pushed = 0, second_pushed = 0, queues_broken = 0;
   int         queue_checks = 0, mixed_cycles = 0, mixed_walks_sent = 0, mixed_searches_sent = 0;
+  int         walks_behind_searches = 0, deepest [4] = '{0, 0, 0, 0}, crowded_walks = 0;
+  int         hold_bank = -1, hold_at = 0, hold_for = 0;     // a bank whose credits are held for a time
 
   function automatic entry_t planned_entry(input logic [3:0] context_id, input bit bound, output int bank);
     entry_t      entry;
@@ -420,6 +427,7 @@ module lane_dev_tb;
     entry.walk       = dut.lookup_plan[context_id].walk;
     entry.first      = entry.walk && !sample && counts == 16'hFFFF;
     entry.mixed      = 0;
+    entry.behind     = 0;
     bank             = bound ? dut.lookup_plan[context_id].row_high[1:0] : dut.lookup_plan[context_id].row_low[1:0];
     entry.words      = sample ? 1 : $countones(counts) + int'(bound ? dut.lookup_plan[context_id].symbols_high
                                                                     : dut.lookup_plan[context_id].symbols_low);
@@ -451,6 +459,7 @@ module lane_dev_tb;
           queue_error($sformatf("sent context %0d target %b, the queue head was context %0d bound %0d", lookup_data[39:36],
                                 target, picked.context_id, picked.bound));
         if (picked.mixed && picked.walk) mixed_walks_sent++;
+        if (picked.behind) walks_behind_searches++;
         if (picked.mixed && !picked.walk) mixed_searches_sent++;
         picked_valid = 0;
       end
@@ -499,12 +508,26 @@ module lane_dev_tb;
                                 b, dut.returns.space[b], int'(dut.returns.space[b]) - free_now[b]));
       end
 
-      // Pushes of the cycle before
+      // Release 1.0's room of 50 words would have let a record of 25 or 26 words be picked here
+      // (case 1 of the walk model).
+      for (int b = 0; b < 4; b++)
+        if ((free_now[b] == 50 || free_now[b] == 51) && !dut.queue_empty[b] && dut.queue_head[b][4:0] >= 25
+            && !dut.returns.room[b])
+          refused_at_fifty++;
+
+      // Pushes of the cycle before. A walk lookup is formed only from its context's last record,
+      // so nothing may be owed to the context then (case 12 of the walk model).
       if (plan_pushed || second_pushed) begin
         automatic int bank;
         automatic entry_t entry = planned_entry(plan_context, second_pushed, bank);
+        if (entry.walk && owed[plan_context] != 0)
+          queue_error($sformatf("context %0d planned a walk lookup while it is owed %0d records", plan_context,
+                                owed[plan_context]));
+        if (bank == hold_bank && queues[bank].size() >= 15 && entry.walk) crowded_walks++;
         queues[bank].push_back(entry);
+        if (queues[bank].size() > deepest[bank]) deepest[bank] = queues[bank].size();
         owed[plan_context]++;
+        if (owed[plan_context] > 2) queue_error($sformatf("context %0d owed %0d records", plan_context, owed[plan_context]));
       end
 
       // A context frees only once every record it is owed has been freed from the return queues.
@@ -531,7 +554,10 @@ module lane_dev_tb;
       // A searching and a walking context waiting at one bank
       for (int b = 0; b < 4; b++) begin
         automatic bit walks = 0, searches = 0;
-        foreach (queues[b][e]) if (queues[b][e].walk) walks = 1; else searches = 1;
+        foreach (queues[b][e]) begin
+          if (queues[b][e].walk && searches) queues[b][e].behind = 1;
+          if (queues[b][e].walk) walks = 1; else searches = 1;
+        end
         if (walks && searches) begin
           mixed_cycles++;
           foreach (queues[b][e]) queues[b][e].mixed = 1;
@@ -565,8 +591,8 @@ module lane_dev_tb;
   longint      last_pick_seen = 0;
 
   always_comb
-    if (credit_hold_at == 0) lookup_credit = link_credit;
-    else                     lookup_credit = credit_give;
+    if (credit_hold_at == 0 && hold_bank < 0) lookup_credit = link_credit;
+    else                                      lookup_credit = credit_give;
 
   function automatic bit walk_at_head(input int b);
     return !dut.queue_empty[b] && !dut.queue_head[b][5] && dut.lookup_plan[dut.queue_head[b][9:6]].walk;
@@ -580,12 +606,12 @@ module lane_dev_tb;
   endfunction
 
   always @(negedge clk)
-    if (!rst_n || credit_hold_at == 0) credit_give = '0;
+    if (!rst_n || (credit_hold_at == 0 && hold_bank < 0)) credit_give = '0;
     else begin
       automatic int walk_heads = 0;
       for (int b = 0; b < 4; b++) walk_heads += int'(walk_at_head(b) && lane_credits(b) == 0);
       if (walk_heads > most_walk_heads) most_walk_heads = walk_heads;
-      if (!credit_hold_done && cycle >= credit_hold_at) begin
+      if (credit_hold_at != 0 && !credit_hold_done && cycle >= credit_hold_at) begin
         if (!credit_holding) credit_hold_from = cycle;
         credit_holding = 1;
         if (walk_heads == 4) begin
@@ -618,6 +644,46 @@ module lane_dev_tb;
         if (longest >= 0) credit_give[longest] = 1;
         last_pick_seen = cycle;
       end
+
+      // One bank's credits held for a time, so every context comes to wait in its queue (case 10
+      // of the walk model)
+      if (hold_bank >= 0 && cycle >= hold_at && cycle < hold_at + hold_for) credit_give[hold_bank] = 0;
+    end
+
+  // PICK
+  // A bank can be picked in a cycle when its queue holds a lookup, its return queue has room and
+  // the lane holds a credit for it. Some bank must then be picked, and while a bank can be picked
+  // and waits, no other bank may be picked twice (case 8 of the walk model).
+  logic [3:0] pickable_now = '0, pickable_last = '0;
+  int         passed_over [4][4];
+  int         contested_picks = 0;
+
+  always @(negedge clk)
+    if (!rst_n) begin
+      pickable_now  = '0;
+      pickable_last = '0;
+    end else begin
+      pickable_last = pickable_now;
+      for (int b = 0; b < 4; b++)
+        pickable_now[b] = !dut.queue_empty[b] && dut.returns.room[b] && lane_credits(b) > 0;
+    end
+
+  always @(posedge clk)
+    if (!rst_n) foreach (passed_over[b, other]) passed_over[b][other] = 0;
+    else if (!queues_broken) begin
+      if (pickable_last != '0 && !dut.returns.reserve_valid)
+        error($sformatf("banks %b could be picked and none was", pickable_last));
+      if (dut.returns.reserve_valid)
+        for (int b = 0; b < 4; b++) begin
+          automatic int picked_bank = dut.returns.reserve_bank;
+          if (b == picked_bank || !pickable_last[b]) foreach (passed_over[b][other]) passed_over[b][other] = 0;
+          else begin
+            contested_picks++;
+            passed_over[b][picked_bank]++;
+            if (passed_over[b][picked_bank] > 1)
+              error($sformatf("bank %0d picked twice while bank %0d waited", picked_bank, b));
+          end
+        end
     end
 
   always @(posedge clk)
@@ -642,6 +708,9 @@ module lane_dev_tb;
         automatic int b = dut.returns.reserve_bank;
         picks_seen[b]++;
         last_pick_seen = cycle;
+        if (held_waiting != '0 && !held_waiting[b])
+          error($sformatf("bank %0d picked before the walk lookups held at banks %b (case 11 of the walk model)", b,
+                          held_waiting));
         if (held_waiting[b]) begin
           if (dut.returns.reserve_words != held_head[b][4:0])
             error($sformatf("bank %0d reserved %0d words, its held walk lookup needs %0d", b, dut.returns.reserve_words,
@@ -734,10 +803,43 @@ module lane_dev_tb;
     return count;
   endfunction
 
+  // A record of the given kind and length queued at the bank, not yet streaming
+  function automatic bit queued_record(input string kind, input int words);
+    foreach (bank_pending[abort_bank][r])
+      if (bank_pending[abort_bank][r].kind == kind && bank_pending[abort_bank][r].words.size() == words) return 1;
+    return 0;
+  endfunction
+
+  // A context with both bounds' records queued at the bank or streaming from it
+  function automatic bit both_bounds(input int c);
+    logic [1:0] targets = '0;
+    foreach (bank_pending[abort_bank][r])
+      if (bank_pending[abort_bank][r].context_id == 4'(c)) targets |= bank_pending[abort_bank][r].target;
+    if (streaming[abort_bank] && stream[abort_bank].context_id == 4'(c)) targets |= stream[abort_bank].target;
+    return targets == 2'b11 && outstanding[c][0] != 0 && outstanding[c][1] != 0
+           && outstanding_bank[c][0] == abort_bank && outstanding_bank[c][1] == abort_bank;
+  endfunction
+
+  // A walk record of the given kind queued at the bank or streaming from it
+  function automatic bit walk_record(input string kind);
+    foreach (bank_pending[abort_bank][r]) if (bank_pending[abort_bank][r].kind == kind) return 1;
+    return streaming[abort_bank] && stream[abort_bank].kind == kind;
+  endfunction
+
+  string walk_kinds [4] = '{"first", "step", "mark", "sample"};
+  int    episode = 0;
+
   function automatic bit abort_moment();
     bit owners [16];
     if (abort_mode == "walks") return walk_owners(owners) >= 2;
     if (abort_mode == "walk") return walk_owners(owners) >= 1;
+    if (abort_mode == "walk_kinds") return walk_record(walk_kinds[episode % 4]);
+    if (abort_mode == "search25") return queued_record("search", 25);
+    if (abort_mode == "first26") return queued_record("first", 26);
+    if (abort_mode == "both") begin
+      for (int c = 0; c < 16; c++) if (both_bounds(c)) return 1;
+      return 0;
+    end
     if (abort_mode == "walk_cut")
       return streaming[abort_bank] && stream[abort_bank].walk && stream_word[abort_bank] == 1
              && stream[abort_bank].words.size() >= 24;
@@ -749,8 +851,20 @@ module lane_dev_tb;
     return 0;
   endfunction
 
-  // A walking context hit by the reset must see its aborted flag before it frees.
-  bit walker_aborted [16];
+  // A walking context hit by the reset must see its aborted flag before it frees. A context with
+  // both bounds at the bank frees only after both aborted records (case 4 of the walk model), and
+  // a seed should then be waiting to take it.
+  bit walker_aborted [16], both_contexts [16];
+  int walk_kinds_aborted [4] = '{0, 0, 0, 0}, long_aborted = 0, both_freed = 0, both_reused = 0;
+
+  always @(posedge clk)
+    if (rst_n)
+      for (int c = 0; c < 16; c++)
+        if (both_contexts[c] && !dut.busy[c]) begin
+          both_freed++;
+          if (seed_valid) both_reused++;
+          both_contexts[c] = 0;
+        end
 
   always @(posedge clk)
     if (rst_n)
@@ -774,7 +888,7 @@ module lane_dev_tb;
       bit  walkers [16];
       repeat (abort_at) @(posedge clk);
       @(negedge clk);
-      while (!abort_moment() && waited < 20000) begin
+      while (!abort_moment() && waited < abort_wait) begin
         @(negedge clk);
         waited++;
       end
@@ -787,6 +901,18 @@ module lane_dev_tb;
           walker_aborted[c] = 0;
         end
       end
+      if (abort_mode == "walk_kinds" && walk_record(walk_kinds[episode % 4])) begin
+        walk_kinds_aborted[episode % 4]++;
+        $display("cycle %0d: bank %0d reset with a walk %s record at it", cycle, abort_bank, walk_kinds[episode % 4]);
+      end
+      if (abort_mode == "search25" && queued_record("search", 25)) long_aborted++;
+      if (abort_mode == "first26" && queued_record("first", 26)) long_aborted++;
+      for (int c = 0; c < 16; c++)
+        if (abort_mode == "both" && both_bounds(c)) begin
+          both_contexts[c] = 1;
+          $display("cycle %0d: bank %0d reset with both bounds of context %0d at it", cycle, abort_bank, c);
+        end
+      episode++;
       for (int c = 0; c < 16; c++)
         if (split_context(c)) begin
           split_contexts++;
@@ -883,7 +1009,28 @@ module lane_dev_tb;
 
   always @(negedge clk) rec_ready = rst_n && $urandom_range(99) >= stall;
 
+  // Each record leaves the step engine when rec_valid rises, from the engine's context and state of
+  // the cycle before. Only an aborted header may leave while its context is still owed a record,
+  // and an aborted seed must have written no position record (cases 5 and 7 of the walk model).
+  bit          record_position, slot_position [2048];
+  logic [3:0]  record_context, context_before;
+  bit          rec_valid_before = 0, position_before, abort_before;
+  int          owed_headers = 0, records_judged = 0;
+
   always @(posedge clk) begin
+    if (rst_n && rec_valid && !rec_valid_before) begin
+      record_context  = context_before;
+      record_position = position_before;
+      records_judged++;
+      if (!abort_before && owed[record_context] != 0)
+        error($sformatf("context %0d wrote a record while it is owed %0d records", record_context, owed[record_context]));
+      if (abort_before && owed[record_context] != 0) owed_headers++;
+    end
+    rec_valid_before = rec_valid;
+    context_before   = dut.context_id;
+    position_before  = dut.engine == dut.ENGINE_POSITION_WRITE;
+    abort_before     = dut.engine == dut.ENGINE_ABORT;
+
     if (seed_done) done_pulses++;
     if (seed_aborted) aborted_pulses++;
     if (seed_index_error) index_error_pulses++;
@@ -892,8 +1039,9 @@ module lane_dev_tb;
       if (owner < 0) error($sformatf("record to free slot %0d", rec_slot));
       else if (rec_tag != 6'(owner % 64)) error($sformatf("seed %0d written with tag %0d", owner, rec_tag));
       else if (!rec_done) begin
-        slot_data[rec_slot]    = rec_data;
-        slot_written[rec_slot] = 1;
+        slot_data[rec_slot]     = rec_data;
+        slot_written[rec_slot]  = 1;
+        slot_position[rec_slot] = record_position;
       end else if (rec_slot != 11'(seeds[owner].slot)) error($sformatf("seed %0d header in slot %0d", owner, rec_slot));
       else begin
         automatic seed_t seed = seeds[owner];
@@ -904,6 +1052,11 @@ module lane_dev_tb;
         if (rec_data[66:64] == STATUS_ABORTED) begin
           aborted_headers++;
           if (abort_at == 0) good = 0;
+          for (int k = 1; k < seed.budget; k++)
+            if (slot_written[(seed.slot + k) % 2048] && slot_position[(seed.slot + k) % 2048]) begin
+              good = 0;
+              $display("ERROR seed %0d: aborted with a position record in slot %0d", owner, (seed.slot + k) % 2048);
+            end
           if (rec_data !== header_record('0, '0, 8'(seed.index), 8'(seed.read), STATUS_ABORTED, 3'd0)) good = 0;
           if (!good) $display("ERROR seed %0d: header %018h, expected %018h", owner, rec_data, expected);
         end else begin
@@ -948,6 +1101,7 @@ module lane_dev_tb;
     void'($value$plusargs("abort=%d", abort_at));
     void'($value$plusargs("abort_bank=%d", abort_bank));
     void'($value$plusargs("abort_repeat=%d", abort_repeat));
+    void'($value$plusargs("abort_wait=%d", abort_wait));
     void'($value$plusargs("corrupt=%d", corrupt));
     void'($value$plusargs("abort_mode=%s", abort_mode));
     void'($value$plusargs("reset=%d", reset_at));
@@ -959,6 +1113,10 @@ module lane_dev_tb;
     need_pairs         = $test$plusargs("first_pairs");
     need_mixed         = $test$plusargs("mixed_queues");
     need_counts        = $test$plusargs("located_counts");
+    need_crowding      = $test$plusargs("crowded");
+    void'($value$plusargs("hold_bank=%d", hold_bank));
+    void'($value$plusargs("hold_at=%d", hold_at));
+    void'($value$plusargs("hold_for=%d", hold_for));
     void'($value$plusargs("credit_hold=%d", credit_hold_at));
     load_index();
     load_seeds();
@@ -991,6 +1149,20 @@ module lane_dev_tb;
     if (abort_at > 0 && abort_mode == "walks" && walkers_freed < 2) error("the bank reset aborted walks of fewer than two contexts");
     if (abort_at > 0 && abort_mode == "walk_cut" && cut_records == 0) error("the bank reset cut no walk record");
     foreach (reset_walkers[c]) if (reset_walkers[c]) error($sformatf("context %0d walking at the bank reset never freed", c));
+    if (abort_at > 0 && abort_mode == "walk_kinds")
+      foreach (walk_kinds[k])
+        if (walk_kinds_aborted[k] == 0) error($sformatf("no bank reset with a walk %s record at the bank", walk_kinds[k]));
+    if (abort_at > 0 && (abort_mode == "search25" || abort_mode == "first26") && long_aborted == 0)
+      error($sformatf("no %s record at the bank reset", abort_mode));
+    if (abort_at > 0 && abort_mode == "both" && (both_freed == 0 || both_reused == 0))
+      error($sformatf("%0d contexts with both bounds at the reset bank freed, %0d with a seed waiting", both_freed, both_reused));
+    for (int b = 0; b < 4; b++)
+      if (dut.returns.space[b] != 128) error($sformatf("bank %0d ends with %0d words unreserved", b, dut.returns.space[b]));
+    if (need_crowding && (deepest[hold_bank] < 16 || crowded_walks == 0))
+      error($sformatf("bank %0d queue held %0d lookups at most, %0d walk lookups joined it at 15 or more", hold_bank,
+                      deepest[hold_bank], crowded_walks));
+    if (pop_stall >= 50 && contested_picks == 0) error("no pick was made while another bank waited, so the round robin went unchecked");
+    if (need_pairs && refused_at_fifty == 0) error("no pick was refused at 50 or 51 words free");
     if (need_four_banks && four_bank_cycles == 0)
       error($sformatf("no cycle with walk lookups waiting at all four banks (%0d at most)", most_walk_heads));
     if (need_four_banks && four_bank_sends != 4)
@@ -998,9 +1170,9 @@ module lane_dev_tb;
     if (need_pairs && threshold_pairs == 0)
       error($sformatf("no two first steps of 26 words picked at one bank in consecutive cycles with 52 words free (%0d pairs, fewest %0d free)",
                       first_pairs, fewest_pair_free));
-    if (need_mixed && (mixed_cycles == 0 || mixed_walks_sent == 0 || mixed_searches_sent == 0))
-      error($sformatf("%0d cycles with search and walk lookups in one queue, %0d and %0d of them sent", mixed_cycles,
-                      mixed_searches_sent, mixed_walks_sent));
+    if (need_mixed && (mixed_cycles == 0 || mixed_walks_sent == 0 || mixed_searches_sent == 0 || walks_behind_searches == 0))
+      error($sformatf("%0d cycles with search and walk lookups in one queue, %0d and %0d of them sent, %0d walks behind a search",
+                      mixed_cycles, mixed_searches_sent, mixed_walks_sent, walks_behind_searches));
     if (need_counts) begin
       for (int n = 2; n <= 8; n++)
         if (located_exact[n] == 0) error($sformatf("no located exact seed of %0d occurrences was checked", n));
@@ -1033,6 +1205,13 @@ module lane_dev_tb;
              first_pairs, threshold_pairs, fewest_pair_free, fewest_free);
     $display("%0d contexts freed, %0d after an abort; %0d walking contexts at the bank reset aborted, %0d freed",
              releases, releases_after_abort, walkers_aborted, walkers_freed);
+    $display("%0d picks with another bank waiting; %0d records judged by their context, %0d aborted headers while owed a record",
+             contested_picks, records_judged, owed_headers);
+    $display("%0d walk lookups sent behind a search lookup of their queue; deepest queues %0d %0d %0d %0d, %0d walk lookups joined a held queue of 15",
+             walks_behind_searches, deepest[0], deepest[1], deepest[2], deepest[3], crowded_walks);
+    $display("%0d cycles with 50 or 51 words free and a long record waiting; bank resets at walk first, step, mark and sample records %0d %0d %0d %0d; %0d long records aborted; %0d contexts with both bounds aborted freed, %0d to a waiting seed",
+             refused_at_fifty, walk_kinds_aborted[0], walk_kinds_aborted[1], walk_kinds_aborted[2], walk_kinds_aborted[3],
+             long_aborted, both_freed, both_reused);
     $display("located exact seeds by positions 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d; located one-mismatch %0d, %0d of 2 or more variants",
              located_exact[1], located_exact[2], located_exact[3], located_exact[4], located_exact[5], located_exact[6],
              located_exact[7], located_exact[8], located_mismatch, located_variants);

@@ -57,6 +57,7 @@ class Planted:
         self.exact = []
         self.mismatch = []
         self.sequences = []
+        self.walks = None       # the two-occurrence pattern whose walks take 7 steps and none
 
     def bases(self, count):
         return "".join(self.random.choice("ACGT") for _ in range(count))
@@ -87,6 +88,20 @@ class Planted:
                 pieces += [kmer, self.bases(self.random.randint(40, 90))]
             pieces.append(self.bases(3000))
             self.sequences.append("".join(pieces))
+
+        # The first sequence starts at text position 0. One copy of the walked pattern is placed at
+        # a position of 7 mod 16 and followed by A, so it is the interval's low bound and walks 7
+        # steps back to a sample. The other is placed at a multiple of 16 and followed by T, so
+        # its first step is marked.
+        kmer = self.fresh()
+        text = self.sequences[0]
+        first = len(text) + (7 - len(text)) % 16 + 160
+        second = first + 9 + 160
+        text += self.bases(first - len(text)) + kmer + "A"
+        text += self.bases(second - len(text)) + kmer + "T" + self.bases(500)
+        self.sequences[0] = text
+        self.exact.append((kmer, 2))
+        self.walks = (kmer, first, second)
 
     def check(self):
         counts = defaultdict(int)
@@ -142,6 +157,21 @@ def planted(args):
     reference.random.shuffle(second)
     write_script(args.script, SETTINGS + ["budget 5", "locate 1"] + batches(first, 40)
                  + ["budget 8"] + batches(second, 40))
+
+
+# The model's seeds.txt must show the two walks of the walked pattern: rank 0 at the first copy
+# after 7 steps, then rank 1 at the second after none.
+def check(args):
+    reference = Planted(args.seed)
+    reference.build()
+    _, first, second = reference.walks
+    expected = [f"position 0 {first} 7", f"position 1 {second} 0"]
+    with open(args.seeds) as handle:
+        lines = [line.strip() for line in handle]
+    found = sum(lines[i:i + 2] == expected for i in range(len(lines) - 1))
+    if found == 0:
+        sys.exit(f"walk_cases: no seed in {args.seeds} walks {first} in 7 steps and then {second} in none")
+    print(f"{found} seeds walk text position {first} in 7 steps and then {second} in none")
 
 
 # FIRST STEPS AT ONE BANK
@@ -210,6 +240,10 @@ def main():
     command.add_argument("--script", required=True)
     command.add_argument("--seed", type=int, default=41)
     command.set_defaults(run=planted)
+    command = commands.add_parser("check")
+    command.add_argument("--seeds", required=True)
+    command.add_argument("--seed", type=int, default=41)
+    command.set_defaults(run=check)
     command = commands.add_parser("candidates")
     command.add_argument("--reference", required=True)
     command.add_argument("--out", required=True)
