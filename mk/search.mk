@@ -312,7 +312,9 @@ search-ooc: $(SEARCH_BUILD)/ooc/search_lane.json
 
 # LANE RETURN QUEUES
 # The second run sends a word into a queue with nothing reserved, and passes only when the
-# queues' own assertion reports it.
+# queues' own assertion reports it. The third runs the queues with release 1.0's room of 50
+# words, and passes only when the testbench finds the queue over-reserved by the two first walk
+# steps on one room flag.
 LANE_RETURNS_BUILD := $(SEARCH_BUILD)/lane_returns
 
 .PHONY: lane-returns-test
@@ -322,7 +324,12 @@ $(LANE_RETURNS_BUILD)/sim: rtl/search/lane_fifo.sv rtl/search/lane_returns.sv tb
 	$(SEARCH_VERILATOR) --assert $(abspath $^) --top-module lane_returns_tb -o sim -Mdir $(abspath $(@D)) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-lane-returns-test: $(LANE_RETURNS_BUILD)/sim
+$(LANE_RETURNS_BUILD)/room50/sim: rtl/search/lane_fifo.sv rtl/search/lane_returns.sv tb/search/lane_returns_tb.sv
+	mkdir -p $(@D)
+	$(SEARCH_VERILATOR) --assert -GROOM_WORDS=50 $(abspath $^) --top-module lane_returns_tb -o sim \
+	  -Mdir $(abspath $(@D)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+lane-returns-test: $(LANE_RETURNS_BUILD)/sim $(LANE_RETURNS_BUILD)/room50/sim
 	@passed=0; failed=0; \
 	$(LANE_RETURNS_BUILD)/sim +verilator+quiet > $(LANE_RETURNS_BUILD)/run.log 2>&1; status=$$?; \
 	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(LANE_RETURNS_BUILD)/run.log | tail -1); \
@@ -334,4 +341,8 @@ lane-returns-test: $(LANE_RETURNS_BUILD)/sim
 	if grep -qE '%(Error|Fatal): .*lane_returns\.sv' $(LANE_RETURNS_BUILD)/stray.log; then \
 	  passed=$$((passed + 1)); echo "lane returns stray word: $$(grep -m1 -E '%(Error|Fatal): .*lane_returns\.sv' $(LANE_RETURNS_BUILD)/stray.log)"; \
 	else failed=$$((failed + 1)); echo "lane returns stray word: FAILED, no assertion in $(LANE_RETURNS_BUILD)/stray.log"; fi; \
+	$(LANE_RETURNS_BUILD)/room50/sim +verilator+error+limit+1000 +verilator+quiet > $(LANE_RETURNS_BUILD)/room50.log 2>&1; \
+	if grep -q 'FAIL.*threshold: two first steps on one room flag left 130' $(LANE_RETURNS_BUILD)/room50.log; then \
+	  passed=$$((passed + 1)); echo "lane returns room of 50: $$(grep -m1 'threshold: two first steps' $(LANE_RETURNS_BUILD)/room50.log)"; \
+	else failed=$$((failed + 1)); echo "lane returns room of 50: FAILED, no over-reserved queue in $(LANE_RETURNS_BUILD)/room50.log"; fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,8 +1,9 @@
 // Lane return queues testbench: reservations by room, records from four banks, merge order.
-module lane_returns_tb;
+module lane_returns_tb #(
+  parameter int ROOM_WORDS = 52
+);
   localparam int QUEUE_WORDS = 128;
-  localparam int ROOM_WORDS  = 50;
-  localparam int MAX_WORDS   = 25;
+  localparam int MAX_WORDS   = 26;
   localparam int GRACE       = 4;              // cycles a whole record may wait before round robin is judged
   localparam int ROOM_LAG    = 3;              // cycles after a free before room must show it
   localparam int STARVED     = 4 * (MAX_WORDS + 1) + 16;
@@ -326,6 +327,22 @@ module lane_returns_tb;
     repeat (5) @(negedge clk);
   endtask
 
+  // One reservation picked by hand once the bank has room
+  // One reservation picked by hand once the bank has room. The pick is made just after a falling
+  // edge, so the pick stage reserves it at the next one.
+  task automatic reserve_once(input int bank, input int words);
+    @(negedge clk);
+    #1;
+    while (!room[bank]) begin
+      @(negedge clk);
+      #1;
+    end
+    pick_bank    = bank;
+    pick_words   = words;
+    pick_pending = 1'b1;
+    repeat (3) @(negedge clk);
+  endtask
+
   task automatic reset_engine(input int length);
     rst_n = 1'b0;
     assert_cycle = cycle;
@@ -367,6 +384,40 @@ module lane_returns_tb;
       $display("%0d passed, %0d failed", passed, failed);
       $fatal(1);
     end
+
+    // Two first walk steps of 26 words reserved at one bank in consecutive cycles on one room
+    // flag, with exactly ROOM_WORDS free before the first. Bank 1 holds its records back until
+    // both are reserved. The queue must end exactly full, never beyond.
+    pick_chance = 0;
+    deliver_chance[1] = 0;
+    latency_min = 0;
+    latency_max = 0;
+    words_before = QUEUE_WORDS - ROOM_WORDS;
+    while (words_before > 0) begin
+      reserve_once(1, words_before > MAX_WORDS ? MAX_WORDS : words_before);
+      words_before -= words_before > MAX_WORDS ? MAX_WORDS : words_before;
+    end
+    repeat (3) @(negedge clk);
+    #1;
+    check(room[1] && reserved[1] == QUEUE_WORDS - ROOM_WORDS,
+          $sformatf("threshold: room %b with %0d words reserved at bank 1", room, reserved[1]));
+    pick_bank    = 1;
+    pick_words   = MAX_WORDS;
+    pick_pending = 1'b1;
+    @(negedge clk);
+    #1;
+    check(room[1], "threshold: room of bank 1 low for the second pick on its flag");
+    pick_bank    = 1;
+    pick_words   = MAX_WORDS;
+    pick_pending = 1'b1;
+    repeat (2) @(negedge clk);
+    check(reserved[1] <= QUEUE_WORDS && violations["overfull"] == 0,
+          $sformatf("threshold: two first steps on one room flag left %0d words reserved in %0d", reserved[1],
+                    QUEUE_WORDS));
+    $display("two %0d-word reservations on one room flag with %0d words free: %0d of %0d words reserved", MAX_WORDS,
+             ROOM_WORDS, reserved[1], QUEUE_WORDS);
+    drain(500);
+    check(idle && reserved[1] == 0, "threshold: not idle after the release");
 
     // a one-word aborted record frees its whole reservation
     abort_chance = 100;
