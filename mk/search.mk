@@ -119,7 +119,8 @@ search-cases: $(SEARCH_CASE_DIR)/done
 #   6      located: a seed whose first walk takes 7 steps and whose second is marked at once
 #   7      20_5_1_1_abort_walk_kinds: bank resets at a walk's first step, later step, mark and
 #          sample lookups, each seed aborted with no position record
-#   8      every run: no bank picked twice while another waits; required in the credit runs
+#   8      every run: no bank picked twice while another waits; required in the credit and slow
+#          bank runs
 #   9, 12  20_5_1_1_slow_bank and rate_locate_four_banks: walk lookups sent behind the search
 #          lookups ahead of them in one queue; every run fails a walk lookup formed while its
 #          context is owed a record

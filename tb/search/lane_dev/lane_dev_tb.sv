@@ -1018,7 +1018,7 @@ module lane_dev_tb;
   int          owed_headers = 0, records_judged = 0;
 
   always @(posedge clk) begin
-    if (rst_n && rec_valid && !rec_valid_before) begin
+    if (rst_n && rec_valid && !rec_valid_before && !queues_broken) begin
       record_context  = context_before;
       record_position = position_before;
       records_judged++;
@@ -1161,7 +1161,8 @@ module lane_dev_tb;
     if (need_crowding && (deepest[hold_bank] < 16 || crowded_walks == 0))
       error($sformatf("bank %0d queue held %0d lookups at most, %0d walk lookups joined it at 15 or more", hold_bank,
                       deepest[hold_bank], crowded_walks));
-    if (pop_stall >= 50 && contested_picks == 0) error("no pick was made while another bank waited, so the round robin went unchecked");
+    if ((pop_stall >= 50 || slow_bank >= 0) && contested_picks == 0)
+      error("no pick was made while another bank waited, so the round robin went unchecked");
     if (need_pairs && refused_at_fifty == 0) error("no pick was refused at 50 or 51 words free");
     if (need_four_banks && four_bank_cycles == 0)
       error($sformatf("no cycle with walk lookups waiting at all four banks (%0d at most)", most_walk_heads));
