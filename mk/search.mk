@@ -242,7 +242,7 @@ $(SEARCH_BUILD)/steps_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search
 
 $(SEARCH_BUILD)/late_mutant/search_lane.sv: rtl/search/search_lane.sv mk/search.mk
 	mkdir -p $(@D)
-	sed 's/interval_done <= work.sub_position + 5.d1 == 5.(child_out.hi\[3:0\]);/interval_done <= work.sub_position == 5'"'"'(child_out.hi[3:0]);/' \
+	sed 's/interval_done <= work.sub_position + 5.d1 == 5.(child_held.hi\[3:0\]);/interval_done <= work.sub_position == 5'"'"'(child_held.hi[3:0]);/' \
 	  $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@

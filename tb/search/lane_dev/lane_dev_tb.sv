@@ -412,8 +412,9 @@ module lane_dev_tb;
   int         releases = 0, releases_after_abort = 0;
   entry_t     picked;
   bit         picked_valid = 0;
-  logic [3:0] plan_context;
+  logic [3:0] plan_context, planned_context;
   bit         plan_pushed = 0, second_pushed = 0, queues_broken = 0;
+  bit         planned = 0, planned_second = 0;
   int         queue_checks = 0, mixed_cycles = 0, mixed_walks_sent = 0, mixed_searches_sent = 0;
   int         walks_behind_searches = 0, deepest [4] = '{0, 0, 0, 0}, crowded_walks = 0;
   int         hold_bank = -1, hold_at = 0, hold_for = 0;     // a bank whose credits are held for a time
@@ -448,8 +449,10 @@ module lane_dev_tb;
       free_now        = '{128, 128, 128, 128};
       last_pick_cycle = '{-10, -10, -10, -10};
       picked_valid  = 0;
-      plan_pushed   = 0;
-      second_pushed = 0;
+      plan_pushed    = 0;
+      second_pushed  = 0;
+      planned        = 0;
+      planned_second = 0;
     end else if (!queues_broken) begin
       // Send of the lookup reserved in the cycle before
       if (picked_valid) begin
@@ -515,7 +518,8 @@ module lane_dev_tb;
             && !dut.returns.room[b])
           refused_at_fifty++;
 
-      // Pushes of the cycle before. A walk lookup is formed only from its context's last record,
+      // Pushes of the lookups planned two cycles before, since the lane registers each queue entry
+      // before it writes it. A walk lookup is formed only from its context's last record,
       // so nothing may be owed to the context then (case 12 of the walk model).
       if (plan_pushed || second_pushed) begin
         automatic int bank;
@@ -564,10 +568,13 @@ module lane_dev_tb;
         end
       end
 
-      // Pushes of this cycle
-      plan_pushed   = dut.engine == dut.ENGINE_PLAN;
-      second_pushed = dut.engine == dut.ENGINE_SECOND;
-      if (plan_pushed) plan_context = dut.context_id;
+      // Lookups planned in this cycle, pushed in the next
+      plan_pushed    = planned;
+      second_pushed  = planned_second;
+      plan_context   = planned_context;
+      planned        = dut.engine == dut.ENGINE_PLAN;
+      planned_second = dut.engine == dut.ENGINE_SECOND;
+      if (planned) planned_context = dut.context_id;
     end
 
   // CREDIT HOLD
