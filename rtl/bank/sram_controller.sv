@@ -91,7 +91,10 @@ module sram_controller
   logic waiting_valid, advance;
 
   assign read_go  = current_valid && credit_ok && !reset_pending && (!last_write || issue_gap);
-  assign write_go = issue_rst_n && !current_valid && !waiting_valid && !request_valid && write_valid &&
+  // A write waits for the lookups already taken from the crossing but not for one still in it, so
+  // the lookup crossing's compare stays off the write crossing's pop. Lookups and load writes
+  // never meet, since each runs in its own mode and a mode change waits for the other to drain.
+  assign write_go = issue_rst_n && !current_valid && !waiting_valid && write_valid &&
                     !reset_pending && (last_write || issue_gap);
 
   assign write_ready = write_go;
