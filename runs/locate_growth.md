@@ -330,3 +330,179 @@ Report lines (nextpnr before packing):
 The rank unit figures in this part table (887 and 819) are those recorded above, since
 `rank_unit.sv` has not changed since b1fd0be. The part runs were packed only, not placed, so they
 give no timing. The copies with their switches were not run through the lane's testbenches.
+
+## Revision 5 lane
+
+In revision 5 (commit 4d1f76e) a context walks its own seed's occurrences on its low bound's
+lookups and the step engine's stages, with no walk slots. We measured it with the rules of
+release 1.0 (`make search-ooc`, `synth_ecp5 -nowidelut`, nextpnr out of context at 133 MHz). The
+rank units have not changed since 62b2bef, and their pack-only runs repeated here give the recorded
+887 (`WALK` set) and 810 (`WALK` clear). The collector's RTL has not changed since a752ff9, so its
+row is the one recorded for revision 4 and was not run again.
+
+| Unit | Limit LUT4 | LUT4 | logic | carry | RAM + RAMW | EBR (limit) | Fmax alone (MHz) |
+|---|---|---|---|---|---|---|---|
+| search lane with both rank units and return queues | 7,410 | 7,552 | 5,120 | 1,130 | 1,302 | 18 (18) | 135.12 |
+| low rank unit (`WALK` set) | 900 | 887 | 629 | 258 | 0 | 0 | 228.68 |
+| high rank unit (`WALK` clear) | 900 | 810 | 552 | 258 | 0 | 0 | 256.34 |
+| lane's own logic (lane less both rank units) | 5,608 | 5,855 | 3,939 | 614 | 1,302 | 18 (18) | |
+| collector (a752ff9) | 2,851 | 2,821 | 1,745 | 404 | 672 | 24 (26) | 161.7 |
+
+The own logic's split is found by subtraction, and the units' own runs map with wide LUTs while
+the lane maps without them, so that split is approximate. The lane is 142 LUT4 over its limit and
+its own logic 247 over, 756 above release 1.0's 5,099 against an allowance of 509. The rank units,
+the collector and every block RAM count are within their limits, and the lane's EBR count is at
+its limit.
+
+The rule runs nextpnr without `--seed` and gives 135.12 MHz. The same netlist placed with
+`--seed 1` to `--seed 4` gave 136.65, 147.54, 137.08 and 143.02 MHz, so nextpnr 0.11.1's default
+is not seed 1. Every run passes 133 MHz. The Fmax of the rank units and the collector are those
+recorded above.
+
+| Structure | Commit | Lane LUT4 | Own logic | EBR | Fmax alone (MHz) |
+|---|---|---|---|---|---|
+| release 1.0 | b42148a | 6,737 | 5,099 | 17 | 132.01 |
+| release 1.1, walk slots in registers, 64-entry lookup queues | 80c762d | 8,616 | 6,910 | 18 | 135.50 (131.37 for b1fd0be on this machine) |
+| revision 4, walk slots in LUT RAM with walk heads | 1d8ca38 | 8,298 | 6,601 | 18 | 139.74, then 134.79, 134.21 and 132.75 on seeds 2 to 4 |
+| revision 5, walks on the contexts | 4d1f76e | 7,552 | 5,855 | 18 | 135.12, then 136.65, 147.54, 137.08 and 143.02 on seeds 1 to 4 |
+| limit | | 7,410 | 5,608 | 18 | 133 |
+
+Revision 5 is 746 LUT4 smaller than revision 4 and 1,064 smaller than release 1.1. Its own logic
+grew by 756 where release 1.1's grew by 1,811 and revision 4's by 1,502.
+
+### Parts of the revision 5 lane
+
+We repeated the part method of the sections above on a copy of the revision 5 `search_lane.sv`
+with `ifdef` switches, kept outside the repository. Each part was cut at its boundary, with its
+outputs taken from a spare 1,024-bit input port and its inputs sent to a spare output port, every
+range eight bits wider than needed. A constant or another form was used where that removes the
+part and nothing else:
+
+- The rank unit's walk terms were removed with `WALK(0)`, and the variant store with its write
+  enable and entry choice held at zero.
+- The return queue row uses release 1.0's `lane_returns.sv` and drops the lane's per-bank
+  `pick_space` registers.
+- The timing registers row puts back release 1.0's forms: the child store's output used straight
+  from its register, the step's last result pushed in its own cycle and the lookup queue entry
+  written from the plan registers.
+- The engine states row needs every other switch set, so it was measured in sequence only. It
+  takes the engine back to four bits and 16 states, the finish to two bits, `walking` to zero and
+  removes `occurrences` from the search store.
+
+Unchanged, the lane measures 7,552 LUT4 with `--pack-only`, and release 1.0's lane measures
+6,737. The copy with no switch set measures 7,573 (7,555 with the spare ports moved to the front),
+so the growth on the copy is 836 (818). The sequence ends at 6,772 (6,755) with every part removed,
+35 (18) above release 1.0. The sequence was built twice, the second time on the reordered copy,
+and so was each part alone. Shares are of 836 and rounded. RAM is nextpnr's RAM and RAMW together.
+The two builds differ by up to 23 LUT4 in sequence and up to 49 alone (the lookup forming), so
+differences of about 30 are noise, as before.
+
+| Part | In sequence, LUT4 (logic/carry/RAM) | Sequence, reordered | Alone, two builds | Share |
+|---|---|---|---|---|
+| walk judgement (mark and code registered at the load, judge, marks adder, small operand into the stage adder, walk item choice) | 33 (25/8/0) | 2 | 33, 2 | 3.9% |
+| walk lookup forming (offset table, count mask, count and symbol words by kind, sample row choice, plan walk and sample bits, rank plan's walk fields) | 196 (182/8/6) | 209 | 220, 171 | 23.4% |
+| rank store's walk fields (slot 6 and slot 5 write choice, walk bit through the in-flight queue) | -1 (5/-6/0) | 11 | 64, 26 | -0.1% |
+| walk engine states (occurrence cursor adder, interval end, exact seed's variant entry, field updates of a walk) | 97 (53/44/0) | 102 | 102, 80 | 11.6% |
+| position store and located finish (position writes, read-out, position records, located and index-error headers, span and locate decision) | 247 (241/6/0), 1 EBR | 239 | 236, 217 | 29.5% |
+| variant store (entries 56 to 63, read address, occurrence sum) | 52 (52/0/0) | 29 | 61, 51 | 6.2% |
+| take side (walk fields to the rank unit, mark mask) | -10 (-10/0/0) | 19 | 19, -27 | -1.2% |
+| low rank unit's walk terms, mapped inside the lane (`WALK(0)`) | 96 (96/0/0) | 82 | 71, 78 | 11.5% |
+| return queue stage (registered output, `reserve_space`, 52 words of room) | 38 (38/0/0) | 54 | 68, 53 | 4.5% |
+| timing registers of revision 5 (child store output held, step-done push, lookup queue entry) | 30 (30/0/0) | 27 | -18, -44 | 3.6% |
+| locate bit in the seed store and `work_locate` | 22 (22/0/0) | 9 | -16, -25 | 2.6% |
+| engine states and the rest (five-bit engine, nine walk and position states, three-bit finish, `occurrences`, index-error output) | 1 (1/-6/6) | 17 | not built | 0.1% |
+| remainder against release 1.0 | 35 (71/-36/0) | 18 | | 4.2% |
+| total | 836 (806/18/12) | 818 | | 100% |
+
+Two of the larger parts were split further on a second copy (7,567 and 7,563 LUT4 unchanged),
+each piece removed alone:
+
+| Piece | Alone, two builds |
+|---|---|
+| span and locate decision | 7, 27 |
+| position store, read-out and record assembly | 91, 104, and 1 EBR |
+| located and index-error headers | 73, 78 |
+| the located exact header's swapped bounds alone (header written in the exact header's order, output changed) | 38, 44 |
+| offset table with the walk's count mask, count words and symbol words | 145, 170 |
+
+Less the rank unit's walk terms, the lane's own logic grew by 740 on the copy (736 reordered),
+against 756 on the committed run. The walk's own logic on the search path (judgement, lookup
+forming and walk engine states) comes to 326, where case WS-1 of the design review needed 74. The
+judgement itself is small, with the small operand joining the stage adder's existing choice, but
+the lookup forming is not, and most of it is the offset table and the walk's count and word
+forming (145 to 170). The kept parts (variant store, located finish, take side, engine states,
+return queue stage, locate bit and remainder) come to 385 against 435 in that case. The located
+finish is the largest part, and most of it is logic, the record assembly with its read-out (91 to
+104) and the headers (73 to 78).
+
+The timing registers and the locate bit measure below zero alone, which means the lane was larger
+without them, and their sequence figures are about the noise. The remainder has 36 carry LUT4
+fewer than release 1.0 and 71 logic LUT4 more, from the priority chains of `lowest`, which
+revision 4 put in for timing. Release 1.0's carry form measured 34 and 71 LUT4 larger on the whole
+lane, so the remainder is not a saving.
+
+### Against the allowance
+
+The lane's own logic stands at 5,855 against 5,608. We measured candidate savings on the second
+copy, each switch alone and then all together, two builds each. Every form keeps the lane's
+outputs except where noted, and none was simulated.
+
+| Candidate | Lane LUT4 saved, two builds | Own logic saved | EBR | Cost and risk |
+|---|---|---|---|---|
+| record lengths from the reservations: a count of whole records replaces each bank's length queue in the return queues | 190, 183 | 190, 183 | 0 | Every record must arrive at its reserved length. The bank ports answer an unserved lookup with a one-word aborted record, so they would have to send the lookup's full length of aborted words, as they already do for a cut record. That changes the interface and the bank ports, which were not measured. The rate does not change, since only lookups cut off by a bank reset get longer answers. A first form decided the count's empty flag after its adder and placed at 122.43 MHz on seed 1, so the flag is chosen by the pop from the old count, as in `lane_fifo`. |
+| pair candidates expanded at the take from the step's two bases, so the rank plan keeps 10 bits for them | 194, 208 | about 65 | 0 | The rest of the fall, about 135, is the rank units' candidate compares, which synthesis shrinks once the candidates are known to come from two bases. Their own runs with a 4-bit input measure 822 and 740, so we count that part to them and give the units a 4-bit input. The rank unit testbench changes with it. The expansion adds a LUT level in front of the take side's registers, and the rate does not change. |
+| positions shifted into their record as their samples return, the last record padded with zeros | 53, 34 | 53, 34 | -1 | Position records are written during the walk instead of after it, so the walk waits for the record output once every two or three positions. A seed that ends with an index error or an abort can leave position records in slots that its header does not count, and the collector skips them by the following count, which was not run. |
+| mark group and slot of the offset taken from its quarter (offset div 4) and its two low bits | 32, 44 | 32, 44 | 0 | None. The identity holds for all 64 offsets, checked by a script. |
+| lookup plan store keeps the row group (bits 17:2) only | 28, -18 | 6 | 0 | None. One 16 x 4 RAM fewer in both builds, the rest is noise. |
+| all five together | 417, 418 | about 283 | -1 | Placed out of context at 142.76, 134.10, 134.99 and 133.67 MHz on seeds 1 to 4, against 143.14, 134.79, 142.84 and 142.33 for the unchanged copy. The critical paths on seeds 2 and 3 run from the offset bits of `work` through the lookup forming into `plan_counts` and `plan_symbols_low`, which the mark field change touches, and on seed 4 from the seed store's block RAM into `pattern`. |
+
+With all five, the lane's own logic would be about 5,855 - 283 = 5,572, 36 under the limit, and
+the lane with its rank units about 7,552 - 418 = 7,134 against 7,410. A margin of 36 is about the
+noise of the method, so these five reach the allowance only if their figures hold in the real RTL.
+The estimates below would add margin:
+
+- The rank plan in block RAM. With the candidate change the rank plan is 24 bits wide and fits
+  one EBR, which would free its six remaining 16 x 4 RAMs (36 LUT4, estimated). It takes the EBR
+  that the positions give back, so the lane stays at 18, and it puts a block RAM output in front of
+  the take side's decode, which is a timing risk.
+- Walk kinds encoded on the search's step kinds: a first step as a branching single step (all 16
+  count words), a later step as an exact single step with its base in `step_last`, and a sample as
+  an exact pair's one word. The count mask and word count would then reuse the search's forming,
+  which we estimate at 20 to 40 of the 145 to 170 that the walk's table and forming take.
+
+Forms that we measured and that save nothing:
+
+| Form | Lane LUT4 saved, two builds (negative when larger) |
+|---|---|
+| positions written in place into their field of the record (a demultiplexer instead of the shift) | -151, -170 |
+| exact seed's interval kept whole in its variant entry, with the span in position bits 4:1, and reloaded on the pop path after its last walk, so the located header needs no swap | -5, -32 |
+| variant entry's low bound in the hi field, so the walk loads it on the pop path | -14, 19 |
+| walk's symbol words from the search's own count plus one at a code slot of zero | 0, -20 |
+| walk's mark count mask and word count from tables instead of a subtraction and an adder | 8, -19 |
+| prefix response written into the context's bounds in a split search store, with no prefix result store (12 RAMs fewer, about 110 logic LUT4 more for the write choice) | -30, -39 |
+| release 1.0's carry form of `lowest` | -34, -71 |
+
+The located finish through the search's record writer gave no form cheaper than the present one.
+Position records already use the variant records' slot sum, and the headers differ from the
+search's mostly in the swapped bounds of the located exact header, whose 38 to 44 LUT4 came back
+in full when the bounds were reloaded instead.
+
+Not run: none of the copies, neither the part copies nor the candidate forms, was simulated or
+run through `search-test` or `lane-test`, and no candidate form was built for the bank ports,
+the rank unit testbench or the collector. The part copies were packed only. Of the candidate forms
+only the combined copy was placed, with its spare ports, so its Fmax is a guide and not the lane's
+rule. The rank units' and the collector's Fmax and the collector's count were not run again.
+
+Report lines:
+
+    search_lane (make search-ooc, 4d1f76e)      Total LUT4s: 7552 (logic 5120, carry 1130, RAM 868, RAMW 434), DFFs 4671, DP16KD 18
+                                                 Max frequency for clock 'clk': 135.12 MHz (PASS at 133.00 MHz)
+    same netlist, --seed 1, 2, 3, 4             136.65, 147.54, 137.08, 143.02 MHz (PASS at 133.00 MHz)
+    search_lane (--pack-only, b42148a)          Total LUT4s: 6737 (logic 4335, carry 1112, RAM 860, RAMW 430), DP16KD 17
+    copy, no part removed                       Total LUT4s: 7573 (logic 5141, carry 1130, RAM 868, RAMW 434), DP16KD 18
+    copy, ports reordered                       Total LUT4s: 7555 (logic 5117, carry 1136, RAM 868, RAMW 434), DP16KD 18
+    copy, every part removed                    Total LUT4s: 6772 (logic 4406, carry 1076, RAM 860, RAMW 430), DP16KD 17
+    rank_unit WALK=1, WALK=0 (--pack-only)      Total LUT4s: 887 (logic 629, carry 258), 810 (logic 552, carry 258)
+    the same with a 4-bit candidate input       Total LUT4s: 822 (logic 564, carry 258), 740 (logic 482, carry 258)
+    second copy, unchanged                      Total LUT4s: 7567 (logic 5135, carry 1130, RAM 868, RAMW 434), DP16KD 18
+    second copy, all five candidates            Total LUT4s: 7150 (logic 4902, carry 1078, RAM 780, RAMW 390), DP16KD 17
