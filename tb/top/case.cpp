@@ -289,6 +289,7 @@ void Scenario::load(const std::string& path) {
     else if (key == "timed_release") ok = !(fields >> key);
     else if (key == "walks_at_bank_reset") ok = !(fields >> key);
     else if (key == "no_flash") check_flash = false;
+    else if (key == "resend_acknowledges_all") resend_acknowledges_all = true;
     else if (key == "fault") {
       Fault fault;
       std::string side;

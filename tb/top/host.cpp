@@ -323,10 +323,36 @@ void Host::queue_load(bool complete) {
   if (complete) queue_register_write(REG_LOAD_COMPLETE, 1, "load complete");
 }
 
-void Host::send_ack(bool resend) {
+// An acknowledgement covers only the frames whose delay is up, whatever sends it, so a resend
+// request asks again for frames the host already holds. Those come back as duplicates.
+void Host::send_ack(AckKind kind) {
+  bool resend = kind == ACK_RESEND_GAP || kind == ACK_RESEND_IDLE;
+  uint16_t seq = ack_ready_;
+  if (scenario_.resend_acknowledges_all && kind != ACK_DELAYED) seq = result_expected_;
   Bytes body;
-  unsequenced_.push_back(payload(TYPE_HOST_ACK, 0, result_expected_, resend ? 1 : 0, body));
+  unsequenced_.push_back({kind, payload(TYPE_HOST_ACK, 0, seq, resend ? 1 : 0, body)});
   if (resend) last_resend_request_ = now_;
+}
+
+// Judged as the acknowledgement leaves the host. The newest frame it newly covers arrived last,
+// so that frame alone decides whether it is early.
+void Host::count_ack(AckKind kind, uint16_t seq) {
+  ++acks_sent_[kind];
+  int16_t step = distance(seq, ack_sent_);
+  if (step < 0) {
+    if (++acks_lowered_ <= 3)
+      fail("acknowledgement " + std::to_string(seq) + " below " + std::to_string(ack_sent_) + ", already sent");
+    return;
+  }
+  if (step == 0) return;
+
+  while (!arrivals_.empty() && distance(arrivals_.front().first, ack_sent_) < 0) arrivals_.pop_front();
+  uint16_t newest = static_cast<uint16_t>(seq - 1);
+  bool on_time = false;
+  for (const auto& [frame, arrival] : arrivals_)
+    if (frame == newest) on_time = now_ >= arrival + static_cast<uint64_t>(scenario_.ack_delay_us * PS_PER_US);
+  if (!on_time) ++acks_early_[kind];
+  ack_sent_ = seq;
 }
 
 bool Host::take_frame(uint64_t now, WireFrame& out) {
@@ -337,7 +363,8 @@ bool Host::take_frame(uint64_t now, WireFrame& out) {
 
   Outgoing repeated;
   if (!unsequenced_.empty()) {
-    bytes = unsequenced_.front();
+    bytes = unsequenced_.front().second;
+    count_ack(unsequenced_.front().first, static_cast<uint16_t>(get16(&bytes[4])));
     unsequenced_.pop_front();
     kind = "ack";
   } else if (!repeats_.empty()) {
@@ -573,11 +600,11 @@ void Host::handle_result(uint64_t now, const Header& header, const uint8_t* body
   int16_t ahead = distance(header.seq, result_expected_);
   if (ahead < 0) {
     ++duplicate_frames_;
-    send_ack(false);
+    send_ack(ACK_DUPLICATE);
     return;
   }
   if (ahead > 0) {
-    if (now - last_resend_request_ > 20 * PS_PER_US) send_ack(true);
+    if (now - last_resend_request_ > 20 * PS_PER_US) send_ack(ACK_RESEND_GAP);
     return;
   }
   if (restart_pending_) return;
@@ -614,6 +641,7 @@ void Host::handle_result(uint64_t now, const Header& header, const uint8_t* body
          " of " + std::to_string(flight->seeds.size()) + " seeds");
   }
 
+  arrivals_.push_back({result_expected_, now});
   ++result_expected_;
   acks_due_.push_back({now + static_cast<uint64_t>(scenario_.ack_delay_us * PS_PER_US), result_expected_});
 
@@ -821,6 +849,9 @@ void Host::restart_link(uint64_t now) {
   awaiting_response_.clear();
   repeats_.clear();
   acks_due_.clear();
+  arrivals_.clear();
+  ack_ready_ = 0;
+  ack_sent_ = 0;
   next_seq_ = 0;
   device_expected_ = 0;
   batches_numbered_ = 0;
@@ -874,14 +905,14 @@ void Host::reset_event(uint64_t now, int domain, bool in_reset) {
 
 // TIMERS
 void Host::timers(uint64_t now) {
+  // One acknowledgement for every frame whose delay is up
+  bool due = false;
   while (!acks_due_.empty() && !hold_acks_ && acks_due_.front().first <= now) {
-    uint16_t seq = acks_due_.front().second;
+    ack_ready_ = acks_due_.front().second;
     acks_due_.pop_front();
-    if (acks_due_.empty() || seq == result_expected_) {
-      Bytes body;
-      unsequenced_.push_back(payload(TYPE_HOST_ACK, 0, seq, 0, body));
-    }
+    due = true;
   }
+  if (due) send_ack(ACK_DELAYED);
 
   if (!unconfirmed_.empty() && unconfirmed_.front().sent &&
       now - unconfirmed_.front().sent_time > static_cast<uint64_t>(scenario_.retry_us * PS_PER_US)) {
@@ -904,7 +935,7 @@ void Host::timers(uint64_t now) {
   for (const InFlight& flight : in_flight_) waiting |= flight.taken;
   if (waiting && !hold_acks_ && now - last_result_time_ > 500 * PS_PER_US &&
       now - last_resend_request_ > 500 * PS_PER_US)
-    send_ack(true);
+    send_ack(ACK_RESEND_IDLE);
 
   if (restart_pending_ && restart_answered_) {
     restart_pending_ = false;
@@ -1297,6 +1328,12 @@ int Host::report() {
     std::printf("read rate %.0f reads/s over %.3f ms simulated (%llu reads)\n", rate, seconds * 1e3,
                 static_cast<unsigned long long>(reads_compared_));
   }
+  // Every acknowledging message by kind, with those that covered a frame before its delay was up
+  std::printf("acknowledgements: delay %.0f us, ack %d sent %d early, duplicate_ack %d sent %d early, "
+              "gap_resend %d sent %d early, idle_resend %d sent %d early, %d lowered\n",
+              scenario_.ack_delay_us, acks_sent_[ACK_DELAYED], acks_early_[ACK_DELAYED], acks_sent_[ACK_DUPLICATE],
+              acks_early_[ACK_DUPLICATE], acks_sent_[ACK_RESEND_GAP], acks_early_[ACK_RESEND_GAP],
+              acks_sent_[ACK_RESEND_IDLE], acks_early_[ACK_RESEND_IDLE], acks_lowered_);
   if (scenario_.min_read_rate > 0)
     check(rate >= scenario_.min_read_rate, "read rate " + std::to_string(static_cast<long>(rate)) +
                                                " reads/s, at least " +

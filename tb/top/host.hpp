@@ -116,6 +116,7 @@ struct Scenario {
   int prefix_entries_per_frame = 240;
   bool allow_aborted = false;
   bool check_flash = true;
+  bool resend_acknowledges_all = false;  // planted host fault: resends cover every frame held
   std::vector<Fault> faults;
   std::map<int, std::vector<Action>> before_batch;
   std::vector<Action> at_end;
@@ -124,6 +125,9 @@ struct Scenario {
 };
 
 enum Domain { DOMAIN_RX = 0, DOMAIN_TX = 1, DOMAIN_CORE = 2, DOMAIN_SRAM0 = 3 };
+
+// Host messages that carry an acknowledgement
+enum AckKind { ACK_DELAYED, ACK_DUPLICATE, ACK_RESEND_GAP, ACK_RESEND_IDLE, ACK_KINDS };
 
 // HOST
 class Host {
@@ -197,7 +201,8 @@ class Host {
   void queue_batch(int batch);
   void queue_settings(const Settings& settings, bool force);
   void queue_load(bool complete);
-  void send_ack(bool resend);
+  void send_ack(AckKind kind);
+  void count_ack(AckKind kind, uint16_t seq);
   void handle_status(uint64_t now, const Header& header, const uint8_t* body, size_t size);
   void handle_result(uint64_t now, const Header& header, const uint8_t* body, size_t size);
   void handle_response(const Header& header, const uint8_t* body, size_t size);
@@ -229,7 +234,7 @@ class Host {
 
   // sequenced frames not yet known to be taken, oldest first
   std::deque<Outgoing> unconfirmed_;
-  std::deque<Bytes> unsequenced_;
+  std::deque<std::pair<AckKind, Bytes>> unsequenced_;   // acknowledgements and their kind
   std::map<uint16_t, Outgoing> awaiting_response_;
   std::deque<uint16_t> repeats_;    // taken commands whose response is sent for again
   int repeats_sent_ = 0;
@@ -251,6 +256,12 @@ class Host {
   std::deque<InFlight> in_flight_;
   uint16_t result_expected_ = 0;
   std::deque<std::pair<uint64_t, uint16_t>> acks_due_;
+  std::deque<std::pair<uint16_t, uint64_t>> arrivals_;   // result frames not yet acknowledged
+  uint16_t ack_ready_ = 0;    // next result number, counting only frames whose delay is up
+  uint16_t ack_sent_ = 0;     // highest number acknowledged on this link
+  int acks_sent_[ACK_KINDS] = {};
+  int acks_early_[ACK_KINDS] = {};
+  int acks_lowered_ = 0;
   bool hold_acks_ = false;
   uint64_t last_resend_request_ = 0;
   uint64_t last_result_time_ = 0;
