@@ -273,6 +273,24 @@ feature_miss = log=$(VERIFY_BUILD)/host/features_$(1).log; \
 	  else failed=$$((failed + 1)); echo "features of $(1): NOT MISSED in $(2), see $$log"; fi
 MODEL_LIBRARY_SOURCES := model/search.cpp model/index.cpp model/reference.cpp model/suffix_array.cpp
 
+# ACKNOWLEDGEMENT COUNTS
+# The host of a rate run acknowledges no result frame before its 2 ms are up, in any kind of
+# message, and never lowers its acknowledgement. $(1) is a run's log, whose one acknowledgement
+# line must have this form. The verdict is left in reason, empty for a pass.
+TOP_ACK_DELAY_US := 2000
+TOP_ACK_LINE := acknowledgements: delay [0-9]+ us, ack [0-9]+ sent [0-9]+ early, duplicate_ack [0-9]+ sent [0-9]+ early, \
+  gap_resend [0-9]+ sent [0-9]+ early, idle_resend [0-9]+ sent [0-9]+ early, [0-9]+ lowered
+ack_verdict = reason=; \
+	if [ "$$(grep -c '^acknowledgements:' $(1) 2>/dev/null)" != 1 ]; then reason="no single acknowledgement line"; \
+	elif ! grep -Eqx '$(TOP_ACK_LINE)' $(1); then reason="acknowledgement line not read"; \
+	elif ! grep -q '^acknowledgements: delay $(TOP_ACK_DELAY_US) us,' $(1); then reason="delay is not $(TOP_ACK_DELAY_US) us"; \
+	elif grep '^acknowledgements:' $(1) | grep -Eq ' [1-9][0-9]* (early|lowered)'; then reason="acknowledgements early or lowered"; fi
+
+# The counts of a full-length run, counted with the run's own verdict.
+ack_counts = $(call ack_verdict,$(1)); grep '^acknowledgements:' $(1); \
+	if [ -z "$$reason" ]; then passed=$$((passed + 1)); echo "acknowledgement counts: passed"; \
+	else failed=$$((failed + 1)); echo "acknowledgement counts: FAILED, $$reason"; fi
+
 $(VERIFY_BUILD)/host/host_selftest: tb/top/host_selftest.cpp tb/top/link_device.cpp tb/top/link_device.hpp \
     $(TOP_HOST_SOURCES) $(TOP_HOST_HEADERS) $(MODEL_LIBRARY_SOURCES)
 	mkdir -p $(@D)
@@ -306,6 +324,16 @@ top-host-test: $(VERIFY_BUILD)/host/host_selftest top-cases
 	  else failed=$$((failed + 1)); echo "host planted $$plant: NOT CAUGHT by the check on '$$word', see $$log"; fi; \
 	done; \
 	$(foreach c,$(LOCATE_CASES),$(call feature_miss,$(c),$(if $(filter locate_clear,$(c)),locate_exact,locate_clear));) \
+	for option in ack_2ms early_resend; do \
+	  log=$(VERIFY_BUILD)/host/option_$$option.log; \
+	  $< $(TOP_CASES)/many $(TOP_CASES)/many/script.txt tests/cases/top/link_faults.scn $$option > $$log 2>&1; \
+	  status=$$?; $(call ack_verdict,$$log); \
+	  if [ $$option = ack_2ms ] && [ $$status = 0 ] && [ -z "$$reason" ]; then \
+	    passed=$$((passed + 1)); echo "host link_faults with $$option: acknowledgement counts pass"; \
+	  elif [ $$option = early_resend ] && [ "$$reason" = "acknowledgements early or lowered" ]; then \
+	    passed=$$((passed + 1)); echo "host link_faults with $$option: caught, $$(grep '^acknowledgements:' $$log)"; \
+	  else failed=$$((failed + 1)); echo "host link_faults with $$option: acknowledgement counts wrong ($$reason), see $$log"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # TOP-LEVEL TESTBENCH
@@ -350,6 +378,7 @@ define top_run
 	  else failed=$$((failed + 1)); echo "top $$scenario: FAILED after $$(( $$(date +%s) - start )) s, see $$log"; \
 	    grep -m 5 "^FAIL\|MISMATCH\|%Error" $$log; fi; \
 	  grep "read rate" $$log || true; \
+	  $(if $(4),$(call $(4),$$log);) \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
@@ -365,10 +394,10 @@ top-all: $(VERIFY_BUILD)/top/obj/seedacc_tb top-cases
 	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,$(TOP_SCENARIOS),top/all)
 
 top-full: $(VERIFY_BUILD)/top/obj/seedacc_tb $(TOP_CASES)/full/expected.txt
-	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,full_rate,top/full)
+	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,full_rate,top/full,ack_counts)
 
 top-full-locate: $(VERIFY_BUILD)/top/obj/seedacc_tb $(TOP_CASES)/full_locate/expected.txt
-	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,full_locate_rate,top/full_locate)
+	$(call top_run,$(VERIFY_BUILD)/top/obj/seedacc_tb,full_locate_rate,top/full_locate,ack_counts)
 
 # COVERAGE
 TOP_COVERAGE_TARGET := 90

@@ -11,7 +11,7 @@ using namespace tb;
 int main(int argc, char** argv) {
   if (argc < 4) {
     std::fprintf(stderr, "usage: host_selftest CASE_DIR SCRIPT SCENARIO [record|order|frame_cut|latch|abort|wait_bit|\n"
-                 "       refused_count|index_errors|layout|golden]\n");
+                 "       refused_count|index_errors|layout|golden|ack_2ms|early_resend]\n");
     return 2;
   }
   try {
@@ -20,10 +20,18 @@ int main(int argc, char** argv) {
     Scenario scenario;
     scenario.load(argv[3]);
 
+    // Host options: the rate runs' 2 ms acknowledgements, alone or with resends that cover every
+    // frame held, which the acknowledgement counts must catch.
     LinkDevice::Plant plant = LinkDevice::PLANT_NONE;
     if (argc > 4) {
       std::string name = argv[4];
-      if (name == "record") plant = LinkDevice::PLANT_RECORD;
+      bool host_option = name == "ack_2ms" || name == "early_resend";
+      if (host_option) {
+        scenario.ack_delay_us = 2000;
+        scenario.replay_timeout = 500000;
+        scenario.limit_ms += 20;
+        scenario.resend_acknowledges_all = name == "early_resend";
+      } else if (name == "record") plant = LinkDevice::PLANT_RECORD;
       else if (name == "order") plant = LinkDevice::PLANT_ORDER;
       else if (name == "frame_cut") plant = LinkDevice::PLANT_FRAME_CUT;
       else if (name == "latch") plant = LinkDevice::PLANT_LATCH;
@@ -34,7 +42,7 @@ int main(int argc, char** argv) {
       else if (name == "layout") plant = LinkDevice::PLANT_LAYOUT;
       else if (name == "golden") plant = LinkDevice::PLANT_GOLDEN;
       else throw std::runtime_error("unknown planted fault " + name);
-      std::printf("planted device fault: %s\n", name.c_str());
+      std::printf("%s: %s\n", host_option ? "host option" : "planted device fault", name.c_str());
     }
 
     Host host(test_case, scenario);
