@@ -16,7 +16,7 @@ RELEASE_READ_RATE := 50000
 
 # Lines of a step log that carry a figure: pass counts, rates, coverage, clocks and failures.
 RELEASE_COUNTS := passed, [0-9]+ failed$$|^failed: |^MISMATCH|^report: |^ERROR|^gate
-RELEASE_RATES := read rate|line coverage of|^direct scan agrees|^share_seeded|^[a-z]+_wall_seconds [0-9]
+RELEASE_RATES := read rate|^acknowledgement|line coverage of|^direct scan agrees|^share_seeded|^[a-z]+_wall_seconds [0-9]
 RELEASE_CLOCKS := ^run |-seed[0-9]+ |^[A-Za-z_]+ +[0-9.]+ +[0-9.]+ +[A-Za-z]+|^hold violations|\.bit$$|^release path
 
 # Each step runs after the one before it in its lane, whatever its outcome, and with -k, so one
@@ -61,7 +61,7 @@ release-lane-top:
 # SUMMARY
 # A step passes when make succeeded and no count line reports a failure. A step without a log or
 # status has not run and fails. The full-length runs, with locate clear and set, must also print
-# a read rate of at least RELEASE_READ_RATE.
+# a read rate of at least RELEASE_READ_RATE and the verdict of their acknowledgement counts.
 release-summary:
 	@passed=0; failed=0; summary=$(RELEASE_BUILD)/summary.txt; \
 	cat $(RELEASE_BUILD)/checkout.txt > $$summary 2>/dev/null || echo "no checkout record" > $$summary; \
@@ -73,7 +73,8 @@ release-summary:
 	  elif [ $$step = top-full -o $$step = top-full-locate ]; then \
 	    rate=$$(sed -n 's/^read rate \([0-9][0-9]*\) reads\/s.*/\1/p' $$log | tail -1); \
 	    if [ -z "$$rate" ]; then reason="no read rate"; \
-	    elif [ $$rate -lt $(RELEASE_READ_RATE) ]; then reason="read rate $$rate below $(RELEASE_READ_RATE)"; fi; \
+	    elif [ $$rate -lt $(RELEASE_READ_RATE) ]; then reason="read rate $$rate below $(RELEASE_READ_RATE)"; \
+	    elif ! grep -qx "acknowledgement counts: passed" $$log; then reason="acknowledgement counts not passed"; fi; \
 	  fi; \
 	  if [ -z "$$reason" ]; then verdict=passed; passed=$$((passed + 1)); \
 	  else verdict="FAILED, $$reason"; failed=$$((failed + 1)); fi; \
