@@ -909,6 +909,7 @@ void Host::timers(uint64_t now) {
   bool due = false;
   while (!acks_due_.empty() && !hold_acks_ && acks_due_.front().first <= now) {
     ack_ready_ = acks_due_.front().second;
+    last_due_time_ = acks_due_.front().first;
     acks_due_.pop_front();
     due = true;
   }
@@ -931,9 +932,12 @@ void Host::timers(uint64_t now) {
     note("no response to " + awaiting.label + ", command repeated");
   }
 
+  // While the host still owes acknowledgements the device can be waiting for ring room, so the
+  // quiet time before a resend request counts from the last frame that fell due.
   bool waiting = false;
   for (const InFlight& flight : in_flight_) waiting |= flight.taken;
-  if (waiting && !hold_acks_ && now - last_result_time_ > 500 * PS_PER_US &&
+  uint64_t quiet_since = std::max(last_result_time_, last_due_time_);
+  if (waiting && !hold_acks_ && acks_due_.empty() && now - quiet_since > 500 * PS_PER_US &&
       now - last_resend_request_ > 500 * PS_PER_US)
     send_ack(ACK_RESEND_IDLE);
 

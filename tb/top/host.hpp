@@ -265,6 +265,7 @@ class Host {
   bool hold_acks_ = false;
   uint64_t last_resend_request_ = 0;
   uint64_t last_result_time_ = 0;
+  uint64_t last_due_time_ = 0;
   std::vector<int> batch_state_;          // 0 waiting, 1 matched, 2 failed
   uint64_t reads_compared_ = 0;
   uint64_t reads_since_restart_ = 0;
