@@ -3,7 +3,7 @@ HOST_RTL := rtl/common/seed_pkg.sv rtl/host/host_pkg.sv rtl/common/sync_bit.sv r
   rtl/common/pulse_sync.sv $(filter-out rtl/host/host_pkg.sv,$(sort $(wildcard rtl/host/*.sv)))
 HOST_TB := tb/host/host_prims.sv tb/host/host_port_tb.sv
 
-.PHONY: host-test host-test-bad host-ooc
+.PHONY: host-test host-test-bad host-handshake-bad host-ooc
 
 # TESTBENCH
 $(HOST_BUILD)/tb/host_port_tb: $(HOST_RTL) $(HOST_TB)
@@ -23,6 +23,28 @@ host-test-bad: $(HOST_BUILD)/tb/host_port_tb
 	$< +corrupt=66 > $(HOST_BUILD)/host_port_tb_bad.log 2>&1; status=$$?; \
 	  grep -E "FAIL|passed" $(HOST_BUILD)/host_port_tb_bad.log; test $$status -ne 0
 	grep -q "FAIL.*ID reads" $(HOST_BUILD)/host_port_tb_bad.log
+
+# The register block's write_ready, mode_waiting and load_done are registers that must equal their
+# expressions on the present terms in every cycle. A copy that loads write_ready from the present
+# drained flag instead of its next value must stop the testbench on that check.
+HOST_HANDSHAKE_BAD := $(HOST_BUILD)/handshake_bad
+
+$(HOST_HANDSHAKE_BAD)/host_registers.sv: rtl/host/host_registers.sv mk/host.mk
+	mkdir -p $(@D)
+	sed 's/ready_of(decoded_next, refused_next, mode_change_next, drained_next,/ready_of(decoded_next, refused_next, mode_change_next, drained,/' \
+	  $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+$(HOST_HANDSHAKE_BAD)/host_port_tb: $(filter-out rtl/host/host_registers.sv,$(HOST_RTL)) \
+    $(HOST_HANDSHAKE_BAD)/host_registers.sv $(HOST_TB)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-STMTDLY -O2 \
+	  $(abspath $^) --top-module host_port_tb -o host_port_tb \
+	  -Mdir $(abspath $(@D)) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+host-handshake-bad: $(HOST_HANDSHAKE_BAD)/host_port_tb
+	! $< > $(HOST_HANDSHAKE_BAD)/run.log 2>&1
+	grep -m1 "host_registers: ready" $(HOST_HANDSHAKE_BAD)/run.log
 
 # OUT OF CONTEXT
 # nextpnr cannot place DDR pin cells or an inout without their balls, so the host port is placed

@@ -182,7 +182,7 @@ module host_port
   logic [5:0]  seed_length;
   logic [7:0]  stride;
   logic [3:0]  budget;
-  logic        mdio_start, mdio_read, mdio_busy;
+  logic        mdio_start, mdio_read, mdio_busy, mdio_finishing;
   logic [4:0]  mdio_phy, mdio_register;
   logic [15:0] mdio_write_data, mdio_read_data;
 
@@ -203,7 +203,7 @@ module host_port
     .result_resent(result_resent_seen), .fcs_error, .dropped, .malformed, .flash_refused,
     .stray_word(stray_word_seen),
     .status_value, .errors_value, .mode_waiting,
-    .mdio_start, .mdio_read, .mdio_phy, .mdio_register, .mdio_write_data, .mdio_busy,
+    .mdio_start, .mdio_read, .mdio_phy, .mdio_register, .mdio_write_data, .mdio_busy, .mdio_finishing,
     .mdio_read_data
   );
 
@@ -241,7 +241,7 @@ module host_port
   mdio_master management (
     .clk(core_clk), .rst_n(core_rst_n),
     .start(mdio_start), .read(mdio_read), .phy(mdio_phy), .register_address(mdio_register),
-    .write_data(mdio_write_data), .busy(mdio_busy), .read_data(mdio_read_data),
+    .write_data(mdio_write_data), .busy(mdio_busy), .finishing(mdio_finishing), .read_data(mdio_read_data),
     .mdc(phy_mdc), .mdio_out, .mdio_drive, .mdio_in
   );
 

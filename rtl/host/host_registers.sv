@@ -76,6 +76,7 @@ module host_registers
   output logic [4:0]        mdio_register,
   output logic [15:0]       mdio_write_data,
   input  logic              mdio_busy,
+  input  logic              mdio_finishing,
   input  logic [15:0]       mdio_read_data
 );
   // ADDRESSES
@@ -122,6 +123,7 @@ module host_registers
   // cycle between writes.
   logic is_c2, is_c1, window_now, refuse_now;
   logic decoded, drained, refuse, to_search, mode_change, load_settled;
+  logic decoded_next, drained_next, to_search_next, mode_change_next, load_settled_next;
   logic [2:0] load_quiet;
 
   typedef struct packed {
@@ -130,7 +132,7 @@ module host_registers
     logic load_complete;
   } select_t;
 
-  select_t     select;
+  select_t     select, select_next;
   logic [15:0] c2_select;
   logic [3:0]  c1_select;
 
@@ -152,6 +154,28 @@ module host_registers
       default:       refuse_now = window_now && search_mode;
     endcase
 
+  assign decoded_next     = write_valid && !write_ready;
+  assign drained_next     = engine_idle && batch_empty && load_settled;
+  assign to_search_next   = address == CONTROL && write_data[0] && !search_mode;
+  assign mode_change_next = address == CONTROL && write_data[0] != search_mode;
+
+  always_comb begin
+    select_next.control        = address == CONTROL;
+    select_next.seed_length    = address == SEED_LENGTH;
+    select_next.stride         = address == STRIDE;
+    select_next.budget         = address == RECORD_BUDGET;
+    select_next.replay_timeout = address == REPLAY_TIMEOUT;
+    select_next.soft_reset     = address == SOFT_RESET;
+    select_next.phy_mdio       = address == PHY_MDIO;
+    select_next.prefix_address = address == PREFIX_ADDR;
+    select_next.prefix_low     = address == PREFIX_LO;
+    select_next.prefix_high    = address == PREFIX_HI;
+    select_next.sram_address   = address == SRAM_ADDR;
+    select_next.sram_high      = address == SRAM_DATA_HI;
+    select_next.sram_low       = address == SRAM_DATA_LO;
+    select_next.load_complete  = address == LOAD_COMPLETE && !search_mode && write_data[0];
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       decoded     <= 1'b0;
@@ -163,25 +187,12 @@ module host_registers
       c2_select   <= '0;
       c1_select   <= '0;
     end else begin
-      decoded     <= write_valid && !write_ready;
-      drained     <= engine_idle && batch_empty && load_settled;
+      decoded     <= decoded_next;
+      drained     <= drained_next;
       refuse      <= refuse_now;
-      to_search   <= address == CONTROL && write_data[0] && !search_mode;
-      mode_change <= address == CONTROL && write_data[0] != search_mode;
-      select.control        <= address == CONTROL;
-      select.seed_length    <= address == SEED_LENGTH;
-      select.stride         <= address == STRIDE;
-      select.budget         <= address == RECORD_BUDGET;
-      select.replay_timeout <= address == REPLAY_TIMEOUT;
-      select.soft_reset     <= address == SOFT_RESET;
-      select.phy_mdio       <= address == PHY_MDIO;
-      select.prefix_address <= address == PREFIX_ADDR;
-      select.prefix_low     <= address == PREFIX_LO;
-      select.prefix_high    <= address == PREFIX_HI;
-      select.sram_address   <= address == SRAM_ADDR;
-      select.sram_high      <= address == SRAM_DATA_HI;
-      select.sram_low       <= address == SRAM_DATA_LO;
-      select.load_complete  <= address == LOAD_COMPLETE && !search_mode && write_data[0];
+      to_search   <= to_search_next;
+      mode_change <= mode_change_next;
+      select      <= select_next;
       for (int entry = 0; entry < 16; entry++) c2_select[entry] <= is_c2 && address[5:2] == 4'(entry);
       for (int entry = 0; entry < 4; entry++)  c1_select[entry] <= is_c1 && address[3:2] == 2'(entry);
     end
@@ -195,28 +206,30 @@ module host_registers
     else if (load_valid && load_ready) load_quiet <= '0;
     else if (load_quiet != 3'd4)       load_quiet <= load_quiet + 1'b1;
 
+  assign load_settled_next = load_quiet == 3'd4 && load_idle && !load_valid;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) load_settled <= 1'b0;
-    else        load_settled <= load_quiet == 3'd4 && load_idle && !load_valid;
+    else        load_settled <= load_settled_next;
 
-  assign load_done = load_settled && !load_valid;
-
+  // HANDSHAKE
   // A mode change holds the bus until the engine has drained, and with it the command. The
   // drained flag is a cycle old, which is safe because nothing can enter the engine while a
   // command runs.
+  function automatic logic ready_of(input logic decoded_now, refused_now, mode_change_now, drained_now,
+                                    sram_low_now, load_complete_now, phy_mdio_now, load_valid_now,
+                                    load_done_now, mdio_busy_now, mdio_start_now);
+    if (!decoded_now)           return 1'b0;
+    else if (refused_now)       return 1'b1;
+    else if (mode_change_now)   return drained_now;
+    else if (sram_low_now)      return !load_valid_now;
+    else if (load_complete_now) return load_done_now;
+    else if (phy_mdio_now)      return !mdio_busy_now && !mdio_start_now;
+    else                        return 1'b1;
+  endfunction
+
   logic refused;
   assign refused = refuse || (to_search && index_incomplete);
-
-  always_comb
-    if (!decoded)                    write_ready = 1'b0;
-    else if (refused)                write_ready = 1'b1;
-    else if (mode_change)            write_ready = drained;
-    else if (select.sram_low)        write_ready = !load_valid;
-    else if (select.load_complete)   write_ready = load_done;
-    else if (select.phy_mdio)        write_ready = !mdio_busy && !mdio_start;
-    else                             write_ready = 1'b1;
-
-  assign mode_waiting = write_valid && decoded && mode_change && !refused && !drained;
 
   // Each register's write strobe carries only its own stall term, which keeps the bus handshake
   // out of the register enables.
@@ -227,6 +240,44 @@ module host_registers
   assign sram_low_write      = plain_write && select.sram_low && !load_valid;
   assign load_complete_write = plain_write && select.load_complete && load_done;
   assign phy_mdio_write      = plain_write && select.phy_mdio && !mdio_busy && !mdio_start;
+
+  // REGISTERED HANDSHAKE
+  // write_ready, mode_waiting and load_done are registers loaded from the next value of each of
+  // their terms, so the refusal and the wait terms no longer reach the command unit's fetch
+  // enable or the frame handler's decision in the cycle they are formed. The check below compares
+  // them in every cycle with the expressions on the present values, so the timing is unchanged.
+  logic load_valid_next, index_incomplete_next, refused_next, load_done_next, mdio_busy_next;
+
+  assign load_valid_next = sram_low_write || (load_valid && !load_ready);
+  assign refused_next    = refuse_now || (to_search_next && index_incomplete_next);
+  assign load_done_next  = load_settled_next && !load_valid_next;
+  assign mdio_busy_next  = mdio_busy ? !mdio_finishing : mdio_start;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_ready  <= 1'b0;
+      mode_waiting <= 1'b0;
+      load_done    <= 1'b0;
+    end else begin
+      write_ready  <= ready_of(decoded_next, refused_next, mode_change_next, drained_next,
+                               select_next.sram_low, select_next.load_complete, select_next.phy_mdio,
+                               load_valid_next, load_done_next, mdio_busy_next, phy_mdio_write);
+      mode_waiting <= decoded_next && mode_change_next && !refused_next && !drained_next;
+      load_done    <= load_done_next;
+    end
+
+  // synthesis translate_off
+  logic ready_now, waiting_now, done_now;
+  assign done_now    = load_settled && !load_valid;
+  assign ready_now   = ready_of(decoded, refused, mode_change, drained, select.sram_low, select.load_complete,
+                                select.phy_mdio, load_valid, done_now, mdio_busy, mdio_start);
+  assign waiting_now = write_valid && decoded && mode_change && !refused && !drained;
+
+  always_ff @(posedge clk)
+    if (write_ready != ready_now || mode_waiting != waiting_now || load_done != done_now)
+      $error("host_registers: ready %b, waiting %b, done %b registered against %b, %b, %b from the terms",
+             write_ready, mode_waiting, load_done, ready_now, waiting_now, done_now);
+  // synthesis translate_on
 
   // WRITES
   always_ff @(posedge clk or negedge rst_n)
@@ -269,7 +320,7 @@ module host_registers
       soft_reset_tx   <= 1'b0;
       soft_reset_sram <= '0;
       mdio_start      <= 1'b0;
-      if (load_ready) load_valid <= 1'b0;
+      load_valid      <= load_valid_next;
 
       // The core reset waits for the end of the command that asked for it. Taken beside a
       // waiting command, it acts at once and the waiting command ends with the core.
@@ -322,7 +373,6 @@ module host_registers
       if (plain_write && select.sram_address) {sram_bank, sram_address} <= write_data[22:0];
       if (plain_write && select.sram_high)    sram_high <= write_data[3:0];
       if (sram_low_write) begin
-        load_valid   <= 1'b1;
         load_bank    <= sram_bank;
         load_address <= sram_address;
         load_data    <= {sram_high, write_data};
@@ -350,10 +400,11 @@ module host_registers
     else if (array_write) array_written[array_write_index] <= 1'b1;
 
   // INDEX STATE
+  assign index_incomplete_next = (!search_mode && |sram_in_reset) || (index_incomplete && !load_complete_write);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) index_incomplete <= 1'b1;
-    else if (!search_mode && |sram_in_reset) index_incomplete <= 1'b1;
-    else if (load_complete_write) index_incomplete <= 1'b0;
+    else        index_incomplete <= index_incomplete_next;
 
   // COUNTERS
   function automatic logic [7:0] saturate(input logic [7:0] value, input logic step);

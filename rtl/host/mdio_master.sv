@@ -11,6 +11,7 @@ module mdio_master #(
   input  logic [4:0]  register_address,
   input  logic [15:0] write_data,
   output logic        busy,
+  output logic        finishing,                 // busy falls at the next edge
   output logic [15:0] read_data,
 
   output logic        mdc,
@@ -22,6 +23,8 @@ module mdio_master #(
   logic [63:0]                    frame;
   logic [6:0]                     bit_index;
   logic                           reading;
+
+  assign finishing = busy && tick == $bits(tick)'(HALF_PERIOD - 1) && mdc && bit_index == 7'd63;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

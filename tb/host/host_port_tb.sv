@@ -1254,6 +1254,28 @@ module host_port_tb;
     register_read(16'h010, value);
     check(value == 10, "the write dropped beside the waiting mode change had no effect");
 
+    // INDEX INCOMPLETE WHILE A MODE WRITE TO SEARCH WAITS
+    // A bank reset seen in load mode sets index incomplete, which must refuse the waiting write at
+    // once and end its command.
+    register_read(16'h20C, errors_before);
+    engine_idle = 1'b0;
+    register_write(16'h004, 3);
+    wait_sent();
+    wait_status();
+    check((status_register() & 32'hB) == 32'h8,
+          $sformatf("mode write to search waits in load mode (STATUS %h)", status_register()));
+    @(negedge core_clk) sram_in_reset = 4'b0010;
+    repeat (4) @(negedge core_clk);
+    sram_in_reset = 4'b0000;
+    register_read(16'h008, value);
+    check(value[4:0] == 5'b10010,
+          $sformatf("waiting mode write refused once index incomplete is set (STATUS %h)", value));
+    register_read(16'h20C, value);
+    check(value[31:24] == errors_before[31:24] + 1,
+          $sformatf("refused mode write counted (%0d, was %0d)", value[31:24], errors_before[31:24]));
+    engine_idle = 1'b1;
+    register_write(16'h01C, 1);
+
     // A SOFT_RESET taken beside a flash transfer becomes the last command, so its repeat must not
     // be answered with the flash response kept after it.
     body = {};
