@@ -101,6 +101,7 @@ module command_unit
   logic        body_take, body_sent;
   logic [2:0]  gather_index, gather_need;
   logic [15:0] items_left, read_count, write_count;
+  logic        write_left;                     // write_count is not zero
   logic        flash_select, spi_valid, spi_ready, spi_done, spi_busy;
   logic [7:0]  spi_in;
 
@@ -126,7 +127,7 @@ module command_unit
   assign chip_erase       = opcode == 8'h60 || opcode == 8'hC7;
   assign flash_address    = four_byte ? {gathered[23:16], gathered[31:24], gathered[39:32]}
                                       : {gathered[15:8], gathered[23:16], gathered[31:24]};
-  assign guard_refuse     = write_count != 16'd0 &&
+  assign guard_refuse     = write_left &&
                             (chip_erase || (program_or_erase && flash_address < GOLDEN_END));
 
   always_ff @(posedge clk or negedge rst_n)
@@ -145,6 +146,7 @@ module command_unit
       items_left      <= '0;
       read_count      <= '0;
       write_count     <= '0;
+      write_left      <= 1'b0;
       reg_write_valid <= 1'b0;
       reg_read_valid  <= 1'b0;
       reg_address     <= '0;
@@ -232,6 +234,7 @@ module command_unit
             end
             default: begin
               write_count <= gathered[15:0];
+              write_left  <= gathered[15:0] != 16'd0;
               read_count  <= gathered[31:16];
               gathered    <= '0;
               gather_need <= gathered[15:0] > 16'd4 ? 3'd5 : 3'(gathered[15:0]);
@@ -346,8 +349,10 @@ module command_unit
           end
 
         FLASH_WRITE:
-          if (buffer_take) write_count <= write_count - 1'b1;
-          else if (write_count == 16'd0 && !spi_busy) begin
+          if (buffer_take) begin
+            write_count <= write_count - 1'b1;
+            write_left  <= write_count != 16'd1;
+          end else if (!write_left && !spi_busy) begin
             if (read_count == 16'd0) state <= FLASH_END;
             else                     state <= FLASH_READ;
           end
@@ -396,8 +401,17 @@ module command_unit
     end
 
   // SPI
-  assign spi_valid = state == FLASH_WRITE ? write_count != 16'd0 && buffer_valid && !buffer_seek
+  // The count's zero test is the register write_left, because the 16-bit compare led the path
+  // through the SPI handshake into the fetch enable, which missed core_clk on a seed of the whole
+  // design.
+  assign spi_valid = state == FLASH_WRITE ? write_left && buffer_valid && !buffer_seek
                    : state == FLASH_READ && read_count != 16'd0 && !spi_busy;
+
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (write_left != (write_count != 16'd0))
+      $error("command_unit: write_left %b with %0d bytes to write", write_left, write_count);
+  // synthesis translate_on
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                      spi_busy <= 1'b0;
