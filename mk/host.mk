@@ -58,22 +58,28 @@ $(HOST_BUILD)/ooc/host_port.json: tb/host/ooc_pin_cells.v $(HOST_RTL)
 	yosys -q -l $(@D)/synth.log -p "read_slang $(abspath $^) --top host_port; synth_ecp5 -top host_port -nowidelut; delete t:\$$_TBUF_; delete -port host_port/phy_mdio; stat; write_json $(abspath $@)" \
 	  > /dev/null || { grep -iE "error" $(@D)/synth.log | head -20; exit 1; }
 
-# Every seed must meet every clock. The seeds run side by side, one core each.
+# Every seed must meet every clock, and a seed that misses fails the rule. The seeds run side by
+# side, one core each.
 HOST_OOC_SEEDS := 1 2 3
 
 host-ooc: $(HOST_BUILD)/ooc/host_port.json
 	for clock in $(HOST_OOC_CLOCKS); do echo "ctx.addClock(\"$${clock%%:*}\", $${clock##*:})"; done \
 	  > $(HOST_BUILD)/ooc/clocks.py
-	rm -f $(HOST_BUILD)/ooc/status_* $(HOST_BUILD)/ooc/clocks.txt
+	rm -f $(HOST_BUILD)/ooc/status_* $(HOST_BUILD)/ooc/pnr_*.log $(HOST_BUILD)/ooc/report_*.json
 	for seed in $(HOST_OOC_SEEDS); do \
 	  { nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static --seed $$seed \
 	      --json $< --pre-pack $(HOST_BUILD)/ooc/clocks.py --report $(HOST_BUILD)/ooc/report_$$seed.json \
 	      --log $(HOST_BUILD)/ooc/pnr_$$seed.log > /dev/null 2>&1; echo $$? > $(HOST_BUILD)/ooc/status_$$seed; } & \
 	done; wait
+	-grep -E "Total LUT4s|Total DFFs|DP16KD:" $(HOST_BUILD)/ooc/pnr_$(firstword $(HOST_OOC_SEEDS)).log | tail -3
+	@passed=0; failed=0; \
 	for seed in $(HOST_OOC_SEEDS); do \
-	  echo "seed $$seed: exit $$(cat $(HOST_BUILD)/ooc/status_$$seed)"; \
-	  grep -E "Total LUT4s|Total DFFs|DP16KD:" $(HOST_BUILD)/ooc/pnr_$$seed.log | tail -3; \
-	  grep "Max frequency for clock" $(HOST_BUILD)/ooc/pnr_$$seed.log | tail -3 | tee -a $(HOST_BUILD)/ooc/clocks.txt; \
-	done
-	test $$(grep -c PASS $(HOST_BUILD)/ooc/clocks.txt) -eq $$((3 * $(words $(HOST_OOC_SEEDS))))
-	test $$(cat $(HOST_BUILD)/ooc/status_* | grep -c '^0$$') -eq $(words $(HOST_OOC_SEEDS))
+	  status=$$(cat $(HOST_BUILD)/ooc/status_$$seed 2>/dev/null || echo none); \
+	  lines=$$(grep -a "Max frequency for clock" $(HOST_BUILD)/ooc/pnr_$$seed.log 2>/dev/null | tail -$(words $(HOST_OOC_CLOCKS))); \
+	  figures=$$(echo "$$lines" | sed -n "s/.*clock *'\([a-z_]*\)': *\([0-9.]*\) MHz.*/\1 \2/p" | tr '\n' ' '); \
+	  if [ "$$status" = 0 ] && [ "$$(echo "$$lines" | grep -c PASS)" -eq $(words $(HOST_OOC_CLOCKS)) ]; then \
+	    verdict=met; passed=$$((passed + 1)); \
+	  else verdict="missed, nextpnr exit $$status"; failed=$$((failed + 1)); fi; \
+	  echo "host_port-seed$$seed $${figures}MHz against $(HOST_OOC_CLOCKS): $$verdict"; \
+	done; \
+	echo "host port out of context: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -218,20 +218,35 @@ search-bad: $(SEARCH_BUILD)/lane_dev/sim $(SEARCH_BUILD)/mutant/sim $(SEARCH_BUI
 	@echo "lane loader that keeps the due flag rejected: $$(grep -c 'sent a second lookup' $(SEARCH_BUILD)/bad_due.log) second lookups"
 
 # OUT-OF-CONTEXT TIMING
-# The lane with both rank units gets about a third of margin over the 100 MHz core clock.
+# The lane with both rank units gets about a third of margin over the 100 MHz core clock, on the
+# host port's three seeds. Every seed must meet it, and a seed that misses fails the rule. The
+# seeds run side by side, one core each.
 SEARCH_OOC_MHZ := 133
+SEARCH_OOC_SEEDS := 1 2 3
+SEARCH_OOC := $(SEARCH_BUILD)/ooc
 
-$(SEARCH_BUILD)/ooc/search_lane.json: $(SEARCH_RTL)
+$(SEARCH_OOC)/search_lane.json: $(SEARCH_RTL)
 	mkdir -p $(@D)
-	yosys -q -l $(SEARCH_BUILD)/ooc/synth.log -p "read_slang $^ --top search_lane; synth_ecp5 -top search_lane -nowidelut -json $@"
+	yosys -q -l $(SEARCH_OOC)/synth.log -p "read_slang $^ --top search_lane; synth_ecp5 -top search_lane -nowidelut -json $@"
 
-search-ooc: $(SEARCH_BUILD)/ooc/search_lane.json
-	nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static \
-	  --freq $(SEARCH_OOC_MHZ) --json $< --log $(SEARCH_BUILD)/ooc/pnr.log --report $(SEARCH_BUILD)/ooc/report.json \
-	  > /dev/null 2>&1 || { grep -a -E "ERROR|Max frequency for clock" $(SEARCH_BUILD)/ooc/pnr.log | tail -2; exit 1; }
-	grep -E "Total (LUT4s|DFFs):|DP16KD:|TRELLIS_(SLICE|RAMW):" $(SEARCH_BUILD)/ooc/pnr.log | head -6
-	grep "Max frequency for clock" $(SEARCH_BUILD)/ooc/pnr.log | tail -1
-	grep "Max frequency for clock" $(SEARCH_BUILD)/ooc/pnr.log | tail -1 | grep -q "PASS"
+search-ooc: $(SEARCH_OOC)/search_lane.json
+	rm -f $(SEARCH_OOC)/status_* $(SEARCH_OOC)/pnr_*.log $(SEARCH_OOC)/report_*.json
+	for seed in $(SEARCH_OOC_SEEDS); do \
+	  { nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --placer static --seed $$seed \
+	      --freq $(SEARCH_OOC_MHZ) --json $< --log $(SEARCH_OOC)/pnr_$$seed.log \
+	      --report $(SEARCH_OOC)/report_$$seed.json > /dev/null 2>&1; echo $$? > $(SEARCH_OOC)/status_$$seed; } & \
+	done; wait
+	-grep -E "Total (LUT4s|DFFs):|DP16KD:|TRELLIS_(SLICE|RAMW):" $(SEARCH_OOC)/pnr_$(firstword $(SEARCH_OOC_SEEDS)).log | head -6
+	@passed=0; failed=0; \
+	for seed in $(SEARCH_OOC_SEEDS); do \
+	  status=$$(cat $(SEARCH_OOC)/status_$$seed 2>/dev/null || echo none); \
+	  line=$$(grep -a "Max frequency for clock" $(SEARCH_OOC)/pnr_$$seed.log 2>/dev/null | tail -1); \
+	  fmax=$$(echo "$$line" | sed -n 's/.*: *\([0-9.]*\) MHz.*/\1/p'); \
+	  if [ "$$status" = 0 ] && echo "$$line" | grep -q PASS; then verdict=met; passed=$$((passed + 1)); \
+	  else verdict="missed, nextpnr exit $$status"; failed=$$((failed + 1)); fi; \
+	  echo "search_lane-seed$$seed $${fmax:-no figure} MHz against $(SEARCH_OOC_MHZ): $$verdict"; \
+	done; \
+	echo "lane out of context: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # LANE RETURN QUEUES
 # The second run sends a word into a queue with nothing reserved, and passes only when the
