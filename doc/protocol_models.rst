@@ -314,32 +314,28 @@ HOLD_CONTEXT is a rule of the lane, and the bank port testbench has no case for 
 number is specified but not yet built in the RTL, so its case is listed as open in the README.
 
 The walk model's counterexamples are runs of the lane testbench (``make search-test``), each
-with every record compared with the model's:
+with every record compared with the model's. The twelve directed cases of the run record, ten
+from the copies of the revision 5 model and two from the revision 4 model's loader and pick, are
+each a run or a check in every run, and the verification notes give the run of each case and what
+it showed:
 
-* SLOT_HOLD and CONTEXT_WAITS_FOR_WALKS: ``21_8_1_1_abort_walks`` resets a bank while two walk
-  records of one seed are queued at it or streaming from it, and the testbench fails any header
-  written while a walk slot still owes its seed a record. A lane whose aborted header does not
-  wait for its walks is rejected.
-* WALK_RESERVE: the same runs and ``20_5_1_1_abort_walk``, in which every aborted walk record
-  must arrive into reserved space, since the return queues stop the simulation on a word with
-  nothing reserved.
-* WALKS_NEVER_WAIT and RANKS_WHILE_HANDING: ``20_5_1_1_slow_bank`` and ``rate_locate`` must see
-  the step engine wait for a free walk slot while search records are taken, and must finish.
-
-LOADER_CLEARS_DUE and ALTERNATE_PICK are rules of the walk heads. The lane testbench checks both
-on every run with locate, and ``make search-test`` runs a copy of the lane without each rule,
-which must be rejected (``search-bad``):
-
-* LOADER_CLEARS_DUE: the testbench follows every walk lookup from its due flag to its send and
-  fails on a second lookup of a slot before its record has arrived. The copy whose loader keeps
-  the due flag sent 70 second lookups on ``20_5_1_1`` with 20% stalls.
-* ALTERNATE_PICK: the testbench fails when a waiting walk head is passed over by a second search
-  lookup of its bank, or a waiting queue head by a second walk lookup. The copy that picks walks
-  first passed 24 queue heads twice on ``21_8_1_1`` with 97% pop stalls, which keep the links
-  short of credits so that both heads wait. At 20% stalls the same copy was not always caught.
-
-The counterexamples' own orders (one slot sent twice while bank 0 holds its records back, and
-walk, walk, search on bank 1's link after its credits return) were not built as directed cases.
+* ROOM_FOR_TWO_FIRST_STEPS and WALK_RECORD_LENGTH: ``first_steps``, in which two first steps of 26
+  words are picked at one bank in consecutive cycles with 52 words free, no reservation goes past
+  128 words, and a copy of the lane with release 1.0's room of 50 words is rejected.
+* FREE_RESERVED_LENGTH and HOLD_UNTIL_OWED: ``14_8_1_abort_row``, ``first_steps_abort`` and
+  ``21_8_1_abort_both``, with every reservation freed at its own length and a context freed only
+  once nothing is owed, which every run checks.
+* FINISH_AFTER_LAST_WALK and ABORT_ON_WALK_RECORD: ``located_slow_bank`` and
+  ``20_5_1_1_abort_walk_kinds``, which resets banks at a first step, a later step, a mark and a
+  sample record.
+* KEEP_LOW_BOUND: ``located``, with exact seeds of 2 to 8 occurrences whose headers carry their
+  interval after the walks.
+* ROUND_ROBIN_PICK, QUEUE_HEADS_ONLY and TWO_ENTRIES_A_CONTEXT: the queue and pick checks of every
+  run, ``20_5_1_1_slow_bank`` (search and walk lookups in one queue) and ``20_5_1_1_crowded`` (all
+  16 contexts in one bank's queue).
+* LOADER_CLEARS_DUE and ALTERNATE_PICK, restated for a lane without slots: no context ever has a
+  second walk lookup out, and in ``rate_locate_four_banks`` four walking contexts' lookups wait at
+  the heads of all four queues and are the next four picks.
 
 The three host link rules added with the kept response have these tests:
 
