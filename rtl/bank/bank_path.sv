@@ -45,8 +45,18 @@ module bank_path
     logic bank_rst_n;
     /* verilator lint_on SYNCASYNCNET */
     logic domain_rst_n;
-    reset_sync core_view (.clk(core_clk), .arst_n(core_rst_n & sram_rst_n[bank]), .rst_n(bank_rst_n));
-    reset_sync sram_view (.clk(sram_clk), .arst_n(core_rst_n & sram_rst_n[bank]), .rst_n(domain_rst_n));
+    logic core_here_rst_n;
+
+    // The views take the core reset from a register of their own bank, which asserts with the
+    // core reset and releases one core cycle after it. The core reset's synchronizer sits far from
+    // most banks, and its route into a view was the longest core to sram path of a routed design.
+    // Each bank keeps its copy, so synthesis must not merge the four.
+    (* keep *) always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) core_here_rst_n <= 1'b0;
+      else             core_here_rst_n <= 1'b1;
+
+    reset_sync core_view (.clk(core_clk), .arst_n(core_here_rst_n & sram_rst_n[bank]), .rst_n(bank_rst_n));
+    reset_sync sram_view (.clk(sram_clk), .arst_n(core_here_rst_n & sram_rst_n[bank]), .rst_n(domain_rst_n));
 
     // BANK PORT
     logic                        request_valid, request_valid_sram, request_ready_sram;
