@@ -38,9 +38,36 @@ The host model (``tb/top/host.cpp``) keeps a window of six sequenced frames, cop
 link number into every frame and restarts its side of the link when the number changes, or when
 a status frame carries the restart flag with an expected number other than its own. It goes
 back to the oldest unconfirmed frame when a status frame shows it dropped, or after 60 us. It
-acknowledges every result frame in order, asks for a resend when a frame is missing, and sets the
-replay timeout to 20,000 core cycles so that a lost result frame is replayed within 200 us. The
-rate runs keep the reset value of 5 ms, above their 2 ms acknowledgement delay.
+sets the replay timeout to 20,000 core cycles so that a lost result frame is replayed within
+200 us. The rate runs keep the reset value of 5 ms, above their 2 ms acknowledgement delay.
+
+The host acknowledges a result frame only once the scenario's acknowledgement delay
+(``ack_delay_us``, 0 unless set, 2 ms in the rate runs) has passed since the frame arrived in
+order. In every step in which frames fall due it sends one acknowledgement that covers all of
+them. Three other messages carry an acknowledgement, and they obey the same limit:
+
+* the resend request sent when a result frame arrives ahead of the one expected,
+* the resend request sent while a batch is taken and no result has come for 500 us,
+* the acknowledgement that answers a duplicate frame.
+
+The second request waits until the host owes no acknowledgement, and its 500 us count from the
+last frame that fell due. While the host still holds frames to acknowledge, the device may be
+waiting for room in its replay ring, and a request would replay the whole ring to no purpose.
+
+Each carries the newest number whose delay is up, which never falls below a number already sent
+on the link. A resend request therefore also asks again for frames the host holds but has not yet
+acknowledged, and these come back as duplicates. While a scenario holds acknowledgements
+(``hold_acks``) no frame falls due, so every message repeats the number reached before the hold.
+
+At the end of every run the host prints the messages of each kind and how many of them covered a
+frame before its delay was up. A message is judged as it leaves the host, against the arrival of
+the newest frame that it acknowledges for the first time. For example::
+
+    acknowledgements: delay 2000 us, ack 2079 sent 0 early, duplicate_ack 0 sent 0 early, gap_resend 0 sent 0 early, idle_resend 1 sent 0 early, 0 lowered
+
+An acknowledgement below one already sent fails the run in every scenario. ``top-full`` and
+``top-full-locate`` also fail when this line is missing or not in this form, gives a delay other
+than 2,000 us, or counts an early or lowered acknowledgement.
 
 The host keeps its own copy of the registers that its writes leave, with the refusal rules of the
 register map. It therefore knows which writes the device refuses, a ``locate 1`` while ``B`` is
@@ -333,7 +360,10 @@ position in an unused field of a located seed's last record, and the golden imag
 CONTROL bit 2 ignored. The last four must fail on the check they are aimed at (the refused field,
 INDEX_ERRORS, the record layout and ID). It then runs each locate case's feature check on a case
 that lacks the features (``locate_clear``, and ``locate_exact`` for the check of
-``locate_clear``), which must name what is missing.
+``locate_clear``), which must name what is missing. Last, it runs ``link_faults`` twice with the
+2 ms acknowledgement delay of the rate runs. The host as it is must pass the acknowledgement check
+of the rate runs. A host whose resend requests and duplicate answers acknowledge every frame it
+holds (the scenario option ``resend_acknowledges_all``) must fail it on early acknowledgements.
 
 Make targets
 ------------
@@ -341,8 +371,8 @@ Make targets
 ==================== ==================================================================================
 Target               Run
 ==================== ==================================================================================
-top-host-test        host model against the link device, 22 scenarios, 10 planted faults and 8 feature
-                     checks on cases that lack the features
+top-host-test        host model against the link device, 22 scenarios, 10 planted faults, 8 feature
+                     checks on cases that lack the features and the acknowledgement check on two hosts
 top-release-bad      the comparison with release 1.0's output on the kept file, which must pass, and on
                      three damaged copies, which must each fail: one digit of a record changed, the
                      last record dropped, and a first line that names another commit
@@ -354,9 +384,10 @@ top-test             CI run of the RTL: basic, largest_read, register_between_ba
 top-locate-test      CI run of the eight locate scenarios, from a Verilator build of its own so that it
                      runs beside top-test
 top-all              every scenario but the two rate runs, outside CI
-top-full             full_rate on the full case, prints the read rate in reads per simulated second
-top-full-locate      full_locate_rate on the full_locate case, with the same figures and the walk
-                     figures
+top-full             full_rate on the full case, prints the read rate in reads per simulated second and
+                     checks the host's acknowledgement counts
+top-full-locate      full_locate_rate on the full_locate case, with the same figures, checks and the
+                     walk figures
 top-coverage         the scenarios of top-test and top-locate-test with ``--coverage-line``, line
                      coverage of ``rtl/``, target 90%
 top-xcheck           four-state runs in Icarus of the RTL and of its Yosys conversion, no unknown control
@@ -372,6 +403,11 @@ Each check was seen to fail once:
   position) instead of key order and flagged 4 of 64 seeds in ``locate_variants``,
 * the locate feature checks, by the cases that lack the features, in ``top-host-test``,
 * the rate bound, by ``basic`` on the link device with a bound of 10,000,000 reads/s,
+* the acknowledgement counts of the rate runs, by the host with ``resend_acknowledges_all`` in
+  ``top-host-test`` (three early acknowledgements), and by copies of a rate run's log with the
+  line removed, an early count of 3 and a delay of 500 us,
+* the check on lowered acknowledgements, by the same host on ``full_locate_rate`` against the link
+  device (2,017 lowered),
 * the check that a bank reset comes in mid-walk, by the first ``locate_bank_reset``, which sent its
   resets without a wait and found no walk lookup outstanding to sram1 at the first one,
 * the comparison with release 1.0, by a run in which the current model's output for the
@@ -721,49 +757,53 @@ Completion buffer at peak              2,016 of 2,048 records
 The completion buffer is nearly full at its peak because acknowledgements arrive 2 ms late and
 the replay ring fills first, so the head read waits. The seed links fill because the lanes take
 a seed only when a context is free. The run on the shared bank core before the links (4,000 reads
-on a 1,000,000-base reference) gave 166,433 reads/s.
+on a 1,000,000-base reference) gave 166,433 reads/s. The host of this run acknowledged most frames
+about 500 us after they arrived, not 2 ms (see Locate rate). With a host that keeps the 2 ms the
+same run gives 121,690 reads/s.
 
 Locate rate
 ~~~~~~~~~~~
 
 ``make top-full-locate`` runs the reads of the full-length run again at ``B = 5`` with locate set,
-on the same index, with acknowledgements 2 ms late. With the revision 4 lane (commit 1d8ca38) all
-527 batches equal the model, with 110,168 exact and 22,159 one-mismatch seeds located and 206,217
-positions (20.6 a read). The run answered 10,000 reads in 116.30 ms of simulated time, 85,987
-reads/s against the required 50,000 and the aim of 60,000. Both rate runs fail below 50,000
-reads/s (``min_read_rate`` in the scenario).
+on the same index, with acknowledgements 2 ms late. With the revision 4 lane and the host of
+commit 6bc4def, all 527 batches equal the model, with 110,168 exact and 22,159 one-mismatch seeds
+located and 206,217 positions (20.6 a read). The run answered 10,000 reads in 149.39 ms of
+simulated time, 66,937 reads/s against the required 50,000 and the aim of 60,000. The locate
+clear run (``make top-full``) with the same host gave 121,690 reads/s. Both rate runs fail below
+50,000 reads/s (``min_read_rate`` in the scenario) and on any early acknowledgement.
 
 ====================================== ============================= ============================
 Figure                                 Locate set                    Locate clear (top-full)
 ====================================== ============================= ============================
-Reads per simulated second             85,987                        157,473
-Lookup round trip, lane to lane queue  64 mean, 475 at most          see Read rate
-Lookups                                3,872,763
-Walk latency, loader to the end        1,267 mean, 4,232 at most     no walks
+Reads per simulated second             66,937                        121,690
+Lookup round trip, lane to lane queue  62 mean, 448 at most          25 mean, 134 at most
+Lookups                                3,872,763                     1,722,178
+Walk latency, loader to the end        1,241 mean, 3,635 at most     no walks
                                        (206,217 walks)
 Walk slots at peak                     8 of 8 in one lane            0
-Return queue, reserved words at peak   116 of 128
-Completion buffer at peak              2,030 of 2,048 records
-Replay ring at peak                    4,063 of 4,096 records,
-                                       30 of 64 frames
+Return queue, reserved words at peak   116 of 128                    80 of 128
+Completion buffer at peak              2,030 of 2,048 records        2,016 of 2,048 records
+Replay ring at peak                    4,078 of 4,096 records,       4,060 of 4,096 records,
+                                       30 of 64 frames               29 of 64 frames
+Acknowledging messages                 2,079 on the delay, 1 resend  1,067 on the delay, 1 resend
+                                       request, none early           request, none early
 ====================================== ============================= ============================
 
 Latencies are in core cycles. A walk's latency runs from the loader's first choice of its slot to
-the cycle the slot is free again, and walks that end in an index error are included. Release
-1.1's lane gave 86,155 reads/s on the same run.
+the cycle the slot is free again, and walks that end in an index error are included.
 
-The rate is bound by the result path, not by the lanes (``runs/locate_rate_bound.md``, measured on
-release 1.1 with one resource relaxed at a time). Note that the host model does not acknowledge
-every result frame 2 ms after it arrives, as the scenario intends: it acknowledges from its delay
-queue only when no newer frame has arrived, so under steady traffic every acknowledgement comes
-from its resend request after 500 us without results, and the run models a turnaround of about
-500 us. The replay ring fills, the framer stops, the completion buffer fills with 29 finished
-reads of 70 records, the cutter waits and the lanes run dry. A test host that acknowledges every
-frame when its 2 ms are up gave 66,955 reads/s on release 1.1, because the ring of 4,096 records
-covers a 2 ms turnaround only up to about 70,000 reads/s; with a ring of 8,192 records it gave
-106,643. Acknowledgements on time gave 106,643 as well, 16 walk slots 89,250, and return queues
-of 256 words no gain. The committed host rule is unchanged, so ``make top-full-locate`` reports
-the 500 us figure.
+Both runs are bound by the replay ring against the host's turnaround. A read leaves 29.2 records
+with locate and 16.2 without, so the ring's 4,096 records hold 140 and 252 reads, which at the
+measured rates last 2.10 and 2.07 ms. The ring and the completion buffer are full at their peaks.
+Release 1.1 gave 66,955 reads/s with a host that acknowledged each frame 2 ms after it arrived,
+and 106,643 with a ring of 8,192 records (``runs/locate_rate_bound.md``).
+
+The earlier figures of both runs (157,473 and 85,987 reads/s on release 1.2) came from a host that
+acknowledged from its delay queue only when no newer frame had arrived, and whose resend request
+after 500 us without results acknowledged every frame it held. They model a turnaround of about
+500 us. A host that limited every acknowledgement to due frames but still sent that request after
+500 us of silence gave 103,061 and 57,508 reads/s, because each request replayed the whole ring to
+a host that already held it. The record ``runs/rate_true_2ms.md`` has these runs.
 
 Board delays
 ~~~~~~~~~~~~
