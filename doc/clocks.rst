@@ -273,3 +273,21 @@ flash pin timing is budgeted by calculation in the interface timing notes. The a
 assertion of a reset is not bounded either. Its release is retimed by the ``reset_sync`` of the
 target clock, so the length of its route only moves the cycle in which a domain enters reset. The
 release of ``core_rst_n`` inside its own domain is bounded under Core reset release.
+
+Units alone
+-----------
+
+Every unit is also placed and routed by itself (``make ooc``), out of context, with about a third
+of margin on its clocks: 133 MHz for core_clk, 167 MHz for rx_clk and tx_clk and 200 MHz for
+sram_clk. In the whole design a unit's paths grow longer among the other units, so a unit that
+only just meets its clock alone would not meet it there.
+
+The host port and the search lane each run seeds 1, 2 and 3 side by side, one core each, and
+every seed must meet every clock. Each rule prints one line per seed with its figures and verdict
+and a count of seeds passed and failed. A seed that misses fails the rule, and with it the
+release's ``ooc`` step. The rank unit, the bank port and the SRAM controller run nextpnr's default
+seed, which places differently from seed 1, and the cutter, prefix table and collector run seed 1.
+
+Both rules were seen to fail on a period they cannot meet, the lane's at 135 MHz (seeds 2 and 3
+missed, seed 1 met) and the host port's with core_clk at 146 MHz (seed 2 missed). The run record
+"Host refusal path and the lane on three seeds" has the figures.

@@ -427,6 +427,28 @@ cycles after a seek, so its handshake is unchanged. The transmit FIFO is the sam
 byte is in ``byte_data`` in the third tx cycle after ``frame_valid`` rises, and the transmit MAC
 takes it only after the seven preamble bytes, so the frames on the wire keep their timing.
 
+Register bus
+------------
+
+The command unit puts each register write on the register map's bus and holds address and data
+until ``write_ready``, then drops the valid for a cycle. The register map decodes the write in
+its first cycle into registered selects and a registered refusal, and takes it at the earliest in
+its second, raising ``write_ready`` in the same cycle. A write that waits (a mode change, an SRAM
+word behind a queued one, LOAD_COMPLETE, a PHY_MDIO write during a management frame) holds
+``write_ready`` low until its condition holds, and a mode change shows ``mode_waiting`` meanwhile.
+
+``write_ready``, ``mode_waiting`` and ``load_done`` leave the register map as registers. Each is
+loaded with its expression on the next values of its terms, the MDIO master's busy flag included
+through its ``finishing`` output, so it equals the expression on the present values in every
+cycle and the bus keeps its timing. A simulation check in the register map compares the two in
+every cycle. Built from the present values, the refusal and the wait terms ran into the command
+unit's next state and, through ``mode_waiting``, into the frame handler's decision within one
+core cycle.
+
+The command unit keeps the zero test of its flash write count in a register (``write_left``) for
+the same reason, because the 16-bit compare led a path through the SPI handshake into the fetch
+enable of the command buffer. A simulation check compares it with the count in every cycle.
+
 Engine state
 ------------
 
