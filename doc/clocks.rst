@@ -127,7 +127,12 @@ Bank views
 
 Each bank has two views of its reset in ``bank_path``, one ``reset_sync`` on each clock, both
 asserted by a core reset or by that bank's reset. Both sides of the bank's lookup, load and return
-crossings are therefore cleared together, so no pointer of the old side is seen by the new one. The
+crossings are therefore cleared together, so no pointer of the old side is seen by the new one.
+The views take the core reset from a core_clk register of their own bank, which is cleared by
+``core_rst_n`` and set a core cycle after it releases. The core reset's synchronizer lies near the
+host port, and its route across the die into bank 1's sram view (7.12 ns) was the longest core to
+sram path on seed 1 of the revision 5 image, which hid the crossings' own delays. The register
+moves that route into core_clk, where it has the 10 ns period, and each bank keeps its copy. The
 sram view resets the controller through two local registers, one for the issue side and one for
 the read pipeline, pairing and credit, which release one sram cycle after the view. The queue, the
 write data phase, the read tags and the retired count of the controller are all cleared, so no
