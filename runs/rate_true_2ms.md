@@ -94,6 +94,35 @@ The locate run meets the required 50,000 reads/s and the aim of 60,000, with 11.
 A lane revision that keeps the ring of 4,096 records and 29.2 records a read cannot pass about
 67,000 reads/s with this host, however fast its walks.
 
+## The revision 5 lane on the same host
+
+Both runs were repeated with this host on the revision 5 lane (commit 05ebe2d, the lane of
+4d1f76e with release 1.2's host port), side by side in a clone of their own:
+
+| Figure | Locate set | Locate clear |
+|---|---|---|
+| Reads per simulated second | 66,835 | 121,693 |
+| Batches equal to the model | 527 (545 passed, 0 failed) | 527 (545 passed, 0 failed) |
+| Wall time | 4,815 s | 3,094 s |
+| Replay ring | 4,078/4,096 records, 30/64 frames | 4,060/4,096 records, 29/64 frames |
+| Completion buffer | 2,030/2,048 | 2,016/2,048 |
+| Return queue | 107/128 words | 81/128 words |
+| Lookup round trip | 33 mean, 337 max | 25 mean, 131 max |
+| Walks | 206,217, 2,010 cycles mean, 4,182 max | none |
+| Walking contexts | 16 of 16 in one lane at the peak | none |
+
+    full_locate_rate: acknowledgements: delay 2000 us, ack 2078 sent 0 early, duplicate_ack 0 sent 0 early, gap_resend 0 sent 0 early, idle_resend 1 sent 0 early, 0 lowered
+    full_rate:        acknowledgements: delay 2000 us, ack 1066 sent 0 early, duplicate_ack 0 sent 0 early, gap_resend 0 sent 0 early, idle_resend 1 sent 0 early, 0 lowered
+
+The two lanes give the same rate within 0.2% with locate (66,835 against 66,937) and the same
+without (121,693 against 121,690), because the replay ring bounds both. A walk here runs from the
+step engine's start of an occurrence to its position, one occurrence at a time in each context,
+so its 2,010 cycles are not comparable with revision 4's slot latency (1,267 in release 1.2's
+run). The revision 5 lane halves the lookup round trip with locate (33 cycles against 62), since
+walk lookups no longer wait behind walk heads, and its peak shows every context of a lane walking
+at once while the ring is full. Whether the contexts would bound the rate with a larger ring was
+not measured.
+
 ## The counts check seen to fail
 
 * `make top-host-test` runs `link_faults` on the link device with the 2 ms delay twice. The host
