@@ -18,7 +18,10 @@ cores), which stretches the wall times below.
 | 2 | 4b5c983 | 2 | 166.9 | 147.7 | 173.2 | 102.7 | 6.51 | all met |
 | 2 | 4b5c983 | 3 | 170.1 | 200.1 | 173.3 | 106.3 | 6.02 | all met |
 | 2 | 4b5c983 | 4 | 167.2 | 179.5 | 167.0 | 107.3 | 6.34 | all met |
-RUN3_ROWS
+| 3 | e9d3757 | 1 | 191.6 | 193.0 | 181.7 | 103.0 | 4.86 | all met, committed seed |
+| 3 | e9d3757 | 2 | 197.7 | 158.8 | 166.1 | 106.9 | 5.53 | all met |
+| 3 | e9d3757 | 3 | 191.7 | 193.8 | 178.0 | 101.4 | 4.37 | all met |
+| 3 | e9d3757 | 4 | 181.8 | 154.3 | 173.2 | 102.1 | 4.26 | all met |
 
 No run had a hold violation. Run 1 used 50,037 LUT4 positions (`TRELLIS_COMB`) of 83,640, 39,184
 flip-flops and 156 of 208 block RAMs on seed 1, and run 2 50,025, 39,188 and 156, against 53,030,
@@ -55,4 +58,28 @@ path hides the delays of the Gray pointers between core and sram, and the run fa
 it must. Fix for run 3 (e9d3757): each bank's views take the core reset from a core_clk register
 of their own bank, cleared by the core reset and set a core cycle after it releases, so the route
 across the die ends in core_clk with its 10 ns period. The four copies are kept apart with `keep`.
-RUN3_TEXT
+
+Run 3 is the `pnr-seeds` step of the release 1.3 build (`runs/release_e9d3757`). It meets every
+clock, hold and crossing bound on all four seeds of the declared list, so `pnr-seeds` passes for
+the first time since release 1.1. Its longest core to sram path falls to 4.26 to 5.53 ns. It used
+50,017 LUT4 positions, 39,192 flip-flops and 156 block RAMs, and placement took 465 to 557 s and
+routing 450 to 577 s. On the committed seed core_clk reaches 103.0 MHz, below the aim of 105 MHz,
+and sram_clk 181.7 MHz, above the aim of 157 MHz. Every seed's worst core path now lies in a lane,
+from the step engine's working registers into the plan's count register (`plan_counts`), which
+the walk's count mask (offset table, mark group, shift) joins beside the search's:
+
+    core_clk  100.0  103.0  PASS  9.70 lanes[3].search.work_TRELLIS_FF_Q_47.Q -> lanes[3].search.plan_counts_TRELLIS_FF_Q_10.DI
+    sram_clk  150.0  181.7  PASS  5.50 banks.bank_side[2].controller.word_index_LUT4_Z_1_C_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q_1.Q -> banks.bank_side[2].controller.select_offset_TRELLIS_FF_Q_2.DI
+    tx_clk    125.0  193.0  PASS  5.18
+    rx_clk    125.0  191.6  PASS  5.22
+    hold violations: 0
+
+The same endpoints lead on seeds 2 to 4 (9.35 to 9.87 ns). The cells between them were not
+traced to their RTL lines. Registering the offset table's fields as the walk's index is written,
+a cycle before the issue state reads them, is the fix we would try first toward the aim. The host port's paths are in no seed's worst list.
+
+The placement picture of the committed seed in run 3 (`placement.png`) shows lane 0 at the bottom
+left, lane 1 at the bottom right, lane 3 across the middle right, and lane 2 in a group at the
+middle left with part of it at the upper right beside the collector. Lane 2 is spread, but its
+paths are not the worst of any seed and every seed meets, so no region per lane was added.
+
