@@ -124,7 +124,11 @@ placer to legalise, and regions of about 43 by 37 tiles gave a lower ``core_clk`
 than no lane regions on the same netlist and seed (79.1 against 86.4 MHz, 145.3 against
 146.0 MHz). With the revision 4 lane the placer kept each lane in one group on every seed of the
 declared list (run 2 of the run record "Place and route of the revision 4 update image"), so the
-region per lane that seed 4 of release 1.1 called for was not added.
+region per lane that seed 4 of release 1.1 called for was not added. With the revision 5 lane the
+committed seed of the release 1.3 build keeps lanes 0, 1 and 3 in one group each and spreads lane 2
+between the middle left and the upper right (run 3 of the run record "Place and route of the
+revision 5 update image"). No lane path is among the worst of that seed's clocks and every seed
+of the list meets, so no region was added.
 
 Core reset
 ----------

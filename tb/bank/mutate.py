@@ -21,7 +21,7 @@ MUTATIONS = {
                 "load_retired <= load_retired + 16'(pending);",
                 "load_retired <= load_retired;"),
     "stray": ("bank_path.sv",
-              "reset_sync sram_view (.clk(sram_clk), .arst_n(core_rst_n & sram_rst_n[bank])",
+              "reset_sync sram_view (.clk(sram_clk), .arst_n(core_here_rst_n & sram_rst_n[bank])",
               "reset_sync sram_view (.clk(sram_clk), .arst_n(sram_rst_n[bank])"),
     "reset": ("bank_port.sv",
               "      load_retired   <= '0;\n",
