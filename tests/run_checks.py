@@ -50,6 +50,7 @@ PLANTED = [
     ("search-bad", 900),
     ("bank-negative", 900),
     ("host-test-bad", 900),
+    ("host-handshake-bad", 900),
     ("feed-bad", 900),
 ]
 
