@@ -890,32 +890,35 @@ Locate rate
 ~~~~~~~~~~~
 
 ``make top-full-locate`` runs the reads of the full-length run again at ``B = 5`` with locate set,
-on the same index, with acknowledgements 2 ms late. With the revision 4 lane and the host of
-commit 6bc4def, all 527 batches equal the model, with 110,168 exact and 22,159 one-mismatch seeds
-located and 206,217 positions (20.6 a read). The run answered 10,000 reads in 149.39 ms of
-simulated time, 66,937 reads/s against the required 50,000 and the aim of 60,000. The locate
-clear run (``make top-full``) with the same host gave 121,690 reads/s. Both rate runs fail below
-50,000 reads/s (``min_read_rate`` in the scenario) and on any early acknowledgement.
+on the same index, with acknowledgements 2 ms late. With the revision 5 lane (the release 1.3 build
+of e9d3757) all 527 batches equal the model, with 110,168 exact and 22,159 one-mismatch seeds
+located and 206,217 positions (20.6 a read). The run answered 10,000 reads in 149.62 ms of
+simulated time, 66,835 reads/s against the required 50,000 and the aim of 60,000. The locate
+clear run (``make top-full``) gave 121,693 reads/s. Both rate runs fail below 50,000 reads/s
+(``min_read_rate`` in the scenario) and on any early acknowledgement. The revision 4 lane gave
+66,937 and 121,690 with the same host (commit 6bc4def).
 
 ====================================== ============================= ============================
 Figure                                 Locate set                    Locate clear (top-full)
 ====================================== ============================= ============================
-Reads per simulated second             66,937                        121,690
-Lookup round trip, lane to lane queue  62 mean, 448 at most          25 mean, 134 at most
+Reads per simulated second             66,835 (revision 4: 66,937)   121,693 (121,690)
+Lookup round trip, lane to lane queue  33 mean, 337 at most          25 mean, 131 at most
+                                       (revision 4: 62, 448)
 Lookups                                3,872,763                     1,722,178
-Walk latency, loader to the end        1,241 mean, 3,635 at most     no walks
+Walk latency, start to position        2,010 mean, 4,182 at most     no walks
                                        (206,217 walks)
-Walk slots at peak                     8 of 8 in one lane            0
-Return queue, reserved words at peak   116 of 128                    80 of 128
+Walking contexts at peak               16 of 16 in one lane          0
+Return queue, reserved words at peak   107 of 128                    81 of 128
 Completion buffer at peak              2,030 of 2,048 records        2,016 of 2,048 records
 Replay ring at peak                    4,078 of 4,096 records,       4,060 of 4,096 records,
                                        30 of 64 frames               29 of 64 frames
-Acknowledging messages                 2,079 on the delay, 1 resend  1,067 on the delay, 1 resend
+Acknowledging messages                 2,078 on the delay, 1 resend  1,066 on the delay, 1 resend
                                        request, none early           request, none early
 ====================================== ============================= ============================
 
-Latencies are in core cycles. A walk's latency runs from the loader's first choice of its slot to
-the cycle the slot is free again, and walks that end in an index error are included.
+Latencies are in core cycles. A walk's latency runs from the step engine's start of an occurrence
+to its position, while its context also waits in the step engine's queue between records, so it
+does not compare with revision 4's slot latency (1,241 cycles with this host).
 
 Both runs are bound by the replay ring against the host's turnaround. A read leaves 29.2 records
 with locate and 16.2 without, so the ring's 4,096 records hold 140 and 252 reads, which at the
