@@ -171,35 +171,36 @@ about this path, and we bound it here.
 
 ``flow/reset_route.py`` reads the fabric routes from a routed design and adds the cell figures of
 the Trellis database (speed grade 8, the largest of its three figures) and the assumed tree delay
-and skew. The figures below come from run 2 of the revision 4 image on the committed seed 1
-(commit a752ff9, the run record "Place and route of the revision 4 update image"). The synchronizer
-was placed at X25/Y18 and the ``DCCA`` at X67/Y0, in the middle of the top edge.
+and skew. The figures below come from the release 1.3 build on the committed seed 1 (commit
+e9d3757, run 3 of the run record "Place and route of the revision 5 update image"). The
+synchronizer was placed at X12/Y7 and the ``DCCA`` at X67/Y0, in the middle of the top edge.
 
 =============================================== ========== ======================
 Item                                            Delay (ns) Source
 =============================================== ========== ======================
 clock to Q, ``core_sync`` stage 2               0.395      Trellis
-route to the inverter LUT at X34/Y18            0.952      routed design
+route to the inverter LUT at X12/Y6             0.578      routed design
 inverter LUT                                    0.180      Trellis
-route to the ``DCCA`` at X67/Y0                 2.771      routed design
+route to the ``DCCA`` at X67/Y0                 3.391      routed design
 global net, as nextpnr models it                0.000      routed design
 ``DCCA``, centre multiplexers, spine and branch 2.200      assumed
 recovery (LSR setup) at the reset pin           0.287      Trellis
 ``core_clk`` skew, synchronizer to reset pin    0.200      assumed
-Total                                           6.985
+Total                                           7.231
 Core period                                     10.000
-Margin                                          3.015
+Margin                                          2.769
 =============================================== ========== ======================
 
-The release 1.1 design (b1fd0be, committed seed 1) gave 7.078 ns by the same calculation, with
-its synchronizer at X22/Y13 and a route of 2.729 ns to the ``DCCA``.
+The release 1.2 design (a752ff9, committed seed 1) gave 6.985 ns by the same calculation, with its
+synchronizer at X25/Y18, and the release 1.1 design (b1fd0be) 7.078 ns, with its synchronizer at
+X22/Y13.
 
 The tree delay is the upper end of the 1.0 to 2.2 ns that the RGMII timing note assumes for the
 primary tree beyond its modelled route, and the skew is the one the SRAM timing note assumes within
 one primary clock net. The launching and capturing edges come from the same ``core_clk`` tree, so
 their insertion delays cancel apart from that skew, while the reset tree's whole delay counts
-against the period. The largest term is the 2.8 ns fabric route to the top edge. The path would
-still fit with a tree of 5 ns.
+against the period. The largest term is the 3.4 ns fabric route to the top edge. The path would
+still fit with a tree of 4.9 ns.
 
 Removal holds easily. The earliest release arrives at least the smallest clock to Q (0.329 ns) and
 the 1.0 ns lower end of the tree after the edge, against an LSR hold of zero and 0.2 ns of skew.
