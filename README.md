@@ -53,8 +53,8 @@ packing. Every packed resource must fit the device, and the same run shows the u
 failing on a limit of 100 block RAMs. Placement, routing, the timing check of every clock, hold
 and crossing, and the bitstream of the committed seed take about 20 minutes of one core, so they
 are left to `make pack` and `make pnr-seeds`, which run outside CI and in `make full`. On a clean
-clone of 536d8f3, CI passed all 30 checks in 17 min 40 s beside the release build
-(`runs/ci_536d8f3`). The split was measured on b1fd0be (`runs/ci_time.md`), and at 2049fa7, when
+clone of a7c88a8, CI passed all 31 checks in 18 min 55 s beside the release build's gate-level
+test (`runs/ci_a7c88a8`). The split was measured on b1fd0be (`runs/ci_time.md`), and at 2049fa7, when
 the packing run also placed and routed, CI took 26 min 25 s (`runs/ci_2049fa7`).
 
 | Target | Runs |
@@ -79,116 +79,107 @@ the packing run also placed and routed, CI took 26 min 25 s (`runs/ci_2049fa7`).
 
 ## Status
 
-Release 1.2, the update image with the revision 4 lane, is the build of commit 536d8f3
-(`runs/release_536d8f3`): `make full` in a fresh clone ran every release step, and 14 passed and 2
-failed in 1 h 52 min, the failures listed below. Release 1.0, the build of b42148a
-(`runs/release_b42148a`), stays the golden image, and the release target rebuilds its bitstream
-from that commit and checks it against the release 1.0 build. Later commits change documents and
-run records, and 0eac9cf adds a lane line that only Icarus reads. Figures below come from the release 1.2 build
-unless another run is named with them.
+Release 1.3, the update image with the revision 5 lane (walks on the search path), is the build of
+commit e9d3757 (`runs/release_e9d3757`): `make full` in a fresh clone ran every release step, and
+all 16 passed in 1 h 45 min. Release 1.0, the build of b42148a (`runs/release_b42148a`), stays the
+golden image, and the release target rebuilds its bitstream from that commit and checks it against
+the release 1.0 build. Later commits change documents, run records, the bank testbench's planted
+copy of the changed reset line and CI's list of checks, and no RTL. Figures below come from the
+release 1.3 build unless another run is named with them.
 
 Met:
 
 * The model builds the full-size index (8,000,000 bases per strand, n = 16,004,054) and agrees with
   the direct scan on every seed and variant at L = 20 and 21, with locate clear and set, every
-  located position included (`make model-full` in the release build; figures in
-  `runs/model_full.md`, at 7f2852f). A read carries 20.9 located occurrences, a walk takes 7.49
-  steps on average and 15 at most, and a read costs 3,326 words, 39.6% of the four banks at 50,000
-  reads a second.
-* The Murphi models of the host link, the lookup order and the walks pass, and each of their 20
+  located position included (`make model-full`, figures in `runs/model_full.md`, at 7f2852f, and
+  repeated in the release build). A read carries 20.9 located occurrences, a walk takes 7.49 steps
+  on average and 15 at most, and a read costs 3,326 words, 39.6% of the four banks at 50,000 reads a
+  second.
+* The Murphi models of the host link, the lookup order and the walks pass, and each of their 23
   rules is shown necessary by a copy that fails on the property the rule protects. The walk model
-  follows the lane's walk heads, loader and alternating pick (`make model`,
-  `doc/protocol_models.rst`).
+  follows the revision 5 lane, two contexts walking on their own lookups (`make model`,
+  `doc/protocol_models.rst`, `runs/walk_model_rev5.md`).
 * The full-length runs on the full-size index answered 10,000 reads of 150 bases, all 527 batches
-  equal to the model: 157,473 reads per simulated second over 63.50 ms with locate clear and 85,987
-  over 116.30 ms with locate set at B = 5 (L = 20, stride 10, mismatch on, acknowledgements 2 ms
-  late in the testbench host's sense, third known issue), against the 50,000 required and the
-  60,000 aimed at. With locate the lookup round trip was 64 core cycles on average and 475 at most
-  (25 and 144 without), a walk took 1,267 cycles on average and 4,232 at most over 206,217 walks,
-  and the peaks were all eight walk slots of a lane, 116 of 128 words of a return queue, 2,030 of
-  2,048 records of the completion buffer, and 4,063 of 4,096 records and 30 of 64 frames of the
-  replay ring.
-* Place and route of the update image meets every clock, hold too, on the committed seed 1 (rx
-  184.1, tx 193.3, sram 178.9, core 111.2 MHz, above the aims of 157 and 105 MHz) and on seeds 3
-  and 4 (core 102.1 and 106.8 MHz), with no allow option; seed 2 misses core_clk (second known
-  issue). The seeds are the declared list of release 1.1, and every run of them is reported
-  (`runs/pnr_07_revision4`). Every crossing stays within its bound. The design uses 53,030 LUT4
-  positions, 41,024 flip-flops and 156 block RAMs. The update bitstream packs. Release 1.0's
-  bitstream, rebuilt from b42148a in a worktree, has the routed checksum (0xd5c3fcd3) and the digest of the release 1.0 build, and the flash image
-  of the two, release 1.0 as golden at 0 and release 1.2 as update at 0x400000, passed its 12
-  read-back checks. The receive pins carry their 74-tap delay, and the core reset's release takes
-  6.985 ns of the 10 ns period in the routed design (tree delay assumed).
-* Every unit meets 133 MHz alone on every seed that the `ooc` step runs: the lane 139.74 MHz, the
-  rank unit 228.7, the bank port 162.9, the SRAM controller 236.7 (at 200), the cutter 178.8, the
-  prefix table 189.8, the collector 161.7 and the host port 142.9, 137.7 and 148.3 MHz on its three
-  seeds, now that its receive and transmit FIFOs register their block RAM output.
-* The top-level scenarios cover 97.7% (3,031 of 3,103) of the lines of `rtl/`, against 90%, and
-  every record of every CI scenario equals the model (`doc/verification.rst`). The gate-level
-  smoke test with locate at B = 5 passes on the synthesized netlist and matches the RTL run in all
-  14,377 transmit cycles, and so does its resets run (17,978 cycles). The four-state run failed
-  in the release build on one lane line that Icarus rejects; from 0eac9cf on it has an Icarus form,
-  and `make top-xcheck` passes there (31 checks each for the RTL and the netlist, both planted
-  unknowns caught) on a netlist equal to the release build's.
-* The lane testbench (`make search-test`, 29 runs) follows every walk lookup from its due flag to
-  its send and its reservation, and a run with every link's credits held up
-  (`rate_locate_four_banks`) has walks due at all four banks in one cycle, each then sent with its return space reserved. It
-  checks the alternation of the pick and the held reservations, and rejects six planted lanes,
-  among them a loader that keeps the due flag and a pick that takes walks first. The nine planted
-  faults of `make mutation-check`, five of them drawn from the lane's walk logic and the locate
-  registers, are each caught.
-* CI on a clean clone of 536d8f3 passed all 30 checks in 17 min 40 s beside the release build,
-  and on a clean clone of a363fb5 in 13 min 49 s alone (`runs/ci_536d8f3`). CI packs the design without placing it, and place and route, timing and
-  the bitstream run in `make pack`, `make pnr-seeds` and the release.
-* The rank units (887 and 810 LUT4 against 900), the collector (2,821 against 2,851) and every
-  block RAM count are within their locate limits (`runs/locate_growth.md`).
-* ID reads 0x5EED0103 (bit 8 locate, image revision 3), checked at the end of every top-level
-  locate scenario. `locate_clear` compares with release 1.0's output kept in
-  `tests/cases/top/locate_clear_release_1_0.txt`, so it passes in a shallow clone. A bank port
-  refuses a row lookup of no words with a one-word aborted record. The core reset's release path
-  is bounded at 6.985 ns against 10 ns with an assumed tree delay (`doc/clocks.rst`), and
-  `make reset-route-check` repeats it on the routed design.
+  equal to the model, with a testbench host whose every acknowledgement waits 2 ms (no early or
+  lowered acknowledgement in either run): 121,693 reads per simulated second with locate clear and
+  66,835 with locate set at B = 5 (L = 20, stride 10, mismatch on), against the 50,000 required and
+  the 60,000 aimed at. With locate the lookup round trip was 33 core cycles on average and 337 at
+  most (25 and 131 without), a walk of one occurrence took 2,010 cycles from its start to its
+  position, and the peaks were all 16 contexts of a lane walking, 107 of 128 words of a return
+  queue, 2,030 of 2,048 records of the completion buffer and 4,078 of 4,096 records of the replay
+  ring, which bounds both runs (second known issue). The revision 4 lane gave 66,937 and 121,690
+  with the same host (`runs/rate_true_2ms.md`).
+* Place and route of the update image meets every clock, hold too, on all four seeds of the declared
+  list in the release build (run 3 of `runs/pnr_08_revision5`), with no allow option: rx 191.6, tx
+  193.0, sram 181.7 and core 103.0 MHz on the committed seed 1 (sram above its aim of 157 MHz, core
+  below its aim of 105 MHz, fifth known issue), and core 106.9, 101.4 and 102.1 MHz on seeds 2, 3
+  and 4. Every crossing stays within its bound, the longest core to sram path at 4.26 to 5.53 ns.
+  The design uses 50,017 LUT4 positions, 39,192 flip-flops and 156 block RAMs. The update bitstream
+  packs. Release 1.0's bitstream, rebuilt from b42148a in a worktree, has the routed checksum
+  (0xd5c3fcd3) and the digest of the release 1.0 build, and the flash image of the two, release 1.0
+  as golden at 0 and release 1.3 as update at 0x400000, passed its 12 read-back checks. The receive
+  pins carry their 74-tap delay, and the core reset's release takes 7.231 ns of the 10 ns period in
+  the routed design (tree delay assumed).
+* Every unit meets 133 MHz alone on every seed that the `ooc` step runs, now three for the lane as
+  for the host port: the lane 136.65, 147.54 and 137.08 MHz on seeds 1 to 3, the host port 155.2,
+  148.9 and 155.2 MHz on its three seeds, the rank unit 228.7, the bank port 162.9, the SRAM
+  controller 230.5 (at 200), the cutter 178.8, the prefix table 189.8 and the collector 161.7 MHz.
+* The top-level scenarios cover 97.5% (2,927 of 3,003) of the lines of `rtl/`, against 90%, and
+  every record of every CI scenario equals the model (`doc/verification.rst`). The gate-level smoke
+  test with locate at B = 5 passes on the synthesized netlist and matches the RTL run in all 14,377
+  transmit cycles, and so does its resets run (17,978 cycles). The four-state run (`top-xcheck`)
+  passes on the RTL and the netlist (31 checks each, both planted unknowns caught).
+* The lane testbench (`make search-test`, 38 runs) follows each bank's lookup queue, the pick, the
+  return space and every context's owed records in every cycle, runs the review cases WS-2 (two
+  first walk steps of 26 words picked at one bank in consecutive cycles with 52 words free) and WS-4
+  (located exact seeds of 2 to 8 occurrences with their interval in the header, one-mismatch seeds
+  with several variants), bank resets during walks of every lookup kind and the walk model's twelve
+  directed cases, and rejects eight planted faults. The nine planted faults of `make
+  mutation-check`, three of them drawn from the revision 5 walk path, are each caught.
+* CI on a clean clone of a7c88a8 passed all 31 checks in 18 min 55 s beside the release build's
+  gate-level test (`runs/ci_a7c88a8`). CI packs the design without placing it, and place and route,
+  timing and the bitstream run in `make pack`, `make pnr-seeds` and the release.
+* The rank units (887 and 810 LUT4 against 900), the collector (2,821 against 2,851) and every block
+  RAM count are within their locate limits (`runs/locate_growth.md`).
+* ID reads 0x5EED0104 (bit 8 locate, image revision 4), checked at the end of every top-level locate
+  scenario. `locate_clear` equals release 1.0's output kept in
+  `tests/cases/top/locate_clear_release_1_0.txt`. The four-state run reads every lane line as
+  written; no line of the lane has a form of its own for Icarus.
 * Every port has its pin and I/O standard (`make pin-check`, `doc/pins.rst`). The RGMII, SRAM, MDIO
   and configuration flash interfaces have timing budgets, with assumed figures marked
   (`doc/rgmii_timing.rst`, `doc/sram_timing.rst`, `doc/flash_timing.rst`), and the routed design
   carries the 74-tap receive delay on every RGMII receive pin.
 
-Open: the known issues below. Of the release steps, `pnr-seeds` fails on seed 2 (second known
-issue) and `top-xcheck` on Icarus (tenth), which passes from 0eac9cf on.
+Open: the known issues below. Every release step passed.
 
 ## Known issues
 
 Each item says why it is open. Checks that fail in CI are also in `tests/known_misses.txt`, which
 is empty now.
 
-1. The lane's own logic (the lane less its two rank units) takes 6,601 LUT4 out of context against
-   its limit of 5,608 (8,298 less 887 and 810 for the rank units, 6,592 with release 1.0's recorded
-   819), 29.5% above release 1.0's 5,099, and the whole lane 8,298 against 7,410
-   (`runs/locate_growth.md`). The revision 4 form (walk heads per bank, lookup queues of 32,
-   live-walk counts and a located queue) saved 314 LUT4 on release 1.1's lane, and it is kept
-   because it meets 133 MHz alone (139.74 MHz) and the locate rate. The part measurement shows
-   what limits it: the walk results (288), the address arithmetic (159), the located finish (147)
-   and the slot store (148, at 6 LUT4 for every 16 x 4 LUT RAM) alone pass the 509 LUT4 that locate
-   may add. The revision 4 form with 4 walk slots (8,243 LUT4, 133.00 MHz) and release 1.1's form
-   with walk lookups in a queue of their own (8,283, 126.5 MHz) both missed 133 MHz. The lane's
-   margin alone is also thin on other seeds (132.75 to 134.79 MHz on seeds 2,
-   3 and 4 of the same netlist).
-2. Seed 2 of the declared list misses core_clk at 84.7 MHz on a path from the host register
-   block's refusal decision into the command unit's fetch enable, through one LUT that the placer
-   put 52 tiles from the rest of the host port (`runs/pnr_07_revision4`); seeds 1, 3 and 4 meet
-   every clock, so `pnr-seeds` fails and the sign-off rule (the committed seed and one other)
-   holds. A branch that took the context's flag out of the lane's take side (run 3) met only two
-   seeds and was not merged. Every place and route takes 20 to 30 minutes of one core.
-3. With locate the full-length run reaches 85,987 reads per simulated second, above the 50,000
-   required and the 60,000 aimed at, but that figure rests on the testbench host: it
-   acknowledges from its 2 ms delay queue only when no newer frame has arrived, so under steady
-   traffic every acknowledgement comes from its resend request after 500 us, and the run models
-   a turnaround of about 500 us. A host that acknowledges each frame 2 ms late gave 66,955
-   reads/s on release 1.1 (`runs/locate_rate_bound.md`), because the replay ring of 4,096
-   records covers a 2 ms turnaround only up to about 70,000 reads/s; a ring of 8,192 records gave
-   106,643. The ring, not the lanes, bounds the rate: 16 walk slots added 3.6% and deeper return
-   queues nothing. The committed host rule was left as it is, and the 2 ms run was not repeated
-   on the revision 4 lane.
-4. The RGMII receive hold closes only on assumed figures. A fixed `DELAYG` of 74 taps on every
+1. The lane's own logic (the lane less its two rank units) takes 5,855 LUT4 out of context against
+   its limit of 5,608 (7,552 less 887 and 810 for the rank units), 14.8% above release 1.0's 5,099,
+   and the whole lane 7,552 against 7,410 (`runs/locate_growth.md`, commit 4d1f76e). This is the
+   third structure and the best of the three: release 1.1's walk slots in registers took 8,616
+   (own logic 6,910), revision 4's slots in LUT RAM with walk heads 8,298 (6,601), and revision 5,
+   with walks on the contexts' own lookups and no slots, 7,552 (5,855). It is kept because it is
+   the smallest and meets 133 MHz alone on every seed (136.65, 147.54, 137.08 and 143.02 MHz on
+   seeds 1 to 4) and the rate. What limits it, measured part by part: the position store and
+   located finish (247 LUT4), the walk's lookup forming (196, mostly the offset table and the
+   walk's count and word forming) and the walk's engine states (97), where review case WS-1 left
+   about 74 for the whole walk path. Five savings measured on an unsimulated copy would take the
+   own logic to about 5,572, 36 under the limit, and the largest of them (190 LUT4, record lengths
+   taken from the reservations) needs the bank ports to answer an unserved lookup with its full
+   length of aborted words, an interface change that was not built.
+2. The rate with locate is bounded by the replay ring of 4,096 records against the 2 ms
+   turnaround: a read leaves 29.2 records with locate, so the ring holds about 140 reads, 2.1 ms of
+   results at the measured rate. Any lane keeps about 67,000 reads a second with this ring, above
+   the 50,000 required and the 60,000 aimed at. Revision 5 and revision 4 give the same rate
+   with this host within 0.2% (66,835 and 66,937), so the runs do not show which of the lanes
+   would go faster with a larger ring; the revision 5 lane had all 16 contexts of a lane walking at
+   its peak. The earlier rated figures (157,473 and 85,987 reads a second in release 1.2) came from
+   a host whose resend request acknowledged early and modelled about 500 us.
+3. The RGMII receive hold closes only on assumed figures. A fixed `DELAYG` of 74 taps on every
    receive pin moves the data back by 1.85 ns, and the budget keeps about 0.06 ns on each side
    for an insertion delay of the RXC tree between 1.3 and 2.5 ns and a tap spread of +/-10%. Both
    ranges are assumed, because nextpnr gives the global clock tree no delay and the tap figure
@@ -196,10 +187,14 @@ is empty now.
    of `RX_DELAY_TAPS`. The ECP5 DDR figures in `doc/rgmii_timing.rst` are still quoted from a
    public note, not read in the data sheet. MDC runs at 420 ns, 20 ns above the clause 22 minimum.
    The core reset's release is bounded with an assumed tree delay of 2.2 ns (`doc/clocks.rst`).
-5. The host port uses 4,172 LUT4 against its 3,200 budget. Its register block's refusal decision
-   feeds the command unit and the frame handler through six logic levels, with 2.8% margin alone
-   on one seed, and it is the path that misses on seed 2 in the whole design (item 2). Working
-   the refusal out a cycle earlier is the next fix.
+4. The host port uses 4,261 LUT4 against its 3,200 budget. Its registered handshake and flash count
+   (39a691d, 126b411) took the host port's paths out of every seed's worst list and added 75 LUT4
+   (`runs/host_refusal.md`).
+5. On the committed seed core_clk reaches 103.0 MHz, above the required 100 MHz and below the aim
+   of 105 MHz (seeds 2 to 4: 106.9, 101.4, 102.1). The worst core path of every seed runs from a
+   lane's working registers into its plan's count register, which the walk's count mask joins
+   beside the search's (9.35 to 9.87 ns). Registering the offset table's fields as the walk's index
+   is written is the fix we would try first; it was not made (`runs/pnr_08_revision5`).
 6. The fallback boot after an interrupted update cannot be simulated here, because the
    device's configuration logic, which reads the boot address and decides between the images, has
    no model, and no image has been tried on a device. The flash guard and the update order are
@@ -207,7 +202,8 @@ is empty now.
    rebuilt bitstream as golden and this checkout's as update, and reads it back (golden at 0
    pointing at the update, update at 0x400000 pointing back). Its damaged-image test
    `flash-check-bad` runs in CI. A host tells the images apart by ID (0x5EED0001 golden,
-   0x5EED0102 release 1.1, 0x5EED0103 release 1.2, each with the locate bit 8 in the update).
+   0x5EED0102 release 1.1, 0x5EED0103 release 1.2, 0x5EED0104 release 1.3, each with the locate
+   bit 8 in the update).
 7. A lost command response is recovered: the host repeats the command with its own sequence
    number, and the device answers from the response it kept without running the command again.
    Only the last command can be repeated, because the device keeps one response, so a host must
@@ -221,13 +217,8 @@ is empty now.
    ignored in the bank testbench, because Verilator resolves the shared data net a step late.
    The minimum-delay corner of the SRAM interface is not simulated, and only bank 0's pads have
    been packed on their own (`bank-pack`).
-10. The four-state run (`top-xcheck`) failed in the release 1.2 build, because Icarus 13 rejects
-    the lane's register of each bank's reserved words (a part select of an element chosen by a
-    loop variable). It reads that line and a few others of the lane in forms of their own under
-    `__ICARUS__` (also a function that returns an unpacked array and a conditional of enumeration
-    values), so it does not read the lane exactly as written; synthesis and Verilator read the
-    lines as before, and the netlist of 0eac9cf equals the release build's. The Yosys conversion is kept as a second run, because Icarus takes
-    an unknown condition as false and so hides an unreset register that only steers branches.
+10. The Yosys conversion is kept beside the four-state run (`top-xcheck`), because Icarus takes an
+    unknown condition as false and so hides an unreset register that only steers branches.
 11. After a core reset the receive crossing refuses the byte of its first open cycle, because its
     room flag is a register that leaves reset low, and a frame that starts there is lost. Only
     frames of the old link can arrive at that moment, and those are dropped anyway. The frame
@@ -243,13 +234,22 @@ is empty now.
     an aborted header in place of the model's records only in scenarios that allow it. The
     full-size reference does not have n a multiple of 64 (the CI case does). A sample number
     beyond the loaded samples, which only a damaged index gives, returns undefined data.
-15. Lane testbench limits: walks due at all four banks in one cycle happen only with the links'
-    credits held up by the testbench (`+credit_hold`), never in the other runs; no run reaches 31
-    held reservations of a bank (14 at most), so that rule is checked every cycle but never
-    triggered; the copy that picks walks first is caught only with 97% pop stalls. The walk
-    model's counterexamples for the loader and the pick were not built as directed cases. The
-    walk model takes 122 to 141 s under load, and `make model` 12 to 16 minutes.
+15. Lane testbench limits: the four walking contexts at the heads of all four bank queues are
+    reached only with the links' credits held by the testbench and a rule that gives the fullest
+    held bank a credit after 100 idle cycles, in one cycle of one run. The planted lane that frees
+    an aborted context at once is caught only when its aborted header comes within the cut
+    record's remaining words (at the first of three resets). Walk model case 10 reaches 16 queued
+    lookups, one a context, not the model's 30, and case 4's aborted header written before the
+    second aborted record is counted, not failed, since the interface allows it. The testbench's
+    queue following reads the lane's engine state constants and lookup plan fields, so a rename
+    breaks it loudly. The walk model has two contexts; three did not finish in ten minutes.
 16. CI does not place, route or time the design. Place and route of the committed seed takes
     about 20 minutes of one core, and router2, the threaded router, missed three clocks on the
     committed seed (`runs/ci_time.md`). A change that breaks routing or timing is found by
     `make pack` or `make pnr-seeds` outside CI and by the release.
+17. The crossing check reads nextpnr's longest path of each pair of clocks, so an unbounded reset
+    assertion path can hide the Gray pointers' delays. This happened on seed 1 of run 2
+    (`runs/pnr_08_revision5`), and the bank views now take the core reset from a register of their
+    own bank; other reset assertions into sram_clk (bank soft resets) could still become the
+    longest path of a seed. A check of each crossing's own paths in the routed netlist was not
+    written.
