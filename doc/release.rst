@@ -280,9 +280,12 @@ Run                                       Commit   Result
 ``make full``, release 1.2, four lanes    536d8f3  ``14 passed, 2 failed`` in 1 h 52 min; seed 2
                                                    misses core_clk, Icarus rejects one line of
                                                    the lane (passes from 0eac9cf on)
+``make full``, release 1.3, four lanes    e9d3757  ``16 passed, 0 failed`` in 1 h 45 min; every
+                                                   seed meets every clock and crossing bound, both
+                                                   rate runs with the 2 ms host
 ========================================= ======== ================================================
 
-The release 1.0, 1.1 and 1.2 builds have their own records with the step table and the figures of
+The release 1.0, 1.1, 1.2 and 1.3 builds have their own records with the step table and the figures of
 each step. Its
 ``gate-test`` predates the reset scenario below and counted three checks, all passed.
 

@@ -606,10 +606,14 @@ rtl/host/host_registers.sv`` and entered the table before their first run. Rows 
 outside the walk sections and were drawn through ``take_walk``, which keeps walk records out of
 the rank feed and the contexts' abort handling.
 
-``make mutation-check`` on the tree of 1d8ca38 with this table, Verilator 5.046, caught every row
-(9 passed, 0 failed) in 9 min 27 s of wall time, on a machine that other jobs kept at a load of
-about 20 on its 15 cores. An earlier run of the same table, one row at a time and with
-``search-locate-test`` running every case to its end, also caught all nine and took 21 min 22 s.
+The revision 5 lane removed the lines of rows m05, m06 and m07 (the walk records' target and
+``engine_handoff``), so those rows left the table as its rules allow. Rows m10 to m12 were then
+drawn with ``draw.py --count 3 rtl/search/search_lane.sv`` from the lane's walk judgement section
+and its walk identifiers, and entered the table before their first run. ``draw.py`` no longer
+reuses the number of a row that left.
+
+``make mutation-check`` in the release 1.3 build (e9d3757), Verilator 5.046, caught every row
+(9 passed, 0 failed) in 444 s of wall time.
 
 ===== ===================================== ======================== ==================== ================================
 Row   Line                                  Operator                 Check                Result
@@ -618,24 +622,17 @@ m01   ``constraints/seedacc.lpf:121``       site-to-next-row         pin-check  
 m02   ``rtl/collect/collector.sv:128``      eq-to-ne                 feed-test            caught
 m03   ``rtl/ingest/seed_cutter.sv:289``     less-to-less-equal       feed-test            caught
 m04   ``rtl/search/rank_unit.sv:69``        and-to-or                rank-test            caught
-m05   ``rtl/search/search_lane.sv:604``     or-to-and                search-locate-test   caught, no header of 551 in
-                                                                                          ``20_5_1_1`` by the cycle limit
-m06   ``rtl/search/search_lane.sv:1897``    and-to-or                search-locate-test   caught, 534 of 551 seeds of
-                                                                                          ``20_5_1_1`` aborted (749 failed)
-m07   ``rtl/search/search_lane.sv:1248``    eq-to-ne                 search-locate-test   caught, no header of 551 in
-                                                                                          ``20_5_1_1`` by the cycle limit
-m08   ``rtl/host/host_registers.sv:146``    and-to-or                host-test            caught, CONTROL refused with bit
-                                                                                          2 set or B below 5 (9 failed)
-m09   ``rtl/host/host_registers.sv:398``    plus-to-minus            host-test            caught, INDEX_ERRORS read -7
-                                                                                          against 7 (1 failed)
+m08   ``rtl/host/host_registers.sv:146``    and-to-or                host-test            caught
+m09   ``rtl/host/host_registers.sv:398``    plus-to-minus            host-test            caught
+m10   ``rtl/search/search_lane.sv:834``     eq-to-ne                 search-locate-test   caught, 77 s
+m11   ``rtl/search/search_lane.sv:1071``    plus-to-minus            search-locate-test   caught, 176 s
+m12   ``rtl/search/search_lane.sv:1124``    and-to-or                search-locate-test   caught, 121 s
 ===== ===================================== ======================== ==================== ================================
 
-No row is equivalent. The three lane faults stop the lane outright or abort nearly every seed, so they
-show that ``search-locate-test`` fails on a broken walk path, but not that it fails on a wrong
-position from a lane that otherwise runs. That is shown by the planted lanes of ``search-bad``
-(see Lane testbench), which are written by hand and not drawn. The rows were drawn from the
-revision 4 lane, and the walk sections they name are gone from revision 5, so no row has been
-drawn from its walk path yet.
+No row is known to be equivalent. Rows m10 to m12 change the walk's judgement of a marked step,
+the end of its variants and its sample lookup's plan. Which run of ``search-locate-test`` stopped
+each of them, and on what, was not recorded. Before revision 5, on the tree
+of 1d8ca38, the same check caught the nine rows of that table, m05 to m07 among them, in 9 min 27 s.
 
 Four-state run
 --------------
