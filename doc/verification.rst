@@ -575,11 +575,9 @@ Target file                          Lines drawn from                           
 ``rtl/ingest/seed_cutter.sv``        every line                                          ``feed-test``
 ``rtl/collect/collector.sv``         every line                                          ``feed-test``
 ``constraints/seedacc.lpf``          LOCATE and IOBUF lines                              ``pin-check``
-``rtl/search/search_lane.sv``        sections WALK HEADS, WALK SLOTS, WALK RESULTS,      ``search-locate-test``
-                                     POSITION STORE, WALK PLAN and SLOT AND WALK
-                                     COUNTS, and lines elsewhere whose code names an
-                                     identifier containing walk, locate, handoff,
-                                     handout or ``position_``
+``rtl/search/search_lane.sv``        section WALK JUDGEMENT, and lines elsewhere whose   ``search-locate-test``
+                                     code names an identifier containing walk, locate,
+                                     ``position_``, interval or ``variants_done``
 ``rtl/host/host_registers.sv``       lines whose code names ``locate_enable``,           ``host-test``
                                      ``LOCATE_BUDGET``, ``index_error(s)``,
                                      ``INDEX_ERRORS``, ``DEVICE_ID`` or ``FROM_ID``
