@@ -61,7 +61,7 @@ across the die ends in core_clk with its 10 ns period. The four copies are kept 
 
 Run 3 is the `pnr-seeds` step of the release 1.3 build (`runs/release_e9d3757`). It meets every
 clock, hold and crossing bound on all four seeds of the declared list, so `pnr-seeds` passes for
-the first time since release 1.1. Its longest core to sram path falls to 4.26 to 5.53 ns. It used
+the first time in a release build. Its longest core to sram path falls to 4.26 to 5.53 ns. It used
 50,017 LUT4 positions, 39,192 flip-flops and 156 block RAMs, and placement took 465 to 557 s and
 routing 450 to 577 s. On the committed seed core_clk reaches 103.0 MHz, below the aim of 105 MHz,
 and sram_clk 181.7 MHz, above the aim of 157 MHz. Every seed's worst core path now lies in a lane,
