@@ -87,13 +87,15 @@ module replay_ring
 
   send_state_t send_state;
   logic        sender_fetch;
-  logic        resend_pending;
+  logic        resend_pending, resend_requested;
   logic        rewind, catch_up;
 
-  assign rewind   = send_state == SEND_IDLE && resend_pending;
-  assign catch_up = send_state == SEND_IDLE && !resend_pending && send_seq != acked
+  // A host's resend request goes ahead of new frames. A time-out resend waits until no new frame
+  // is waiting, so a time-out shorter than a frame cannot keep new frames from leaving.
+  assign rewind   = send_state == SEND_IDLE && resend_pending && (resend_requested || send_seq == closed);
+  assign catch_up = send_state == SEND_IDLE && !rewind && send_seq != acked
                     && send_seq - acked >= 16'h8000;
-  assign sender_fetch = send_state == SEND_IDLE && !resend_pending && !catch_up
+  assign sender_fetch = send_state == SEND_IDLE && !rewind && !catch_up
                         && send_seq != closed;
 
   // FRAME TABLE READ
@@ -143,6 +145,7 @@ module replay_ring
   // REPLAY TIMER
   // The restart is registered, so the 32-bit timer reloads one cycle after its cause.
   logic [31:0] timer;                      // counts down from the timeout
+  logic [31:0] timeout_seen;
   logic        timer_expired, timer_fire, timer_restart, outstanding;
 
   assign outstanding = fresh != acked;
@@ -206,8 +209,10 @@ module replay_ring
       send_seq       <= '0;
       send_state     <= SEND_IDLE;
       resend_pending <= 1'b0;
+      resend_requested <= 1'b0;
       retire_apply   <= 1'b0;
       timer          <= '0;
+      timeout_seen   <= '0;
       timer_expired  <= 1'b0;
       timer_restart  <= 1'b1;
       out_shift      <= '0;
@@ -243,10 +248,15 @@ module replay_ring
       if (ack_advance) acked <= ack_number;
       if (resend_taken || timer_fire) resend_pending <= 1'b1;
       else if (rewind)                resend_pending <= 1'b0;
+      if (resend_taken)               resend_requested <= 1'b1;
+      else if (rewind)                resend_requested <= 1'b0;
 
       // A timeout of zero never fires. The timer also waits while frames are being resent, so a
-      // timeout shorter than the resend itself cannot keep the sender from new frames.
-      timer_restart <= !outstanding || ack_advance || timer_fire || send_seq != fresh;
+      // timeout shorter than the resend itself cannot keep the sender from new frames. A new
+      // timeout value restarts it, which also starts a timer that a zero had stopped.
+      timeout_seen  <= replay_timeout;
+      timer_restart <= !outstanding || ack_advance || timer_fire || send_seq != fresh ||
+                       replay_timeout != timeout_seen;
       if (timer_restart)        timer <= replay_timeout;
       else if (timer != 32'd0)  timer <= timer - 32'd1;
       timer_expired <= !timer_restart && replay_timeout != 32'd0 && timer == 32'd1;

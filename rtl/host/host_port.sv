@@ -8,6 +8,7 @@ module host_port
   input  logic              tx_rst_n,
   input  logic              core_clk,
   input  logic              core_rst_n,
+  input  logic              core_base_rst_n,     // board reset and PLL lock only
 
   input  logic              rgmii_rx_ctl,
   input  logic [3:0]        rgmii_rxd,
@@ -120,9 +121,13 @@ module host_port
     .write_commit(rx_write_commit), .write_abort(rx_write_abort), .fcs_error(rx_fcs_error)
   );
 
-  logic        fcs_error;
+  // The toggle is reset with the counter that it feeds, not with rx, because an rx reset that
+  // returned a set toggle to zero would count as an error.
+  logic fcs_source_rst_n, fcs_error;
+  reset_sync fcs_source_reset (.clk(rx_clk), .arst_n(core_rst_n), .rst_n(fcs_source_rst_n));
+
   pulse_sync fcs_error_sync (
-    .source_clk(rx_clk), .source_rst_n(rx_rst_n), .source_pulse(rx_fcs_error),
+    .source_clk(rx_clk), .source_rst_n(fcs_source_rst_n), .source_pulse(rx_fcs_error),
     .target_clk(core_clk), .target_rst_n(core_rst_n), .target_pulse(fcs_error)
   );
 
@@ -236,10 +241,12 @@ module host_port
   USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
 
   // MDIO
+  // A management frame cannot be cut on the wire, so a core reset lets the frame in progress
+  // finish.
   logic mdio_out, mdio_drive, mdio_pin, mdio_in;
 
   mdio_master management (
-    .clk(core_clk), .rst_n(core_rst_n),
+    .clk(core_clk), .rst_n(core_base_rst_n),
     .start(mdio_start), .read(mdio_read), .phy(mdio_phy), .register_address(mdio_register),
     .write_data(mdio_write_data), .busy(mdio_busy), .finishing(mdio_finishing), .read_data(mdio_read_data),
     .mdc(phy_mdc), .mdio_out, .mdio_drive, .mdio_in
@@ -247,7 +254,7 @@ module host_port
 
   assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
   assign mdio_pin = phy_mdio;
-  sync_bit #(.RESET_VALUE(1'b1)) mdio_sync (.clk(core_clk), .rst_n(core_rst_n), .d(mdio_pin), .q(mdio_in));
+  sync_bit #(.RESET_VALUE(1'b1)) mdio_sync (.clk(core_clk), .rst_n(core_base_rst_n), .d(mdio_pin), .q(mdio_in));
 
   // TRANSMIT
   logic       tx_write_valid, tx_write_first, tx_write_ready, tx_write_commit;
@@ -278,8 +285,13 @@ module host_port
     .seek(1'b0), .seek_offset('0), .release_frame(tx_release)
   );
 
+  // A core reset empties the FIFO under the MAC, so it resets the MAC as well and cuts the frame
+  // on the wire.
+  logic tx_mac_rst_n;
+  reset_sync transmit_reset (.clk(tx_clk), .arst_n(tx_rst_n & core_rst_n), .rst_n(tx_mac_rst_n));
+
   tx_mac transmit (
-    .clk(tx_clk), .rst_n(tx_rst_n),
+    .clk(tx_clk), .rst_n(tx_mac_rst_n),
     .frame_valid(tx_frame_valid), .frame_length(tx_frame_length),
     .byte_valid(tx_byte_valid), .byte_data(tx_byte_data), .byte_ready(tx_byte_ready),
     .release_frame(tx_release), .tx_en, .tx_byte

@@ -136,8 +136,8 @@ module host_registers
   logic [15:0] c2_select;
   logic [3:0]  c1_select;
 
-  assign is_c2      = address[15:6] == 10'b0000000001;
-  assign is_c1      = address[15:4] == 12'h008;
+  assign is_c2      = address[15:6] == 10'b0000000001 && address[1:0] == 2'b00;
+  assign is_c1      = address[15:4] == 12'h008 && address[1:0] == 2'b00;
   assign window_now = is_c2 || is_c1 || address == PREFIX_ADDR || address == PREFIX_LO ||
                       address == PREFIX_HI || address == SRAM_ADDR || address == SRAM_DATA_HI ||
                       address == SRAM_DATA_LO;

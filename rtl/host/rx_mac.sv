@@ -36,8 +36,10 @@ module rx_mac
   assign crc_ok  = crc == CRC_RESIDUE;
 
   // FRAME STATE
+  // The MAC leaves reset discarding, so a frame that was on the wire at the reset is not taken
+  // from its middle. A frame starts only after RX_DV has been low.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) state <= IDLE;
+    if (!rst_n) state <= DISCARD;
     else
       case (state)
         IDLE:     if (rx_dv) begin
@@ -77,7 +79,7 @@ module rx_mac
       unicast       <= 1'b1;
       broadcast     <= 1'b1;
       type_match    <= 1'b1;
-      receive_error <= 1'b0;
+      receive_error <= rx_dv && (rx_er || (state == PREAMBLE && receive_error));
     end
 
   // STORE AND COMMIT

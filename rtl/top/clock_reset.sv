@@ -26,6 +26,7 @@ module clock_reset #(
   output logic       rx_rst_n,
   output logic       tx_rst_n,
   output logic       core_rst_n,
+  output logic       core_base_rst_n,      // board reset and PLL lock only
   output logic [3:0] sram_rst_n,
 
   // core_clk
@@ -137,7 +138,7 @@ module clock_reset #(
   // BASE RESETS
   // These follow only the board reset and the PLL lock. The soft reset logic runs on them, so a
   // soft reset never cuts its own timing short.
-  logic pll_a_good, core_base_rst_n;
+  logic pll_a_good;
   assign pll_a_good = board_reset_n & pll_a_lock;
 
   reset_sync core_base_sync (.clk(core_clk), .arst_n(pll_a_good), .rst_n(core_base_rst_n));
@@ -251,9 +252,17 @@ module clock_reset #(
   end
 
   // DOMAIN RESETS
-  reset_sync rx_sync   (.clk(rx_clk),   .arst_n(board_reset_n & ~rx_clock_lost & ~rx_soft_hold),
+  // A soft reset of rx or tx is taken to its own clock first, so it asserts just after an edge
+  // of that clock. Registers that the reset keeps, such as a frame crossing's committed count,
+  // then see every register that it clears change in the same cycle. A stopped RXC and an
+  // unlocked PLL still assert the reset at once.
+  logic rx_soft_at_rx, tx_soft_at_tx;
+  sync_bit rx_soft_sync (.clk(rx_clk), .rst_n(board_reset_n), .d(rx_soft_hold), .q(rx_soft_at_rx));
+  sync_bit tx_soft_sync (.clk(tx_clk), .rst_n(board_reset_n), .d(tx_soft_hold), .q(tx_soft_at_tx));
+
+  reset_sync rx_sync   (.clk(rx_clk),   .arst_n(board_reset_n & ~rx_clock_lost & ~rx_soft_at_rx),
                         .rst_n(rx_rst_n));
-  reset_sync tx_sync   (.clk(tx_clk),   .arst_n(board_reset_n & pll_b_lock & ~tx_soft_hold),
+  reset_sync tx_sync   (.clk(tx_clk),   .arst_n(board_reset_n & pll_b_lock & ~tx_soft_at_tx),
                         .rst_n(tx_rst_n));
   reset_sync core_sync (.clk(core_clk), .arst_n(pll_a_good & ~core_soft_hold), .rst_n(core_rst_n));
 

@@ -75,7 +75,7 @@ module seedacc_top
 
   // CLOCKS AND RESETS
   logic       rx_clk, tx_clk, sram_clk, core_clk;
-  logic       rx_rst_n, tx_rst_n;
+  logic       rx_rst_n, tx_rst_n, core_base_rst_n;
 
   // core_rst_n leaves its reset_sync on a core_clk edge, so a unit may use it as a synchronous
   // reset as well as an asynchronous one.
@@ -105,6 +105,7 @@ module seedacc_top
     .rx_rst_n,
     .tx_rst_n,
     .core_rst_n,
+    .core_base_rst_n,
     .sram_rst_n,
     .rx_clock_lost,
     .sram_in_reset,
@@ -148,6 +149,7 @@ module seedacc_top
     .tx_rst_n,
     .core_clk,
     .core_rst_n,
+    .core_base_rst_n,
     .rgmii_rx_ctl,
     .rgmii_rxd,
     .rgmii_txc,
