@@ -17,7 +17,7 @@ pin-check:
 	test $$failed -eq 0
 
 # CLOCKS AND RESETS
-CLOCK_RESET_SOURCES := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv \
+CLOCK_RESET_SOURCES := rtl/common/reset_sync.sv rtl/common/soft_reset_sync.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv \
   rtl/top/clock_reset.sv tb/models/ecp5_prims.sv tb/clock_reset/clock_reset_tb.sv
 
 $(FLOW_BUILD)/clock_reset/verilator/clock_reset_tb: $(CLOCK_RESET_SOURCES)

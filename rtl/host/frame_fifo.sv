@@ -89,7 +89,7 @@ module frame_fifo
     if (write_taken) data[first_q ? frame_base[ADDRESS_W-1:0] : write_pointer[ADDRESS_W-1:0]] <= data_q;
 
   always_ff @(posedge write_clk)
-    if (commit_q && commit_ok) lengths[committed[3:0]] <= frame_bytes - ADDRESS_W'(TRIM);
+    if (commit_q && commit_ok && write_rst_n) lengths[committed[3:0]] <= frame_bytes - ADDRESS_W'(TRIM);
 
   always_ff @(posedge write_clk or negedge write_frame_rst_n)
     if (!write_frame_rst_n) begin
@@ -120,12 +120,14 @@ module frame_fifo
       end
     end
 
+  // The side reset falls on a write_clk edge, but its clear of commit_q and the frame state is not
+  // timed, so it also stops the step as a plain input.
   always_ff @(posedge write_clk or negedge write_clear_n)
     if (!write_clear_n) begin
       committed      <= '0;
       committed_gray <= '0;
       frame_base     <= '0;
-    end else if (commit_q && commit_ok) begin
+    end else if (commit_q && commit_ok && write_rst_n) begin
       committed      <= committed + 1'b1;
       committed_gray <= to_gray5(committed + 1'b1);
       frame_base     <= keep_pointer;

@@ -252,18 +252,18 @@ module clock_reset #(
   end
 
   // DOMAIN RESETS
-  // A soft reset of rx or tx is taken to its own clock first, so it asserts just after an edge
-  // of that clock. Registers that the reset keeps, such as a frame crossing's committed count,
-  // then see every register that it clears change in the same cycle. A stopped RXC and an
-  // unlocked PLL still assert the reset at once.
+  // A soft reset of rx or tx is taken to its own clock and clears the synchronizer on an edge,
+  // so the domain reset falls from a register, as it rises. A register that the reset keeps,
+  // such as a frame crossing's committed count, can then take the reset into its enable on a
+  // timed path. A stopped RXC and an unlocked PLL still assert the reset at once.
   logic rx_soft_at_rx, tx_soft_at_tx;
   sync_bit rx_soft_sync (.clk(rx_clk), .rst_n(board_reset_n), .d(rx_soft_hold), .q(rx_soft_at_rx));
   sync_bit tx_soft_sync (.clk(tx_clk), .rst_n(board_reset_n), .d(tx_soft_hold), .q(tx_soft_at_tx));
 
-  reset_sync rx_sync   (.clk(rx_clk),   .arst_n(board_reset_n & ~rx_clock_lost & ~rx_soft_at_rx),
-                        .rst_n(rx_rst_n));
-  reset_sync tx_sync   (.clk(tx_clk),   .arst_n(board_reset_n & pll_b_lock & ~tx_soft_at_tx),
-                        .rst_n(tx_rst_n));
+  soft_reset_sync rx_sync (.clk(rx_clk), .arst_n(board_reset_n & ~rx_clock_lost), .soft(rx_soft_at_rx),
+                           .rst_n(rx_rst_n));
+  soft_reset_sync tx_sync (.clk(tx_clk), .arst_n(board_reset_n & pll_b_lock), .soft(tx_soft_at_tx),
+                           .rst_n(tx_rst_n));
   reset_sync core_sync (.clk(core_clk), .arst_n(pll_a_good & ~core_soft_hold), .rst_n(core_rst_n));
 
   for (genvar bank = 0; bank < 4; bank++) begin : sram_reset
