@@ -260,9 +260,9 @@ module clock_reset #(
   sync_bit rx_soft_sync (.clk(rx_clk), .rst_n(board_reset_n), .d(rx_soft_hold), .q(rx_soft_at_rx));
   sync_bit tx_soft_sync (.clk(tx_clk), .rst_n(board_reset_n), .d(tx_soft_hold), .q(tx_soft_at_tx));
 
-  soft_reset_sync rx_sync (.clk(rx_clk), .arst_n(board_reset_n & ~rx_clock_lost), .soft(rx_soft_at_rx),
+  soft_reset_sync rx_sync (.clk(rx_clk), .arst_n(board_reset_n & ~rx_clock_lost), .clear(rx_soft_at_rx),
                            .rst_n(rx_rst_n));
-  soft_reset_sync tx_sync (.clk(tx_clk), .arst_n(board_reset_n & pll_b_lock), .soft(tx_soft_at_tx),
+  soft_reset_sync tx_sync (.clk(tx_clk), .arst_n(board_reset_n & pll_b_lock), .clear(tx_soft_at_tx),
                            .rst_n(tx_rst_n));
   reset_sync core_sync (.clk(core_clk), .arst_n(pll_a_good & ~core_soft_hold), .rst_n(core_rst_n));
 

@@ -75,12 +75,13 @@ module seedacc_top
 
   // CLOCKS AND RESETS
   logic       rx_clk, tx_clk, sram_clk, core_clk;
-  logic       rx_rst_n, tx_rst_n, core_base_rst_n;
+  logic       core_base_rst_n;
 
-  // core_rst_n leaves its reset_sync on a core_clk edge, so a unit may use it as a synchronous
-  // reset as well as an asynchronous one.
+  // core_rst_n leaves its reset_sync on a core_clk edge, and rx_rst_n and tx_rst_n on a soft
+  // reset fall and rise on an edge of their own clock, so a unit may use them as synchronous
+  // resets as well as asynchronous ones.
   /* verilator lint_off SYNCASYNCNET */
-  logic       core_rst_n;
+  logic       core_rst_n, rx_rst_n, tx_rst_n;
   /* verilator lint_on SYNCASYNCNET */
   logic [3:0] sram_rst_n, sram_reset_pending, sram_reset_ready, sram_in_reset;
   logic       soft_reset_rx, soft_reset_tx, soft_reset_core;

@@ -38,7 +38,7 @@ module clock_reset_tb;
   logic       soft_reset_rx = 1'b0, soft_reset_tx = 1'b0, soft_reset_core = 1'b0;
   logic [3:0] soft_reset_sram = '0, sram_reset_ready = '0;
   logic       tx_clk, sram_clk, core_clk;
-  logic       rx_rst_n, tx_rst_n, core_rst_n, rx_clock_lost, phy_reset_n;
+  logic       rx_rst_n, tx_rst_n, core_rst_n, core_base_rst_n, rx_clock_lost, phy_reset_n;
   logic [3:0] sram_rst_n, sram_reset_pending, sram_in_reset;
 
   localparam int PHY_RESET_CYCLES = 500;
@@ -177,6 +177,7 @@ module clock_reset_tb;
     repeat (50) @(posedge core_clk);
     check(falls() == "0010000", {"core soft reset touched only core: ", falls()});
     check(phy_reset_n, "core soft reset leaves the PHY out of reset");
+    check(core_base_rst_n, "core soft reset leaves the base core reset released");
 
     // An sram soft reset waits for its bank path, then holds for at least four cycles.
     for (int bank = 0; bank < 4; bank++) begin
