@@ -53,9 +53,11 @@ Frames
 ------
 
 Every frame addressed to the device's MAC address ``02:53:45:45:44:01`` or to broadcast with the
-EtherType ``0x88B5`` and a good FCS is taken. The device sends to the source address of the last
-frame it took (broadcast until then), from its own address. The payload starts with an 8-byte
-header. Every multi-byte field is little-endian.
+EtherType ``0x88B5`` and a good FCS is taken. The device sends from its own address to the source
+address of the last frame that passed the address, EtherType and FCS checks and was stored in the
+receive buffer, whatever its type, sequence number or link number. After power-up and after a core
+reset it sends to broadcast until such a frame arrives. The payload starts with an 8-byte header.
+Every multi-byte field is little-endian.
 
 ========= ====== ==========================================================================
 Bytes     Field  Content
@@ -70,16 +72,22 @@ Bytes     Field  Content
 
 A frame is dropped and counted as malformed when its length field is below 8 or beyond the
 payload, its type is unknown or is one the device sends (3, 5, 6), a command's operation is
-unknown or its body length does not match its counts, or a batch's reads run past its length. A
-frame with a bad FCS or with RX_ER asserted is dropped and counted as an FCS error. A frame
-shorter than 64 bytes is dropped without a count.
+unknown or its body length does not match its counts, a batch's reads run past its length, or a
+batch has more than 255 reads. A frame with a bad FCS or with RX_ER asserted is dropped and
+counted as an FCS error. A frame shorter than 64 bytes is dropped without a count, whatever its
+FCS.
+
+Any number of preamble bytes before the SFD is accepted, none included. RX_ER without RX_DV
+(false carrier, carrier extension) is no frame and counts nothing. Flags bits 3:0 of a host
+frame, fields named zero and bytes after a batch's last read are ignored.
 
 Batch
 ~~~~~
 
-``seq`` is the host sequence number and ``aux`` the number of reads. Each read is one byte of
-length ``len`` followed by ``ceil(len / 2)`` bytes of 4-bit base codes, the low nibble first: 0 A,
-1 C, 2 G, 3 T and any other value N. A batch whose reads run past its length is malformed.
+``seq`` is the host sequence number and ``aux`` the number of reads, at most 255. Each read is one
+byte of length ``len`` followed by ``ceil(len / 2)`` bytes of 4-bit base codes, the low nibble
+first: 0 A, 1 C, 2 G, 3 T and any other value N. A batch whose reads run past its length is
+malformed.
 
 Command
 ~~~~~~~
@@ -103,19 +111,33 @@ Op  Name                 Body
 === ==================== ======================================================================
 
 SRAM and prefix writes are carried out through the SRAM and prefix windows of the register map and
-have exactly their effect. A command completes when its last effect has taken place, and for an
-SRAM write that is when the bank has written its last word. A prefix write completes when its last
-entry leaves the register map, and the entry reaches the table ``PREFIX_STAGES`` + 1 cycles later,
-which no later frame can observe.
+have exactly their effect:
 
-The flash holds the golden image and the boot header in its first 4 MB (an assumed 16 MB part)
-and the update image above address 0x400000. A flash transfer whose opcode programs or erases
-(0x02, 0x12, 0x32, 0x34, 0x38, 0x20, 0x21, 0x52, 0x5C, 0xD8, 0xDC, 0x60, 0xC7) at an address
-below 0x400000, or erases the whole chip, is refused. It is answered by a response without read
-bytes and counted as a refused write. Status register writes are not guarded. To keep an
-interrupted update bootable, the host erases the sector that holds the update's preamble first
-and programs the page with the preamble last, after the rest of the image has been written and
-read back.
+* an SRAM write writes SRAM_ADDR with bank bits 1:0 and start bits 20:0, then SRAM_DATA_HI and
+  SRAM_DATA_LO for each word,
+* a prefix write writes PREFIX_ADDR with the first entry's bits 13:0, then PREFIX_LO and PREFIX_HI
+  for each entry.
+
+An SRAM or prefix write of no words or entries is well formed and writes only the address
+register. A register write of no entries does nothing, and a flash transfer of no bytes lowers
+chip select for two core cycles without a clock edge and is answered by a response without read
+bytes.
+
+A command completes when its last effect has taken place, and for an SRAM write that is when the
+bank has written its last word. A prefix write completes when its last entry leaves the register
+map, and the entry reaches the table ``PREFIX_STAGES`` + 1 cycles later, which no later frame can
+observe.
+
+The flash holds the golden image and the boot header in its first 4 MB (an assumed 16 MB part) and
+the update image above address 0x400000. A flash transfer whose opcode programs or erases (0x02,
+0x12, 0x32, 0x34, 0x38, 0x20, 0x21, 0x52, 0x5C, 0xD8, 0xDC, 0x60, 0xC7) at an address below
+0x400000, or erases the whole chip, is refused. It is answered by a response without read bytes and
+counted as a refused write. The opcodes 0x12, 0x21, 0x34, 0x5C and 0xDC carry a four-byte address
+and the others, chip erase apart, a three-byte one. The guard judges the address modulo 16 MB (its
+low 24 bits), with address bytes missing from a short transfer taken as zero. Status register writes
+are not guarded. To keep an interrupted update bootable, the host erases the sector that holds the
+update's preamble first and programs the page with the preamble last, after the rest of the image
+has been written and read back.
 
 Result
 ~~~~~~
@@ -232,9 +254,19 @@ Result frames are numbered from 0 after a core reset and kept in the replay ring
 acknowledged. The device resends every unacknowledged frame, oldest first, on a request from the
 host or when the oldest has waited for the replay timeout (5 ms at reset) without the
 acknowledged number advancing. The timeout counts from the end of the last resend, and
-REPLAY_TIMEOUT = 0 turns it off. The ring holds 4,096 records in at most 64 frames. When either
-is full the oldest read in flight waits, which slows the engine and cannot deadlock it. At the
-rated point the records fill first as long as batches average at least four reads.
+REPLAY_TIMEOUT = 0 turns it off.
+
+The ring holds 4,096 records in at most 64 frames. Finished reads enter it in read order, and a
+read enters only when the ring has room for ``B`` records of each of its seeds and at least 16
+frames are free, because the largest read (1,936 records) can close 14 frames. Until then the read
+waits, which slows the engine and cannot deadlock it. With one record a frame the engine therefore
+waits with 49 frames unacknowledged, and with large frames at about 4,000 records (more than 4,040
+for reads of 14 seeds at ``B`` = 4).
+
+At the rated point (14 seeds a read) the records fill first when 48 frames hold more than
+4,096 - 14 x ``B`` records, about 84 records a frame. At ``B`` = 4, with 16.2 records a read in
+the full-size model run, batches must therefore average at least six reads (5 x 16.2 = 81). With
+locate on at ``B`` = 5 and 29.2 records a read, three reads a batch are enough (3 x 29.2 = 88).
 
 Seed length, stride, record budget, mismatch enable and locate enable are latched into a batch when
 it is taken.
@@ -465,19 +497,27 @@ Address Name                 Type Reset        Content
 0x114   SRAM_DATA_HI         RW   0            bits 3:0 are data bits 35:32
 0x118   SRAM_DATA_LO         WO   0            bits 31:0; the write queues the word and
                                                increments the address within the bank
-0x200   READS_DONE           RO   0            reads finished, wraps
-0x204   SEEDS_DONE           RO   0            seeds finished, wraps
+0x200   READS_DONE           RO   0            reads finished, reads without seeds included,
+                                               wraps
+0x204   SEEDS_DONE           RO   0            seeds searched, ambiguous seeds not included,
+                                               wraps
 0x208   SEEDS_ABORTED        RO   0            seeds aborted by a bank reset or by a
                                                refused row lookup of no words
 0x20C   ERRORS               RO   0            bits 7:0 FCS errors, 15:8 frames dropped out of
                                                sequence or over the limit, 23:16 malformed
                                                frames, 31:24 refused register writes; each
                                                field saturates
-0x210   RESENT               RO   0            result frames resent
+0x210   RESENT               RO   0            result frames that the replay ring sends
+                                               again. A frame that the transmit crossing
+                                               sends again after a tx reset is not counted
 0x214   STRAY_WORDS          RO   0            record words that a bank port dropped because
                                                no lookup was outstanding, all banks, wraps
 0x218   INDEX_ERRORS         RO   0            seeds ended with status index error, wraps
 ======= ==================== ==== ============ ===============================================
+
+Bits outside a register's fields read 0 and are ignored on write, while ``L``, stride and ``B``
+are checked on the whole 32-bit value. WO registers read 0. Writes to RO registers, and
+LOAD_COMPLETE written in search mode or with bit 0 clear, are ignored and not counted.
 
 The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0104. Release 1.1's
 update image answered 0x5EED0102 and release 1.2's 0x5EED0103. The revision field is the only

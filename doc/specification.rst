@@ -57,7 +57,7 @@ Stride                      1 to 255                register write ignored, erro
 Read length                 0 to 255 bases          a read shorter than ``L`` has no seeds
 Record budget ``B``         1 to 8, and at least 5  register write ignored, error bit set
                             while locate is set
-Reads per batch             255                     the length field cannot express more
+Reads per batch             255                     the batch is dropped as malformed
 =========================== ======================= ============================================
 
 Symbol codes
@@ -421,10 +421,10 @@ reverse complement of the forward half moved by one separator, the variant itsel
 ``n - 1 - p - L`` on the other strand. The host maps a text position to its sequence and strand
 with the segment table it built with the index.
 
-A walk that ends with an index error does not stop the seed's other walks. When every walk of the
-seed has ended, the seed's header has status index error, zero ``lo``, ``hi``, ``following`` and
-bits 71:70, and the seed is counted in INDEX_ERRORS. A seed that received any aborted record
-during its search or its walks ends as aborted instead.
+A walk that ends with an index error ends its seed, and the seed's later walks do not run. The
+header then has status index error, zero ``lo``, ``hi``, ``following`` and bits 71:70, and the seed
+is counted in INDEX_ERRORS. A seed that received any aborted record during its search or its walks
+ends as aborted instead.
 
 Rate with locate
 ~~~~~~~~~~~~~~~~
