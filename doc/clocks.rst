@@ -247,6 +247,9 @@ RXC watchdog               rx to core      ``sync_bit`` on rx_clk / 4       rx t
 MDIO input                 pad to core     ``sync_bit``                     pin, none
 ========================== =============== ================================ ==============
 
+The dual-clock FIFO cell ``async_fifo`` in rtl/common holds 2^DEPTH_LOG2 entries. No crossing of
+the design uses it, and ``common-test`` tests it alone.
+
 MDC and the flash clock are made from core_clk registers, and their data is launched and sampled
 in core_clk, so neither is a crossing. ``flash_miso`` is sampled by the SPI master in core_clk at
 a point its own clock sets, which the configuration flash timing note budgets. ``c2``, ``c1`` and

@@ -7,12 +7,15 @@ configuration clock pin through ``USRMCLK``, which takes the pin over from the c
 once the device is running. The device boots from the same flash with its own master clock. After
 that, ``flash_spi`` drives it in SPI mode 0 for the flash transfers of the command unit.
 
-``flash_spi`` makes the flash clock from a core_clk register that changes every four cycles, so the
-clock runs at 12.5 MHz with a half period ``H`` = 40 ns. MOSI changes in the same core cycle as the
-falling clock edge, and the flash samples it at the rising edge. The flash drives MISO after the
-falling edge, and ``flash_spi`` shifts it in at the core edge that raises the clock. None of these
-pins uses an I/O register, and MISO is not synchronized, so its path from the pad into ``byte_in``
-is the one the budget below must cover.
+``flash_spi`` makes the flash clock from a core_clk register that changes every four cycles within a
+byte, so the clock runs at 12.5 MHz with a half period ``H`` = 40 ns. Between two bytes of a
+transfer the low phase before the first bit lasts 60 to 70 ns, because the command unit hands over
+the next byte two or three cycles after the last falling edge and the clock rises four cycles after
+that. MOSI changes in the same core cycle as the falling clock edge, and the flash samples it at the
+rising edge. The first bit of a byte is driven as the byte is handed over, so it too leads its
+rising edge by 40 ns. The flash drives MISO after the falling edge, and ``flash_spi`` shifts it in
+at the core edge that raises the clock. None of these pins uses an I/O register, and MISO is not
+synchronized, so its path from the pad into ``byte_in`` is the one the budget below must cover.
 
 Neither the place-and-route timer nor any constraint covers these pins, so the budget is kept here
 by calculation. Times are counted from the core edge at which the clock register rises.

@@ -53,13 +53,16 @@ Address, control and write data
 -------------------------------
 
 The address is stable at the SRAM from ``L + t_a + f`` to ``L + P + t_a + f``, and the sampling
-edge sits half a period in.
+edge sits half a period in. The forwarded clock and the address registers sit in different I/O
+cells, so the 0.20 ns ``sram_clk`` skew between them is taken off both margins.
 
-* Setup: ``P/2 + t_ck,min - t_a,max - 0.10 - tS = 3.33 + 1.76 - 2.79 - 0.10 - 1.40 = 0.80 ns``.
-* Hold: ``P/2 + t_a,min - t_ck,max - 0.10 - tH = 3.33 + 1.95 - 2.51 - 0.10 - 0.40 = 2.27 ns``.
+* Setup: ``P/2 + t_ck,min - t_a,max - 0.10 - tS - 0.20 = 3.33 + 1.76 - 2.79 - 0.10 - 1.40 - 0.20
+  = 0.60 ns``.
+* Hold: ``P/2 + t_a,min - t_ck,max - 0.10 - tH - 0.20 = 3.33 + 1.95 - 2.51 - 0.10 - 0.40 - 0.20
+  = 2.07 ns``.
 
 Write data leaves its output registers two cycles after its address and is sampled at the second
-SRAM edge after the address, through the same kind of path, so it has the same 0.80 ns and 2.27 ns.
+SRAM edge after the address, through the same kind of path, so it has the same 0.60 ns and 2.07 ns.
 
 Read capture
 ------------
