@@ -237,8 +237,7 @@ failure.
 * Frames from the device. A bad FCS or TX_ER is allowed once per tx or core reset, the
   inter-frame gap is at least 12 bytes and every frame is at least 64 bytes.
 * Assertions. No ``$error`` report from the design's own assertions or from the models.
-  ``async_fifo`` and ``frame_fifo`` report a transfer taken at a port while the side behind it is
-  in reset, and ``tb/top/return_crossing_check.sv`` does the same for each bank's return
+  ``frame_fifo`` reports a transfer taken at a port while the side behind it is in reset, and ``tb/top/return_crossing_check.sv`` does the same for each bank's return
   crossing. A ``frame_fifo`` side keeps its committed frames through a reset of the other side
   alone, so that reset is not counted against it.
 * Models. No SRAM protocol error and no flash error. The flash identification read through a
@@ -844,8 +843,7 @@ The checks were seen to fail on these planted faults, each removed afterwards:
 
 Each crossing assertion fired once on a planted fault:
 
-* ``async_fifo`` write and read, and both ports of the return crossing checker: valid and ready
-  of the port forced high for one cycle while sram0, sram1, sram2 or sram3 was held in reset,
+* both ports of the return crossing checker: valid and ready of the port forced high for one cycle while sram0, sram1, sram2 or sram3 was held in reset,
 * ``frame_fifo`` byte taken and frame committed: a copy whose write side ignores the clear, in
   ``core_reset_first_cycle``,
 * ``frame_fifo`` read: ``frame_valid`` and ``release_frame`` of the transmit crossing forced high

@@ -48,8 +48,8 @@ module collector
 );
 
   localparam int RING_W  = 12;
-  // 64 frames outstanding keep the ring record-bound when batches average four reads or more at
-  // the rated point, and a larger frame table would not fit the LUT budget.
+  // 64 frames outstanding keep the ring record-bound when batches average six reads or more at
+  // the rated point (three with locate), and a larger frame table would not fit the LUT budget.
   localparam int FRAME_W = 6;
 
   // A read of up to 1,936 records closes at most 13 full frames and the batch end one more.
