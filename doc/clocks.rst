@@ -70,7 +70,8 @@ Resets
 
 Every reset is active low, asserted asynchronously and released on the third edge of its own clock
 by a ``reset_sync`` cell. The base resets follow only the board reset and PLL A. The domain resets
-add the soft resets, and the bank views combine the core reset with a bank's reset.
+add the soft resets, and the bank views combine the core reset with a bank's reset. The rx and tx
+soft resets are the exception to the asynchronous assertion (Soft resets below).
 
 ==================== ============================ =========== ====================================
 Reset                Asserted by                  Released on Resets
@@ -78,17 +79,20 @@ Reset                Asserted by                  Released on Resets
 core base            board reset, PLL A unlocked  core_clk    soft reset stretchers, RXC watchdog,
                                                               PHY reset counter, core side of each
                                                               bank soft reset request, STATUS bank
-                                                              synchronizers
+                                                              synchronizers, MDIO master
 sram base, per bank  board reset, PLL A unlocked  sram_clk    that bank's soft reset request, wait
                                                               and hold counters
 ``rx_rst_n``         board reset, RXC lost, rx    rx_clk      receive MAC, the frame being written
-                     soft reset                               into the receive FIFO, source of the
-                                                              FCS error pulses
+                     soft reset                               into the receive FIFO
 ``tx_rst_n``         board reset, PLL B unlocked, tx_clk      transmit MAC, the frame being read
                      tx soft reset                            from the transmit FIFO
 ``core_rst_n``       board reset, PLL A unlocked, core_clk    every core_clk unit outside
-                     core soft reset                          ``clock_reset``, both FIFOs through
-                                                              their clear, and every bank view
+                     core soft reset                          ``clock_reset`` but the MDIO master,
+                                                              both FIFOs through their clear, the
+                                                              transmit MAC and the source of the
+                                                              FCS error pulses through a
+                                                              ``reset_sync`` on their clock, and
+                                                              every bank view
 ``sram_rst_n[b]``    board reset, PLL A unlocked, sram_clk    bank ``b``'s two views only, and
                      soft reset of bank ``b``                 STATUS bits 11:8
 bank ``b`` core view ``core_rst_n``,              core_clk    core sides of bank ``b``'s lookup,
@@ -115,6 +119,13 @@ The SOFT_RESET register sends single core-cycle pulses. A soft reset of rx, tx o
 8 core cycles (80 ns), which covers at least four cycles of every target clock, as the interface
 requires. The counters that stretch it run on the core base reset, so a core soft reset cannot cut
 its own pulse short.
+
+A soft reset of rx or tx crosses to its clock on a ``sync_bit`` and clears the stages of a
+``soft_reset_sync`` on an edge, so ``rx_rst_n`` and ``tx_rst_n`` fall from a register as they rise.
+A frame crossing keeps its committed and released counts through a reset of one side, and the
+side reset also enters their step enables as a plain input. That path is timed, whereas the
+asynchronous clear of the registers that drive the step is not. A stopped RXC and an unlocked
+PLL B still assert the reset at once, when no edge of the clock can race it.
 
 A bank soft reset crosses to ``sram_clk`` as a toggle (``pulse_sync``) and then waits in the sram
 domain. While it waits, ``sram_reset_pending`` stops the controller from issuing another read or
@@ -239,8 +250,9 @@ load words retired         sram to core    8-bit Gray count of each         sram
 bank views, per bank       core and sram   one ``reset_sync`` on each       release only
                            to both         clock
 FIFO clears                core to rx, tx  ``reset_sync`` of each FIFO side release only
-domain resets              core to rx, tx  ``reset_sync`` on the target     release only
-                                           clock
+domain resets              core to rx, tx  ``sync_bit`` and                 release only
+                                           ``soft_reset_sync`` on the
+                                           target clock
 bank soft reset request    core to sram    ``pulse_sync``                   core to sram
 bank in reset (STATUS)     sram to core    ``sync_bit``                     sram to core
 RXC watchdog               rx to core      ``sync_bit`` on rx_clk / 4       rx to core

@@ -73,11 +73,13 @@ Bytes     Field  Content
 A frame is dropped and counted as malformed when its length field is below 8 or beyond the
 payload, its type is unknown or is one the device sends (3, 5, 6), a command's operation is
 unknown or its body length does not match its counts, a batch's reads run past its length, or a
-batch has more than 255 reads. A frame with a bad FCS or with RX_ER asserted is dropped and
-counted as an FCS error. A frame shorter than 64 bytes is dropped without a count, whatever its
+batch has more than 255 reads. A frame with a bad FCS or with RX_ER asserted anywhere from its
+preamble to its last byte is dropped and counted as an FCS error. A frame shorter than 64 bytes is dropped without a count, whatever its
 FCS.
 
-Any number of preamble bytes before the SFD is accepted, none included. RX_ER without RX_DV
+Any number of preamble bytes before the SFD is accepted, none included. A frame starts only
+where RX_DV rises, so after an rx reset or a loss of RXC the rest of a frame in progress is
+ignored. RX_ER without RX_DV
 (false carrier, carrier extension) is no frame and counts nothing. Flags bits 3:0 of a host
 frame, fields named zero and bytes after a batch's last read are ignored.
 
@@ -253,7 +255,9 @@ command it overtook can no longer be repeated.
 Result frames are numbered from 0 after a core reset and kept in the replay ring until
 acknowledged. The device resends every unacknowledged frame, oldest first, on a request from the
 host or when the oldest has waited for the replay timeout (5 ms at reset) without the
-acknowledged number advancing. The timeout counts from the end of the last resend, and
+acknowledged number advancing. A request is served before new frames. A time-out resend
+waits until no new frame is waiting, so new frames still leave between resends. The timeout
+counts from the end of the last resend or from a write that changes REPLAY_TIMEOUT, and
 REPLAY_TIMEOUT = 0 turns it off.
 
 The ring holds 4,096 records in at most 64 frames. Finished reads enter it in read order, and a
@@ -388,12 +392,15 @@ a register write and a batch              Sequence order decides. ``L``, stride,
                                           the C arrays and the prefix and SRAM windows are refused
                                           in search mode.
 REPLAY_TIMEOUT write and waiting results  The new value reaches the collector ``RESULT_STAGES``
-                                          cycles after the register changes. A running replay
-                                          timer counts on from the value it was loaded with and
-                                          takes the new one at its next restart, and a value of 0
-                                          stops it at once.
+                                          cycles after the register changes, and restarts the
+                                          replay timer with the new value, whether the timer ran
+                                          or had stopped. A value of 0 stops it at once.
 PHY_MDIO write while a frame runs         The write waits until the management frame ends, and
                                           then starts its own.
+a core reset during a management frame    The frame is finished on the wire, because it cannot be
+                                          cut. PHY_MDIO reads busy until it ends, with the data
+                                          of that frame after a read, and a PHY_MDIO write on the
+                                          new link waits for it.
 a mode write and buffered batches         The write waits until the engine is idle, the batch
                                           buffer is empty and the load writes have settled.
 index incomplete and a waiting mode write The flag is checked in every cycle while a mode write to

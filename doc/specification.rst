@@ -498,7 +498,9 @@ Resets
 ------
 
 Every clock domain (rx, tx, core, and one per SRAM bank) has its own reset, asserted
-asynchronously and released synchronously. Its sources are the board reset, the lock of the PLL
+asynchronously and released synchronously. A soft reset of rx or tx is the exception. It asserts
+on an edge of its own clock, so a frame crossing's committed and released counts step whole or
+not at all. Its sources are the board reset, the lock of the PLL
 that drives it, the loss of RXC for rx, and its soft reset bit. A crossing refuses transfers on
 both sides while either side is in reset, and empties itself. The two frame crossings of the host
 port are the exception. Only a core reset empties them, and a reset of their rx or tx side alone
@@ -507,15 +509,18 @@ ends the frame that side is working on and keeps every committed frame.
 ============ ==================================================================================
 Reset        Effect
 ============ ==================================================================================
-rx           The frame being received is lost. Frames already committed to the receive
-             crossing are kept and read after the reset. The host resends what was lost after
-             its timeout.
+rx           The frame being received is lost, and no FCS error is counted for it. The
+             receiver takes the next frame only where RX_DV rises. Frames already committed to
+             the receive crossing are kept and read after the reset. The host resends what was
+             lost after its timeout.
 tx           The frame on the wire is cut and fails its FCS at the host. Committed frames in
              the transmit crossing are kept, and the frame that was cut is sent again whole
              after the reset.
 core         Lanes, buffers, links, the replay ring, the registers and the link state are
              cleared. Every bank's crossings and controller queue are reset with core, so no
-             record read before the reset returns after it. The host must
+             record read before the reset returns after it. A frame on the wire is cut and fails
+             its FCS at the host, and the new link's status frame follows as soon as the reset
+             is released. A management frame in progress is finished. The host must
              restart the link at sequence 0. The link number grows by one, so frames in flight
              across the reset are dropped. SRAM contents and the prefix table are kept, and
              index incomplete is set.
