@@ -286,9 +286,11 @@ module host_port
   );
 
   // A core reset empties the FIFO under the MAC, so it resets the MAC as well and cuts the frame
-  // on the wire.
-  logic tx_mac_rst_n;
-  reset_sync transmit_reset (.clk(tx_clk), .arst_n(tx_rst_n & core_rst_n), .rst_n(tx_mac_rst_n));
+  // on the wire. The MAC leaves either reset in the same cycle as the FIFO's read side.
+  logic core_rst_at_tx;
+  reset_sync transmit_core_reset (.clk(tx_clk), .arst_n(core_rst_n), .rst_n(core_rst_at_tx));
+
+  wire tx_mac_rst_n = tx_rst_n & core_rst_at_tx;
 
   tx_mac transmit (
     .clk(tx_clk), .rst_n(tx_mac_rst_n),
