@@ -15,6 +15,7 @@ module host_port_tb;
   // The transmit clock runs 200 ppm away from the receive clock, as the two PLLs would.
   logic rx_clk = 1'b0, tx_clk = 1'b0, core_clk = 1'b0;
   logic rx_rst_n = 1'b0, tx_rst_n = 1'b0, core_rst_n = 1'b0;
+  logic core_base_rst_n = 1'b0;                  // board reset and PLL lock only, no soft reset
 
   always #4.0    rx_clk   = ~rx_clk;
   always #3.9992 tx_clk   = ~tx_clk;
@@ -133,9 +134,9 @@ module host_port_tb;
 
   logic [3:0] link_number = '0;
 
-  task automatic send_raw(input bytes_t payload, input logic [47:0] destination = DEVICE_MAC,
-                          input bit bad_fcs = 1'b0, input bit receive_error = 1'b0,
-                          input logic [15:0] ethertype = ETHERTYPE);
+  // From the destination address to the FCS, padded to the minimum size.
+  function automatic bytes_t ethernet_frame(input bytes_t payload, input logic [47:0] destination,
+                                            input logic [15:0] ethertype = ETHERTYPE);
     bytes_t  frame;
     logic [31:0] fcs;
     for (int index = 5; index >= 0; index--) frame.push_back(destination[8 * index +: 8]);
@@ -146,9 +147,19 @@ module host_port_tb;
     while (frame.size() < 60) frame.push_back(8'h00);
     fcs = crc32(frame);
     for (int index = 0; index < 4; index++) frame.push_back(fcs[8 * index +: 8]);
+    return frame;
+  endfunction
+
+  // error_symbol counts from the first preamble byte, so it can mark the preamble or the SFD.
+  task automatic send_raw(input bytes_t payload, input logic [47:0] destination = DEVICE_MAC,
+                          input bit bad_fcs = 1'b0, input bit receive_error = 1'b0,
+                          input logic [15:0] ethertype = ETHERTYPE, input int preamble = 7,
+                          input int error_symbol = -1);
+    bytes_t frame = ethernet_frame(payload, destination, ethertype);
     if (bad_fcs) frame[frame.size() - 1] ^= 8'h40;
-    for (int index = 0; index < 7; index++) rx_symbols.push_back('{8'h55, 1'b1, 1'b0});
-    rx_symbols.push_back('{8'hD5, 1'b1, 1'b0});
+    for (int index = 0; index < preamble; index++)
+      rx_symbols.push_back('{8'h55, 1'b1, index == error_symbol});
+    rx_symbols.push_back('{8'hD5, 1'b1, preamble == error_symbol});
     foreach (frame[index])
       rx_symbols.push_back('{frame[index], 1'b1, receive_error && index == 30});
     for (int index = 0; index < 12; index++) rx_symbols.push_back('{8'h00, 1'b0, 1'b0});
@@ -185,9 +196,10 @@ module host_port_tb;
   bit     tx_active = 1'b0;
   logic [4:0] tx_rise;
   int     frames_seen = 0, frames_bad = 0, status_frames = 0, drop_status = 0, drop_response = 0;
+  int     frames_garbled = 0;                    // good FCS but not a well-formed device frame
   bytes_t responses[$], results[$];
   bytes_t last_status;
-  realtime last_status_time = 0.0, status_gap = 0.0;
+  realtime last_status_time = 0.0, status_gap = 0.0, link_change_time = 0.0, tx_start_time = 0.0;
 
   always @(posedge tx_clk) begin
     #2.0;
@@ -197,6 +209,7 @@ module host_port_tb;
   always @(negedge tx_clk) begin
     #2.0;
     if (tx_rise[4]) begin
+      if (!tx_active) tx_start_time = $realtime;
       tx_wire.push_back({rgmii_txd, tx_rise[3:0]});
       tx_active = 1'b1;
     end else if (tx_active) begin
@@ -206,9 +219,43 @@ module host_port_tb;
     end
   end
 
+  // Every device frame is a status, response or result frame whose body matches its header.
+  function automatic string frame_fault(input bytes_t frame);
+    bytes_t      data = frame[14 : frame.size() - 5];
+    int          length = get16(data, 2), aux;
+    logic [47:0] destination, source;
+    for (int index = 0; index < 6; index++) begin
+      destination[8 * (5 - index) +: 8] = frame[index];
+      source[8 * (5 - index) +: 8]      = frame[6 + index];
+    end
+    if (destination != HOST_MAC && destination != '1) return $sformatf("destination %h", destination);
+    if (source != DEVICE_MAC) return $sformatf("source %h", source);
+    if ({frame[12], frame[13]} != ETHERTYPE) return $sformatf("EtherType %h", {frame[12], frame[13]});
+    if (length < 8 || length > data.size())
+      return $sformatf("type %0d, length %0d in %0d payload bytes", data[0], length, data.size());
+    if (frame.size() != (length + 18 > 64 ? length + 18 : 64))
+      return $sformatf("%0d frame bytes for length %0d", frame.size(), length);
+    aux = get16(data, 6);
+    case (data[0])
+      TYPE_STATUS:
+        if (length != 20 || (data[1] & 8'h0E) != 0)
+          return $sformatf("status frame of length %0d, flags %h", length, data[1]);
+      TYPE_RESPONSE:
+        if ((data[1] & 8'h0F) != 0 || !(aux == 5 || (aux == 2 && length == 16 && get16(data, 10) == 0)))
+          return $sformatf("response of length %0d, flags %h, operation %0d", length, data[1], aux);
+      TYPE_RESULT:
+        if ((data[1] & 8'h0F) != 0 || aux > 160 || length != 12 + 9 * aux || get16(data, 10) != 0)
+          return $sformatf("result of length %0d, flags %h, %0d records", length, data[1], aux);
+      default:
+        return $sformatf("type %0d, flags %h, length %0d", data[0], data[1], length);
+    endcase
+    return "";
+  endfunction
+
   function automatic void take_frame(input bytes_t wire_bytes);
     bytes_t frame, data;
     int     start = 0, length;
+    string  fault;
     logic [31:0] fcs;
     frames_seen++;
     while (start < wire_bytes.size() && wire_bytes[start] == 8'h55) start++;
@@ -225,6 +272,15 @@ module host_port_tb;
     end
     data = frame[14 : frame.size() - 5];
     length = get16(data, 2);
+    fault = frame_fault(frame);
+    if (fault != "") begin
+      frames_garbled++;
+      $display("frame with a good FCS at %0t ns is not a device frame: %s", $time, fault);
+      if (length > data.size() || {frame[12], frame[13]} != ETHERTYPE ||
+          !(data[0] inside {TYPE_STATUS, TYPE_RESPONSE, TYPE_RESULT}))
+        frames_bad++;
+      return;
+    end
     if (length > data.size() || {frame[12], frame[13]} != ETHERTYPE) begin
       frames_bad++;
       return;
@@ -241,6 +297,7 @@ module host_port_tb;
         status_gap = $realtime - last_status_time;
         last_status_time = $realtime;
         last_status = data;
+        if (data[1] >> 4 != link_number) link_change_time = $realtime;
         link_number = data[1] >> 4;
       end
       TYPE_RESPONSE:
@@ -280,12 +337,11 @@ module host_port_tb;
     host_seq++;
   endtask
 
+  // The PHY model checks every register write against the PHY_MDIO writes sent here.
+  logic [20:0] mdio_sent[$];
+
   task automatic register_write(input int address, input int value);
-    bytes_t body;
-    put16(body, address);
-    put16(body, 0);
-    put32(body, value);
-    command(1, body);
+    register_writes('{address}, '{value});
   endtask
 
   // One command with several writes, executed in order.
@@ -295,6 +351,8 @@ module host_port_tb;
       put16(body, addresses[entry]);
       put16(body, 0);
       put32(body, values[entry]);
+      if (addresses[entry] == 16'h024 && !values[entry][30])
+        mdio_sent.push_back({values[entry][20:16], values[entry][15:0]});
     end
     command(1, body);
   endtask
@@ -437,32 +495,346 @@ module host_port_tb;
     end
 
   // PHY MANAGEMENT MODEL
-  logic [63:0] mdio_shift = '0;
-  int          mdio_count = 1000;
-  logic        mdio_drive = 1'b0, mdio_value = 1'b1;
-  logic [15:0] mdio_register = 16'h1234;
+  // The PHY takes a frame only after 32 preamble ones and keeps its place in a frame across any
+  // reset of the device, as a real PHY would. It launches each read bit 100 ns after a rising edge.
+  logic [15:0] phy_registers[32];
   logic [31:0] mdio_frames[$];
+  logic [31:0] mdio_shift = '0;
+  logic [4:0]  mdio_address = '0;
+  int          mdio_ones = 0, mdio_bits = -1;    // frame bits from ST on, -1 between frames
+  int          mdio_ignored = 0;                 // bits left of a frame without a full preamble
+  logic        mdio_drive = 1'b0, mdio_value = 1'b1, mdio_reading = 1'b0;
+  int          mdc_short = 0, preamble_short = 0, mdio_clash = 0, write_unsent = 0;
+  realtime     mdc_edge_time = -1000.0;
 
   assign phy_mdio = mdio_drive ? mdio_value : 1'bz;
   pullup (phy_mdio);
 
-  // Counts bits from the start field on; the PHY launches each read bit 100 ns after a rising edge.
+  initial begin
+    for (int index = 0; index < 32; index++) phy_registers[index] = 16'h4100 + 16'(index * 16'h0111);
+    phy_registers[2] = 16'h1234;
+    phy_registers[9] = 16'h0300;
+  end
+
+  // Clause 22 timing and ownership at the pins
+  always @(phy_mdc) begin
+    if ($realtime - mdc_edge_time < 160.0) begin
+      mdc_short++;
+      if (phy_mdc) $display("MDC low for %0.1f ns at %0t ns", $realtime - mdc_edge_time, $time);
+      else         $display("MDC high for %0.1f ns at %0t ns", $realtime - mdc_edge_time, $time);
+    end
+    mdc_edge_time = $realtime;
+  end
+
+  // Sampled on the core clock, because a two-state simulation shows no contention on the wire.
+  always @(posedge core_clk)
+    if (mdio_drive && dut.mdio_drive) begin
+      if (mdio_clash == 0) $display("device drives MDIO while the PHY does at %0t ns", $time);
+      mdio_clash++;
+    end
+
   always @(posedge phy_mdc) begin
-    mdio_shift = {mdio_shift[62:0], phy_mdio};
-    mdio_count++;
-    if (mdio_count >= 34 && mdio_shift[33:0] == {32'hFFFF_FFFF, 2'b01}) mdio_count = 2;
-    if (mdio_count == 15 && mdio_shift[12:11] == 2'b10) begin
-      #100 mdio_drive = 1'b1;
-      mdio_value = 1'b0;
-    end else if (mdio_count >= 16 && mdio_count < 32 && mdio_drive) begin
-      #100 mdio_value = mdio_register[31 - mdio_count];
-    end else if (mdio_count == 32) begin
-      if (mdio_drive) mdio_frames.push_back({2'b10, mdio_shift[27:18], 4'd0, mdio_register});
-      else            mdio_frames.push_back({mdio_shift[29:28], mdio_shift[27:18], 4'd0, mdio_shift[15:0]});
-      mdio_count = 1000;
-      #100 mdio_drive = 1'b0;
+    if (mdio_ignored > 0) mdio_ignored--;
+    else if (mdio_bits < 0) begin
+      if (phy_mdio) mdio_ones++;
+      else begin
+        if (mdio_ones >= 32) mdio_bits = 0;
+        else begin
+          preamble_short++;
+          mdio_ignored = 31;
+          $display("MDIO frame start after %0d preamble ones at %0t ns", mdio_ones, $time);
+        end
+        mdio_ones = 0;
+      end
+    end
+
+    if (mdio_bits >= 0) begin
+      mdio_shift = {mdio_shift[30:0], phy_mdio};
+      mdio_bits++;
+      if (mdio_bits == 14) mdio_address = mdio_shift[4:0];
+      if (mdio_bits == 15 && mdio_shift[12:11] == 2'b10) begin
+        mdio_reading = 1'b1;
+        mdio_drive <= #100 1'b1;
+        mdio_value <= #100 1'b0;
+      end else if (mdio_bits >= 16 && mdio_bits < 32 && mdio_reading) begin
+        mdio_value <= #100 phy_registers[mdio_address][31 - mdio_bits];
+      end else if (mdio_bits == 32) begin
+        if (mdio_reading)
+          mdio_frames.push_back({2'b10, mdio_shift[27:18], 4'd0, phy_registers[mdio_address]});
+        else begin
+          mdio_frames.push_back({mdio_shift[29:28], mdio_shift[27:18], 4'd0, mdio_shift[15:0]});
+          if (mdio_shift[29:28] == 2'b01) begin
+            if (!({mdio_address, mdio_shift[15:0]} inside {mdio_sent})) begin
+              write_unsent++;
+              $display("PHY register %0d written with %h, which the host never sent, at %0t ns",
+                       mdio_address, mdio_shift[15:0], $time);
+            end
+            phy_registers[mdio_address] = mdio_shift[15:0];
+          end
+        end
+        mdio_reading = 1'b0;
+        mdio_drive <= #100 1'b0;
+        mdio_bits = -1;
+      end
     end
   end
+
+  // SOFT RESET MODEL
+  // Once enabled, a soft reset pulse of rx or core reaches its domain reset as the clock and reset
+  // block makes it: asserted after the next core edge, held for eight core cycles and released on
+  // the third edge of the domain's clock.
+  bit      follow_soft_resets = 1'b0;
+  realtime core_release_time = 0.0;
+  int      rx_release_left = 0;                  // receive symbols still queued at the release
+
+  always @(posedge core_clk)
+    if (follow_soft_resets && soft_reset_core) begin
+      #1 core_rst_n = 1'b0;
+      repeat (8) @(posedge core_clk);
+      repeat (3) @(posedge core_clk);
+      #1 core_rst_n = 1'b1;
+      core_release_time = $realtime;
+    end
+
+  always @(posedge core_clk)
+    if (follow_soft_resets && soft_reset_rx) begin
+      #1 rx_rst_n = 1'b0;
+      repeat (8) @(posedge core_clk);
+      repeat (3) @(posedge rx_clk);
+      #1 rx_rst_n = 1'b1;
+      rx_release_left = rx_symbols.size();
+    end
+
+  // RESET CASES
+  task automatic wait_new_link(input logic [3:0] old_link);
+    for (int cycle = 0; cycle < 150_000 && link_number == old_link; cycle++) @(posedge core_clk);
+    host_seq = 0;
+  endtask
+
+  task automatic check_new_link(input logic [3:0] old_link, input string where);
+    check(link_number == 4'(old_link + 1) && link_change_time - core_release_time < 20_000.0 &&
+          status_seq() == 0 && status_limit() == 8 && (last_status[1] & 8'h01) == 8'h01,
+          $sformatf("%s: status frame of the new link within 20 us of the reset (%0.1f us, link %0d, seq %0d)",
+                    where, (link_change_time - core_release_time) / 1000.0, link_number, status_seq()));
+  endtask
+
+  // An address inside a C array word other than its first byte is undefined.
+  task automatic c_array_offsets(input int base);
+    int value;
+    for (int offset = 1; offset < 4; offset++) begin
+      register_write(base, 24'h111111);
+      register_read(base + offset, value);
+      check(value == 0, $sformatf("C array decode: 0x%03h reads 0 (%h)", base + offset, value));
+      register_write(base + offset, 24'hABCDEF);
+      register_read(base, value);
+      check(value == 24'h111111,
+            $sformatf("C array decode: a write to 0x%03h leaves 0x%03h at 0x111111 (%h)", base + offset, base, value));
+    end
+  endtask
+
+  task automatic receive_error_ahead(input int error_symbol, input string where);
+    int     errors, value;
+    bytes_t body;
+    register_read(16'h20C, errors);
+    put16(body, 16'h000); put16(body, 0);
+    send_raw(payload(TYPE_COMMAND, host_seq, 2, body), DEVICE_MAC, 1'b0, 1'b0, ETHERTYPE, 4, error_symbol);
+    wait_sent();
+    repeat (3000) @(posedge core_clk);
+    check(responses.size() == 0, $sformatf("RX_ER on %s: the frame is not answered", where));
+
+    // keep the host in step when the frame was taken
+    if (responses.size() != 0) begin
+      responses = {};
+      host_seq++;
+    end
+    register_read(16'h20C, value);
+    check(value[7:0] == errors[7:0] + 1,
+          $sformatf("RX_ER on %s: counted as an FCS error (%0d, was %0d)", where, value[7:0], errors[7:0]));
+  endtask
+
+  task automatic rx_reset_idle(input bit by_command);
+    if (by_command) begin
+      register_write(16'h018, 1);
+      wait_sent();
+    end else begin
+      @(posedge core_clk) rx_rst_n = 1'b0;
+      repeat (250) @(posedge rx_clk);
+      #1 rx_rst_n = 1'b1;
+    end
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  task automatic check_fcs_errors(input int expected, input string step);
+    int value;
+    register_read(16'h20C, value);
+    check(value[7:0] == 8'(expected), $sformatf("FCS error count %s: %0d (expected %0d)", step, value[7:0], 8'(expected)));
+  endtask
+
+  // A frame to another station whose payload is junk and then a whole register read of ID to the
+  // device, preamble included, so that the outer frame ends with the inner FCS.
+  task automatic queue_nested_frame(output int inner_left);
+    bytes_t body, inner, outer;
+    put16(body, 16'h000); put16(body, 0);
+    inner = ethernet_frame(payload(TYPE_COMMAND, host_seq, 2, body), DEVICE_MAC);
+    for (int index = 5; index >= 0; index--) outer.push_back(OTHER_MAC[8 * index +: 8]);
+    for (int index = 5; index >= 0; index--) outer.push_back(HOST_MAC[8 * index +: 8]);
+    outer.push_back(8'h08);
+    outer.push_back(8'h00);
+    for (int index = 0; index < 30; index++) outer.push_back(8'h80 + 8'(index));
+    for (int index = 0; index < 7; index++) outer.push_back(8'h55);
+    outer.push_back(8'hD5);
+    foreach (inner[index]) outer.push_back(inner[index]);
+
+    for (int index = 0; index < 7; index++) rx_symbols.push_back('{8'h55, 1'b1, 1'b0});
+    rx_symbols.push_back('{8'hD5, 1'b1, 1'b0});
+    foreach (outer[index]) rx_symbols.push_back('{outer[index], 1'b1, 1'b0});
+    for (int index = 0; index < 12; index++) rx_symbols.push_back('{8'h00, 1'b0, 1'b0});
+    inner_left = inner.size() + 12;
+  endtask
+
+  // The inner SFD leaves the queue when inner_left symbols remain, and junk byte 10 when
+  // inner_left + 27 do.
+  task automatic rx_reset_in_frame(input int gap, input string where);
+    int errors, value, inner_left, seq_before;
+    register_read(16'h20C, errors);
+    if (gap > 0) begin
+      register_write(16'h018, 1);
+      for (int index = 12; index < gap; index++) rx_symbols.push_back('{8'h00, 1'b0, 1'b0});
+      queue_nested_frame(inner_left);
+    end else begin
+      queue_nested_frame(inner_left);
+      wait (rx_symbols.size() == inner_left + 27);
+      rx_rst_n = 1'b0;
+      wait (rx_symbols.size() == inner_left + 4);
+      @(posedge rx_clk) #1 rx_rst_n = 1'b1;
+      rx_release_left = rx_symbols.size();
+    end
+    seq_before = host_seq;
+    wait_sent();
+    repeat (3000) @(posedge core_clk);
+    check(responses.size() == 0,
+          $sformatf("rx reset %s: the read inside the outer frame is not answered (released %0d byte times ahead of the inner SFD)",
+                    where, rx_release_left - inner_left));
+    check(status_seq() == seq_before,
+          $sformatf("rx reset %s: expected seq unchanged (%0d, was %0d)", where, status_seq(), seq_before));
+
+    // keep the host in step when the inner frame was taken
+    responses = {};
+    host_seq = status_seq();
+    register_read(16'h20C, value);
+    check(value[7:0] - errors[7:0] <= 1 && value[23:8] == errors[23:8],
+          $sformatf("rx reset %s: the outer frame is lost or counted as one FCS error (ERRORS %h, was %h)",
+                    where, value, errors));
+  endtask
+
+  // Clears the PHY's frame state once MDC has been still for 2 us, so that a case left unfinished
+  // by the device does not carry into the next one.
+  task automatic mdio_settle();
+    while ($realtime - mdc_edge_time < 2000.0) @(posedge core_clk);
+    mdio_bits = -1;
+    mdio_ones = 0;
+    mdio_ignored = 0;
+    mdio_reading = 1'b0;
+    mdio_drive = 1'b0;
+  endtask
+
+  int mdio_case = 0;
+
+  // offset runs from the first MDC edge of the frame to the SOFT_RESET command.
+  task automatic core_reset_in_mdio(input bit read, input realtime offset);
+    int          clash_before, short_before, preamble_before, unsent_before, value, tries;
+    logic [3:0]  old_link = link_number;
+    logic [15:0] written = 16'h5A00 + 16'(mdio_case++);
+    realtime     start, reset_at;
+    bit          mdc_at_reset, phy_in_frame;
+    string       where, kind;
+
+    if (read) kind = "read";
+    else      kind = "write";
+    mdio_settle();
+    clash_before = mdio_clash;
+    short_before = mdc_short;
+    preamble_before = preamble_short;
+    unsent_before = write_unsent;
+    register_write(16'h024, (read ? 32'h4000_0000 : 32'h0) | 32'd1 << 21 | 32'd7 << 16 | (read ? 0 : written));
+    @(posedge phy_mdc) start = $realtime;
+    #(offset - ($realtime - start));
+    register_write(16'h018, 4);
+    wait (!core_rst_n);
+    reset_at = $realtime - start;
+    mdc_at_reset = phy_mdc;
+    where = $sformatf("core reset %0.2f us into an MDIO %s (MDC %0d)", reset_at / 1000.0, kind, mdc_at_reset);
+    wait_new_link(old_link);
+
+    // busy while the cut frame still runs
+    phy_in_frame = mdio_bits >= 0;
+    register_read(16'h024, value);
+    if (phy_in_frame && mdio_bits >= 0)
+      check(value[31], $sformatf("%s: PHY_MDIO reads busy while the PHY is still in the frame (%h)", where, value));
+
+    register_write(16'h024, 32'h4000_0000 | 32'd1 << 21 | 32'd9 << 16);
+    tries = 0;
+    do begin
+      repeat (500) @(posedge core_clk);
+      register_read(16'h024, value);
+      tries++;
+    end while (value[31] && tries < 40);
+    check(!value[31] && value[15:0] == phy_registers[9] && mdio_frames.size() != 0 &&
+          mdio_frames[$] == {2'b10, 5'd1, 5'd9, 4'd0, phy_registers[9]},
+          $sformatf("%s: read of PHY register 9 on the new link carried out whole (%h, PHY saw %h)",
+                    where, value, mdio_frames.size() != 0 ? mdio_frames[$] : 0));
+    if (!read)
+      check(phy_registers[7] == written,
+            $sformatf("%s: the cut write finishes (register 7 %h, sent %h)", where, phy_registers[7], written));
+    check(mdc_short == short_before, $sformatf("%s: MDC high and low at least 160 ns", where));
+    check(preamble_short == preamble_before, $sformatf("%s: 32 preamble ones ahead of every frame", where));
+    check(mdio_clash == clash_before,
+          $sformatf("%s: the device never drives MDIO while the PHY does (%0d cycles)", where, mdio_clash - clash_before));
+    check(write_unsent == unsent_before, $sformatf("%s: PHY registers written only with values sent", where));
+  endtask
+
+  task automatic core_reset_in_command(input int entries, input int position);
+    int         addresses[$], values[$];
+    int         garbled_before = frames_garbled;
+    logic [3:0] old_link = link_number;
+    string      where = $sformatf("core reset by a command of %0d writes with SOFT_RESET %0d", entries, position + 1);
+    for (int entry = 0; entry < entries; entry++) begin
+      addresses.push_back(entry == position ? 16'h018 : 16'h00C);
+      values.push_back(entry == position ? 4 : 16 + entry);
+    end
+    register_writes(addresses, values);
+    wait_new_link(old_link);
+    check(frames_garbled == garbled_before,
+          $sformatf("%s: every frame with a good FCS is a device frame (%0d are not)", where, frames_garbled - garbled_before));
+    check_new_link(old_link, where);
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  // offset runs from the start of the result frame on the wire to the SOFT_RESET command.
+  task automatic core_reset_under_result(input realtime offset);
+    bytes_t     data, nothing;
+    int         garbled_before = frames_garbled, wrong = 0;
+    logic [3:0] old_link = link_number;
+    string      where = $sformatf("core reset %0.1f us into a result frame", offset / 1000.0);
+    data = payload(TYPE_RESULT, 16'h0020, 160, nothing);
+    put16(data, 16'h0030); put16(data, 0);
+    for (int index = 0; index < 1440; index++) data.push_back(8'(index * 3 + 1));
+    data[2] = data.size() & 8'hFF;
+    data[3] = data.size() >> 8;
+    results = {};
+    send_result(data);
+    wait (tx_active && tx_wire.size() > 22 && tx_wire[22] == TYPE_RESULT);
+    #(offset - ($realtime - tx_start_time));
+    register_write(16'h018, 4);
+    wait_new_link(old_link);
+    foreach (results[index]) if (!same_from(results[index], data, 2)) wrong++;
+    check(frames_garbled == garbled_before,
+          $sformatf("%s: every frame with a good FCS is a device frame (%0d are not)", where, frames_garbled - garbled_before));
+    check(wrong == 0 && results.size() <= 1,
+          $sformatf("%s: the frame is sent whole or fails its FCS (%0d results, %0d wrong)", where, results.size(), wrong));
+    check_new_link(old_link, where);
+    repeat (200) @(posedge core_clk);
+  endtask
 
   // SEQUENCE
   int     value, errors_before, drops_before, frames_before, limit_before, seq_before, pulses_before;
@@ -472,9 +844,11 @@ module host_port_tb;
 
   initial begin
     void'($value$plusargs("corrupt=%d", corrupt_bit));
+    $timeformat(-9, 0, "", 0);
 
     repeat (5) @(posedge core_clk);
     core_rst_n = 1'b1;
+    core_base_rst_n = 1'b1;
     repeat (5) @(posedge core_clk);
     rx_clock_lost = 1'b0;
     #20 rx_rst_n = 1'b1;
@@ -1316,6 +1690,59 @@ module host_port_tb;
     repeat (3) if ((last_status[1] & 8'h01) == 8'h00) wait_status();
     register_read(16'h008, value);
     check(value == 32'h6 && link_number == 4'd2, $sformatf("new link after the core reset (STATUS %h)", value));
+
+    // C ARRAY DECODE
+    // Load mode, where the arrays take writes.
+    c_array_offsets(16'h040);
+    c_array_offsets(16'h084);
+
+    // RX_ER AHEAD OF THE FRAME
+    body = {};
+    put16(body, 16'h000); put16(body, 0);
+    send_raw(payload(TYPE_COMMAND, host_seq, 2, body), DEVICE_MAC, 1'b0, 1'b0, ETHERTYPE, 4);
+    host_seq++;
+    wait_response(data);
+    check(data.size() == 16 && get16(data, 8) == 16'h000, "a read of ID behind a four-byte preamble is answered");
+    receive_error_ahead(2, "the third preamble byte");
+    receive_error_ahead(4, "the SFD");
+
+    // FCS ERRORS ACROSS RX RESETS
+    follow_soft_resets = 1'b1;
+    register_read(16'h20C, errors_before);
+    body = {};
+    put16(body, 16'h00C); put16(body, 0); put32(body, 16);
+    send_raw(payload(TYPE_COMMAND, host_seq, 1, body), DEVICE_MAC, 1'b1);
+    wait_sent();
+    check_fcs_errors(errors_before[7:0] + 1, "after a bad frame");
+    rx_reset_idle(1'b1);
+    check_fcs_errors(errors_before[7:0] + 1, "after an rx soft reset");
+    rx_reset_idle(1'b0);
+    check_fcs_errors(errors_before[7:0] + 1, "after a second rx reset");
+    send_raw(payload(TYPE_COMMAND, host_seq, 1, body), DEVICE_MAC, 1'b1);
+    wait_sent();
+    check_fcs_errors(errors_before[7:0] + 2, "after a second bad frame");
+    rx_reset_idle(1'b0);
+    check_fcs_errors(errors_before[7:0] + 2, "after a third rx reset");
+    rx_reset_idle(1'b1);
+    check_fcs_errors(errors_before[7:0] + 2, "after a fourth rx reset");
+
+    // FRAME START INSIDE A FRAME AFTER AN RX RESET
+    // Where the reset ends in the frame depends on the command's latency, so the gap is swept.
+    for (int gap = 21; gap <= 45; gap += 4)
+      rx_reset_in_frame(gap, $sformatf("by SOFT_RESET %0d byte times ahead of the frame", gap));
+    rx_reset_in_frame(0, "held from junk byte 10 to the inner preamble");
+
+    // CORE RESET IN A MANAGEMENT FRAME
+    for (int step = 0; step < 6; step++) core_reset_in_mdio(1'b0, 12_800.0 + step * 2_170.0);
+    for (int step = 0; step < 3; step++) core_reset_in_mdio(1'b1, 19_000.0 + step * 2_170.0);
+
+    // CORE RESET WITH A FRAME ON THE WIRE
+    for (int entries = 3; entries <= 4; entries++)
+      for (int position = 0; position < entries; position++) core_reset_in_command(entries, position);
+    for (int step = 0; step < 6; step++) core_reset_under_result(step < 5 ? 200.0 + step * 2_200.0 : 11_000.0);
+
+    check(frames_garbled == 0, $sformatf("every frame with a good FCS over the run is a device frame (%0d are not)",
+                                         frames_garbled));
     $display("%0d passed, %0d failed", passed, failed);
     exit(failed == 0 ? 0 : 1);
   end
