@@ -581,8 +581,9 @@ module host_port_tb;
 
   // SOFT RESET MODEL
   // Once enabled, a soft reset pulse of rx or core reaches its domain reset as the clock and reset
-  // block makes it: asserted after the next core edge, held for eight core cycles and released on
-  // the third edge of the domain's clock.
+  // block makes it. Core is asserted after the next core edge, held for eight core cycles and
+  // released on the third core edge. rx is taken to rx_clk on two edges and asserted on the third,
+  // and released on the fifth rx edge after the eight core cycles.
   bit      follow_soft_resets = 1'b0;
   realtime core_release_time = 0.0;
   int      rx_release_left = 0;                  // receive symbols still queued at the release
@@ -598,9 +599,14 @@ module host_port_tb;
 
   always @(posedge core_clk)
     if (follow_soft_resets && soft_reset_rx) begin
-      #1 rx_rst_n = 1'b0;
-      repeat (8) @(posedge core_clk);
-      repeat (3) @(posedge rx_clk);
+      fork
+        begin
+          repeat (3) @(posedge rx_clk);
+          #1 rx_rst_n = 1'b0;
+        end
+        repeat (8) @(posedge core_clk);
+      join
+      repeat (5) @(posedge rx_clk);
       #1 rx_rst_n = 1'b1;
       rx_release_left = rx_symbols.size();
     end
@@ -863,7 +869,7 @@ module host_port_tb;
 
     // REGISTERS
     register_read(16'h000, value);
-    check(value == 32'h5EED0104, $sformatf("ID reads %h", value));
+    check(value == 32'h5EED0105, $sformatf("ID reads %h", value));
     check((last_status[1] & 8'h01) == 8'h00, "link start flag clears once a frame is taken");
     register_write(16'h00C, 24);
     register_read(16'h00C, value);
@@ -1329,7 +1335,7 @@ module host_port_tb;
     check(frames_bad == frames_before + 1, "frame cut by a tx reset fails at the host");
     check(results.size() == 1 && same_from(results[0], data, 2), "cut frame sent again whole after the tx reset");
     register_read(16'h000, value);
-    check(value == 32'h5EED0104, "link works after the tx reset");
+    check(value == 32'h5EED0105, "link works after the tx reset");
 
     // RESET OF TX WITH A FRAME WAITING
     // A short result frame is committed behind a long one that is on the wire when tx resets.
