@@ -257,8 +257,7 @@ acknowledged. The device resends every unacknowledged frame, oldest first, on a 
 host or when the oldest has waited for the replay timeout (5 ms at reset) without the
 acknowledged number advancing. A request is served before new frames. A time-out resend
 waits until no new frame is waiting, so new frames still leave between resends. The timeout
-counts from the end of the last resend or from a write that changes REPLAY_TIMEOUT, and
-REPLAY_TIMEOUT = 0 turns it off.
+counts from the end of the last resend, and REPLAY_TIMEOUT = 0 turns it off.
 
 The ring holds 4,096 records in at most 64 frames. Finished reads enter it in read order, and a
 read enters only when the ring has room for ``B`` records of each of its seeds and at least 16
@@ -392,9 +391,11 @@ a register write and a batch              Sequence order decides. ``L``, stride,
                                           the C arrays and the prefix and SRAM windows are refused
                                           in search mode.
 REPLAY_TIMEOUT write and waiting results  The new value reaches the collector ``RESULT_STAGES``
-                                          cycles after the register changes, and restarts the
-                                          replay timer with the new value, whether the timer ran
-                                          or had stopped. A value of 0 stops it at once.
+                                          cycles after the register changes. A running replay
+                                          timer counts on from the value it was loaded with and
+                                          takes the new one at its next restart. A timer that a
+                                          value of 0 had stopped starts at once with the new
+                                          value. A value of 0 stops it at once.
 PHY_MDIO write while a frame runs         The write waits until the management frame ends, and
                                           then starts its own.
 a core reset during a management frame    The frame is finished on the wire, because it cannot be

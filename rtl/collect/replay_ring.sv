@@ -252,11 +252,12 @@ module replay_ring
       else if (rewind)                resend_requested <= 1'b0;
 
       // A timeout of zero never fires. The timer also waits while frames are being resent, so a
-      // timeout shorter than the resend itself cannot keep the sender from new frames. A new
-      // timeout value restarts it, which also starts a timer that a zero had stopped.
+      // timeout shorter than the resend itself cannot keep the sender from new frames. A running
+      // timer keeps the value it was loaded with, and one that a zero had stopped starts again
+      // on a new value.
       timeout_seen  <= replay_timeout;
       timer_restart <= !outstanding || ack_advance || timer_fire || send_seq != fresh ||
-                       replay_timeout != timeout_seen;
+                       (replay_timeout != timeout_seen && timer == 32'd0);
       if (timer_restart)        timer <= replay_timeout;
       else if (timer != 32'd0)  timer <= timer - 32'd1;
       timer_expired <= !timer_restart && replay_timeout != 32'd0 && timer == 32'd1;
