@@ -259,7 +259,8 @@ void Scenario::load(const std::string& path) {
   static const char* verbs[] = {"reset", "rxc_stop", "mode_cycle", "hold_acks", "release_acks",
                                 "wait_us", "wait_results", "lose_status", "send_on_rx_release",
                                 "check_counters", "mdio_read", "check_mode_wait", "check_rxc_lost",
-                                "check_registers"};
+                                "check_registers", "ack_every", "acknowledge", "set_replay_timeout",
+                                "resend_after", "resend_within", "expect_quiet", "check_resent"};
   std::string line;
   size_t number = 0;
   while (std::getline(in, line)) {

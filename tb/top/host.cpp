@@ -10,6 +10,10 @@ namespace tb {
 namespace {
 
 constexpr uint64_t PS_PER_US = 1000000;
+constexpr uint64_t CORE_BYTE_PS = 10000;        // one byte a core cycle into the transmit crossing
+constexpr uint64_t MAX_COPY_PS = 1526 * CORE_BYTE_PS;
+constexpr uint64_t TRANSIT_PS = 5 * PS_PER_US;
+constexpr uint64_t MAX_WIRE_PS = 1526 * 8000;   // a result frame is seen once it has arrived whole
 constexpr uint32_t FLASH_ID = 0xEF4018;   // assumed 16 MB part, JEDEC manufacturer and device
 
 int16_t distance(uint16_t a, uint16_t b) { return static_cast<int16_t>(a - b); }
@@ -353,6 +357,7 @@ void Host::count_ack(AckKind kind, uint16_t seq) {
     if (frame == newest) on_time = now_ >= arrival + static_cast<uint64_t>(scenario_.ack_delay_us * PS_PER_US);
   if (!on_time) ++acks_early_[kind];
   ack_sent_ = seq;
+  replay_marks_["ack"] = now_;
 }
 
 bool Host::take_frame(uint64_t now, WireFrame& out) {
@@ -393,6 +398,9 @@ bool Host::take_frame(uint64_t now, WireFrame& out) {
       if (first_batch_time_ == 0) first_batch_time_ = now;
     }
     if (item->on_response && !item->ever_sent) awaiting_response_[item->seq] = *item;
+    if (!item->ever_sent && item->type == TYPE_COMMAND && item->aux == OP_REGISTER_WRITE &&
+        get16(item->body.data()) == REG_REPLAY_TIMEOUT)
+      replay_marks_["write"] = now;
     item->sent = true;
     item->ever_sent = true;
     item->sent_time = now;
@@ -491,6 +499,8 @@ void Host::frame_from_device(uint64_t now, const RgmiiReceiver::Received& frame)
 
   const uint8_t* body = p + HEADER_BYTES;
   size_t size = header.length - HEADER_BYTES;
+  frame_bytes_ = b.size() + 8;
+  frame_start_ = now - std::min<uint64_t>(now, frame_bytes_ * 8000);
   if (trace_)
     std::printf("%.4f ms: received %s seq %u aux %u flags %02x\n", ms(now), kind_name(header.type), header.seq,
                 header.aux, header.flags);
@@ -598,8 +608,10 @@ void Host::handle_result(uint64_t now, const Header& header, const uint8_t* body
     return;
   }
   int16_t ahead = distance(header.seq, result_expected_);
+  ++result_arrivals_;
   if (ahead < 0) {
     ++duplicate_frames_;
+    resent_frame(header.seq);
     send_ack(ACK_DUPLICATE);
     return;
   }
@@ -628,6 +640,8 @@ void Host::handle_result(uint64_t now, const Header& header, const uint8_t* body
   ++result_frames_;
   ++flight->frames;
   last_result_time_ = now;
+  if (!resend_runs_.empty()) resend_runs_.back().ended = true;
+  if (ack_sent_ == header.seq) replay_marks_["frame"] = frame_start_;
   for (int i = 0; i < count; ++i) {
     const uint8_t* r = body + 4 + 9 * i;
     Record record;
@@ -643,7 +657,8 @@ void Host::handle_result(uint64_t now, const Header& header, const uint8_t* body
 
   arrivals_.push_back({result_expected_, now});
   ++result_expected_;
-  acks_due_.push_back({now + static_cast<uint64_t>(scenario_.ack_delay_us * PS_PER_US), result_expected_});
+  if (ack_every_ == 0 || ++frames_toward_ack_ % ack_every_ == 0)
+    acks_due_.push_back({now + static_cast<uint64_t>(scenario_.ack_delay_us * PS_PER_US), result_expected_});
 
   while (!in_flight_.empty() && (in_flight_.front().done() || in_flight_.front().failed)) {
     InFlight& done = in_flight_.front();
@@ -992,6 +1007,86 @@ void Host::timers(uint64_t now) {
   }
 }
 
+// REPLAY TIMER
+// A pass starts at the oldest unacknowledged frame and ends with the newest frame sent. The
+// device ends a frame when its last byte enters the transmit crossing, which is about when the
+// frame starts on the wire, so that is where the pass ends for the device's timer.
+void Host::resent_frame(uint16_t seq) {
+  if (resend_runs_.empty() || resend_runs_.back().ended) {
+    ResendRun run;
+    run.start = frame_start_;
+    run.first_bytes = frame_bytes_;
+    resend_runs_.push_back(run);
+  }
+  ResendRun& run = resend_runs_.back();
+  run.frames.push_back(seq);
+  if (seq == static_cast<uint16_t>(result_expected_ - 1)) {
+    run.ended = true;
+    replay_marks_["resend"] = frame_start_;
+  }
+}
+
+// The first pass that starts after the named mark must start the timeout after it, or with
+// lower_bound clear no later. A frame reaches the wire only once all of it is in the transmit
+// crossing, so the copy time of the first frame is allowed on top, and TRANSIT_PS covers the host
+// frame that set the mark.
+void Host::add_resend_check(const Action& action, bool lower_bound) {
+  std::string label = std::string(lower_bound ? "resend " : "resend by ") +
+                      std::to_string(static_cast<long>(action.value)) + " us after the " + action.target;
+  add(label, [this, action, lower_bound, label]() {
+    // The mark is taken once, since the pass being waited for moves the resend mark itself.
+    if (resend_from_ < 0) {
+      auto mark = replay_marks_.find(action.target);
+      if (mark == replay_marks_.end()) {
+        fail("no " + action.target + " seen to time a resend from");
+        return true;
+      }
+      resend_from_ = static_cast<int64_t>(mark->second);
+    }
+    uint64_t from = static_cast<uint64_t>(resend_from_);
+    uint64_t timeout = static_cast<uint64_t>(action.value * PS_PER_US);
+    const ResendRun* run = nullptr;
+    for (const ResendRun& candidate : resend_runs_)
+      if (candidate.start >= from) {
+        run = &candidate;
+        break;
+      }
+    if (!run) {
+      if (now_ <= from + timeout + MAX_COPY_PS + TRANSIT_PS + MAX_WIRE_PS) return false;
+      resend_from_ = -1;
+      fail(std::string("no resend began ") + (lower_bound ? "" : "within ") +
+           std::to_string(static_cast<long>(action.value)) + " us " + (lower_bound ? "after" : "of") + " the " +
+           action.target + " (waited " + std::to_string((now_ - from) / PS_PER_US) + " us), oldest unacknowledged frame " +
+           std::to_string(ack_sent_) + ", newest " + std::to_string(static_cast<uint16_t>(result_expected_ - 1)));
+      return true;
+    }
+    if (!run->ended) return false;
+    resend_from_ = -1;
+
+    double delay_us = (static_cast<double>(run->start) - static_cast<double>(from)) / PS_PER_US;
+    uint64_t copy = run->first_bytes * CORE_BYTE_PS;
+    char text[200];
+    std::snprintf(text, sizeof text, "resend of frames %u to %u began %.1f us after the %s, expected %s%.0f us "
+                  "and %.1f us more for the frame's copy and the transit",
+                  run->frames.front(), run->frames.back(), delay_us, action.target.c_str(),
+                  lower_bound ? "" : "at most ", action.value, (copy + TRANSIT_PS) / 1e6);
+    note(text);
+    bool early = lower_bound && run->start + 2 * PS_PER_US < from + timeout;
+    bool late = run->start > from + timeout + copy + TRANSIT_PS;
+    check(!early && !late, text);
+
+    bool whole = run->frames.front() == ack_sent_ &&
+                 run->frames.back() == static_cast<uint16_t>(result_expected_ - 1);
+    for (size_t i = 1; i < run->frames.size(); ++i)
+      whole = whole && run->frames[i] == static_cast<uint16_t>(run->frames[i - 1] + 1);
+    check(whole, label + ": frames " + std::to_string(run->frames.front()) + " to " +
+                     std::to_string(run->frames.back()) + " resent in " + std::to_string(run->frames.size()) +
+                     ", expected " + std::to_string(ack_sent_) + " to " +
+                     std::to_string(static_cast<uint16_t>(result_expected_ - 1)) + " in order");
+    return true;
+  });
+}
+
 // PROGRAM
 void Host::add(const std::string& label, Step step) { program_.push_back({label, std::move(step)}); }
 
@@ -1103,6 +1198,57 @@ void Host::add_action(const Action& action) {
     });
   } else if (verb == "wait_results") {
     add("wait for results", [this]() { return results_done(); });
+  } else if (verb == "ack_every") {
+    add("acknowledge every " + std::to_string(static_cast<int>(action.value)), [this, action]() {
+      ack_every_ = static_cast<int>(action.value);
+      frames_toward_ack_ = 0;
+      return true;
+    });
+  } else if (verb == "acknowledge") {
+    // An acknowledgement sent now, outside the held ones, which it overtakes.
+    add("acknowledge", [this, action]() {
+      uint16_t seq = static_cast<uint16_t>(action.value);
+      ack_ready_ = seq;
+      while (!acks_due_.empty() && distance(acks_due_.front().second, seq) <= 0) acks_due_.pop_front();
+      send_ack(ACK_DELAYED);
+      return true;
+    });
+    add("acknowledgement sent", [this]() { return unsequenced_.empty(); });
+  } else if (verb == "set_replay_timeout") {
+    add("replay timeout", [this, action]() {
+      scenario_.replay_timeout = static_cast<uint32_t>(action.value);
+      queue_register_write(REG_REPLAY_TIMEOUT, scenario_.replay_timeout,
+                           "replay timeout " + std::to_string(scenario_.replay_timeout));
+      return true;
+    });
+    add("replay timeout taken", [this]() { return unconfirmed_.empty(); });
+  } else if (verb == "resend_after" || verb == "resend_within") {
+    add_resend_check(action, verb == "resend_after");
+  } else if (verb == "expect_quiet") {
+    add("quiet", [this, action]() {
+      if (wait_until_ == 0) {
+        wait_until_ = now_ + static_cast<uint64_t>(action.value * PS_PER_US);
+        quiet_arrivals_ = result_arrivals_;
+      }
+      if (now_ < wait_until_) return false;
+      wait_until_ = 0;
+      check(result_arrivals_ == quiet_arrivals_, std::to_string(result_arrivals_ - quiet_arrivals_) +
+                                                     " result frames in " + std::to_string(static_cast<long>(action.value)) +
+                                                     " us that should be quiet");
+      return true;
+    });
+  } else if (verb == "check_resent") {
+    add("wait for results", [this]() { return results_done(); });
+    add("read resent", [this]() {
+      int duplicates = duplicate_frames_;
+      check(duplicates > 0, "no result frame was resent");
+      queue_register_read(REG_RESENT, "resent", [this, duplicates](uint32_t value) {
+        check(value >= static_cast<uint32_t>(duplicates),
+              "RESENT " + std::to_string(value) + ", resent frames received " + std::to_string(duplicates));
+      });
+      return true;
+    });
+    add("resent answered", [this]() { return awaiting_response_.empty() && unconfirmed_.empty(); });
   } else if (verb == "lose_status") {
     add("lose status frames", [this, action]() {
       lose_status_until_ = now_ + static_cast<uint64_t>(action.value * 1000 * PS_PER_US);

@@ -174,6 +174,14 @@ class Host {
     std::function<void(const Header&, const uint8_t*)> on_response;
   };
 
+  // Result frames the device sent again in one pass, oldest first
+  struct ResendRun {
+    uint64_t start = 0;             // wire start of the first frame
+    size_t first_bytes = 0;         // length of the first frame on the wire
+    std::vector<uint16_t> frames;
+    bool ended = false;
+  };
+
   struct SeedExpect {
     int read = 0, seed = 0;
     std::vector<Record> records;
@@ -211,6 +219,8 @@ class Host {
   std::string layout_error(const InFlight& flight, const std::vector<Record>& records) const;
   void restart_link(uint64_t now);
   void timers(uint64_t now);
+  void resent_frame(uint16_t seq);
+  void add_resend_check(const Action& action, bool lower_bound);
 
   // PROGRAM
   using Step = std::function<bool()>;
@@ -263,6 +273,8 @@ class Host {
   int acks_early_[ACK_KINDS] = {};
   int acks_lowered_ = 0;
   bool hold_acks_ = false;
+  int ack_every_ = 0;         // acknowledge only every nth new result frame, 0 for each
+  int frames_toward_ack_ = 0;
   uint64_t last_resend_request_ = 0;
   uint64_t last_result_time_ = 0;
   uint64_t last_due_time_ = 0;
@@ -280,6 +292,15 @@ class Host {
   uint64_t last_batch_time_ = 0;
   int result_frames_ = 0;
   int duplicate_frames_ = 0;
+
+  // replay timer, as the host sees its restarts: "frame", "resend", "ack" and "write"
+  std::map<std::string, uint64_t> replay_marks_;
+  std::vector<ResendRun> resend_runs_;
+  int64_t resend_from_ = -1;            // mark of the resend check in progress
+  uint64_t frame_start_ = 0;            // wire start of the frame being handled
+  size_t frame_bytes_ = 0;
+  int result_arrivals_ = 0;             // new and resent
+  int quiet_arrivals_ = -1;
   int mismatches_printed_ = 0;
 
   // status

@@ -11,7 +11,7 @@ using namespace tb;
 int main(int argc, char** argv) {
   if (argc < 4) {
     std::fprintf(stderr, "usage: host_selftest CASE_DIR SCRIPT SCENARIO [record|order|frame_cut|latch|abort|wait_bit|\n"
-                 "       refused_count|index_errors|layout|golden|ack_2ms|early_resend]\n");
+                 "       refused_count|index_errors|layout|golden|timer_stopped|timeout_first|ack_2ms|early_resend]\n");
     return 2;
   }
   try {
@@ -41,6 +41,8 @@ int main(int argc, char** argv) {
       else if (name == "index_errors") plant = LinkDevice::PLANT_INDEX_ERRORS;
       else if (name == "layout") plant = LinkDevice::PLANT_LAYOUT;
       else if (name == "golden") plant = LinkDevice::PLANT_GOLDEN;
+      else if (name == "timer_stopped") plant = LinkDevice::PLANT_TIMER_STOPPED;
+      else if (name == "timeout_first") plant = LinkDevice::PLANT_TIMEOUT_FIRST;
       else throw std::runtime_error("unknown planted fault " + name);
       std::printf("%s: %s\n", host_option ? "host option" : "planted device fault", name.c_str());
     }

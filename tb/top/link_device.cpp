@@ -78,7 +78,14 @@ bool LinkDevice::register_write(uint16_t address, uint32_t value) {
     case REG_LOAD_COMPLETE:
       if (!search && (value & 1)) incomplete_ = false;
       break;
-    case REG_REPLAY_TIMEOUT: replay_timeout_ = value; break;
+    case REG_REPLAY_TIMEOUT:
+      // A running timer keeps the value it was loaded with. Zero stops it at once, and any other
+      // value starts a stopped timer.
+      replay_timeout_ = value;
+      if (value == 0) timer_running_ = false;
+      else if (!timer_running_ && !timeout_pending_ && resend_index_ == SIZE_MAX && plant_ != PLANT_TIMER_STOPPED)
+        restart_timer();
+      break;
     case REG_PHY_MDIO: mdio_ = (value >> 30 & 1) ? 0xFFFF : 0; break;
     case REG_PREFIX_ADDR:
       if (search) refused = true;
@@ -202,15 +209,20 @@ void LinkDevice::receive(const RgmiiReceiver::Received& frame) {
   }
 
   if (type == TYPE_HOST_ACK) {
+    bool advanced = false;
     while (!ring_.empty() && distance(seq, ring_.front().seq) > 0) {
       ring_bytes_ -= ring_.front().payload.size();
       ring_.pop_front();
-      oldest_since_ = now_;
+      advanced = true;
       if (resend_index_ != SIZE_MAX && resend_index_ > 0) --resend_index_;
     }
+    if (advanced) restart_timer();
     if (aux & 1) {
       for (size_t i = 0; i < ring_.size(); ++i)
-        if (ring_[i].seq == seq) resend_index_ = i;
+        if (ring_[i].seq == seq && ring_[i].sent) {
+          resend_index_ = i;
+          timeout_pending_ = false;
+        }
     }
     return;
   }
@@ -437,7 +449,6 @@ void LinkDevice::process_batch(const Batch& taken) {
     frame.seq = result_next_++;
     frame.payload = payload(TYPE_RESULT, static_cast<uint8_t>(link_number_ << 4), frame.seq, static_cast<uint16_t>(count), body);
     ring_bytes_ += frame.payload.size();
-    if (ring_.empty()) oldest_since_ = now_;
     ring_.push_back(frame);
     start += count;
   } while (start < records.size());
@@ -462,9 +473,9 @@ void LinkDevice::engine(uint64_t now) {
     register_write(REG_CONTROL, waiting_control_);
     command_waiting_ = false;
   }
-  if (!ring_.empty() && resend_index_ == SIZE_MAX && now - oldest_since_ > replay_timeout_ * CORE_PS) {
-    resend_index_ = 0;
-    oldest_since_ = now;
+  if (timer_running_ && resend_index_ == SIZE_MAX && now >= timer_end_) {
+    timer_running_ = false;
+    timeout_pending_ = true;
   }
   if (core_reset_after_ && !command_waiting_ && control_frames_.empty()) core_reset();
   if (now - last_status_ >= 1000 * PS_PER_US) send_status();
@@ -507,7 +518,16 @@ void LinkDevice::core_reset() {
   ring_.clear();
   ring_bytes_ = 0;
   resend_index_ = SIZE_MAX;
+  timer_running_ = false;
+  timeout_pending_ = false;
   send_status();
+}
+
+// The timer runs while a frame that was sent waits for its acknowledgement, and counts from the
+// first such frame, from an acknowledgement that moves on, or from the end of a resend.
+void LinkDevice::restart_timer() {
+  timer_running_ = replay_timeout_ != 0 && !ring_.empty() && ring_.front().sent;
+  timer_end_ = now_ + static_cast<uint64_t>(replay_timeout_) * CORE_PS;
 }
 
 void LinkDevice::cycle(uint64_t now, uint8_t rx_rising, uint8_t rx_falling, uint8_t& tx_rising,
@@ -532,20 +552,32 @@ void LinkDevice::cycle(uint64_t now, uint8_t rx_rising, uint8_t rx_falling, uint
       out.bytes = ethernet_frame(host_, DEVICE_MAC, control_frames_.front());
       control_frames_.pop_front();
       have = true;
-    } else if (resend_index_ != SIZE_MAX && resend_index_ < ring_.size()) {
-      out.bytes = ethernet_frame(host_, DEVICE_MAC, ring_[resend_index_].payload);
-      ++resent_;
-      if (++resend_index_ >= ring_.size()) resend_index_ = SIZE_MAX;
-      have = true;
     } else {
-      resend_index_ = SIZE_MAX;
-      for (ResultFrame& result : ring_)
-        if (!result.sent) {
-          result.sent = true;
-          out.bytes = ethernet_frame(host_, DEVICE_MAC, result.payload);
-          have = true;
-          break;
+      size_t fresh = 0;
+      while (fresh < ring_.size() && ring_[fresh].sent) ++fresh;
+
+      // A new frame goes ahead of a time-out resend, and a resend the host asked for goes first.
+      if (timeout_pending_ && resend_index_ == SIZE_MAX && (fresh == ring_.size() || plant_ == PLANT_TIMEOUT_FIRST)) {
+        timeout_pending_ = false;
+        if (fresh > 0) resend_index_ = 0;
+      }
+      if (resend_index_ != SIZE_MAX && resend_index_ < fresh) {
+        out.bytes = ethernet_frame(host_, DEVICE_MAC, ring_[resend_index_].payload);
+        ++resent_;
+        if (++resend_index_ >= fresh) {
+          resend_index_ = SIZE_MAX;
+          restart_timer();
         }
+        have = true;
+      } else if (fresh < ring_.size()) {
+        resend_index_ = SIZE_MAX;
+        ring_[fresh].sent = true;
+        out.bytes = ethernet_frame(host_, DEVICE_MAC, ring_[fresh].payload);
+        if (fresh == 0) restart_timer();
+        have = true;
+      } else {
+        resend_index_ = SIZE_MAX;
+      }
     }
     if (have) sender_.queue(out);
   }

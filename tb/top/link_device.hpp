@@ -19,7 +19,8 @@ class LinkDevice {
   // Deliberate faults, to show that the host's checks catch them.
   enum Plant {
     PLANT_NONE, PLANT_RECORD, PLANT_ORDER, PLANT_FRAME_CUT, PLANT_LATCH, PLANT_ABORT, PLANT_WAIT_BIT,
-    PLANT_REFUSED_COUNT, PLANT_INDEX_ERRORS, PLANT_LAYOUT, PLANT_GOLDEN
+    PLANT_REFUSED_COUNT, PLANT_INDEX_ERRORS, PLANT_LAYOUT, PLANT_GOLDEN, PLANT_TIMER_STOPPED,
+    PLANT_TIMEOUT_FIRST
   };
 
   LinkDevice(uint32_t rows, Plant plant);
@@ -64,6 +65,7 @@ class LinkDevice {
   void send_status();
   void send(const Bytes& payload);
   void core_reset();
+  void restart_timer();
   void engine(uint64_t now);
   bool drained() const { return buffered_.empty() && !busy_; }
 
@@ -113,7 +115,9 @@ class LinkDevice {
   std::deque<ResultFrame> ring_;
   size_t ring_bytes_ = 0;
   size_t resend_index_ = SIZE_MAX;
-  uint64_t oldest_since_ = 0;
+  bool timer_running_ = false;
+  uint64_t timer_end_ = 0;
+  bool timeout_pending_ = false;     // a time-out resend, which lets a new frame go first
   int abort_pending_ = 0;
   int batches_done_ = 0;
 

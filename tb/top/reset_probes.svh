@@ -24,6 +24,13 @@
 `define PROBE_SRAM_STAGE(bank)    `PROBE_DUT.clocks.sram_reset[bank].bank_sync.stage
 `define PROBE_SRAM_SOURCE(bank)   `PROBE_DUT.clocks.sram_reset[bank].bank_sync.arst_n
 
+// RESET SOURCES
+`define PROBE_BOARD_RESET_N       `PROBE_DUT.board_reset_n
+`define PROBE_RX_CLOCK_LOST       `PROBE_DUT.clocks.rx_clock_lost
+`define PROBE_TX_PLL_LOCK         `PROBE_DUT.clocks.pll_b_lock
+`define PROBE_SOFT_RESET_RX       `PROBE_DUT.clocks.soft_reset_rx     // one core cycle a request
+`define PROBE_SOFT_RESET_TX       `PROBE_DUT.clocks.soft_reset_tx
+
 // RECEIVE PATH
 `define PROBE_RX_DV               `PROBE_DUT.host.rx_dv
 `define PROBE_RX_FIFO             `PROBE_DUT.host.receive_fifo

@@ -146,10 +146,11 @@ module seedacc_tb;
       end
   end
 
-  // TIMED RESETS
+  // RESET CHECKS
   // Only the RTL build compiles the reset checks, since their probes do not exist in a netlist.
 `ifdef TB_RESET_CHECKS
   reset_release release_timing ();
+  reset_edges   side_edges ();
 `endif
 
   // TRANSPORT FIGURES
@@ -225,6 +226,7 @@ module seedacc_tb;
     host_check(int'(flash.error_count == 0), $sformatf("flash model errors %0d", flash.error_count));
 `ifdef TB_RESET_CHECKS
     release_timing.report();
+    side_edges.report();
 `endif
 `ifdef TB_TRANSPORT_MONITOR
     transport.report();
