@@ -103,7 +103,7 @@ module host_registers
   localparam logic [15:0] RESENT         = 16'h210;
   localparam logic [15:0] STRAY_WORDS    = 16'h214;
   localparam logic [15:0] INDEX_ERRORS   = 16'h218;
-  localparam logic [31:0] DEVICE_ID      = 32'h5EED0104;
+  localparam logic [31:0] DEVICE_ID      = 32'h5EED0105;
 
   localparam logic [3:0]  LOCATE_BUDGET  = 4'd5;          // smallest B while locate is set
 
@@ -136,8 +136,8 @@ module host_registers
   logic [15:0] c2_select;
   logic [3:0]  c1_select;
 
-  assign is_c2      = address[15:6] == 10'b0000000001;
-  assign is_c1      = address[15:4] == 12'h008;
+  assign is_c2      = address[15:6] == 10'b0000000001 && address[1:0] == 2'b00;
+  assign is_c1      = address[15:4] == 12'h008 && address[1:0] == 2'b00;
   assign window_now = is_c2 || is_c1 || address == PREFIX_ADDR || address == PREFIX_LO ||
                       address == PREFIX_HI || address == SRAM_ADDR || address == SRAM_DATA_HI ||
                       address == SRAM_DATA_LO;
