@@ -11,14 +11,15 @@
 `define PROBE_SRAM_CLK  `PROBE_DUT.sram_clk
 
 // DOMAIN RESETS
-// Each domain reset leaves a reset_sync. Its stage register is held at zero to lengthen a
-// reset, and released to let the cell release the reset on its third edge as usual.
+// Each domain reset leaves a reset_sync or soft_reset_sync. Its stage register is held at zero to
+// lengthen a reset, and released to let the cell release the reset on its third edge as usual. A
+// source has ended once the asynchronous input is high and the synchronous clear, if any, is low.
 `define PROBE_RX_RST_N            `PROBE_DUT.rx_rst_n
 `define PROBE_TX_RST_N            `PROBE_DUT.tx_rst_n
 `define PROBE_CORE_RST_N          `PROBE_DUT.core_rst_n
 `define PROBE_SRAM_RST_N(bank)    `PROBE_DUT.sram_rst_n[bank]
 `define PROBE_TX_STAGE            `PROBE_DUT.clocks.tx_sync.stage
-`define PROBE_TX_SOURCE           `PROBE_DUT.clocks.tx_sync.arst_n
+`define PROBE_TX_SOURCE           (`PROBE_DUT.clocks.tx_sync.arst_n && !`PROBE_DUT.clocks.tx_sync.clear)
 `define PROBE_CORE_STAGE          `PROBE_DUT.clocks.core_sync.stage
 `define PROBE_CORE_SOURCE         `PROBE_DUT.clocks.core_sync.arst_n
 `define PROBE_SRAM_STAGE(bank)    `PROBE_DUT.clocks.sram_reset[bank].bank_sync.stage
