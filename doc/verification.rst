@@ -223,8 +223,7 @@ soft reset of a side and checked no fall there fails.
 
 The ECP5 model gives ``core_clk`` and ``tx_clk`` edges that coincide every 40 ns, so a fall
 that follows a ``core_clk`` register lands on a ``tx_clk`` edge once in four resets and passes.
-The ``side_resets`` scenario therefore sends five resets of each side. On the RTL of release 1.3
-the check failed on all five rx falls and three of the five tx falls.
+The ``side_resets`` scenario therefore sends five resets of each side.
 
 Checks
 ------
@@ -455,8 +454,9 @@ sram-model-test      SRAM model test in six modes
 
 Each check was seen to fail once:
 
-* the reset assertion check, by ``side_resets`` and ``resets`` on the RTL of release 1.3, which
-  asserts the rx and tx soft resets from a ``core_clk`` register,
+* the reset assertion check, by ``side_resets`` (all five rx falls and three of the five tx falls)
+  and ``resets`` on the RTL of release 1.3, which asserts the rx and tx soft resets from a
+  ``core_clk`` register,
 * the replay timer checks, by ``replay_timeout_one`` (time limit) and ``replay_timeout_write``
   (no resend within 100 us of the last write) on the RTL of release 1.3, and by the two planted
   devices of ``top-host-test``,
