@@ -450,7 +450,29 @@ top-xcheck           four-state runs in Icarus of the RTL and of its Yosys conve
                      output for 20 us after the resets, and two planted faults
 models-test          ECP5 primitive and flash model tests, with the flash model's bad-input run
 sram-model-test      SRAM model test in six modes
+host-test            the host port alone against an RGMII host model, a clause 22 PHY model and
+                     stand-ins for the engine (below)
 ==================== ==================================================================================
+
+The host port testbench decodes every device frame with a good FCS and requires it to be a well
+formed result, status or response frame. Its PHY model checks MDC phases of at least 160 ns, 32
+preamble ones ahead of every frame, no drive by the device while the PHY drives MDIO, and register
+writes of values the host sent only. Its link fault cases are:
+
+* a core reset taken from register write commands of three and four entries, SOFT_RESET at each
+  position, and 0.2 to 11 us into a 160-record result frame on the wire. The frame must be sent
+  whole or fail its FCS, and the new link's status frame must follow within 20 us,
+* a core reset 14 to 25 us into a PHY_MDIO write or read, followed by a read on the new link,
+* RX_ER on a preamble byte and on the SFD of a good register read, which must be dropped and
+  counted,
+* an rx reset shortly before and during a frame to another station that carries a complete
+  register read inside it, which must not be answered,
+* FCS error counts across rx resets with and without bad frames between them,
+* reads and writes at the unaligned addresses of C2[0] and C1[1].
+
+On the RTL of release 1.3 these cases gave 93 failed checks, every one of them in a fault that
+its case targets. The 37 and 41 byte time gaps of the rx reset case were chosen from a sweep of 21 to
+45 because the fault shows only where the reset ends inside the outer frame's junk.
 
 Each check was seen to fail once:
 
