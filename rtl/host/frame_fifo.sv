@@ -78,12 +78,18 @@ module frame_fifo
   logic [ADDRESS_W:0]   frame_base, released_base, write_pointer, keep_pointer;
   logic [4:0]           read_gray_meta, read_gray_at_write;
   logic [ADDRESS_W-1:0] frame_bytes;
-  logic                 in_frame, overflow, room, commit_ok, write_taken;
+  logic                 in_frame, overflow, room, length_free, commit_ok, write_taken;
 
   assign write_ready = write_frame_rst_n && room;
   assign write_taken = taken_q && (first_q || in_frame);
-  assign commit_ok   = in_frame && !overflow && committed - released != 5'(FRAMES) &&
-                       frame_bytes > ADDRESS_W'(TRIM);
+  assign commit_ok   = in_frame && !overflow && length_free && frame_bytes > ADDRESS_W'(TRIM);
+
+  // The free length entry is registered to keep the count subtraction off the commit path. A
+  // commit is at least two cycles after the one before it, so the flag has seen the last one,
+  // and a release meanwhile only leaves it low a cycle longer.
+  always_ff @(posedge write_clk or negedge write_clear_n)
+    if (!write_clear_n) length_free <= 1'b1;
+    else                length_free <= committed - released != 5'(FRAMES);
 
   always_ff @(posedge write_clk)
     if (write_taken) data[first_q ? frame_base[ADDRESS_W-1:0] : write_pointer[ADDRESS_W-1:0]] <= data_q;
