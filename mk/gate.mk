@@ -16,10 +16,12 @@ GATE_LIBRARIES := tb/gate/dp16kd.sv tb/gate/trellis_io.sv tb/models/ecp5_prims.s
 # reset probes would never see a reset. reset_nets.py joins each name to the last stage flip-flop
 # of its synchronizer and fails if a probed name stays undriven. No cell is changed.
 GATE_PROBES := rx_rst_n tx_rst_n core_rst_n sram_rst_n
+GATE_SOFT_RESETS := rx_rst_n=clocks.rx_soft_sync tx_rst_n=clocks.tx_soft_sync
 
 $(GATE_NETLIST): $(SYNTH_JSON) tb/gate/reset_nets.py
 	mkdir -p $(@D)
-	python3 tb/gate/reset_nets.py $< $(@D)/probed.json $(addprefix --probe ,$(GATE_PROBES)) > $(@D)/reset_nets.txt \
+	python3 tb/gate/reset_nets.py $< $(@D)/probed.json $(addprefix --probe ,$(GATE_PROBES)) \
+	  $(addprefix --soft-reset ,$(GATE_SOFT_RESETS)) > $(@D)/reset_nets.txt \
 	  || { cat $(@D)/reset_nets.txt; exit 1; }
 	yosys -q -l $(@D)/netlist.log -p "read_json $(abspath $(@D)/probed.json); write_verilog -noattr $(abspath $@.part)"
 	mv $@.part $@

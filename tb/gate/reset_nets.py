@@ -17,6 +17,8 @@ def main():
     parser.add_argument("output", type=Path)
     parser.add_argument("--probe", action="append", required=True,
                         help="top-level net that the testbench probes and that must be driven")
+    parser.add_argument("--soft-reset", action="append", default=[], metavar="NET=SYNC",
+                        help="name NET after the last stage of the soft_reset_sync cleared by the sync_bit SYNC")
     args = parser.parse_args()
 
     design = json.loads(args.netlist.read_text())
@@ -67,6 +69,47 @@ def main():
 
     for net in names.values():
         net["bits"] = [joined.get(bit, bit) for bit in net["bits"]]
+
+    # SOFT RESET SYNCHRONIZERS
+    # Synthesis keeps no name of a soft_reset_sync or of its output. Its clear is the second stage
+    # of a named sync_bit, and its three stages are the flip-flops whose input LUT takes that
+    # clear, chained each from the one before. The net is named after the last of them.
+    users = {}
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] == "LUT4":
+            for port in "ABCD":
+                users.setdefault(cell["connections"][port][0], []).append(cell)
+    for pair in args.soft_reset:
+        net_name, sync_name = pair.split("=")
+        stage_bits = names.get(sync_name + ".stage", {}).get("bits", [])
+        first = driver.get(stage_bits[0]) if len(stage_bits) == 2 else None
+        if not first or first[1] is None or first[1]["type"] != "TRELLIS_FF":
+            errors.append(f"{net_name}: {sync_name}.stage is not two bits behind a flip-flop")
+            continue
+        second = [cell for _, cell in flops_by_input.get(stage_bits[0], [])
+                  if cell["connections"]["CLK"] == first[1]["connections"]["CLK"]]
+        if len(second) != 1:
+            errors.append(f"{net_name}: {len(second)} flip-flops take {sync_name}.stage[0]")
+            continue
+        clear = second[0]["connections"]["Q"][0]
+        stages = {}
+        for lut in users.get(clear, []):
+            for _, flop in flops_by_input.get(lut["connections"]["Z"][0], []):
+                inputs = {lut["connections"][port][0] for port in "ABCD"}
+                stages[flop["connections"]["Q"][0]] = inputs
+        starts = [q for q, inputs in stages.items() if not inputs & set(stages)]
+        chain = starts if len(starts) == 1 else []
+        while chain:
+            after = [q for q, inputs in stages.items() if chain[-1] in inputs and q not in chain]
+            if len(after) != 1:
+                break
+            chain.append(after[0])
+        if len(stages) != 3 or len(chain) != 3:
+            errors.append(f"{net_name}: {len(stages)} flip-flops take the clear of {sync_name}, "
+                          f"{len(chain)} of them in a chain")
+            continue
+        names[net_name] = {"hide_name": 0, "bits": [chain[-1]], "attributes": {}}
+        print(f"{net_name} named after the last of three stages cleared by {sync_name}")
 
     # PROBES
     for probe in args.probe:
