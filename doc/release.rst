@@ -283,9 +283,14 @@ Run                                       Commit   Result
 ``make full``, release 1.3, four lanes    e9d3757  ``16 passed, 0 failed`` in 1 h 45 min; every
                                                    seed meets every clock and crossing bound, both
                                                    rate runs with the 2 ms host
+``make full``, release 1.4, four lanes    4e7a4ff  ``15 passed, 1 failed`` in 35 min on a faster
+                                                   machine, reusing the synthesis and place and
+                                                   route of 1caa874; seed 2 misses core_clk, the
+                                                   committed seed and seeds 3 and 4 meet every
+                                                   clock and bound
 ========================================= ======== ================================================
 
-The release 1.0, 1.1, 1.2 and 1.3 builds have their own records with the step table and the figures of
+The release 1.0, 1.1, 1.2, 1.3 and 1.4 builds have their own records with the step table and the figures of
 each step. Its
 ``gate-test`` predates the reset scenario below and counted three checks, all passed.
 

@@ -2,9 +2,9 @@
 
 Nine faults of release 1.3 sat in the host port, the frame crossings and the replay ring. Each
 now has a case in the host port testbench (`make host-test`) or a top-level scenario that fails
-on the RTL of release 1.3 (f804e85) and passes on the mended RTL (9178143). Runs were made on the
-build machine with the testbenches of 9178143; the host port testbench was compiled once against
-each RTL.
+on the RTL of release 1.3 (f804e85) and passes on the mended RTL (9178143, and 1caa874 in CI).
+Runs were made on the build machine with the testbenches of 9178143; the host port testbench was
+compiled once against each RTL.
 
 | Fault | Cause | Mend | Test | Release 1.3 | Mended |
 |---|---|---|---|---|---|
