@@ -259,9 +259,9 @@ is empty now.
     breaks it loudly. The walk model has two contexts; three did not finish in ten minutes.
 16. CI does not place, route or time the design. Place and route of the committed seed takes
     about 20 minutes of one core on the machine of release 1.3 and 8 on that of release 1.4, and
-    router2, the threaded router, missed three clocks on the
-    committed seed (`runs/ci_time.md`). A change that breaks routing or timing is found by
-    `make pack` or `make pnr-seeds` outside CI and by the release.
+    router2, the threaded router, missed three clocks on the committed seed (`runs/ci_time.md`). A
+    change that breaks routing or timing is found by `make pack` or `make pnr-seeds` outside CI and
+    by the release.
 17. The crossing check reads nextpnr's longest path of each pair of clocks, so an unbounded reset
     assertion path can hide the Gray pointers' delays. This happened on seed 1 of run 2
     (`runs/pnr_08_revision5`), and the bank views now take the core reset from a register of their
