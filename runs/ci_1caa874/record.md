@@ -25,3 +25,6 @@ the Debian packages, found every FPGA tool on the PATH and ran `make test`, whic
 and `host-test` grew from 254 to 480 checks. The run is bound by `top-test`. Against the clean
 clone of a7c88a8 (18 min 55 s), every check ran three to five times faster on this machine, on
 which place and route of one seed also took about 15 minutes instead of 25 to 35.
+
+A second `.ci/run` on a clean clone of b255528, the release commit with its records and README,
+passed all 31 checks in 306 s with nothing running beside it.
