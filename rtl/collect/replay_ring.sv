@@ -251,13 +251,13 @@ module replay_ring
       if (resend_taken)               resend_requested <= 1'b1;
       else if (rewind)                resend_requested <= 1'b0;
 
-      // A timeout of zero never fires. The timer also waits while frames are being resent, so a
-      // timeout shorter than the resend itself cannot keep the sender from new frames. A running
-      // timer keeps the value it was loaded with, and one that a zero had stopped starts again
-      // on a new value.
+      // A timeout of zero holds the timer at zero, so it never fires and keeps no old count. The
+      // timer also waits while frames are being resent, so a timeout shorter than the resend
+      // itself cannot keep the sender from new frames. A running timer keeps the value it was
+      // loaded with, and one that stands at zero starts again on a new value.
       timeout_seen  <= replay_timeout;
       timer_restart <= !outstanding || ack_advance || timer_fire || send_seq != fresh ||
-                       (replay_timeout != timeout_seen && timer == 32'd0);
+                       replay_timeout == 32'd0 || (replay_timeout != timeout_seen && timer == 32'd0);
       if (timer_restart)        timer <= replay_timeout;
       else if (timer != 32'd0)  timer <= timer - 32'd1;
       timer_expired <= !timer_restart && replay_timeout != 32'd0 && timer == 32'd1;

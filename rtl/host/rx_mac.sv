@@ -37,19 +37,20 @@ module rx_mac
 
   // FRAME STATE
   // The MAC leaves reset discarding, so a frame that was on the wire at the reset is not taken
-  // from its middle. A frame starts only after RX_DV has been low.
+  // from its middle. A frame starts only after RX_DV has been low. A byte with RX_ER ahead of the
+  // SFD counts as a preamble byte whatever its value, so the error reaches the frame's count.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state <= DISCARD;
     else
       case (state)
         IDLE:     if (rx_dv) begin
-                    if (rx_byte == 8'h55)      state <= PREAMBLE;
-                    else if (rx_byte == 8'hD5) state <= BODY;
-                    else                       state <= DISCARD;
+                    if (rx_byte == 8'hD5)                state <= BODY;
+                    else if (rx_byte == 8'h55 || rx_er)  state <= PREAMBLE;
+                    else                                 state <= DISCARD;
                   end
         PREAMBLE: if (!rx_dv) state <= IDLE;
-                  else if (rx_byte == 8'hD5) state <= BODY;
-                  else if (rx_byte != 8'h55) state <= DISCARD;
+                  else if (rx_byte == 8'hD5)             state <= BODY;
+                  else if (rx_byte != 8'h55 && !rx_er)   state <= DISCARD;
         BODY:     if (!rx_dv) state <= IDLE;
         DISCARD:  if (!rx_dv) state <= IDLE;
       endcase
