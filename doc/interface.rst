@@ -495,7 +495,8 @@ Address Name                 Type Reset        Content
 0x020   REPLAY_TIMEOUT       RW   500000       core cycles before the replay starts
 0x024   PHY_MDIO             RW   0            write: bit 30 read, bits 25:21 PHY, bits 20:16
                                                register, bits 15:0 data, starts a frame; read:
-                                               bit 31 busy, bits 15:0 last data read
+                                               bit 31 busy, bits 15:0 last data read, kept
+                                               across a core reset
 0x040+  C2[k]                RW   0            ``C2[k]`` at ``0x040 + 4k``, bits 23:0
 0x080+  C1[c]                RW   0            ``C1[c]`` at ``0x080 + 4c``, bits 23:0
 0x100   PREFIX_ADDR          RW   0            next prefix entry, bits 13:0
@@ -535,8 +536,8 @@ configuration and sets locate only when bit 8 is set. The golden image ignores C
 bit 2, reads it back as zero and never sends a header with bits 71:70 set.
 
 STATUS resets to 0x00000006 (load mode, index incomplete, idle). A core reset returns every
-register, the C arrays included, to its reset value and sets index incomplete, while SRAM and
-prefix table contents are kept. The host then writes C2 and C1 again, writes LOAD_COMPLETE and
+register, the C arrays included, to its reset value, except the data kept in PHY_MDIO, and sets
+index incomplete, while SRAM and prefix table contents are kept. The host then writes C2 and C1 again, writes LOAD_COMPLETE and
 selects search mode. Writes to the prefix, SRAM and
 C array registers in search mode, a write of ``L``, stride or ``B`` out of range, a write that
 would leave locate set with ``B`` below 5 (to CONTROL or to RECORD_BUDGET), and a mode

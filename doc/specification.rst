@@ -492,7 +492,7 @@ takes effect only when the engine is drained (no batch buffered, no read in flig
 load write has retired. Search mode is refused while the sticky status index incomplete is set.
 
 Index incomplete is set at power-up, by every core reset (which also returns the registers and
-the C arrays to their reset values) and by any reset of an sram domain during load mode. It is cleared by writing the load complete register in load mode, and the write waits until every load write has retired.
+the C arrays to their reset values, except the last data read in PHY_MDIO) and by any reset of an sram domain during load mode. It is cleared by writing the load complete register in load mode, and the write waits until every load write has retired.
 
 Resets
 ------
@@ -517,11 +517,11 @@ tx           The frame on the wire is cut and fails its FCS at the host. Committ
              the transmit crossing are kept, and the frame that was cut is sent again whole
              after the reset.
 core         Lanes, buffers, links, the replay ring, the registers and the link state are
-             cleared. Every bank's crossings and controller queue are reset with core, so no
-             record read before the reset returns after it. A frame on the wire is cut and fails
-             its FCS at the host, and the new link's status frame follows as soon as the reset
-             is released. A management frame in progress is finished. The host must
-             restart the link at sequence 0. The link number grows by one, so frames in flight
+             cleared, except the last data read in PHY_MDIO. Every bank's crossings and
+             controller queue are reset with core, so no record read before the reset returns
+             after it. A frame on the wire is cut and fails its FCS at the host, and the new
+             link's status frame follows as soon as the reset is released. A management frame
+             in progress is finished. The host must restart the link at sequence 0. The link number grows by one, so frames in flight
              across the reset are dropped. SRAM contents and the prefix table are kept, and
              index incomplete is set.
 sram bank    Lookups in flight to that bank end. Both sides of the bank's crossings and the
