@@ -146,6 +146,7 @@ module replay_ring
   // The restart is registered, so the 32-bit timer reloads one cycle after its cause.
   logic [31:0] timer;                      // counts down from the timeout
   logic [31:0] timeout_seen;
+  logic        timeout_zero;
   logic        timer_expired, timer_fire, timer_restart, outstanding;
 
   assign outstanding = fresh != acked;
@@ -213,6 +214,7 @@ module replay_ring
       retire_apply   <= 1'b0;
       timer          <= '0;
       timeout_seen   <= '0;
+      timeout_zero   <= 1'b1;
       timer_expired  <= 1'b0;
       timer_restart  <= 1'b1;
       out_shift      <= '0;
@@ -252,15 +254,17 @@ module replay_ring
       else if (rewind)                resend_requested <= 1'b0;
 
       // A timeout of zero holds the timer at zero, so it never fires and keeps no old count. The
+      // zero is seen one cycle after the register, as if the write had come a cycle later. The
       // timer also waits while frames are being resent, so a timeout shorter than the resend
       // itself cannot keep the sender from new frames. A running timer keeps the value it was
       // loaded with, and one that stands at zero starts again on a new value.
       timeout_seen  <= replay_timeout;
+      timeout_zero  <= replay_timeout == 32'd0;
       timer_restart <= !outstanding || ack_advance || timer_fire || send_seq != fresh ||
-                       replay_timeout == 32'd0 || (replay_timeout != timeout_seen && timer == 32'd0);
+                       timeout_zero || (replay_timeout != timeout_seen && timer == 32'd0);
       if (timer_restart)        timer <= replay_timeout;
       else if (timer != 32'd0)  timer <= timer - 32'd1;
-      timer_expired <= !timer_restart && replay_timeout != 32'd0 && timer == 32'd1;
+      timer_expired <= !timer_restart && !timeout_zero && timer == 32'd1;
 
       // sending
       result_resent <= 1'b0;
