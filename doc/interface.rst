@@ -475,10 +475,10 @@ Registers are 32 bits wide on the core clock. Addresses are byte addresses.
 ======= ==================== ==== ============ ===============================================
 Address Name                 Type Reset        Content
 ======= ==================== ==== ============ ===============================================
-0x000   ID                   RO   0x5EED0105   bits 31:16 0x5EED, bit 8 locate built in, bits
+0x000   ID                   RO   0x5EED0106   bits 31:16 0x5EED, bit 8 locate built in, bits
                                                7:0 image revision (1 release 1.0, 2 release
                                                1.1, 3 release 1.2, 4 release 1.3, 5 release
-                                               1.4)
+                                               1.4, 6 release 1.5)
 0x004   CONTROL              RW   0x00000002   bit 0 mode (0 load, 1 search), bit 1 mismatch
                                                search enable, bit 2 locate enable
 0x008   STATUS               RO   see below    bit 0 mode, bit 1 index incomplete, bit 2
@@ -529,7 +529,7 @@ Bits outside a register's fields read 0 and are ignored on write, while ``L``, s
 are checked on the whole 32-bit value. WO registers read 0. Writes to RO registers, and
 LOAD_COMPLETE written in search mode or with bit 0 clear, are ignored and not counted.
 
-The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0105. The update
+The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0106. The update
 images of releases 1.1, 1.2 and 1.3 answered 0x5EED0102, 0x5EED0103 and 0x5EED0104, so a host can
 tell which of them a unit runs. A host reads ID after every
 configuration and sets locate only when bit 8 is set. The golden image ignores CONTROL
