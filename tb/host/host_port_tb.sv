@@ -151,15 +151,18 @@ module host_port_tb;
   endfunction
 
   // error_symbol counts from the first preamble byte, so it can mark the preamble or the SFD.
+  // error_value replaces that byte, because RXD may hold anything while RX_ER is asserted.
   task automatic send_raw(input bytes_t payload, input logic [47:0] destination = DEVICE_MAC,
                           input bit bad_fcs = 1'b0, input bit receive_error = 1'b0,
                           input logic [15:0] ethertype = ETHERTYPE, input int preamble = 7,
-                          input int error_symbol = -1);
+                          input int error_symbol = -1, input int error_value = -1);
     bytes_t frame = ethernet_frame(payload, destination, ethertype);
     if (bad_fcs) frame[frame.size() - 1] ^= 8'h40;
-    for (int index = 0; index < preamble; index++)
-      rx_symbols.push_back('{8'h55, 1'b1, index == error_symbol});
-    rx_symbols.push_back('{8'hD5, 1'b1, preamble == error_symbol});
+    for (int index = 0; index <= preamble; index++) begin
+      symbol_t symbol = '{index < preamble ? 8'h55 : 8'hD5, 1'b1, index == error_symbol};
+      if (symbol.error && error_value >= 0) symbol.data = 8'(error_value);
+      rx_symbols.push_back(symbol);
+    end
     foreach (frame[index])
       rx_symbols.push_back('{frame[index], 1'b1, receive_error && index == 30});
     for (int index = 0; index < 12; index++) rx_symbols.push_back('{8'h00, 1'b0, 1'b0});
@@ -638,12 +641,24 @@ module host_port_tb;
     end
   endtask
 
-  task automatic receive_error_ahead(input int error_symbol, input string where);
+  // Xorshift, so that a draw leaves the simulator's own generator alone
+  logic [31:0] draw_state = 32'h1D87_2B41;
+
+  function automatic logic [7:0] draw_byte();
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return draw_state[7:0];
+  endfunction
+
+  task automatic receive_error_ahead(input int error_symbol, input string where, input int preamble = 4,
+                                     input int error_value = -1);
     int     errors, value;
     bytes_t body;
     register_read(16'h20C, errors);
     put16(body, 16'h000); put16(body, 0);
-    send_raw(payload(TYPE_COMMAND, host_seq, 2, body), DEVICE_MAC, 1'b0, 1'b0, ETHERTYPE, 4, error_symbol);
+    send_raw(payload(TYPE_COMMAND, host_seq, 2, body), DEVICE_MAC, 1'b0, 1'b0, ETHERTYPE, preamble,
+             error_symbol, error_value);
     wait_sent();
     repeat (3000) @(posedge core_clk);
     check(responses.size() == 0, $sformatf("RX_ER on %s: the frame is not answered", where));
@@ -844,7 +859,7 @@ module host_port_tb;
 
   // SEQUENCE
   int     value, errors_before, drops_before, frames_before, limit_before, seq_before, pulses_before;
-  int     address_before;
+  int     address_before, drawn_value, drawn_symbol;
   logic [4:0] fifo_base;
   bytes_t data, body, expected, none, first, cut_frame;
 
@@ -1711,6 +1726,19 @@ module host_port_tb;
     check(data.size() == 16 && get16(data, 8) == 16'h000, "a read of ID behind a four-byte preamble is answered");
     receive_error_ahead(2, "the third preamble byte");
     receive_error_ahead(4, "the SFD");
+
+    // RX_ER ON A PREAMBLE BYTE OF ANOTHER VALUE
+    // The value and place of the last three are drawn from a fixed seed.
+    receive_error_ahead(2, "0x04 as the third of five preamble bytes", 5, 8'h04);
+    receive_error_ahead(0, "0x00 as the first preamble byte", 7, 8'h00);
+    receive_error_ahead(6, "0xFF as the last preamble byte", 7, 8'hFF);
+    receive_error_ahead(0, "0x54 as the only preamble byte", 1, 8'h54);
+    for (int draw = 0; draw < 3; draw++) begin
+      do drawn_value = draw_byte(); while (drawn_value inside {8'h55, 8'hD5});
+      drawn_symbol = draw_byte() % 7;
+      receive_error_ahead(drawn_symbol, $sformatf("drawn value 0x%02h as preamble byte %0d of 7",
+                                                  drawn_value, drawn_symbol), 7, drawn_value);
+    end
 
     // FCS ERRORS ACROSS RX RESETS
     follow_soft_resets = 1'b1;
