@@ -116,6 +116,8 @@ replay_one   the small reference at ``L = 14``, stride 1, ``B = 1``, mismatch of
              record a seed: a batch of a 90-base read, 200 N and 120 N (371 records, three frames),
              then one of 200 N, 120 N and a 150-base read (431 records, three frames)
 replay_write the same settings, one batch of four 150-base reads (548 records, four frames)
+replay_zero  the same settings, one batch of a 60-base read, 255 N and 255 N (531 records, four
+             frames)
 ============ ================================================================================
 
 Locate cases
@@ -330,6 +332,13 @@ replay_timeout_write       replay_write REPLAY_TIMEOUT = 30,000 and four result 
                                         after it. Then 20 us later a write of 0, 300 us without a
                                         frame, and a write of 10,000, after which frames 1 to 3 must
                                         be resent within 100 us
+replay_timeout_zero        replay_zero  REPLAY_TIMEOUT = 10,000 and four result frames held
+                                        unacknowledged. The resend 100 us after the first frame,
+                                        then 10 us after its end a write of 0 and 10 us later one of
+                                        30,000. No frame may arrive for 290 us once the second
+                                        write is taken, which covers the old count's expiry about
+                                        80 us after it, and every frame must then be resent 300 us
+                                        after the write
 full_rate                  full         rate run with acknowledgements 2 ms late
 ========================== ============ ================================================================
 
@@ -405,15 +414,17 @@ the first such frame, on an acknowledgement that moves on and at the end of a re
 loaded with REPLAY_TIMEOUT at each restart. A write of 0 stops it at once, and a write of any
 other value starts a stopped timer. A new frame that waits goes ahead of a time-out resend, while
 a resend that the host asks for goes first. ``make top-host-test`` runs the host model against it
-in every scenario, and then against twelve devices with a planted fault, each of which must fail:
+in every scenario, and then against thirteen devices with a planted fault, each of which must fail:
 a flipped record bit, two reads swapped, result frames cut at 100 records, an aborted seed
 without a reset, register values applied at processing time instead of when the batch was taken,
 a mode change that waits without showing it in STATUS, locate refusals left out of ERRORS, an
 INDEX_ERRORS count one too high, a position in an unused field of a located seed's last record,
 the golden image's ID with CONTROL bit 2 ignored, a REPLAY_TIMEOUT write that leaves a stopped
-timer stopped, and time-out resends that go ahead of new frames. The last six must fail on the
-check they are aimed at (the refused field, INDEX_ERRORS, the record layout, ID, the resend within
-100 us of the write in ``replay_timeout_write``, and the time limit of ``replay_timeout_one``). It then runs each locate case's feature check on a case
+timer stopped, time-out resends that go ahead of new frames, and a timer that a write of 0 leaves
+counting, so that it fires on its old count once a new value is written. The last seven must fail
+on the check they are aimed at (the refused field, INDEX_ERRORS, the record layout, ID, the resend
+within 100 us of the write in ``replay_timeout_write``, the time limit of ``replay_timeout_one``,
+and the quiet time of ``replay_timeout_zero``). It then runs each locate case's feature check on a case
 that lacks the features (``locate_clear``, and ``locate_exact`` for the check of
 ``locate_clear``), which must name what is missing. Last, it runs ``link_faults`` twice with the
 2 ms acknowledgement delay of the rate runs. The host as it is must pass the acknowledgement check
@@ -426,7 +437,7 @@ Make targets
 ==================== ==================================================================================
 Target               Run
 ==================== ==================================================================================
-top-host-test        host model against the link device, 25 scenarios, 12 planted faults, 8 feature
+top-host-test        host model against the link device, 26 scenarios, 13 planted faults, 8 feature
                      checks on cases that lack the features and the acknowledgement check on two hosts
 top-release-bad      the comparison with release 1.0's output on the kept file, which must pass, and on
                      three damaged copies, which must each fail: one digit of a record changed, the
@@ -436,7 +447,7 @@ locate-clear-release rewrites ``tests/cases/top/locate_clear_release_1_0.txt`` f
 top-test             CI run of the RTL: basic, largest_read, register_between_batches,
                      n_multiple_of_64, link_faults, resets, lost_response, tx_reset_first_cycle,
                      core_reset_first_cycle, bank_reset_first_cycle, side_resets,
-                     replay_timeout_one, replay_timeout_write
+                     replay_timeout_one, replay_timeout_write, replay_timeout_zero
 top-locate-test      CI run of the eight locate scenarios, from a Verilator build of its own so that it
                      runs beside top-test
 top-all              every scenario but the two rate runs, outside CI
@@ -480,9 +491,10 @@ Each check was seen to fail once:
   and ``resets`` on the RTL of release 1.3, which asserts the rx and tx soft resets from a
   ``core_clk`` register,
 * the replay timer checks, by ``replay_timeout_one`` (time limit) and ``replay_timeout_write``
-  (no resend within 100 us of the last write) on the RTL of release 1.3, and by the two planted
-  devices of ``top-host-test``,
-* host checks, by the twelve planted devices of ``top-host-test``, and the record layout check also
+  (no resend within 100 us of the last write) on the RTL of release 1.3, by ``replay_timeout_zero``
+  (four result frames in the quiet time, resent 81.5 us after the write of 30,000) on the RTL of
+  release 1.4, and by the three planted devices of ``top-host-test``,
+* host checks, by the thirteen planted devices of ``top-host-test``, and the record layout check also
   by the testbench's first version, which read a key's bits in record order (case, base,
   position) instead of key order and flagged 4 of 64 seeds in ``locate_variants``,
 * the locate feature checks, by the cases that lack the features, in ``top-host-test``,

@@ -105,10 +105,12 @@ $(TOP_CASES)/n64/script.txt: $(TOP_CASES)/n64.fa
 
 # Replay timer cases. L = 14, stride 1 and B = 1 give one record a seed, so a read of n bases gives
 # n - 13 records whatever its bases, and the frame count of a batch follows from its read lengths.
-# replay_one has batches of 371 and 431 records (three frames each), replay_write one of 548 (four).
+# replay_one has batches of 371 and 431 records (three frames each), replay_write one of 548 (four),
+# replay_zero one of 531 (four).
 REPLAY_SETTINGS := length 14\nstride 1\nbudget 1\nmismatch 0\n
 REPLAY_RECORDS_replay_one := 371 431
 REPLAY_RECORDS_replay_write := 548
+REPLAY_RECORDS_replay_zero := 531
 
 $(TOP_CASES)/replay_one/script.txt: $(TOP_CASES)/small.fa
 	mkdir -p $(@D)
@@ -125,7 +127,15 @@ $(TOP_CASES)/replay_write/script.txt: $(TOP_CASES)/small.fa
 	  for start in 601 1401 2701 3201; do echo "read $$(echo $$bases | cut -c$$start-$$((start + 149)))"; done; \
 	  echo end; } > $@
 
-$(TOP_CASES)/replay_one/expected.txt $(TOP_CASES)/replay_write/expected.txt: $(TOP_CASES)/%/expected.txt: \
+$(TOP_CASES)/replay_zero/script.txt: $(TOP_CASES)/small.fa
+	mkdir -p $(@D)
+	bases=$$(grep -v '>' $< | tr -d '\n'); \
+	n255=$$(printf '%255s' '' | tr ' ' N); \
+	{ printf '$(REPLAY_SETTINGS)'; \
+	  printf 'batch\nread %s\nread %s\nread %s\nend\n' $$(echo $$bases | cut -c1001-1060) $$n255 $$n255; } > $@
+
+$(TOP_CASES)/replay_one/expected.txt $(TOP_CASES)/replay_write/expected.txt \
+    $(TOP_CASES)/replay_zero/expected.txt: $(TOP_CASES)/%/expected.txt: \
     $(TOP_CASES)/%/script.txt $(TOP_CASES)/%/index/params.txt
 	$(SEEDMODEL) search --case $(@D) --script $< > $(@D)/search.log
 	test "$$(awk '$$1 == "batch" { printf "%s ", $$3 }' $@)" = "$(REPLAY_RECORDS_$*) " || \
@@ -264,7 +274,7 @@ top-release-bad: top-cases
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-TOP_CI_CASES := small many largest latching n64 replay_one replay_write
+TOP_CI_CASES := small many largest latching n64 replay_one replay_write replay_zero
 .PRECIOUS: $(TOP_CASES)/%/index/params.txt $(TOP_CASES)/%/script.txt $(TOP_CASES)/%/expected.txt \
   $(TOP_CASES)/locate_%/index/params.txt $(TOP_CASES)/locate_%/script.txt
 
@@ -286,13 +296,15 @@ TOP_LOCATE_SCENARIOS := locate_exact locate_variants locate_refused locate_walks
   locate_index_error locate_clear
 TOP_SCENARIOS := basic largest_read register_between_batches n_multiple_of_64 link_faults resets core_reset \
   mode_write_waits lost_status load_reset lost_response tx_reset_first_cycle core_reset_first_cycle \
-  bank_reset_first_cycle side_resets replay_timeout_one replay_timeout_write $(TOP_LOCATE_SCENARIOS)
+  bank_reset_first_cycle side_resets replay_timeout_one replay_timeout_write replay_timeout_zero \
+  $(TOP_LOCATE_SCENARIOS)
 TOP_PLANTS := record:basic order:basic frame_cut:largest_read abort:basic latch:register_between_batches \
   wait_bit:mode_write_waits
 # Each of these must fail on the named check, given as a word of its message.
 TOP_CHECK_PLANTS := refused_count:locate_refused:refused_field index_errors:locate_index_error:index_error_headers \
   layout:locate_exact:headers golden:locate_exact:0x5eed0001 \
-  timer_stopped:replay_timeout_write:within_100_us_of_the_write timeout_first:replay_timeout_one:time_limit
+  timer_stopped:replay_timeout_write:within_100_us_of_the_write timeout_first:replay_timeout_one:time_limit \
+  timer_kept:replay_timeout_zero:that_should_be_quiet
 
 # Each case's feature check must name what is missing from a case that lacks its features: $(1) the
 # case, $(2) the other case.
@@ -378,7 +390,7 @@ TOP_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal 
   -CFLAGS "-std=c++17 -O2 -I$(abspath tb/top)"
 TOP_CI_SCENARIOS ?= basic largest_read register_between_batches n_multiple_of_64 link_faults resets \
   lost_response tx_reset_first_cycle core_reset_first_cycle bank_reset_first_cycle side_resets \
-  replay_timeout_one replay_timeout_write
+  replay_timeout_one replay_timeout_write replay_timeout_zero
 
 TOP_LOCATE_CI_SCENARIOS ?= $(TOP_LOCATE_SCENARIOS)
 

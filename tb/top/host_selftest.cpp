@@ -43,6 +43,7 @@ int main(int argc, char** argv) {
       else if (name == "golden") plant = LinkDevice::PLANT_GOLDEN;
       else if (name == "timer_stopped") plant = LinkDevice::PLANT_TIMER_STOPPED;
       else if (name == "timeout_first") plant = LinkDevice::PLANT_TIMEOUT_FIRST;
+      else if (name == "timer_kept") plant = LinkDevice::PLANT_TIMER_KEPT;
       else throw std::runtime_error("unknown planted fault " + name);
       std::printf("%s: %s\n", host_option ? "host option" : "planted device fault", name.c_str());
     }

@@ -82,7 +82,7 @@ bool LinkDevice::register_write(uint16_t address, uint32_t value) {
       // A running timer keeps the value it was loaded with. Zero stops it at once, and any other
       // value starts a stopped timer.
       replay_timeout_ = value;
-      if (value == 0) timer_running_ = false;
+      if (value == 0 && plant_ != PLANT_TIMER_KEPT) timer_running_ = false;
       else if (!timer_running_ && !timeout_pending_ && resend_index_ == SIZE_MAX && plant_ != PLANT_TIMER_STOPPED)
         restart_timer();
       break;
@@ -473,7 +473,7 @@ void LinkDevice::engine(uint64_t now) {
     register_write(REG_CONTROL, waiting_control_);
     command_waiting_ = false;
   }
-  if (timer_running_ && resend_index_ == SIZE_MAX && now >= timer_end_) {
+  if (timer_running_ && replay_timeout_ != 0 && resend_index_ == SIZE_MAX && now >= timer_end_) {
     timer_running_ = false;
     timeout_pending_ = true;
   }
