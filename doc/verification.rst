@@ -475,14 +475,17 @@ writes of values the host sent only. Its link fault cases are:
   whole or fail its FCS, and the new link's status frame must follow within 20 us,
 * a core reset 14 to 25 us into a PHY_MDIO write or read, followed by a read on the new link,
 * RX_ER on a preamble byte and on the SFD of a good register read, which must be dropped and
-  counted,
+  counted. The byte with RX_ER keeps 0x55 or 0xD5 in two cases and carries another value in seven
+  (0x04, 0x00, 0xFF, 0x54 and three drawn from a fixed seed), on the first, a middle or the last
+  byte of preambles of one to seven bytes,
 * an rx reset shortly before and during a frame to another station that carries a complete
   register read inside it, which must not be answered,
 * FCS error counts across rx resets with and without bad frames between them,
 * reads and writes at the unaligned addresses of C2[0] and C1[1].
 
 On the RTL of release 1.3 these cases gave 93 failed checks, every one of them in a fault that
-its case targets. The 37 and 41 byte time gaps of the rx reset case were chosen from a sweep of 21 to
+its case targets. On the RTL of release 1.4 the seven RX_ER cases of another value gave 502
+passed and 7 failed, each frame dropped without its count. The 37 and 41 byte time gaps of the rx reset case were chosen from a sweep of 21 to
 45 because the fault shows only where the reset ends inside the outer frame's junk.
 
 Each check was seen to fail once:
