@@ -145,7 +145,6 @@ module replay_ring
   // REPLAY TIMER
   // The restart is registered, so the 32-bit timer reloads one cycle after its cause.
   logic [31:0] timer;                      // counts down from the timeout
-  logic [31:0] timeout_seen;
   logic        timeout_zero;
   logic        timer_expired, timer_fire, timer_restart, outstanding;
 
@@ -213,7 +212,6 @@ module replay_ring
       resend_requested <= 1'b0;
       retire_apply   <= 1'b0;
       timer          <= '0;
-      timeout_seen   <= '0;
       timeout_zero   <= 1'b1;
       timer_expired  <= 1'b0;
       timer_restart  <= 1'b1;
@@ -253,15 +251,14 @@ module replay_ring
       if (resend_taken)               resend_requested <= 1'b1;
       else if (rewind)                resend_requested <= 1'b0;
 
-      // A timeout of zero holds the timer at zero, so it never fires and keeps no old count. The
-      // zero is seen one cycle after the register, as if the write had come a cycle later. The
-      // timer also waits while frames are being resent, so a timeout shorter than the resend
-      // itself cannot keep the sender from new frames. A running timer keeps the value it was
-      // loaded with, and one that stands at zero starts again on a new value.
-      timeout_seen  <= replay_timeout;
+      // A timeout of zero holds the timer at zero, so it never fires and keeps no old count, and
+      // the restart of the cycle after the zero loads the next value. The zero is seen one cycle
+      // after the register, as if the write had come a cycle later. Any other new value leaves a
+      // running timer with the value it was loaded with, because a timer stands at zero only
+      // while the timeout is zero. The timer also waits while frames are being resent, so a
+      // timeout shorter than the resend itself cannot keep the sender from new frames.
       timeout_zero  <= replay_timeout == 32'd0;
-      timer_restart <= !outstanding || ack_advance || timer_fire || send_seq != fresh ||
-                       timeout_zero || (replay_timeout != timeout_seen && timer == 32'd0);
+      timer_restart <= !outstanding || ack_advance || timer_fire || send_seq != fresh || timeout_zero;
       if (timer_restart)        timer <= replay_timeout;
       else if (timer != 32'd0)  timer <= timer - 32'd1;
       timer_expired <= !timer_restart && !timeout_zero && timer == 32'd1;
