@@ -288,10 +288,13 @@ Run                                       Commit   Result
                                                    route of 1caa874; seed 2 misses core_clk, the
                                                    committed seed and seeds 3 and 4 meet every
                                                    clock and bound
+``make full``, release 1.5, four lanes    9e8dd12  ``16 passed, 0 failed`` in 37 min in a fresh
+                                                   clone; every seed meets every clock, hold and
+                                                   crossing bound
 ========================================= ======== ================================================
 
-The release 1.0, 1.1, 1.2, 1.3 and 1.4 builds have their own records with the step table and the figures of
-each step. Its
+The release 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 builds have their own records with the step table and
+the figures of each step. Release 1.0's
 ``gate-test`` predates the reset scenario below and counted three checks, all passed.
 
 The last run was ``make full RELEASE_STEPS="model-full model gate-test top-xcheck"``. In it

@@ -1084,5 +1084,5 @@ Not yet run or not covered
   Icarus.
 * The gate-level smoke test reuses this testbench on the synthesized netlist and is described in
   the release notes.
-* ``make top-all`` passed all 25 scenarios on the RTL of 4e7a4ff, and the rate runs are those of
-  the release 1.4 build.
+* ``make top-all`` passed all 26 scenarios on the RTL of 9e8dd12, and the rate runs are those of
+  the release 1.5 build.

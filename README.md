@@ -80,24 +80,24 @@ the packing run also placed and routed, CI took 26 min 25 s (`runs/ci_2049fa7`).
 
 ## Status
 
-Release 1.4 is the build of commit 4e7a4ff (`runs/release_4e7a4ff`). It is release 1.3's update
-image with nine host link faults mended at their cause (resets of the transmit MAC, the MDIO
-master, the receive MAC and the FCS error crossing, the rx and tx soft reset assertion, the replay
-timer and the C array decode; `runs/host_link_faults.md`), ID 0x5EED0105, placed and routed anew
-(`runs/pnr_09_host_link`). No ECO or netlist patch was made, so no such script is kept. `make full`
-ran every release step, and 15 of 16 passed in 35 min; `pnr-seeds` failed on seed 2's core_clk
-(fifth known issue) while the sign-off rule holds. Later commits change documents and run records
-only. Release 1.0, the build of b42148a (`runs/release_b42148a`), stays the golden image and still
-carries all nine faults (known issue 18). The release target rebuilds its bitstream from that
-commit and checks it against the release 1.0 build. Figures below come from the release 1.4 build
-unless another run is named with them.
+Release 1.5 is the build of commit 9e8dd12 (`runs/release_9e8dd12`). It is release 1.4's update
+image with two more host link cases mended at their cause: RX_ER on a preamble byte of any value
+is counted as an FCS error, and a REPLAY_TIMEOUT of 0 holds the replay timer at zero, so a later
+value starts it afresh (`runs/rx_er_zero_timer.md`). Its ID is 0x5EED0106, and it is placed and
+routed anew (`runs/pnr_10_rx_er_timer`). No ECO or netlist patch was made, so no such script is
+kept. `make full` ran every release step in a fresh clone, and all 16 passed in 37 min. Later
+commits change documents and run records only. Release 1.0, the build of b42148a
+(`runs/release_b42148a`), stays the golden image and carries all nine faults that release 1.4
+mends and both cases that release 1.5 mends (known issue 18). The release target rebuilds its
+bitstream from that commit and checks it against the release 1.0 build. Figures below come from
+the release 1.5 build unless another run is named with them.
 
 Met:
 
 * The model builds the full-size index (8,000,000 bases per strand, n = 16,004,054) and agrees with
   the direct scan on every seed and variant at L = 20 and 21, with locate clear and set, every
   located position included (`make model-full`, figures in `runs/model_full.md`, at 7f2852f, and
-  repeated in the release 1.4 build). A read carries 20.9 located occurrences, a walk takes 7.49
+  repeated in the release 1.5 build). A read carries 20.9 located occurrences, a walk takes 7.49
   steps on average and 15 at most, and a read costs 3,326 words, 39.6% of the four banks at 50,000
   reads a second.
 * The Murphi models of the host link, the lookup order and the walks pass, and each of their 23
@@ -108,36 +108,38 @@ Met:
   equal to the model, with a testbench host whose every acknowledgement waits 2 ms (no early or
   lowered acknowledgement in either run): 121,693 reads per simulated second with locate clear and
   66,835 with locate set at B = 5 (L = 20, stride 10, mismatch on), against the 50,000 required and
-  the 60,000 aimed at, the same figures as release 1.3. With locate the lookup round trip was 33
+  the 60,000 aimed at, the same figures as releases 1.3 and 1.4. With locate the lookup round trip was 33
   core cycles on average and 337 at most (25 and 131 without), a walk of one occurrence took 2,010
   cycles from its start to its position, and the peaks were all 16 contexts of a lane walking, 107 of 128 words of a return
   queue, 2,030 of 2,048 records of the completion buffer and 4,078 of 4,096 records of the replay
   ring, which bounds both runs (second known issue). The revision 4 lane gave 66,937 and 121,690
   with the same host (`runs/rate_true_2ms.md`).
-* Place and route of the update image meets every clock, hold too, on the committed seed 1 and on
-  seeds 3 and 4 of the declared list, with no allow option, which is the sign-off rule: rx 183.4,
-  tx 151.2, sram 159.0 and core 105.9 MHz on seed 1, and core 109.2 and 109.3 MHz on seeds 3 and 4
-  (run 2 of `runs/pnr_09_host_link`). Seed 2 misses core_clk at 99.1 MHz (fifth known issue). Every
-  crossing of every seed stays within its bound, the longest sram to core path at 4.12 to 5.29 ns.
-  The design uses 50,136 LUT4 positions, 39,237 flip-flops and 156 block RAMs. The update bitstream
-  packs. Release 1.0's bitstream, rebuilt from b42148a in a worktree, has the routed checksum
+* Place and route of the update image meets every clock, hold too, on all four seeds of the
+  declared list, with no allow option, so the sign-off rule (the committed seed and one other)
+  holds: rx 195.1, tx 194.7, sram 172.4 and core 106.3 MHz on the committed seed 1, and core 101.8,
+  108.0 and 102.4 MHz on seeds 2 to 4 (run 2 of `runs/pnr_10_rx_er_timer`). Every crossing of every
+  seed stays within its bound, the longest sram to core path at 4.59 to 5.07 ns. The design uses
+  50,119 LUT4 positions, 39,206 flip-flops and 156 block RAMs. The update bitstream packs. Release 1.0's bitstream, rebuilt from b42148a in a worktree, has the routed checksum
   (0xd5c3fcd3) and the digest of the release 1.0 build, and the flash image of the two, release 1.0
-  as golden at 0 and release 1.4 as update at 0x400000, passed its 12 read-back checks. The receive
-  pins carry their 74-tap delay, and the core reset's release takes 7.280 ns of the 10 ns period in
+  as golden at 0 and release 1.5 as update at 0x400000, passed its 12 read-back checks. The receive
+  pins carry their 74-tap delay, and the core reset's release takes 7.118 ns of the 10 ns period in
   the routed design (tree delay assumed).
 * Every unit meets its clocks alone, about a third above their own, on every seed that the `ooc`
-  step runs: the lane 136.65, 147.54 and 137.08 MHz on seeds 1 to 3, the host port 152.7, 152.2 and
-  152.7 MHz on core_clk and 208.7, 182.8 and 185.3 MHz on rx_clk (tx_clk above 186 MHz), the rank
+  step runs: the lane 136.65, 147.54 and 137.08 MHz on seeds 1 to 3, the host port 147.2, 141.6 and
+  144.7 MHz on core_clk and 190.9, 199.1 and 192.8 MHz on rx_clk (tx_clk above 182 MHz), the rank
   unit 228.7, the bank port 162.9, the SRAM controller 230.5 (at 200), the cutter 178.8, the prefix
-  table 189.8 and the collector 149.6 MHz.
+  table 189.8 and the collector 152.4 MHz.
 * The top-level scenarios cover 97.5% (2,939 of 3,015) of the lines of `rtl/`, against 90%, and
   every record of every CI scenario equals the model (`doc/verification.rst`). The host port
-  testbench (480 checks) and three top-level scenarios (`side_resets`, `replay_timeout_one`,
-  `replay_timeout_write`) cover the nine host link faults, and each of them failed on release 1.3's
-  RTL (`runs/host_link_faults.md`). The gate-level smoke test with locate at B = 5 passes on the
-  synthesized netlist and matches the RTL run in all 14,377 transmit cycles, and so does its resets
-  run (17,946 cycles). The four-state run (`top-xcheck`) passes on the RTL and the netlist (31
-  checks each, both planted unknowns caught).
+  testbench (509 checks) and three top-level scenarios (`side_resets`, `replay_timeout_one`,
+  `replay_timeout_write`) cover the nine host link faults of release 1.3, and each of them failed
+  on release 1.3's RTL (`runs/host_link_faults.md`). Seven RX_ER cases of the host port testbench
+  and the scenario `replay_timeout_zero` cover release 1.4's two cases, and each failed on release
+  1.4's RTL (`runs/rx_er_zero_timer.md`). `make top-all` passed all 26 scenarios on 9e8dd12.
+  The gate-level smoke test with locate at B = 5 passes on the synthesized netlist and matches the
+  RTL run in all 14,377 transmit cycles, and so does its resets run (17,946 cycles). The four-state
+  run (`top-xcheck`) passes on the RTL and the netlist (31 checks each, both planted unknowns
+  caught).
 * The lane testbench (`make search-test`, 38 runs) follows each bank's lookup queue, the pick, the
   return space and every context's owed records in every cycle, runs the review cases WS-2 (two
   first walk steps of 26 words picked at one bank in consecutive cycles with 52 words free) and WS-4
@@ -149,10 +151,10 @@ Met:
   naming change, passed all 31 checks in 382 s beside the release build (`runs/ci_1caa874`). CI
   packs the design without placing it, and place and route, timing and the bitstream run in
   `make pack`, `make pnr-seeds` and the release.
-* The rank units (887 and 810 LUT4 against 900), the collector (2,848 against 2,851 in the release
-  1.4 build, 2,821 before the replay timer's mends) and every block RAM count are within their
-  locate limits (`runs/locate_growth.md`).
-* ID reads 0x5EED0105 (bit 8 locate, image revision 5), checked at the end of every top-level locate
+* The rank units (887 and 810 LUT4 against 900), the collector (2,837 against 2,851; 2,848 in
+  release 1.4) and every block RAM count are within their locate limits (`runs/locate_growth.md`,
+  `runs/rx_er_zero_timer.md`).
+* ID reads 0x5EED0106 (bit 8 locate, image revision 6), checked at the end of every top-level locate
   scenario. `locate_clear` equals release 1.0's output kept in
   `tests/cases/top/locate_clear_release_1_0.txt`. The four-state run reads every lane line as
   written; no line of the lane has a form of its own for Icarus.
@@ -161,7 +163,7 @@ Met:
   (`doc/rgmii_timing.rst`, `doc/sram_timing.rst`, `doc/flash_timing.rst`), and the routed design
   carries the 74-tap receive delay on every RGMII receive pin.
 
-Open: the known issues below. Every release step but `pnr-seeds` passed.
+Open: the known issues below. Every release step passed.
 
 ## Known issues
 
@@ -198,17 +200,18 @@ is empty now.
    of `RX_DELAY_TAPS`. The ECP5 DDR figures in `doc/rgmii_timing.rst` are still quoted from a
    public note, not read in the data sheet. MDC runs at 420 ns, 20 ns above the clause 22 minimum.
    The core reset's release is bounded with an assumed tree delay of 2.2 ns (`doc/clocks.rst`).
-4. The host port uses 4,229 LUT4 against its 3,200 budget (4,261 in release 1.3). Its registered
+4. The host port uses 4,203 LUT4 against its 3,200 budget (4,261 in release 1.3). Its registered
    handshake and flash count (39a691d, 126b411) took the host port's paths out of every seed's
    worst list and added 75 LUT4 (`runs/host_refusal.md`).
-5. Seed 2 of the declared list misses core_clk at 99.1 MHz, so `pnr-seeds` fails in the release
-   build although the sign-off rule (the committed seed and one other) holds. On the committed
-   seed core_clk reaches 105.9 MHz, above the aim of 105 MHz, and seeds 3 and 4 reach 109.2 and
-   109.3. The worst core path of every seed runs from a lane's working registers into its plan's
-   count register, which the walk's count mask joins beside the search's (9.15 to 10.10 ns). The
-   lane is unchanged since release 1.3, whose seeds reached 101.4 to 106.9 MHz. Registering the
-   offset table's fields as the walk's index is written is the fix we would try first; it was not
-   made (`runs/pnr_09_host_link`).
+5. The lane's core_clk margin is thin and moves with the rest of the design. Every seed of the
+   release 1.5 build meets core_clk (101.8 to 108.0 MHz, 106.3 on the committed seed, above the aim
+   of 105 MHz), but the layout of bbbfc4a, which differs only in the replay timer, reached 100.5
+   MHz on the committed seed and missed on seed 3 at 99.3 MHz, and release 1.4's seed 2 reached
+   99.1 MHz on the same path. The worst core path of most seeds runs from a lane's working
+   registers into its plan's count register, which the walk's count mask joins beside the
+   search's (8.76 to 10.07 ns in the eight runs of that record). The lane is unchanged since
+   release 1.3. Registering the offset table's fields as the walk's index is written is the fix
+   we would try first; it was not made (`runs/pnr_10_rx_er_timer`).
 6. The fallback boot after an interrupted update cannot be simulated here, because the
    device's configuration logic, which reads the boot address and decides between the images, has
    no model, and no image has been tried on a device. The flash guard and the update order are
@@ -217,7 +220,7 @@ is empty now.
    pointing at the update, update at 0x400000 pointing back). Its damaged-image test
    `flash-check-bad` runs in CI. A host tells the images apart by ID (0x5EED0001 golden,
    0x5EED0102 release 1.1, 0x5EED0103 release 1.2, 0x5EED0104 release 1.3, 0x5EED0105 release
-   1.4, each with the locate bit 8 in the update).
+   1.4, 0x5EED0106 release 1.5, each with the locate bit 8 in the update).
 7. A lost command response is recovered: the host repeats the command with its own sequence
    number, and the device answers from the response it kept without running the command again.
    Only the last command can be repeated, because the device keeps one response, so a host must
@@ -275,8 +278,12 @@ is empty now.
     loss, an rx reset can count an FCS error, an rx or tx soft reset that lands on a clock edge can
     split a frame crossing's count, REPLAY_TIMEOUT = 1 resends the oldest frame without end, a
     REPLAY_TIMEOUT written while the timer is stopped never starts it, and unaligned addresses
-    inside the C arrays reach the array words. A host that falls back to the golden image should
-    avoid soft resets of rx, tx and core during traffic and REPLAY_TIMEOUT values below 2.
+    inside the C arrays reach the array words. It also carries both cases that release 1.5 mends:
+    RX_ER on a preamble byte of another value than 0x55 or 0xD5 drops the frame without a count,
+    and a timer that REPLAY_TIMEOUT = 0 masked fires on its old count once a new value is written.
+    A host that falls back to the golden image should avoid soft resets of rx, tx and core during
+    traffic and REPLAY_TIMEOUT values below 2, and should write a new REPLAY_TIMEOUT only while no
+    result frame waits for its acknowledgement.
 19. Limits of the tests of those faults. Fault 6 (a soft reset landing on a clock edge) cannot
     show in a zero-delay simulation, so it is tested by an assertion that every rx and tx soft
     reset falls on an edge of its own clock. That assertion was seen to fail on release 1.3's RTL
@@ -285,4 +292,9 @@ is empty now.
     fault only where the reset ends inside the outer frame's junk, so it uses gaps of 37 and 41
     byte times found by a sweep; its held-reset variant does not depend on the gap. The routes of
     the rx and tx resets to their flip-flops' reset pins are not timed, as before; a kept crossing
-    count takes the side reset into its enable as a plain, timed input.
+    count takes the side reset into its enable as a plain, timed input. Of release 1.4's two cases,
+    no test sends RX_ER on the byte in the SFD's place with a value other than 0xD5, which the
+    interface does not name (no frame starts, so nothing is counted). That a replay timer stands at
+    zero only while the timeout is zero, on which the timer's restart after a zero rests, is argued
+    from its restart terms and not asserted. `replay_timeout_zero` saw the resend 316.0 us after the
+    write against its limit of 319.8 us.
