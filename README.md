@@ -148,9 +148,8 @@ Met:
   directed cases, and rejects eight planted faults. The nine planted faults of `make
   mutation-check`, three of them drawn from the revision 5 walk path, are each caught.
 * CI (`.ci/run`) on a clean clone of c8e20ed, the release commit with its records, passed all 31
-  checks in 317 s (`runs/ci_c8e20ed`). CI
-  packs the design without placing it, and place and route, timing and the bitstream run in
-  `make pack`, `make pnr-seeds` and the release.
+  checks in 317 s (`runs/ci_c8e20ed`). CI packs the design without placing it, and place and
+  route, timing and the bitstream run in `make pack`, `make pnr-seeds` and the release.
 * The rank units (887 and 810 LUT4 against 900), the collector (2,837 against 2,851; 2,848 in
   release 1.4) and every block RAM count are within their locate limits (`runs/locate_growth.md`,
   `runs/rx_er_zero_timer.md`).
