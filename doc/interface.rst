@@ -530,15 +530,15 @@ are checked on the whole 32-bit value. WO registers read 0. Writes to RO registe
 LOAD_COMPLETE written in search mode or with bit 0 clear, are ignored and not counted.
 
 The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0106. The update
-images of releases 1.1, 1.2 and 1.3 answered 0x5EED0102, 0x5EED0103 and 0x5EED0104, so a host can
-tell which of them a unit runs. A host reads ID after every
+images of releases 1.1 to 1.4 answered 0x5EED0102 to 0x5EED0105, so a host can tell which of them
+a unit runs. A host reads ID after every
 configuration and sets locate only when bit 8 is set. The golden image ignores CONTROL
 bit 2, reads it back as zero and never sends a header with bits 71:70 set.
 
 STATUS resets to 0x00000006 (load mode, index incomplete, idle). A core reset returns every
 register, the C arrays included, to its reset value, except the data kept in PHY_MDIO, and sets
-index incomplete, while SRAM and prefix table contents are kept. The host then writes C2 and C1 again, writes LOAD_COMPLETE and
-selects search mode. Writes to the prefix, SRAM and
+index incomplete, while SRAM and prefix table contents are kept. The host then writes C2 and C1
+again, writes LOAD_COMPLETE and selects search mode. Writes to the prefix, SRAM and
 C array registers in search mode, a write of ``L``, stride or ``B`` out of range, a write that
 would leave locate set with ``B`` below 5 (to CONTROL or to RECORD_BUDGET), and a mode
 write to search while index incomplete is set are refused: the register keeps its value and the

@@ -521,9 +521,9 @@ core         Lanes, buffers, links, the replay ring, the registers and the link 
              controller queue are reset with core, so no record read before the reset returns
              after it. A frame on the wire is cut and fails its FCS at the host, and the new
              link's status frame follows as soon as the reset is released. A management frame
-             in progress is finished. The host must restart the link at sequence 0. The link number grows by one, so frames in flight
-             across the reset are dropped. SRAM contents and the prefix table are kept, and
-             index incomplete is set.
+             in progress is finished. The host must restart the link at sequence 0. The link
+             number grows by one, so frames in flight across the reset are dropped. SRAM
+             contents and the prefix table are kept, and index incomplete is set.
 sram bank    Lookups in flight to that bank end. Both sides of the bank's crossings and the
              controller's queue and read pipeline are reset together, so no read of the old
              side returns. The bank port answers every lookup it had taken with an aborted
