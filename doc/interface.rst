@@ -74,14 +74,18 @@ A frame is dropped and counted as malformed when its length field is below 8 or 
 payload, its type is unknown or is one the device sends (3, 5, 6), a command's operation is
 unknown or its body length does not match its counts, a batch's reads run past its length, or a
 batch has more than 255 reads. A frame with a bad FCS or with RX_ER asserted anywhere from its
-preamble to its last byte is dropped and counted as an FCS error. A frame shorter than 64 bytes is dropped without a count, whatever its
-FCS.
+preamble to its last byte is dropped and counted as an FCS error. A frame shorter than 64 bytes
+is dropped without a count, whatever its FCS.
 
-Any number of preamble bytes before the SFD is accepted, none included. A frame starts only
-where RX_DV rises, so after an rx reset or a loss of RXC the rest of a frame in progress is
-ignored. RX_ER without RX_DV
-(false carrier, carrier extension) is no frame and counts nothing. Flags bits 3:0 of a host
-frame, fields named zero and bytes after a batch's last read are ignored.
+Any number of preamble bytes before the SFD is accepted, none included, and a byte of another
+value there starts no frame. RX_ER changes this, because RXD carries no data under it. A byte
+with RX_ER ahead of the frame is taken as a preamble byte whatever its value, 0xD5 included.
+Behind it the frame begins after the next SFD or at the first byte without RX_ER that is neither
+0x55 nor 0xD5, whichever comes first, and the frame's length is counted from there. A frame
+starts only where RX_DV rises, so after an rx reset or a loss of RXC the rest of a frame in
+progress is ignored. RX_ER without RX_DV (false carrier, carrier extension) is no frame and
+counts nothing. Flags bits 3:0 of a host frame, fields named zero and bytes after a batch's last
+read are ignored.
 
 Batch
 ~~~~~
@@ -475,10 +479,10 @@ Registers are 32 bits wide on the core clock. Addresses are byte addresses.
 ======= ==================== ==== ============ ===============================================
 Address Name                 Type Reset        Content
 ======= ==================== ==== ============ ===============================================
-0x000   ID                   RO   0x5EED0106   bits 31:16 0x5EED, bit 8 locate built in, bits
+0x000   ID                   RO   0x5EED0107   bits 31:16 0x5EED, bit 8 locate built in, bits
                                                7:0 image revision (1 release 1.0, 2 release
                                                1.1, 3 release 1.2, 4 release 1.3, 5 release
-                                               1.4, 6 release 1.5)
+                                               1.4, 6 release 1.5, 7 release 1.6)
 0x004   CONTROL              RW   0x00000002   bit 0 mode (0 load, 1 search), bit 1 mismatch
                                                search enable, bit 2 locate enable
 0x008   STATUS               RO   see below    bit 0 mode, bit 1 index incomplete, bit 2
@@ -529,11 +533,11 @@ Bits outside a register's fields read 0 and are ignored on write, while ``L``, s
 are checked on the whole 32-bit value. WO registers read 0. Writes to RO registers, and
 LOAD_COMPLETE written in search mode or with bit 0 clear, are ignored and not counted.
 
-The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0106. The update
-images of releases 1.1 to 1.4 answered 0x5EED0102 to 0x5EED0105, so a host can tell which of them
-a unit runs. A host reads ID after every
-configuration and sets locate only when bit 8 is set. The golden image ignores CONTROL
-bit 2, reads it back as zero and never sends a header with bits 71:70 set.
+The golden image answers ID with 0x5EED0001 and the update image with 0x5EED0107. The update
+images of releases 1.1 to 1.5 answered 0x5EED0102 to 0x5EED0106, so a host can tell which of them
+a unit runs. A host reads ID after every configuration and sets locate only when bit 8 is set.
+The golden image ignores CONTROL bit 2, reads it back as zero and never sends a header with bits
+71:70 set.
 
 STATUS resets to 0x00000006 (load mode, index incomplete, idle). A core reset returns every
 register, the C arrays included, to its reset value, except the data kept in PHY_MDIO, and sets

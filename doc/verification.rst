@@ -248,7 +248,7 @@ failure.
   counts once for the whole run.
 * Aborted seeds. Only where the scenario resets an SRAM bank, a seed may end as one aborted header
   (status 4, no following record, zero bounds). SEEDS_ABORTED must equal the aborted headers seen.
-* Registers. ID (0x5EED0106), STATUS at reset (0x00000006), STATUS after LOAD_COMPLETE, and at the
+* Registers. ID (0x5EED0107), STATUS at reset (0x00000006), STATUS after LOAD_COMPLETE, and at the
   end READS_DONE, SEEDS_ABORTED, INDEX_ERRORS against the index-error headers received, and the
   FCS, malformed and refused fields of ERRORS against the host's own counts. Scenarios with
   ``check_registers`` also read ID, CONTROL, RECORD_BUDGET, SEED_LENGTH and STRIDE at the end,

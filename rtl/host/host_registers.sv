@@ -103,7 +103,7 @@ module host_registers
   localparam logic [15:0] RESENT         = 16'h210;
   localparam logic [15:0] STRAY_WORDS    = 16'h214;
   localparam logic [15:0] INDEX_ERRORS   = 16'h218;
-  localparam logic [31:0] DEVICE_ID      = 32'h5EED0106;
+  localparam logic [31:0] DEVICE_ID      = 32'h5EED0107;
 
   localparam logic [3:0]  LOCATE_BUDGET  = 4'd5;          // smallest B while locate is set
 

@@ -26,7 +26,7 @@ module rx_mac
   logic [10:0] count;                            // frame bytes so far, saturating
   logic [31:0] crc;
   logic        unicast, broadcast, type_match, receive_error;
-  logic        size_ok, crc_ok;
+  logic        size_ok, crc_ok, late_start;
 
   logic [7:0] expected_address, expected_type;
   assign expected_address = DEVICE_MAC[8 * (5 - count[2:0]) +: 8];
@@ -38,21 +38,26 @@ module rx_mac
   // FRAME STATE
   // The MAC leaves reset discarding, so a frame that was on the wire at the reset is not taken
   // from its middle. A frame starts only after RX_DV has been low. A byte with RX_ER ahead of the
-  // SFD counts as a preamble byte whatever its value, so the error reaches the frame's count.
+  // SFD is a preamble byte whatever its value, 0xD5 included. Behind one, a byte of another value
+  // than 0x55 or 0xD5 is the frame's first byte, so the kept error reaches the frame's count.
+  assign late_start = state == PREAMBLE && rx_dv && !rx_er && receive_error &&
+                      rx_byte != 8'h55 && rx_byte != 8'hD5;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) state <= DISCARD;
     else
       case (state)
         IDLE:     if (rx_dv) begin
-                    if (rx_byte == 8'hD5)                state <= BODY;
-                    else if (rx_byte == 8'h55 || rx_er)  state <= PREAMBLE;
-                    else                                 state <= DISCARD;
+                    if (rx_er || rx_byte == 8'h55)            state <= PREAMBLE;
+                    else if (rx_byte == 8'hD5)                state <= BODY;
+                    else                                      state <= DISCARD;
                   end
-        PREAMBLE: if (!rx_dv) state <= IDLE;
-                  else if (rx_byte == 8'hD5)             state <= BODY;
-                  else if (rx_byte != 8'h55 && !rx_er)   state <= DISCARD;
-        BODY:     if (!rx_dv) state <= IDLE;
-        DISCARD:  if (!rx_dv) state <= IDLE;
+        PREAMBLE: if (!rx_dv)                                 state <= IDLE;
+                  else if (rx_er || rx_byte == 8'h55)         state <= PREAMBLE;
+                  else if (rx_byte == 8'hD5 || late_start)    state <= BODY;
+                  else                                        state <= DISCARD;
+        BODY:     if (!rx_dv)                                 state <= IDLE;
+        DISCARD:  if (!rx_dv)                                 state <= IDLE;
       endcase
 
   // CHECKS
@@ -64,7 +69,7 @@ module rx_mac
       broadcast     <= 1'b1;
       type_match    <= 1'b1;
       receive_error <= 1'b0;
-    end else if (state == BODY && rx_dv) begin
+    end else if ((state == BODY || late_start) && rx_dv) begin
       count         <= count + 11'(count != '1);
       crc           <= crc32_step(crc, rx_byte);
       receive_error <= receive_error || rx_er;

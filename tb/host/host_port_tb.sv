@@ -884,7 +884,7 @@ module host_port_tb;
 
     // REGISTERS
     register_read(16'h000, value);
-    check(value == 32'h5EED0106, $sformatf("ID reads %h", value));
+    check(value == 32'h5EED0107, $sformatf("ID reads %h", value));
     check((last_status[1] & 8'h01) == 8'h00, "link start flag clears once a frame is taken");
     register_write(16'h00C, 24);
     register_read(16'h00C, value);
@@ -1350,7 +1350,7 @@ module host_port_tb;
     check(frames_bad == frames_before + 1, "frame cut by a tx reset fails at the host");
     check(results.size() == 1 && same_from(results[0], data, 2), "cut frame sent again whole after the tx reset");
     register_read(16'h000, value);
-    check(value == 32'h5EED0106, "link works after the tx reset");
+    check(value == 32'h5EED0107, "link works after the tx reset");
 
     // RESET OF TX WITH A FRAME WAITING
     // A short result frame is committed behind a long one that is on the wire when tx resets.

@@ -59,8 +59,8 @@ constexpr uint32_t CONTROL_SEARCH = 1;
 constexpr uint32_t CONTROL_MISMATCH = 2;
 constexpr uint32_t CONTROL_LOCATE = 4;
 
-constexpr uint32_t DEVICE_ID = 0x5EED0106;      // update image, bit 8 locate built in
-constexpr uint32_t IMAGE_REVISION = 6;          // bits 7:0, raised with each update image
+constexpr uint32_t DEVICE_ID = 0x5EED0107;      // update image, bit 8 locate built in
+constexpr uint32_t IMAGE_REVISION = 7;          // bits 7:0, raised with each update image
 constexpr uint32_t STATUS_AT_RESET = 0x00000006;
 constexpr int RECORDS_PER_FRAME = 160;
 constexpr int BATCH_SLOTS = 8;
