@@ -134,9 +134,10 @@ module host_port_tb;
 
   logic [3:0] link_number = '0;
 
-  // From the destination address to the FCS, padded to the minimum size.
+  // From the destination address to the FCS, padded to the minimum size or to `size` bytes.
   function automatic bytes_t ethernet_frame(input bytes_t payload, input logic [47:0] destination,
-                                            input logic [15:0] ethertype = ETHERTYPE);
+                                            input logic [15:0] ethertype = ETHERTYPE,
+                                            input int size = 64);
     bytes_t  frame;
     logic [31:0] fcs;
     for (int index = 5; index >= 0; index--) frame.push_back(destination[8 * index +: 8]);
@@ -144,7 +145,7 @@ module host_port_tb;
     frame.push_back(ethertype[15:8]);
     frame.push_back(ethertype[7:0]);
     foreach (payload[index]) frame.push_back(payload[index]);
-    while (frame.size() < 60) frame.push_back(8'h00);
+    while (frame.size() < size - 4) frame.push_back(8'h00);
     fcs = crc32(frame);
     for (int index = 0; index < 4; index++) frame.push_back(fcs[8 * index +: 8]);
     return frame;
@@ -152,15 +153,19 @@ module host_port_tb;
 
   // error_symbol counts from the first preamble byte, so it can mark the preamble or the SFD.
   // error_value replaces that byte, because RXD may hold anything while RX_ER is asserted.
+  // stray_value replaces the byte at stray_symbol without RX_ER.
   task automatic send_raw(input bytes_t payload, input logic [47:0] destination = DEVICE_MAC,
                           input bit bad_fcs = 1'b0, input bit receive_error = 1'b0,
                           input logic [15:0] ethertype = ETHERTYPE, input int preamble = 7,
-                          input int error_symbol = -1, input int error_value = -1);
-    bytes_t frame = ethernet_frame(payload, destination, ethertype);
+                          input int error_symbol = -1, input int error_value = -1,
+                          input int stray_symbol = -1, input int stray_value = -1,
+                          input int size = 64);
+    bytes_t frame = ethernet_frame(payload, destination, ethertype, size);
     if (bad_fcs) frame[frame.size() - 1] ^= 8'h40;
     for (int index = 0; index <= preamble; index++) begin
       symbol_t symbol = '{index < preamble ? 8'h55 : 8'hD5, 1'b1, index == error_symbol};
       if (symbol.error && error_value >= 0) symbol.data = 8'(error_value);
+      if (index == stray_symbol) symbol.data = 8'(stray_value);
       rx_symbols.push_back(symbol);
     end
     foreach (frame[index])
@@ -673,6 +678,35 @@ module host_port_tb;
           $sformatf("RX_ER on %s: counted as an FCS error (%0d, was %0d)", where, value[7:0], errors[7:0]));
   endtask
 
+  // A register read of ID behind the preamble that send_raw builds from these arguments, which
+  // must be dropped and either counted as one FCS error or not counted at all.
+  task automatic preamble_case(input string where, input bit counted, input int preamble,
+                               input int error_symbol, input int error_value = -1,
+                               input int stray_symbol = -1, input int stray_value = -1,
+                               input int size = 64);
+    int     errors, value;
+    bytes_t body;
+    register_read(16'h20C, errors);
+    put16(body, 16'h000); put16(body, 0);
+    send_raw(payload(TYPE_COMMAND, host_seq, 2, body), DEVICE_MAC, 1'b0, 1'b0, ETHERTYPE, preamble,
+             error_symbol, error_value, stray_symbol, stray_value, size);
+    wait_sent();
+    repeat (3000) @(posedge core_clk);
+    check(responses.size() == 0, $sformatf("%s: the frame is not answered", where));
+
+    // keep the host in step when the frame was taken
+    if (responses.size() != 0) begin
+      responses = {};
+      host_seq++;
+    end
+    register_read(16'h20C, value);
+    if (counted)
+      check(value[7:0] == 8'(errors[7:0] + 1) && value[31:8] == errors[31:8],
+            $sformatf("%s: counted as one FCS error and nothing else (ERRORS %h, was %h)", where, value, errors));
+    else
+      check(value == errors, $sformatf("%s: not counted (ERRORS %h, was %h)", where, value, errors));
+  endtask
+
   task automatic rx_reset_idle(input bit by_command);
     if (by_command) begin
       register_write(16'h018, 1);
@@ -860,6 +894,7 @@ module host_port_tb;
   // SEQUENCE
   int     value, errors_before, drops_before, frames_before, limit_before, seq_before, pulses_before;
   int     address_before, drawn_value, drawn_symbol;
+  int     drawn_lengths[6] = '{0, 1, 2, 4, 6, 7};   // preamble bytes ahead of the drawn values
   logic [4:0] fifo_base;
   bytes_t data, body, expected, none, first, cut_frame;
 
@@ -1739,6 +1774,41 @@ module host_port_tb;
       receive_error_ahead(drawn_symbol, $sformatf("drawn value 0x%02h as preamble byte %0d of 7",
                                                   drawn_value, drawn_symbol), 7, drawn_value);
     end
+
+    // RX_ER IN THE SFD'S PLACE
+    // The frame begins at the destination address behind the byte with RX_ER, so it is 64 bytes
+    // long and counted. The values of the drawn cases come from the fixed seed.
+    preamble_case("0xE8 with RX_ER in the SFD's place behind 7 preamble bytes", 1'b1, 7, 7, 8'hE8);
+    preamble_case("0xE8 with RX_ER in the SFD's place behind 3 preamble bytes", 1'b1, 3, 3, 8'hE8);
+    preamble_case("0xE8 with RX_ER as the first byte of the frame", 1'b1, 0, 0, 8'hE8);
+    foreach (drawn_lengths[index]) begin
+      do drawn_value = draw_byte(); while (drawn_value inside {8'h55, 8'hD5});
+      preamble_case($sformatf("drawn value 0x%02h with RX_ER in the SFD's place behind %0d preamble bytes",
+                              drawn_value, drawn_lengths[index]), 1'b1, drawn_lengths[index],
+                    drawn_lengths[index], drawn_value);
+    end
+    preamble_case("0x55 with RX_ER in the SFD's place behind 7 preamble bytes", 1'b1, 7, 7, 8'h55);
+    preamble_case("0xD5 with RX_ER as the first byte of the frame", 1'b1, 0, 0, 8'hD5);
+
+    // FRAME LENGTH BEHIND RX_ER
+    // The length runs from where the frame begins, so the byte with RX_ER in the SFD's place is
+    // not part of it. A stray 0x33 begins the frame ahead of the SFD and makes it 68 bytes long
+    // at preamble byte 3 ahead of a 63-byte frame, and 64 or 63 bytes long right ahead of the
+    // SFD with a frame of 62 or 61 bytes.
+    preamble_case("a 63-byte frame behind 0xE8 with RX_ER in the SFD's place", 1'b0, 7, 7, 8'hE8,
+                  -1, -1, 63);
+    preamble_case("RX_ER on preamble byte 1, then 0x33 as byte 3 ahead of a 63-byte frame", 1'b1, 7, 1, -1,
+                  3, 8'h33, 63);
+    preamble_case("RX_ER on preamble byte 2, then 0x33 as byte 6 ahead of a 62-byte frame", 1'b1, 7, 2, -1,
+                  6, 8'h33, 62);
+    preamble_case("RX_ER on preamble byte 2, then 0x33 as byte 6 ahead of a 61-byte frame", 1'b0, 7, 2, -1,
+                  6, 8'h33, 61);
+
+    // PREAMBLE BYTE OF ANOTHER VALUE WITHOUT RX_ER
+    preamble_case("0x33 without RX_ER as the first of 7 preamble bytes", 1'b0, 7, -1, -1, 0, 8'h33);
+    preamble_case("0x33 without RX_ER as the fourth of 7 preamble bytes", 1'b0, 7, -1, -1, 3, 8'h33);
+    preamble_case("0x33 without RX_ER as the last of 7 preamble bytes", 1'b0, 7, -1, -1, 6, 8'h33);
+    preamble_case("0x33 without RX_ER in the SFD's place behind 7 preamble bytes", 1'b0, 7, -1, -1, 7, 8'h33);
 
     // FCS ERRORS ACROSS RX RESETS
     follow_soft_resets = 1'b1;
