@@ -478,6 +478,14 @@ writes of values the host sent only. Its link fault cases are:
   counted. The byte with RX_ER keeps 0x55 or 0xD5 in two cases and carries another value in seven
   (0x04, 0x00, 0xFF, 0x54 and three drawn from a fixed seed), on the first, a middle or the last
   byte of preambles of one to seven bytes,
+* RX_ER in the SFD's place, which must be dropped and counted once with nothing else in ERRORS:
+  0xE8 behind seven, three and no preamble bytes, six values drawn from the fixed seed behind 0,
+  1, 2, 4, 6 and 7 preamble bytes, 0x55 behind seven, and 0xD5 as the first byte,
+* the length of a frame behind RX_ER, counted from where the frame begins: a 63-byte frame
+  behind 0xE8 with RX_ER in the SFD's place is not counted, and a stray 0x33 without RX_ER behind a
+  byte with RX_ER makes the frame 68, 64 or 63 bytes long, the first two counted,
+* a preamble byte of 0x33 without RX_ER (first, fourth, last and in the SFD's place), which starts
+  no frame and is not counted,
 * an rx reset shortly before and during a frame to another station that carries a complete
   register read inside it, which must not be answered,
 * FCS error counts across rx resets with and without bad frames between them,
@@ -485,8 +493,11 @@ writes of values the host sent only. Its link fault cases are:
 
 On the RTL of release 1.3 these cases gave 93 failed checks, every one of them in a fault that
 its case targets. On the RTL of release 1.4 the seven RX_ER cases of another value gave 502
-passed and 7 failed, each frame dropped without its count. The 37 and 41 byte time gaps of the rx reset case were chosen from a sweep of 21 to
-45 because the fault shows only where the reset ends inside the outer frame's junk.
+passed and 7 failed, each frame dropped without its count. On the receive MAC of release 1.5
+the cases in the SFD's place and behind a stray byte gave 572 passed and 12 failed. The ten
+cases with another value than 0xD5 in the SFD's place, 0x55 included, and the two counted
+stray-byte frames were each dropped without their count. The 37 and 41 byte time gaps of the rx reset case were chosen from a sweep of
+21 to 45 because the fault shows only where the reset ends inside the outer frame's junk.
 
 Each check was seen to fail once:
 

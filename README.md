@@ -270,30 +270,39 @@ is empty now.
     own bank; other reset assertions into sram_clk (bank soft resets) could still become the
     longest path of a seed. A check of each crossing's own paths in the routed netlist was not
     written.
-18. The golden image is release 1.0 as released and carries all nine host link faults that
-    release 1.4 mends: a core reset meeting a frame on the wire sends garbage with a good FCS and
-    loses the new link's status frame, a core reset cuts a management frame, RX_ER in the preamble
-    or on the SFD is ignored, the receiver can start inside a frame after an rx reset or an RXC
-    loss, an rx reset can count an FCS error, an rx or tx soft reset that lands on a clock edge can
-    split a frame crossing's count, REPLAY_TIMEOUT = 1 resends the oldest frame without end, a
+18. The golden image is release 1.0 as released and carries all nine host link faults that release
+    1.4 mends: a core reset meeting a frame on the wire sends garbage with a good FCS and loses the
+    new link's status frame, a core reset cuts a management frame, RX_ER in the preamble or on the
+    SFD is ignored, the receiver can start inside a frame after an rx reset or an RXC loss, an rx
+    reset can count an FCS error, an rx or tx soft reset that lands on a clock edge can split a
+    frame crossing's count, REPLAY_TIMEOUT = 1 resends the oldest frame without end, a
     REPLAY_TIMEOUT written while the timer is stopped never starts it, and unaligned addresses
     inside the C arrays reach the array words. It also carries both cases that release 1.5 mends:
-    RX_ER on a preamble byte of another value than 0x55 or 0xD5 drops the frame without a count,
-    and a timer that REPLAY_TIMEOUT = 0 masked fires on its old count once a new value is written.
-    A host that falls back to the golden image should avoid soft resets of rx, tx and core during
-    traffic and REPLAY_TIMEOUT values below 2, and should write a new REPLAY_TIMEOUT only while no
-    result frame waits for its acknowledgement.
-19. Limits of the tests of those faults. Fault 6 (a soft reset landing on a clock edge) cannot
-    show in a zero-delay simulation, so it is tested by an assertion that every rx and tx soft
-    reset falls on an edge of its own clock. That assertion was seen to fail on release 1.3's RTL
-    only, and no planted copy keeps it tested in CI; it requires one checked fall for each side
-    that was reset, not one for each request. The host port testbench's rx reset case shows its
-    fault only where the reset ends inside the outer frame's junk, so it uses gaps of 37 and 41
-    byte times found by a sweep; its held-reset variant does not depend on the gap. The routes of
-    the rx and tx resets to their flip-flops' reset pins are not timed, as before; a kept crossing
-    count takes the side reset into its enable as a plain, timed input. Of release 1.4's two cases,
-    no test sends RX_ER on the byte in the SFD's place with a value other than 0xD5, which the
-    interface does not name (no frame starts, so nothing is counted). That a replay timer stands at
-    zero only while the timeout is zero, on which the timer's restart after a zero rests, is argued
-    from its restart terms and not asserted. `replay_timeout_zero` saw the resend 316.0 us after the
-    write against its limit of 319.8 us.
+    RX_ER on a preamble byte of another value than 0x55 or 0xD5 drops the frame without a count, and
+    a timer that REPLAY_TIMEOUT = 0 masked fires on its old count once a new value is written. It
+    also carries the case that release 1.6 mends: RX_ER on the byte in the SFD's place with another
+    value than 0xD5 drops the frame without a count. A host that falls back to the golden image
+    should avoid soft resets of rx, tx and core during traffic and REPLAY_TIMEOUT values below 2,
+    and should write a new REPLAY_TIMEOUT only while no result frame waits for its acknowledgement.
+19. Limits of the tests of those faults. Fault 6 (a soft reset landing on a clock edge) cannot show
+    in a zero-delay simulation, so it is tested by an assertion that every rx and tx soft reset
+    falls on an edge of its own clock. That assertion was seen to fail on release 1.3's RTL only,
+    and no planted copy keeps it tested in CI; it requires one checked fall for each side that was
+    reset, not one for each request. The host port testbench's rx reset case shows its fault only
+    where the reset ends inside the outer frame's junk, so it uses gaps of 37 and 41 byte times
+    found by a sweep; its held-reset variant does not depend on the gap. The routes of the rx and tx
+    resets to their flip-flops' reset pins are not timed, as before; a kept crossing count takes the
+    side reset into its enable as a plain, timed input. That a replay timer stands at zero only
+    while the timeout is zero, on which the timer's restart after a zero rests, is argued from its
+    restart terms and not asserted. `replay_timeout_zero` saw the resend 316.0 us after the write
+    against its limit of 319.8 us. The cases in the SFD's place cannot put 0x55 or 0xD5 right behind
+    the byte with RX_ER, because frames to the device begin with 0x02 and broadcast frames with
+    0xFF. No case sends several bytes with RX_ER in a row, more preamble bytes and an SFD behind
+    RX_ER in the SFD's place, or RX_ER both ahead of and inside one frame. The stray-byte frames
+    always fail their FCS, so their count shows only that their length reached 64 bytes.
+20. Where a frame begins behind RX_ER is set by a rule, because RXD carries no data under RX_ER. A
+    64-byte frame whose SFD and first destination byte both carry RX_ER is measured from its second
+    destination byte, 63 bytes, and is dropped without a count, and so is a 64-byte frame whose
+    first destination byte reads 0x55 or 0xD5 behind RX_ER in the SFD's place. A frame longer than
+    1,518 bytes is dropped without a count whatever its FCS and RX_ER, which the interface does not
+    state.
