@@ -204,7 +204,7 @@ Margin                                          2.769
 
 The release 1.2 design (a752ff9, committed seed 1) gave 6.985 ns by the same calculation, with its
 synchronizer at X25/Y18, and the release 1.1 design (b1fd0be) 7.078 ns, with its synchronizer at
-X22/Y13. The release 1.5 design (9e8dd12, committed seed 1) gives 7.118 ns.
+X22/Y13. The release 1.6 design (973cb4f, committed seed 1) gives 6.866 ns.
 
 The tree delay is the upper end of the 1.0 to 2.2 ns that the RGMII timing note assumes for the
 primary tree beyond its modelled route, and the skew is the one the SRAM timing note assumes within

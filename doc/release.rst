@@ -291,11 +291,15 @@ Run                                       Commit   Result
 ``make full``, release 1.5, four lanes    9e8dd12  ``16 passed, 0 failed`` in 37 min in a fresh
                                                    clone; every seed meets every clock, hold and
                                                    crossing bound
+``make full``, release 1.6, four lanes    973cb4f  ``15 passed, 1 failed`` in 36 min in a fresh
+                                                   clone; seed 4 misses sram_clk, the committed
+                                                   seed and seeds 2 and 3 meet every clock and
+                                                   bound
 ========================================= ======== ================================================
 
-The release 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 builds have their own records with the step table and
-the figures of each step. Release 1.0's
-``gate-test`` predates the reset scenario below and counted three checks, all passed.
+The release 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6 builds have their own records with the step
+table and the figures of each step. Release 1.0's ``gate-test`` predates the reset scenario below
+and counted three checks, all passed.
 
 The last run was ``make full RELEASE_STEPS="model-full model gate-test top-xcheck"``. In it
 ``gate-test`` took 1,210 s, most of it synthesis (about 3 min) and the two

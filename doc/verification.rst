@@ -1095,5 +1095,5 @@ Not yet run or not covered
   Icarus.
 * The gate-level smoke test reuses this testbench on the synthesized netlist and is described in
   the release notes.
-* ``make top-all`` passed all 26 scenarios on the RTL of 9e8dd12, and the rate runs are those of
-  the release 1.5 build.
+* ``make top-all`` passed all 26 scenarios on the RTL of 973cb4f, and the rate runs are those of
+  the release 1.6 build.

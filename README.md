@@ -80,24 +80,26 @@ the packing run also placed and routed, CI took 26 min 25 s (`runs/ci_2049fa7`).
 
 ## Status
 
-Release 1.5 is the build of commit 9e8dd12 (`runs/release_9e8dd12`). It is release 1.4's update
-image with two more host link cases mended at their cause: RX_ER on a preamble byte of any value
-is counted as an FCS error, and a REPLAY_TIMEOUT of 0 holds the replay timer at zero, so a later
-value starts it afresh (`runs/rx_er_zero_timer.md`). Its ID is 0x5EED0106, and it is placed and
-routed anew (`runs/pnr_10_rx_er_timer`). No ECO or netlist patch was made, so no such script is
-kept. `make full` ran every release step in a fresh clone, and all 16 passed in 37 min. Later
-commits change documents and run records only. Release 1.0, the build of b42148a
-(`runs/release_b42148a`), stays the golden image and carries all nine faults that release 1.4
-mends and both cases that release 1.5 mends (known issue 18). The release target rebuilds its
-bitstream from that commit and checks it against the release 1.0 build. Figures below come from
-the release 1.5 build unless another run is named with them.
+Release 1.6 is the build of commit 973cb4f (`runs/release_973cb4f`). It is release 1.5's update
+image with one more host link case mended at its cause: RX_ER on the byte in the SFD's place is
+counted as an FCS error whatever value that byte carries, and the frame behind it is measured from
+its first byte (`runs/rx_er_sfd.md`). Its ID is 0x5EED0107, and it is placed and routed anew
+(`runs/pnr_11_rx_er_sfd`). No ECO or netlist patch was made, so no such script is kept. `make
+full` ran every release step in a fresh clone, and 15 of 16 passed in 36 min. The failed step is
+`pnr-seeds`, where seed 4 misses sram_clk at 148.0 MHz, while the committed seed and seeds 2 and 3
+meet every clock, so the sign-off rule holds (known issue 21). Later commits change documents and
+run records only. Release 1.0, the build of b42148a (`runs/release_b42148a`), stays the golden
+image and carries all nine faults that release 1.4 mends, both cases that release 1.5 mends and
+the case that release 1.6 mends (known issue 18). The release target rebuilds its bitstream from
+that commit and checks it against the release 1.0 build. Figures below come from the release 1.6
+build unless another run is named with them.
 
 Met:
 
 * The model builds the full-size index (8,000,000 bases per strand, n = 16,004,054) and agrees with
   the direct scan on every seed and variant at L = 20 and 21, with locate clear and set, every
   located position included (`make model-full`, figures in `runs/model_full.md`, at 7f2852f, and
-  repeated in the release 1.5 build). A read carries 20.9 located occurrences, a walk takes 7.49
+  repeated in the release 1.6 build). A read carries 20.9 located occurrences, a walk takes 7.49
   steps on average and 15 at most, and a read costs 3,326 words, 39.6% of the four banks at 50,000
   reads a second.
 * The Murphi models of the host link, the lookup order and the walks pass, and each of their 23
@@ -108,38 +110,40 @@ Met:
   equal to the model, with a testbench host whose every acknowledgement waits 2 ms (no early or
   lowered acknowledgement in either run): 121,693 reads per simulated second with locate clear and
   66,835 with locate set at B = 5 (L = 20, stride 10, mismatch on), against the 50,000 required and
-  the 60,000 aimed at, the same figures as releases 1.3 and 1.4. With locate the lookup round trip was 33
+  the 60,000 aimed at, the same figures as releases 1.3 to 1.5. With locate the lookup round trip was 33
   core cycles on average and 337 at most (25 and 131 without), a walk of one occurrence took 2,010
   cycles from its start to its position, and the peaks were all 16 contexts of a lane walking, 107 of 128 words of a return
   queue, 2,030 of 2,048 records of the completion buffer and 4,078 of 4,096 records of the replay
   ring, which bounds both runs (second known issue). The revision 4 lane gave 66,937 and 121,690
   with the same host (`runs/rate_true_2ms.md`).
-* Place and route of the update image meets every clock, hold too, on all four seeds of the
-  declared list, with no allow option, so the sign-off rule (the committed seed and one other)
-  holds: rx 195.1, tx 194.7, sram 172.4 and core 106.3 MHz on the committed seed 1, and core 101.8,
-  108.0 and 102.4 MHz on seeds 2 to 4 (run 2 of `runs/pnr_10_rx_er_timer`). Every crossing of every
-  seed stays within its bound, the longest sram to core path at 4.59 to 5.07 ns. The design uses
-  50,119 LUT4 positions, 39,206 flip-flops and 156 block RAMs. The update bitstream packs. Release 1.0's bitstream, rebuilt from b42148a in a worktree, has the routed checksum
-  (0xd5c3fcd3) and the digest of the release 1.0 build, and the flash image of the two, release 1.0
-  as golden at 0 and release 1.5 as update at 0x400000, passed its 12 read-back checks. The receive
-  pins carry their 74-tap delay, and the core reset's release takes 7.118 ns of the 10 ns period in
-  the routed design (tree delay assumed).
+* Place and route of the update image meets every clock, hold too, on the committed seed 1 and on
+  seeds 2 and 3 of the declared list, with no allow option, so the sign-off rule (the committed seed
+  and one other) holds: rx 183.1, tx 154.0, sram 155.7 and core 110.5 MHz on seed 1, and core 100.9
+  and 105.2 MHz on seeds 2 and 3. Seed 4 misses sram_clk at 148.0 MHz (known issue 21,
+  `runs/pnr_11_rx_er_sfd`). Every crossing of every seed stays within its bound, the longest sram to
+  core path at 4.47 to 5.11 ns. The design uses 50,053 LUT4 positions, 39,206 flip-flops and 156
+  block RAMs. The update bitstream packs. Release 1.0's bitstream, rebuilt from b42148a in a
+  worktree, has the routed checksum (0xd5c3fcd3) and the digest of the release 1.0 build, and the
+  flash image of the two, release 1.0 as golden at 0 and release 1.6 as update at 0x400000, passed
+  its 12 read-back checks. The receive pins carry their 74-tap delay, and the core reset's release
+  takes 6.866 ns of the 10 ns period in the routed design (tree delay assumed).
 * Every unit meets its clocks alone, about a third above their own, on every seed that the `ooc`
-  step runs: the lane 136.65, 147.54 and 137.08 MHz on seeds 1 to 3, the host port 147.2, 141.6 and
-  144.7 MHz on core_clk and 190.9, 199.1 and 192.8 MHz on rx_clk (tx_clk above 182 MHz), the rank
+  step runs: the lane 136.65, 147.54 and 137.08 MHz on seeds 1 to 3, the host port 153.9, 144.8 and
+  146.5 MHz on core_clk and 194.4, 192.6 and 191.7 MHz on rx_clk (tx_clk above 192 MHz), the rank
   unit 228.7, the bank port 162.9, the SRAM controller 230.5 (at 200), the cutter 178.8, the prefix
   table 189.8 and the collector 152.4 MHz.
-* The top-level scenarios cover 97.5% (2,939 of 3,015) of the lines of `rtl/`, against 90%, and
+* The top-level scenarios cover 97.4% (2,939 of 3,016) of the lines of `rtl/`, against 90%, and
   every record of every CI scenario equals the model (`doc/verification.rst`). The host port
-  testbench (509 checks) and three top-level scenarios (`side_resets`, `replay_timeout_one`,
-  `replay_timeout_write`) cover the nine host link faults of release 1.3, and each of them failed
-  on release 1.3's RTL (`runs/host_link_faults.md`). Seven RX_ER cases of the host port testbench
-  and the scenario `replay_timeout_zero` cover release 1.4's two cases, and each failed on release
-  1.4's RTL (`runs/rx_er_zero_timer.md`). `make top-all` passed all 26 scenarios on 9e8dd12.
-  The gate-level smoke test with locate at B = 5 passes on the synthesized netlist and matches the
-  RTL run in all 14,377 transmit cycles, and so does its resets run (17,946 cycles). The four-state
-  run (`top-xcheck`) passes on the RTL and the netlist (31 checks each, both planted unknowns
-  caught).
+  testbench (584 checks) and three top-level scenarios (`side_resets`, `replay_timeout_one`,
+  `replay_timeout_write`) cover the nine host link faults of release 1.3, and each of them failed on
+  release 1.3's RTL (`runs/host_link_faults.md`). Seven RX_ER cases of the host port testbench and
+  the scenario `replay_timeout_zero` cover release 1.4's two cases, and each failed on release 1.4's
+  RTL (`runs/rx_er_zero_timer.md`). Twelve cases of RX_ER in the SFD's place and of a frame measured
+  behind RX_ER failed on release 1.5's receive MAC, among 19 new cases that all pass now
+  (`runs/rx_er_sfd.md`). `make top-all` passed all 26 scenarios on 973cb4f. The gate-level smoke
+  test with locate at B = 5 passes on the synthesized netlist and matches the RTL run in all 14,377
+  transmit cycles, and so does its resets run (17,946 cycles). The four-state run (`top-xcheck`)
+  passes on the RTL and the netlist (31 checks each, both planted unknowns caught).
 * The lane testbench (`make search-test`, 38 runs) follows each bank's lookup queue, the pick, the
   return space and every context's owed records in every cycle, runs the review cases WS-2 (two
   first walk steps of 26 words picked at one bank in consecutive cycles with 52 words free) and WS-4
@@ -153,7 +157,7 @@ Met:
 * The rank units (887 and 810 LUT4 against 900), the collector (2,837 against 2,851; 2,848 in
   release 1.4) and every block RAM count are within their locate limits (`runs/locate_growth.md`,
   `runs/rx_er_zero_timer.md`).
-* ID reads 0x5EED0106 (bit 8 locate, image revision 6), checked at the end of every top-level locate
+* ID reads 0x5EED0107 (bit 8 locate, image revision 7), checked at the end of every top-level locate
   scenario. `locate_clear` equals release 1.0's output kept in
   `tests/cases/top/locate_clear_release_1_0.txt`. The four-state run reads every lane line as
   written; no line of the lane has a form of its own for Icarus.
@@ -199,18 +203,18 @@ is empty now.
    of `RX_DELAY_TAPS`. The ECP5 DDR figures in `doc/rgmii_timing.rst` are still quoted from a
    public note, not read in the data sheet. MDC runs at 420 ns, 20 ns above the clause 22 minimum.
    The core reset's release is bounded with an assumed tree delay of 2.2 ns (`doc/clocks.rst`).
-4. The host port uses 4,203 LUT4 against its 3,200 budget (4,261 in release 1.3). Its registered
+4. The host port uses 4,208 LUT4 against its 3,200 budget (4,261 in release 1.3). Its registered
    handshake and flash count (39a691d, 126b411) took the host port's paths out of every seed's
    worst list and added 75 LUT4 (`runs/host_refusal.md`).
 5. The lane's core_clk margin is thin and moves with the rest of the design. Every seed of the
-   release 1.5 build meets core_clk (101.8 to 108.0 MHz, 106.3 on the committed seed, above the aim
-   of 105 MHz), but the layout of bbbfc4a, which differs only in the replay timer, reached 100.5
-   MHz on the committed seed and missed on seed 3 at 99.3 MHz, and release 1.4's seed 2 reached
-   99.1 MHz on the same path. The worst core path of most seeds runs from a lane's working
-   registers into its plan's count register, which the walk's count mask joins beside the
-   search's (8.76 to 10.07 ns in the eight runs of that record). The lane is unchanged since
-   release 1.3. Registering the offset table's fields as the walk's index is written is the fix
-   we would try first; it was not made (`runs/pnr_10_rx_er_timer`).
+   release 1.6 build meets core_clk (100.9 to 112.6 MHz, 110.5 on the committed seed), but seed 2
+   meets it by under 1% at 100.9 MHz, the layout of bbbfc4a, which differed from release 1.5 only in
+   the replay timer, missed on seed 3 at 99.3 MHz, and release 1.4's seed 2 reached 99.1 MHz on the
+   same path. The worst core path of most seeds runs from a lane's working registers into its plan's
+   count register, which the walk's count mask joins beside the search's (8.88 to 9.91 ns in the
+   release 1.6 build, 8.76 to 10.07 ns in the eight runs of `runs/pnr_10_rx_er_timer`). The lane is
+   unchanged since release 1.3. Registering the offset table's fields as the walk's index is written
+   is the fix we would try first; it was not made.
 6. The fallback boot after an interrupted update cannot be simulated here, because the
    device's configuration logic, which reads the boot address and decides between the images, has
    no model, and no image has been tried on a device. The flash guard and the update order are
@@ -219,7 +223,8 @@ is empty now.
    pointing at the update, update at 0x400000 pointing back). Its damaged-image test
    `flash-check-bad` runs in CI. A host tells the images apart by ID (0x5EED0001 golden,
    0x5EED0102 release 1.1, 0x5EED0103 release 1.2, 0x5EED0104 release 1.3, 0x5EED0105 release
-   1.4, 0x5EED0106 release 1.5, each with the locate bit 8 in the update).
+   1.4, 0x5EED0106 release 1.5, 0x5EED0107 release 1.6, each with the locate bit 8 in the
+   update).
 7. A lost command response is recovered: the host repeats the command with its own sequence
    number, and the device answers from the response it kept without running the command again.
    Only the last command can be repeated, because the device keeps one response, so a host must
@@ -306,3 +311,10 @@ is empty now.
     first destination byte reads 0x55 or 0xD5 behind RX_ER in the SFD's place. A frame longer than
     1,518 bytes is dropped without a count whatever its FCS and RX_ER, which the interface does not
     state.
+21. Seed 4 of the release 1.6 build misses sram_clk at 148.0 MHz, 0.09 ns short. Its worst path runs
+    from bank 1's soft reset `pending` register in the clock and reset block, placed 2.84 ns of
+    route away from the bank, into the SRAM controller's `write_go` and a select register's enable.
+    The committed seed's sram_clk is 155.7 MHz, led by the controller's own load crossing path, and
+    release 1.5's seeds gave 159.5 to 178.0 MHz, so the margin moves with the placement. Placing
+    each bank's `pending` register beside its controller, by floorplan or in the bank path, is the
+    fix we would try first; it was not made (`runs/pnr_11_rx_er_sfd`).
