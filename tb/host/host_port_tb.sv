@@ -154,12 +154,13 @@ module host_port_tb;
   // error_symbol counts from the first preamble byte, so it can mark the preamble or the SFD.
   // error_value replaces that byte, because RXD may hold anything while RX_ER is asserted.
   // stray_value replaces the byte at stray_symbol without RX_ER.
+  // extension is the number of carrier extension byte times behind the FCS.
   task automatic send_raw(input bytes_t payload, input logic [47:0] destination = DEVICE_MAC,
                           input bit bad_fcs = 1'b0, input bit receive_error = 1'b0,
                           input logic [15:0] ethertype = ETHERTYPE, input int preamble = 7,
                           input int error_symbol = -1, input int error_value = -1,
                           input int stray_symbol = -1, input int stray_value = -1,
-                          input int size = 64);
+                          input int size = 64, input int extension = 0);
     bytes_t frame = ethernet_frame(payload, destination, ethertype, size);
     if (bad_fcs) frame[frame.size() - 1] ^= 8'h40;
     for (int index = 0; index <= preamble; index++) begin
@@ -170,6 +171,7 @@ module host_port_tb;
     end
     foreach (frame[index])
       rx_symbols.push_back('{frame[index], 1'b1, receive_error && index == 30});
+    repeat (extension) rx_symbols.push_back('{8'h0F, 1'b0, 1'b1});
     for (int index = 0; index < 12; index++) rx_symbols.push_back('{8'h00, 1'b0, 1'b0});
   endtask
 
@@ -705,6 +707,28 @@ module host_port_tb;
             $sformatf("%s: counted as one FCS error and nothing else (ERRORS %h, was %h)", where, value, errors));
     else
       check(value == errors, $sformatf("%s: not counted (ERRORS %h, was %h)", where, value, errors));
+  endtask
+
+  // A register read of ID behind `preamble` bytes, with `ahead` byte times of false carrier
+  // (RXD 0x0E) and then `gap` idle byte times ahead of it, and `behind` byte times of carrier
+  // extension after it. It must be answered and leave ERRORS as it was.
+  task automatic answered_case(input string where, input int preamble, input int ahead = 0,
+                               input int gap = 0, input int behind = 0);
+    int     errors, value;
+    bytes_t body, data;
+    register_read(16'h20C, errors);
+    repeat (ahead) rx_symbols.push_back('{8'h0E, 1'b0, 1'b1});
+    repeat (gap) rx_symbols.push_back('{8'h00, 1'b0, 1'b0});
+    put16(body, 16'h000); put16(body, 0);
+    send_raw(payload(TYPE_COMMAND, host_seq, 2, body), DEVICE_MAC, 1'b0, 1'b0, ETHERTYPE, preamble,
+             -1, -1, -1, -1, 64, behind);
+    wait_response(data);
+    check(data.size() == 16 && get16(data, 8) == 16'h000, $sformatf("%s: the read of ID is answered", where));
+
+    // the sequence moves on only when the read was taken
+    if (data.size() != 0) host_seq++;
+    register_read(16'h20C, value);
+    check(value == errors, $sformatf("%s: not counted (ERRORS %h, was %h)", where, value, errors));
   endtask
 
   task automatic rx_reset_idle(input bit by_command);
@@ -1809,6 +1833,21 @@ module host_port_tb;
     preamble_case("0x33 without RX_ER as the fourth of 7 preamble bytes", 1'b0, 7, -1, -1, 3, 8'h33);
     preamble_case("0x33 without RX_ER as the last of 7 preamble bytes", 1'b0, 7, -1, -1, 6, 8'h33);
     preamble_case("0x33 without RX_ER in the SFD's place behind 7 preamble bytes", 1'b0, 7, -1, -1, 7, 8'h33);
+
+    // FALSE CARRIER AND CARRIER EXTENSION
+    answered_case("false carrier of 4 byte times, then 12 idle ones ahead of the frame", 7, 4, 12);
+    answered_case("false carrier of 20 byte times, then 12 idle ones ahead of the frame", 7, 20, 12);
+    answered_case("false carrier of 4 byte times right ahead of the preamble", 7, 4);
+    answered_case("false carrier of 1 byte time right ahead of the preamble", 7, 1);
+    answered_case("false carrier of 4 byte times right ahead of the SFD without preamble", 0, 4);
+    answered_case("carrier extension of 1 byte time behind the FCS", 7, 0, 0, 1);
+    answered_case("carrier extension of 4 byte times behind the FCS", 7, 0, 0, 4);
+
+    // LONG PREAMBLES
+    answered_case("8 preamble bytes", 8);
+    answered_case("15 preamble bytes", 15);
+    preamble_case("RX_ER on preamble byte 12 of 15", 1'b1, 15, 12);
+    preamble_case("0xE8 with RX_ER in the SFD's place behind 15 preamble bytes", 1'b1, 15, 15, 8'hE8);
 
     // FCS ERRORS ACROSS RX RESETS
     follow_soft_resets = 1'b1;
