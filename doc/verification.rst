@@ -486,18 +486,30 @@ writes of values the host sent only. Its link fault cases are:
   byte with RX_ER makes the frame 68, 64 or 63 bytes long, the first two counted,
 * a preamble byte of 0x33 without RX_ER (first, fourth, last and in the SFD's place), which starts
   no frame and is not counted,
+* false carrier (RX_ER without RX_DV, RXD 0x0E) of 1 to 20 byte times ahead of a good register
+  read, with 12 idle byte times between or none, and carrier extension (RXD 0x0F) of 1 and 4 byte
+  times behind its FCS, each answered with nothing counted,
+* good register reads behind 8 and 15 preamble bytes, answered, and RX_ER on byte 12 of 15 and
+  0xE8 under RX_ER in the SFD's place behind 15 bytes, dropped and counted,
 * an rx reset shortly before and during a frame to another station that carries a complete
   register read inside it, which must not be answered,
 * FCS error counts across rx resets with and without bad frames between them,
 * reads and writes at the unaligned addresses of C2[0] and C1[1].
 
-On the RTL of release 1.3 these cases gave 93 failed checks, every one of them in a fault that
-its case targets. On the RTL of release 1.4 the seven RX_ER cases of another value gave 502
-passed and 7 failed, each frame dropped without its count. On the receive MAC of release 1.5
-the cases in the SFD's place and behind a stray byte gave 572 passed and 12 failed. The ten
-cases with another value than 0xD5 in the SFD's place, 0x55 included, and the two counted
-stray-byte frames were each dropped without their count. The 37 and 41 byte time gaps of the rx reset case were chosen from a sweep of
-21 to 45 because the fault shows only where the reset ends inside the outer frame's junk.
+On the RTL of release 1.3 these cases gave 93 failed checks, every one of them in a fault that its
+case targets. On the RTL of release 1.4 the seven RX_ER cases of another value gave 502 passed and 7
+failed, each frame dropped without its count. On the receive MAC of release 1.5 the cases in the
+SFD's place and behind a stray byte gave 572 passed and 12 failed. The ten cases with another value
+than 0xD5 in the SFD's place, 0x55 included, and the two counted stray-byte frames were each dropped
+without their count. The count checks of the cases that pass on both forms of the receive MAC were
+seen to fail on planted copies of it, run once and not kept: counting a runt (the 63 and 61-byte
+frames), keeping RX_ER without RX_DV (the false carrier cases), taking a preamble byte of another
+value as the body or behind no error (the 0x33 cases), limiting the preamble to 7 or its error to 8
+bytes (the long preambles) and joining RX_ER of the byte time where RX_DV falls to the frame (the
+carrier extension cases). The count check of 0xD5 with RX_ER as the first byte was not seen to fail,
+and of the new checks that a frame is not answered only those of 0x33 in the SFD's place and of
+RX_ER on byte 12 of 15 were. The 37 and 41 byte time gaps of the rx reset case were chosen from a
+sweep of 21 to 45 because the fault shows only where the reset ends inside the outer frame's junk.
 
 Each check was seen to fail once:
 

@@ -84,15 +84,16 @@ Release 1.6 is the build of commit 973cb4f (`runs/release_973cb4f`). It is relea
 image with one more host link case mended at its cause: RX_ER on the byte in the SFD's place is
 counted as an FCS error whatever value that byte carries, and the frame behind it is measured from
 its first byte (`runs/rx_er_sfd.md`). Its ID is 0x5EED0107, and it is placed and routed anew
-(`runs/pnr_11_rx_er_sfd`). No ECO or netlist patch was made, so no such script is kept. `make
-full` ran every release step in a fresh clone, and 15 of 16 passed in 36 min. The failed step is
+(`runs/pnr_11_rx_er_sfd`). No ECO or netlist patch was made, so no such script is kept. `make full`
+ran every release step in a fresh clone, and 15 of 16 passed in 36 min. The failed step is
 `pnr-seeds`, where seed 4 misses sram_clk at 148.0 MHz, while the committed seed and seeds 2 and 3
-meet every clock, so the sign-off rule holds (known issue 21). Later commits change documents and
-run records only. Release 1.0, the build of b42148a (`runs/release_b42148a`), stays the golden
-image and carries all nine faults that release 1.4 mends, both cases that release 1.5 mends and
-the case that release 1.6 mends (known issue 18). The release target rebuilds its bitstream from
-that commit and checks it against the release 1.0 build. Figures below come from the release 1.6
-build unless another run is named with them.
+meet every clock, so the sign-off rule holds (known issue 21). Later commits change documents, run
+records and the host port testbench only, whose eleven more receive cases pass on the same RTL.
+Release 1.0, the build of b42148a (`runs/release_b42148a`), stays the golden image and carries all
+nine faults that release 1.4 mends, both cases that release 1.5 mends and the case that release 1.6
+mends (known issue 18). The release target rebuilds its bitstream from that commit and checks it
+against the release 1.0 build. Figures below come from the release 1.6 build unless another run is
+named with them.
 
 Met:
 
@@ -134,16 +135,18 @@ Met:
   table 189.8 and the collector 152.4 MHz.
 * The top-level scenarios cover 97.4% (2,939 of 3,016) of the lines of `rtl/`, against 90%, and
   every record of every CI scenario equals the model (`doc/verification.rst`). The host port
-  testbench (584 checks) and three top-level scenarios (`side_resets`, `replay_timeout_one`,
+  testbench (628 checks) and three top-level scenarios (`side_resets`, `replay_timeout_one`,
   `replay_timeout_write`) cover the nine host link faults of release 1.3, and each of them failed on
   release 1.3's RTL (`runs/host_link_faults.md`). Seven RX_ER cases of the host port testbench and
   the scenario `replay_timeout_zero` cover release 1.4's two cases, and each failed on release 1.4's
-  RTL (`runs/rx_er_zero_timer.md`). Twelve cases of RX_ER in the SFD's place and of a frame measured
-  behind RX_ER failed on release 1.5's receive MAC, among 19 new cases that all pass now
-  (`runs/rx_er_sfd.md`). `make top-all` passed all 26 scenarios on 973cb4f. The gate-level smoke
-  test with locate at B = 5 passes on the synthesized netlist and matches the RTL run in all 14,377
-  transmit cycles, and so does its resets run (17,946 cycles). The four-state run (`top-xcheck`)
-  passes on the RTL and the netlist (31 checks each, both planted unknowns caught).
+  RTL (`runs/rx_er_zero_timer.md`). Twelve checks of RX_ER in the SFD's place and of a frame
+  measured behind RX_ER failed on release 1.5's receive MAC, among 19 new cases that all pass now,
+  and eleven more cases of false carrier, carrier extension and long preambles pass and each fail on
+  a planted receive MAC (`runs/rx_er_sfd.md`). `make top-all` passed all 26 scenarios on 973cb4f.
+  The gate-level smoke test with locate at B = 5 passes on the synthesized netlist and matches the
+  RTL run in all 14,377 transmit cycles, and so does its resets run (17,946 cycles). The four-state
+  run (`top-xcheck`) passes on the RTL and the netlist (31 checks each, both planted unknowns
+  caught).
 * The lane testbench (`make search-test`, 38 runs) follows each bank's lookup queue, the pick, the
   return space and every context's owed records in every cycle, runs the review cases WS-2 (two
   first walk steps of 26 words picked at one bank in consecutive cycles with 52 words free) and WS-4
@@ -304,7 +307,11 @@ is empty now.
     the byte with RX_ER, because frames to the device begin with 0x02 and broadcast frames with
     0xFF. No case sends several bytes with RX_ER in a row, more preamble bytes and an SFD behind
     RX_ER in the SFD's place, or RX_ER both ahead of and inside one frame. The stray-byte frames
-    always fail their FCS, so their count shows only that their length reached 64 bytes.
+    always fail their FCS, so their count shows only that their length reached 64 bytes. The count
+    check of 0xD5 with RX_ER as the first byte and most of the new checks that a frame is not
+    answered were not seen to fail. RXD under false carrier and carrier extension is always 0x0E and
+    0x0F, and the false carrier cases with an idle gap fail only on a receive MAC that keeps the
+    error for good.
 20. Where a frame begins behind RX_ER is set by a rule, because RXD carries no data under RX_ER. A
     64-byte frame whose SFD and first destination byte both carry RX_ER is measured from its second
     destination byte, 63 bytes, and is dropped without a count, and so is a 64-byte frame whose

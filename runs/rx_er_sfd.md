@@ -41,6 +41,24 @@ raised the total by 75, because the new cases take 0.72 ms of simulated time, an
 PHY_MDIO reads busy while the PHY is still in a management frame is then not reached in the core
 reset cases. It ran in release 1.5's order of cases.
 
+Eleven more cases (a7e0f53) check the rules the mend must keep: false carrier (RX_ER without
+RX_DV, RXD 0x0E) of 1 to 20 byte times ahead of a good register read, with 12 idle byte times
+between or none, carrier extension (RXD 0x0F) of 1 and 4 byte times behind its FCS, reads behind 8
+and 15 preamble bytes, and RX_ER on byte 12 of 15 and 0xE8 under RX_ER in the SFD's place behind
+15 bytes. host-test then gave 628 passed, 0 failed. The checks that pass on both forms of the
+receive MAC were run once against planted copies of it, each built on its own and not kept:
+
+| Plant in `rx_mac` | host-test | Checks that failed |
+|---|---|---|
+| `fcs_error` without `size_ok` | 626 passed, 2 failed | the 63-byte frame behind 0xE8 and the 61-byte stray-byte frame counted |
+| RX_ER kept without RX_DV, through IDLE and PREAMBLE | 585 passed, 43 failed | every false carrier case, then most reads behind them |
+| as above, cleared by a byte time without RX_DV and RX_ER | 622 passed, 6 failed | the three false carrier cases right ahead of the frame |
+| a byte of another value without RX_ER goes to BODY | 624 passed, 4 failed | 0x33 as first, fourth and last preamble byte counted, 0x33 in the SFD's place answered |
+| `late_start` without its `receive_error` term | 625 passed, 3 failed | 0x33 as fourth and last preamble byte and in the SFD's place counted |
+| preamble limited to 7 bytes | 621 passed, 7 failed | 8 and 15 bytes not answered, the two cases behind 15 bytes and three in the SFD's place behind 7 not counted |
+| preamble error kept for 8 bytes only | 626 passed, 2 failed | RX_ER on byte 12 of 15 answered and not counted |
+| RX_ER of the byte time where RX_DV falls joins the frame | 624 passed, 4 failed | both carrier extension cases dropped and counted |
+
 ## Size
 
 Out of context (`make host-ooc`, 5f6e2bf), the host port takes 4,208 LUT4 and 3,114 flip-flops
@@ -56,4 +74,9 @@ without a count, as is one whose first destination byte reads 0x55 or 0xD5 behin
 SFD's place. No test reaches either, since frames to the device begin with 0x02 and broadcast
 frames with 0xFF. No case sends several bytes with RX_ER in a row, more preamble bytes and an SFD
 behind RX_ER in the SFD's place, or RX_ER both ahead of and inside one frame. The stray-byte frames
-fail their FCS, so their count shows the frame length and not which error was counted.
+fail their FCS, so their count shows the frame length and not which error was counted. The count
+check of 0xD5 with RX_ER as the first byte passed on every form, and of the new checks that a
+frame is not answered only those of 0x33 in the SFD's place and of RX_ER on byte 12 of 15 were seen
+to fail. The false carrier cases with an idle gap failed only where the plant kept the error for
+good, and RXD under false carrier and carrier extension is always 0x0E and 0x0F. An answered read
+is checked by its address field, not by the ID it returns.
