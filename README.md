@@ -53,7 +53,7 @@ packing. Every packed resource must fit the device, and the same run shows the u
 failing on a limit of 100 block RAMs. Placement, routing, the timing check of every clock, hold
 and crossing, and the bitstream of the committed seed take about 20 minutes of one core, so they
 are left to `make pack` and `make pnr-seeds`, which run outside CI and in `make full`. On a clean
-clone of c8e20ed, `.ci/run` passed all 31 checks in 317 s (`runs/ci_c8e20ed`), and on the slower
+clone of 953995d, `.ci/run` passed all 31 checks in 336 s (`runs/ci_953995d`), and on the slower
 machine of release 1.3 CI took 18 min 55 s
 (`runs/ci_a7c88a8`). The split was measured on b1fd0be (`runs/ci_time.md`), and at 2049fa7, when
 the packing run also placed and routed, CI took 26 min 25 s (`runs/ci_2049fa7`).
@@ -154,9 +154,10 @@ Met:
   with several variants), bank resets during walks of every lookup kind and the walk model's twelve
   directed cases, and rejects eight planted faults. The nine planted faults of `make
   mutation-check`, three of them drawn from the revision 5 walk path, are each caught.
-* CI (`.ci/run`) on a clean clone of c8e20ed, the release commit with its records, passed all 31
-  checks in 317 s (`runs/ci_c8e20ed`). CI packs the design without placing it, and place and
-  route, timing and the bitstream run in `make pack`, `make pnr-seeds` and the release.
+* CI (`.ci/run`) on a clean clone of 953995d, the release commit with its records and the added
+  receive cases, passed all 31 checks in 336 s (`runs/ci_953995d`). CI packs the design without
+  placing it, and place and route, timing and the bitstream run in `make pack`, `make pnr-seeds` and
+  the release.
 * The rank units (887 and 810 LUT4 against 900), the collector (2,837 against 2,851; 2,848 in
   release 1.4) and every block RAM count are within their locate limits (`runs/locate_growth.md`,
   `runs/rx_er_zero_timer.md`).
@@ -169,7 +170,8 @@ Met:
   (`doc/rgmii_timing.rst`, `doc/sram_timing.rst`, `doc/flash_timing.rst`), and the routed design
   carries the 74-tap receive delay on every RGMII receive pin.
 
-Open: the known issues below. Every release step passed.
+Open: the known issues below. Every release step passed except `pnr-seeds`, whose seed 4 misses
+sram_clk (known issue 21).
 
 ## Known issues
 
